@@ -1,0 +1,481 @@
+.. ===========================================================================
+.. interface.rst : ports, protocols, registers and outcomes of peebles_hist
+.. ===========================================================================
+
+##############################
+peebles_hist interface
+##############################
+
+peebles_hist takes photon-timing events from four 8b/10b serial lanes,
+steers each event by its pulse tag to the 1064 nm or the 532 nm histogram,
+and counts it into a 16-bit saturating bin. The histograms are ping-ponged
+per frame. At each accepted frame marker the closed set is scanned, sent out
+as raw bins, filtered, searched for the water surface and the seabed, and
+followed by one result record. This document states what is seen at the ports
+and through the registers, fully enough to verify the block from it.
+
+Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
+that begins with rising edge *c*, and a signal "in cycle *c*" is sampled by the
+receiver at rising edge *c* + 1.
+
+1 Ports
+=======
+
+The ports are listed in the following table. Every output is driven from a
+register.
+
+==================  =====  ====  ==========  ==================================================
+Port                Dir    Bits  Clock       Function
+==================  =====  ====  ==========  ==================================================
+core_clk            in     1                 core clock, 108 MHz
+ring_clk            in     1                 register ring clock, 25 MHz
+lane0_clk..3        in     1                 recovered lane clocks, 62.5 MHz
+lane0_rxd..3        in     20    laneK_clk   lane words, two 8b/10b symbols per cycle
+rst_core_n          in     1     async       core reset, active low
+rst_ring_n          in     1     async       ring reset, active low
+rst_lane0_n..3      in     1     async       lane resets, active low
+out_valid           out    1     core_clk    output word valid
+out_data            out    64    core_clk    output word
+ring_in_valid       in     1     ring_clk    ring byte valid
+ring_in_data        in     8     ring_clk    ring byte
+ring_out_valid      out    1     ring_clk    ring byte valid, forwarded
+ring_out_data       out    8     ring_clk    ring byte, forwarded
+scan_en             in     1     static      scan shift enable, 0 in functional mode
+scan_mode           in     1     static      scan mode, 0 in functional mode
+scan_in             in     12    chain's     scan chain inputs
+scan_out            out    12    chain's     scan chain outputs
+==================  =====  ====  ==========  ==================================================
+
+The six clocks are mutually asynchronous. Scan chain K (K = 0 to 3) is clocked
+by laneK_clk, chain 4 by ring_clk and chains 5 to 11 by core_clk. In
+functional mode scan_en and scan_mode must be held at 0.
+
+2 Lane receive
+==============
+
+2.1 Line coding
+---------------
+
+Each lane carries a serial 8b/10b stream that its PHY delivers 20 bits per
+laneK_clk cycle. laneK_rxd[0] is the earliest bit of the cycle and
+laneK_rxd[19] the latest. A symbol is sent bit *a* first (abcdeifghj), with
+the standard 8b/10b code table and running disparity. The PHY's word boundary
+is arbitrary, so the block aligns to the comma.
+
+The aligner searches every bit position of the stream for K28.5 of either
+disparity (0011111010 or 1100000101, in the order *a* to *j*). A K28.5 found at
+a position other than slot 0 of the current alignment moves the word boundary
+so that this K28.5 starts slot 0 of an aligned word. The block is unaligned
+after a lane reset and ignores the lane until it finds the first K28.5. The
+aligned word in which the boundary moves, and the word before it, may be lost.
+Slot 0 of an aligned word is the earlier symbol and slot 1 the later one.
+
+2.2 Lane words
+--------------
+
+Each aligned word is decoded to two characters, and the pair gives the word's
+kind, as the following table shows. Running disparity is checked across the
+symbols of the lane. The first symbol after a lane reset sets the running
+disparity and is not checked against it.
+
+================  ===========  ===========  =============================================
+Kind              Slot 0       Slot 1       Meaning
+================  ===========  ===========  =============================================
+idle              K28.5        any Dx.y     nothing (D16.2 is the usual idle)
+marker            K28.5        K28.0        frame marker
+data              Dx.y         Dx.y         half of an event
+error             other        other        any other pair, a code or disparity error
+================  ===========  ===========  =============================================
+
+An event is two consecutive data words. The first data word after an idle,
+marker or error word, or after a completed event, carries event bits [15:0]
+(slot 0 = bits [7:0], slot 1 = bits [15:8]). The next data word carries bits
+[31:16] (slot 0 = bits [23:16]). If an idle, marker or error word follows the
+first half, the half event is discarded and counted as one code error. Each
+error word is counted as one code error. A lane therefore delivers at most one
+event every two laneK_clk cycles (31.25 M events/s).
+
+2.3 Event format
+----------------
+
+The event fields are given in the following table.
+
+=========  ==========  ======================================================
+Bits       Field       Use
+=========  ==========  ======================================================
+[15:0]     timestamp   arrival time in 250 ps bins after the laser pulse
+[17:16]    tag         pulse tag, mapped to a wavelength by TAG_MAP
+[31:18]    pixel       SPAD pixel index, carried but not used
+=========  ==========  ======================================================
+
+2.4 Elastic buffer and overflow
+-------------------------------
+
+Events, markers and code errors of each lane cross into the core domain
+through an 8-entry dual-clock FIFO. A lane writes at most one entry per
+laneK_clk cycle and the core reads up to one per core_clk cycle, so the FIFO
+fills only while the deskew holds the lane (section 3). An entry that finds
+the FIFO full is lost, and the next entry written carries a loss flag that
+adds one to the lane's DROPS counter.
+
+3 Deskew and frame markers
+==========================
+
+3.1 Marker window
+-----------------
+
+Each lane has a deskew FIFO of 16 entries in the core domain and is either
+*aligned* or *unaligned*. Every lane is unaligned after a core reset. In each
+cycle the deskew takes the head entry of every lane, as follows.
+
+- An event of an aligned lane leaves the deskew to the steering stage. An event
+  of an unaligned lane is dropped.
+- A code error adds one to the lane's CODE_ERRORS counter and is dropped.
+- A marker stays at the head and holds the lane. Entries behind it wait.
+
+A marker window opens in the first cycle in which a marker stands at the head
+of any lane (aligned or not) while no window is open. It covers that cycle
+*t0* and the next 23, and is decided in cycle *t0* + 24. A marker that reaches
+a head in cycle *t0* + 24 or later belongs to the next window. At the
+decision, let *A* be the set of aligned lanes and *M* the set of lanes holding
+a marker.
+
+- The window is accepted if *A* is empty and *M* is not, or if more than half
+  of the lanes in *A* are in *M* (1 of 1, 2 of 2, 2 of 3, 3 of 4).
+- If it is accepted, every held marker is released in cycle *t0* + 24, the
+  release cycle, which is cycle 0 of the frame schedule (section 5). Every lane
+  in *M* becomes aligned. Every lane in *A* but not in *M* becomes unaligned and
+  adds one to its MISALIGN counter.
+- If it is rejected, every held marker is discarded in cycle *t0* + 24 and adds
+  one to its lane's MARKER_REJECTS counter. No lane changes state.
+
+No event leaves the deskew in the decision cycle. Entries behind a released
+or discarded marker leave the deskew from cycle *t0* + 25 on, one per lane per
+cycle. So a lane joins or rejoins only with a
+marker inside an accepted window, a leading or lagging lane joins the window
+that the others open, and one false or late marker costs only its own lane.
+With no lane aligned, the first marker of any lane opens a window. The window
+absorbs 24 core cycles (12.9 laneK_clk cycles at the nominal clocks) between
+the first and the last marker of a frame, against the 12 laneK_clk cycles of
+inter-lane skew that the block must absorb.
+
+3.2 Lane reset seen from the core
+---------------------------------
+
+While a lane's reset is asserted, as seen by the core through a synchronizer,
+the lane is unaligned, its deskew FIFO is emptied and its elastic buffer
+entries are read and dropped. A held marker of that lane is discarded without
+being counted. The lane rejoins through a window as in section 3.1.
+
+4 Event steering and histograms
+===============================
+
+4.1 Steering
+------------
+
+Each event that leaves the deskew is steered by the settings of the frame that
+is open (section 6.3). Its bin is *b* = timestamp - GATE_START, and it is kept
+only if timestamp >= GATE_START and *b* <= 2047 (no wrap-around). TAG_MAP bits
+[2t+1:2t] give the destination of tag *t*: 01 for 1064 nm, 10 for 532 nm, and
+00 or 11 to discard. Events that leave the deskew while no frame is open
+(before frame 0, section 7) are dropped.
+
+4.2 Counting
+------------
+
+Every kept event adds one to bin *b* of its wavelength in the set of the frame
+in which it left the deskew. Bins are 16 bits wide and saturate at 65535.
+Counts do not depend on the order or the cycle in which events of different
+lanes reach a bin. Events of the old and of the new frame for the same word in
+the same cycle are counted into their own frames.
+
+Events are counted without loss when all four lanes run at full rate and the
+events of each return spread over at least eight bins. A lane's queue into the
+banks holds 8 events. An event that finds it full is lost and adds one to the
+lane's DROPS counter. Without contention an event reaches its bank write 7
+cycles after it leaves the deskew, and the limit is 10.
+
+5 Frame schedule
+================
+
+All cycles in this section count from the release cycle of the accepted
+window that closes the frame (cycle 0). P is the number of bins filtered per
+cycle, a design parameter of 1, 2 or 4 (4 in this implementation). The
+schedule is given in the following table.
+
+======================  ========================  ====================================
+Cycle                   P = 4                     Event
+======================  ========================  ====================================
+0                       0                         set swap, new events count into the other set
+64                      64                        scan of the closed 1064 nm histogram starts
+68 + 4n/P               68 + n                    raw output word n (n = 0 to 1023)
+64 + 2048/P             576                       scan of the closed 532 nm histogram starts
+64 + 4096/P + 640       1728                      result record word 0 (words 1 to 3 follow)
+======================  ========================  ====================================
+
+The raw words are one every 4/P cycles, with no gap between the two
+wavelengths. out_valid is low in every other cycle. Every bin of the closed
+set is cleared as it is scanned, so the set is all zero when it opens again.
+The first output word of a frame is at cycle 68, against the limit of 1,200
+cycles.
+
+The minimum frame length is 4096/P + 1024 cycles (2,048 at P = 4), counted
+from release cycle to release cycle. An accepted window whose release comes
+earlier is ignored by the frame control: no swap, no output, and one is added
+to FRAME_ERRORS. The window still changes lane alignment as in section 3.1,
+and the frame goes on.
+
+6 Processing and output
+=======================
+
+6.1 Raw output words
+--------------------
+
+Raw word *n* for *n* = 0 to 511 holds 1064 nm bins 4n to 4n+3, and word 512+n
+holds 532 nm bins 4n to 4n+3. Bin 4n is in out_data[15:0], 4n+1 in [31:16],
+4n+2 in [47:32] and 4n+3 in [63:48].
+
+6.2 Processing
+--------------
+
+Let *x_w[b]* be the closed frame's bin *b* of wavelength *w*, with
+*x_w[b]* = 0 for *b* > 2047. All arithmetic is exact integer arithmetic,
+``>>`` on a signed value rounds toward minus infinity, and register fields are
+those of the frame (section 6.3).
+
+The matched filter gives, for *b* = 0 to 2047,
+
+    y_w[b] = sum over k = 0..11 of TAP_k * x_w[b + k]     (TAP_k signed 8-bit)
+
+    f_w[b] = min(max(y_w[b] >> FILTER_SHIFT, 0), 65535)
+
+The noise floor of each wavelength is the mean over a window of 2^n bins, with
+n = min(NOISE_LOG2, 10):
+
+    noise_w = (sum of f_w[b] for NOISE_START <= b < NOISE_START + 2^n, b <= 2047) >> n
+
+The surface is the first bin *s* (lowest index) at which f_1064 is greatest,
+with peak f_1064[s]. The surface is valid if the peak is greater than
+noise_1064 + SURFACE_MARGIN.
+
+The seabed search uses the tracker state (*x*, *v*, track valid), in 1/256
+bin, 24-bit two's complement. With *p* = *x* + *v*:
+
+- If the track is valid, the window is *center* - SEARCH_HALF to *center* +
+  SEARCH_HALF with *center* = *s* + (*p* >> 8). Otherwise it is *s* + 1 to 2047.
+- The window is clipped to *s* + 1 to 2047. It may then be empty.
+- Within it, for each bin, *d* = *b* - *s*, *seg* = min(*d* >> GAIN_SHIFT, 15)
+  and g[b] = min((f_532[b] * GAIN_seg) >> 4, 65535).
+- The seabed is the first bin *m_bin* at which g is greatest, with peak
+  g[m_bin]. It is valid if the surface is valid, the window is not empty and
+  the peak is greater than noise_532 + SEABED_MARGIN. With an empty window,
+  m_bin and the peak are 0.
+
+The slant depth measurement is *m* = *m_bin* - *s* bins. The tracker then
+updates, with ALPHA and BETA unsigned 8-bit:
+
+=====================  ===========  ====================================================
+Seabed valid           Track valid  Update
+=====================  ===========  ====================================================
+yes                    yes          r = 256m - p, x = p + (ALPHA*r >> 8), v = v + (BETA*r >> 8)
+yes                    no           x = 256m, v = 0, track becomes valid
+no                     yes          x = p, v unchanged (coast)
+no                     no           nothing
+=====================  ===========  ====================================================
+
+After 8 frames in a row without a valid seabed, the track becomes invalid. The
+vertical depth is z = (max(x, 0) * COSINE) >> 20, in 1/16 bin, where COSINE
+is the one latched at the frame's closing marker.
+
+6.3 Settings of a frame
+-----------------------
+
+All settings except COSINE are latched from the core's current configuration
+at the frame's opening marker, the release that opens it, and are kept with
+the frame through its scan and processing. COSINE is latched at the frame's
+closing marker. So each frame is binned and processed under one set, and a
+commit in the middle of a frame takes effect at the next opening marker. A
+configuration that reaches the core in the same cycle as a release is not used
+by the frame that this release opens.
+
+6.4 Result record
+-----------------
+
+The record is four words, in cycles 64 + 4096/P + 640 to 64 + 4096/P + 643.
+Its fields are given in the following table. Unlisted bits are 0.
+
+=======  =======  ==========================================================
+Word     Bits     Field
+=======  =======  ==========================================================
+0        [15:0]   frame number, from 0 for the first frame after a core reset
+0        [31:16]  GATE_START of the frame
+0        [35:32]  aligned lanes at the frame's opening marker (bit K = lane K)
+0        [36]     surface valid
+0        [37]     seabed valid
+0        [38]     track valid, after the update
+0        [63:48]  COSINE of the frame
+1        [15:0]   noise_1064
+1        [31:16]  noise_532
+1        [47:32]  surface bin s
+1        [63:48]  surface peak f_1064[s]
+2        [15:0]   seabed bin m_bin
+2        [31:16]  seabed peak g[m_bin]
+2        [47:32]  slant depth m = m_bin - s, 16-bit two's complement
+2        [63:48]  vertical depth z
+3        [23:0]   track position x after the update
+3        [47:24]  track velocity v after the update
+3        [58:48]  low end of the search window after clipping
+=======  =======  ==========================================================
+
+7 Resets
+========
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. In scan mode the synchronizers are bypassed.
+No port accepts a transfer while the logic behind it is in reset. The reset of
+each domain alone has the following effect.
+
+==============  ==============================================================
+Reset alone     Effect
+==============  ==============================================================
+rst_laneK_n     Lane K's aligner, decoder and event assembly reset, and lane K's
+                inputs are ignored. The elastic buffer keeps its pointers, so the
+                core never sees a pointer jump. The core sees the reset through
+                a synchronizer, which is wide enough because the lane domain's
+                own reset is held for two laneK_clk cycles after the pin rises,
+                and treats lane K as in section 3.2. Other lanes and the frame
+                go on.
+rst_core_n      All core state resets, and every lane's elastic buffer is emptied
+                (its write half through a reset synchronizer in the lane domain).
+                After the release the core clears all eight histogram memories
+                (512 cycles) and waits for a configuration from the ring
+                (section 8.4). The first accepted window after both opens frame 0.
+                Nothing is output for earlier data, and every lane starts
+                unaligned.
+rst_ring_n      The shadow registers return to their reset values, a pending
+                commit is dropped, and ring_out_valid is low. The transfer
+                register is not reset, and the ring waits for the core to finish
+                an interrupted handshake before it requests again, so the core
+                never takes a torn or default set. The core keeps its
+                configuration.
+==============  ==============================================================
+
+A frame that is open or being processed when the core resets is lost.
+
+8 Register ring
+===============
+
+8.1 Packets
+-----------
+
+The ring is a daisy chain of 8-bit nodes on ring_clk. Every byte at
+ring_in_data with ring_in_valid high comes out at ring_out_data one ring_clk
+cycle later, changed as below. A packet is three bytes on consecutive cycles
+with valid high, and valid is low for at least one cycle between packets.
+
+=====  ============================================================
+Byte   Content
+=====  ============================================================
+0      header: [7] write, [6] done, [5:0] hop count
+1      register address
+2      write data, or the read data on the way back
+=====  ============================================================
+
+A packet whose done bit is 1 passes unchanged. A packet with done = 0 and a
+hop count other than 0 passes with its hop count less one. A packet with done =
+0 and hop count 0 is for this block, which serves it and sets done. A write
+then updates the register when byte 2 passes. A read replaces byte 2 with the
+register's value in that cycle. A packet cut short by valid falling is passed
+as it came, with the hop count changed, and is not served.
+
+8.2 Commit and transfer
+-----------------------
+
+Writes go to shadow registers in the ring domain. Writing 1 to CONTROL bit 0
+commits: the whole shadow set is copied into a pending buffer in that cycle.
+When the transfer handshake is idle, the pending set is copied into the
+transfer register and sent to the core through a four-phase
+request/acknowledge handshake. A newer commit replaces the pending set whole,
+so the core receives exactly the set of each commit that it takes, and when
+commits come faster than the handshake, the latest one. The core takes a set
+as its current configuration. It takes effect as in section 6.3.
+
+8.3 Status
+----------
+
+At each result record the core copies its counters to the ring domain through
+a second handshake. The status registers read the last copy. A status value of
+two bytes is read one byte per packet, so it can change between the bytes.
+Every counter saturates at its largest value and is cleared only by the core
+reset.
+
+8.4 After a core reset
+----------------------
+
+The core asks for a configuration after its reset. The ring then sends the
+transfer register again, or the pending set if a commit is pending. After a
+power-up, when both resets have been asserted together, the transfer register
+holds the reset values of the registers. A core that never receives a set
+never opens frame 0.
+
+8.5 Register map
+----------------
+
+The registers are listed in the following table. Addresses not listed read 0
+and ignore writes. Multi-byte values are little-endian (low byte at the lower
+address).
+
+=========  ===============  ====  =====  =======  ============================================
+Address    Name             Bits  Kind   Reset    Function
+=========  ===============  ====  =====  =======  ============================================
+0x00       IDENT            8     RO     0x91     block identification
+0x01       CONTROL          1     WO     0        bit 0: commit
+0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set
+0x10-11    GATE_START       16    RW     0        range gate start, in bins
+0x12       TAG_MAP          8     RW     0x09     tag to wavelength (tag 0 1064 nm, tag 1 532 nm)
+0x13       FILTER_SHIFT     4     RW     0        filter output shift
+0x14-15    NOISE_START      11    RW     0        first bin of the noise window
+0x16       NOISE_LOG2       4     RW     6        log2 of the noise window length
+0x17-18    SURFACE_MARGIN   16    RW     16       surface threshold above noise_1064
+0x19-1A    SEABED_MARGIN    16    RW     16       seabed threshold above noise_532
+0x1B       SEARCH_HALF      8     RW     64       half width of the seabed window, bins
+0x1C       GAIN_SHIFT       3     RW     7        bins per gain segment, log2
+0x1D       ALPHA            8     RW     128      tracker position gain, /256
+0x1E       BETA             8     RW     32       tracker velocity gain, /256
+0x1F-20    COSINE           16    RW     0xFFFF   refraction cosine, /65536
+0x30-3B    TAP0-TAP11       8     RW     1, 0     filter taps, signed (TAP0 = 1, others 0)
+0x40-4F    GAIN0-GAIN15     8     RW     16       attenuation gain per segment, /16
+0x80-81    FRAME_COUNT      16    RO     0        frames opened
+0x82       FRAME_ERRORS     8     RO     0        early accepted windows ignored
+0x84-87    CODE_ERRORS      8     RO     0        per lane K at 0x84+K
+0x88-8B    MISALIGN         8     RO     0        per lane
+0x8C-8F    MARKER_REJECTS   8     RO     0        per lane
+0x90-93    DROPS            8     RO     0        per lane, queue full or elastic buffer overflow
+0x94       LANE_ALIGNED     4     RO     0        aligned lanes, bit K = lane K
+=========  ===============  ====  =====  =======  ============================================
+
+Reserved bits of RW registers read 0.
+
+9 Where requests meet
+=====================
+
+The outcome wherever two requests can meet on one address or resource is given
+in the following table.
+
+=================================================  =============================================
+Case                                               Outcome
+=================================================  =============================================
+Events of several lanes for one word, one cycle    merged, every event counted
+Old-set and new-set events for one word at a swap  each counted in its own frame
+Event for a bin at 65535                           bin stays 65535
+Update and scan on one memory                      never: updates go to the open set only, and the
+                                                   closed set drains before cycle 64
+Scan read and clear of one address                 the clear follows the read by two cycles
+Marker reaching a head in the decision cycle       belongs to the next window
+Lane reset while its marker is held                marker discarded, not counted
+Two commits while the handshake is busy            the later set is sent, the earlier is never
+Commit in the middle of a frame                    used from the next opening marker
+Set reaching the core in a release cycle           used from the following opening marker
+Ring read of a two-byte status value               bytes may come from two status copies
+Ring reset during a transfer                       the core takes the whole set or none of it
+=================================================  =============================================

@@ -1,0 +1,311 @@
+.. ===========================================================================
+.. specification.rst : design specification of peebles_hist
+.. ===========================================================================
+
+############################
+peebles_hist specification
+############################
+
+1 Design
+========
+
+peebles_hist is the photon-timing histogrammer of a dual-wavelength
+bathymetric lidar receiver. Four 8b/10b lanes from the SPAD front-end PHYs
+enter on the west edge. Their events are range-gated, steered by pulse tag to
+the 1064 nm or the 532 nm histogram, and counted by read-modify-write into
+eight 512x32 SRAM banks that are ping-ponged per frame. At each frame marker
+the closed set is scanned at P bins per core cycle. The scan sends the raw
+histograms out on the east edge, feeds a 12-tap matched filter, and clears the
+bins behind the read. The filtered 1064 nm waveform gives the noise floor and
+the water surface. The filtered 532 nm waveform is stored in two more 512x32
+SRAMs and searched for the seabed around the tracked depth. One result record
+follows the raw histograms.
+
+The block is implemented flat in sky130hd as one hardened level,
+``peebles_hist``, with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+(683.1 x 416.54 um, port 0 read/write, port 1 read). One level is used because
+the design fits one sign-off run on the 48 GB build machine and no unit is
+repeated often enough to pay for the abstracts and budgets of a partition.
+
+What is seen at the ports and through the registers is specified in the
+interface document (peebles_hist interface). This document gives the
+structure, the clocking, the floorplan and the budgets behind it.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has six mutually asynchronous clocks, each named after its source
+port, as the following table shows.
+
+===============  ===========  ============  ===========  ===================
+Clock            Pin edge     Function      Shift        Setup uncertainty
+===============  ===========  ============  ===========  ===================
+core_clk         north        9.259 ns      40 ns        0.28 ns
+lane0_clk..3     west         16.0 ns       40 ns        0.48 ns
+ring_clk         north        40 ns         40 ns        1.2 ns
+===============  ===========  ============  ===========  ===================
+
+Hold uncertainty is 50 ps on every clock. The lane clocks enter on the west
+edge inside their lanes' pin groups because each is recovered by its PHY and
+the lane data is timed against it at the pin.
+
+2.2 Modes
+---------
+
+There are two modes. In ``func`` scan_en and scan_mode are 0. In ``shift``
+both are 1 and every clock runs at 25 MHz. Clock gates are
+sky130_fd_sc_hd__sdlclkp cells whose SCE input is scan_en, so every gated
+register shifts.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset pin on the north edge, asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. In scan mode the synchronizers are bypassed, so the pins control the
+resets directly. The behaviour of each reset alone is part of the interface
+(peebles_hist interface, section 7). Two derived resets are needed for it:
+
+- The core reset pin also resets the write half of each elastic buffer,
+  through a reset synchronizer in the lane's domain.
+- The ring's transfer register is reset only when both the ring and the core
+  reset pins are low, through a ring-domain reset synchronizer of their OR.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The units are listed in the following table, with their instances and clock
+domains. Each is one module in a file of its own. SRAMs, clock gates,
+synchronizers and reset synchronizers sit behind wrappers.
+
+=================  ======================  ======  ===============================================
+Unit               Instances               Domain  Function
+=================  ======================  ======  ===============================================
+lane_receiver      u_lane0..3              laneK   aligner, decoder and elastic buffer of one lane
+lane_align         u_laneK.u_align         laneK   K28.5 search over the bit stream, barrel shift
+lane_decode        u_laneK.u_decode        laneK   two 8b/10b decoders, disparity, event assembly
+elastic_buffer     u_laneK.u_buffer        both    8-entry dual-clock FIFO, Gray pointers
+lane_deskew        u_deskew                core    16-entry FIFO per lane, marker window
+event_steer        u_steer0..3             core    range gate, tag map, bin and set bit
+rmw_crossbar       u_crossbar              core    per-lane queues, per-bank round robin, merge
+bank_update        u_bank_1064_0..u_bank_532_1  core  read-modify-write, forwarding, scan and clear
+frame_control      u_frame                 core    swap, schedule, clear, configuration copies
+matched_filter     u_filter                core    12-tap FIR, P outputs per cycle
+surface_detect     u_surface               core    noise floors, 1064 nm surface
+seabed_search      u_seabed                core    532 nm waveform store, search, tracker
+output_format      u_output                core    raw words and the record
+config_ring        u_ring                  both    register ring, commit, handshakes
+status_counters    u_status                core    saturating error and frame counters
+=================  ======================  ======  ===============================================
+
+3.2 Event path
+--------------
+
+Events are assembled from two lane words in the lane domain, so the elastic
+buffer and the deskew carry whole events and markers, and an event leaves the
+deskew in one cycle. Counted from that cycle *d*, the stages are given in the
+following table.
+
+=======  ============================================================
+Cycle    Stage
+=======  ============================================================
+d        deskew output register
+d+1      steering register (bin, wavelength, set)
+d+2      per-lane queue
+d+3      arbitration and merge, update register per bank
+d+4      transport register at the bank
+d+5      port-1 read address register
+d+6      macro read (data after the falling edge), forwarding match
+d+7      read register, one-hot select, saturating add, port-0 write
+=======  ============================================================
+
+The bank write is presented in cycle d+7, against the limit of 10 cycles. The
+macro samples port 1 at the rising edge and delivers data after the falling
+edge, and it writes port 0 at the falling edge after the sampling edge. So a
+read of the same word sampled one or two cycles after an update's read misses
+that update's write, and the update pipeline forwards the results of the two
+updates ahead. The matches are computed in cycle d+6, when all three
+addresses are known, and registered as a one-hot select, so only the select
+and the add remain in the write cycle. The merge and forwarding keys are the
+set bit and the word address.
+
+3.3 Throughput
+--------------
+
+A lane delivers at most one event every two lane cycles, so four lanes give
+4 x 31.25 = 125 M events/s, or 1.157 events per core cycle at 108 MHz. Bin
+*b* goes to bank b[1] of its wavelength at address b[10:2], in half b[0].
+With returns spread over at least eight bins, each word holds at most two of a
+return's bins and each bank sees about 0.58 updates per cycle against its
+capacity of one. A queue of 8 events per lane covers the bursts, and lanes
+whose heads target one word are merged into one update.
+
+3.4 Deskew sizes
+----------------
+
+The deskew must absorb 12 lane cycles (192 ns, 20.7 core cycles) of skew
+between the lanes' markers. With up to 3 core cycles of spread from the
+pointer synchronizers, the window is 24 core cycles. A lane holding its
+marker for the whole window receives at most 24 x 62.5 / 108 = 13.9 lane
+words, so at most 7 events and the marker, and its 16-entry deskew FIFO does
+not fill. The elastic buffer of 8 entries covers the pointer round trip of
+about two lane cycles and three core cycles.
+
+4 Frame schedule
+================
+
+The frame schedule is fixed from the release cycle of the window that closes
+the frame, and is given with P in the interface (section 5). The drain bound
+sets the scan start. At the swap at most 4 lanes x 8 queued events are still
+bound for the closed set, and with round-robin arbitration they are written
+within 32 + 7 = 39 cycles, so the scan of the closed set starts at a fixed
+R = 64. P is 1, 2 or 4 because the pair of banks of a wavelength delivers four
+bins per address. The minimum frame length of 4096/P + 1024 cycles leaves
+room for both scans, the search and the record before the next swap.
+
+5 Crossings
+===========
+
+Every crossing uses a scheme of the lecture on multiple clock domains: Gray
+pointers, multi-flop synchronizers and a request/acknowledge handshake. Each
+is bounded by set_max_delay -ignore_clock_latency of 6 ns with a false path for
+hold, and no clock groups, as the following table shows.
+
+================================  ===========================================  =======
+Crossing                          Scheme                                       Bound
+================================  ===========================================  =======
+laneK to core, write pointer      Gray, two-flop synchronizer                  6 ns
+core to laneK, read pointer       Gray, two-flop synchronizer                  6 ns
+laneK to core, buffer entries     qualified by the synchronized write pointer  6 ns
+laneK reset to core               two-flop synchronizer of the lane reset      6 ns
+ring to core, configuration       request synchronized, transfer register      6 ns
+core to ring, status and request  same handshake, the other way                6 ns
+reset pins                        reset synchronizer per domain                6 ns
+================================  ===========================================  =======
+
+Each of the eight Gray buses must arrive with a spread of at most 1.5 ns across
+its bits and within 6 ns from launch to capture. The pointer registers and the
+synchronizers of one elastic buffer are placed within about 150 um of each
+other in the lane strip.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle 1.5:1 wide, under 7 mm2, at 56% utilization. The budget
+is worked back from that limit. A die of 3,230 x 2,153 um (6.95 mm2) with a
+5 um core margin gives a core of 3,220 x 2,143 um (6.90 mm2), which holds
+3.864 mm2 at 56%. The ten macros take 2.845 mm2 and the tap cells about
+0.062 mm2, which leaves 0.95 mm2 for standard cells at the floorplan, scan
+flops and the register-keep setting included. This budget fixes P.
+Utilization is standard-cell area (taps included, fill excluded) plus macro
+area, over core area.
+
+6.2 Regions
+-----------
+
+The data flow runs west to east. The regions are given in the following
+table, with x from the core's west edge.
+
+==================  ============  ====================================================
+Region              x (um)        Contents
+==================  ============  ====================================================
+Lane strip          0-300         lane receivers in PHY order, elastic buffers,
+                                  deskew, steering and queues at the strip's east side
+Channel             300-360       write ports of the 1064 nm column
+1064 nm column      360-1,043     four bank macros
+Channel             1,043-1,163   port-1 addresses of the 1064 nm column, write
+                                  ports of the 532 nm column
+532 nm column       1,163-1,846   four bank macros
+Channel             1,846-1,926   port-1 addresses of the 532 nm column, readout
+Filter              1,926-2,386   matched filter, full height
+Channel             2,386-2,446   west side of the waveform pair
+East                2,446-3,220   waveform pair in the north half, surface, seabed
+                                  search and tracker in the south half, output
+                                  register at the east edge
+==================  ============  ====================================================
+
+Each column stacks four macros with about 95 um between them and at the core
+edges. The two macros of one logical bank form a pair, stacked R0 below and
+MX above, so that both macros' read data and port-1 clock face the pair's
+inner channel. Macros sit on the placement grid with a halo, only R0 and MX
+are used, and slivers too narrow for tap cells are blocked. The macro plan is
+a script that finds the macros by query and places them from these rules.
+
+6.3 Pins
+--------
+
+The lanes are on the west edge in PHY order, lane 0 at the north end, each
+lane's clock inside its group. The output is on the middle third of the east
+edge. Clocks, ring, resets and scan are on the north edge, with core_clk at
+its middle.
+
+6.4 Power
+---------
+
+The grid uses met1 rails, met4 vertical and met5 horizontal straps, with met5
+straps across every macro tied to its met4 rings. Signals route on met1 to
+met4. Static IR drop must stay within 2.5% per rail, taking 5 mW per SRAM.
+
+7 Clock trees
+=============
+
+The core tree is rooted at core_clk in the middle of the north edge and
+reaches the lane strip, the 20 macro clock pins and the filter with a skew of
+at most 0.6 ns and an insertion delay of at most 4.5 ns. The farthest sinks,
+at the south corners, are about 3.7 mm of wire from the pin, so the trunk runs
+on met3 and met4 with a wide rule. Each lane tree stays in its lane's band
+with a skew of at most 0.5 ns and an insertion delay of at most 3.5 ns. Because
+the lane inputs are timed from laneK_clk at the pin, the lane tree's insertion
+delay appears as hold margin taken from the input, and it is covered by delay
+cells on the inputs.
+
+8 Budgets
+=========
+
+The paths that set the timing are budgeted at ss, 1.60 V, 100 C, with 5% OCV,
+a 10% derate on the typical-only SRAM model and the setup uncertainty. The
+bank update is the path that the requirements name as a risk, and its budget
+is given in the following table.
+
+===============================================  ======
+Term                                             ns
+===============================================  ======
+Read register clock to output (scan flop, 20 fF)  0.95
+Registered one-hot forwarding select (AO222)      0.60
+16-bit saturating add of 0 to 4                   2.50
+Wire to din0 around the macro's west end, 1.1 mm  1.20
+din0 setup, derated                               0.11
+OCV, 5% of the path                               0.27
+Skew from the read register to clk0               0.60
+Setup uncertainty                                 0.28
+Total, against 9.259                              6.51
+===============================================  ======
+
+The port-1 read delivers data after the falling edge, so the read register
+has half a cycle (4.63 ns) for the macro's output delay, wire, setup and
+uncertainty. The filter takes two pipeline stages per 16 x 8 product and two
+per adder tree. A transport register is placed on every path of more than
+about 1.5 mm, from the lane strip to the far bank column and from the bank
+array to the filter and output.
+
+9 Verification
+==============
+
+The interface document and the reference model (model/peebles_model.py) came
+before the RTL. The update pipeline and the frame protocol are model-checked
+in Murphi (see the model checking section). The top-level testbench is written
+from the interface document, drives the lanes and the ring from generated
+cases and checks every output word and ring byte against the reference model.
+Its runs print the figures that the limits hold as goals: events per 1,000
+core cycles and events lost in the sustained workload, the event latency, the
+first-word latency (which must not vary between frames) and the deskew skew
+absorbed.
