@@ -1,0 +1,51 @@
+// ==========================================================================
+// event_steer.sv : range gate and tag map of one lane
+// ==========================================================================
+
+module event_steer (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic        event_valid,
+  input  logic [31:0] event_data,
+
+  input  logic [15:0] gate_start,
+  input  logic [7:0]  tag_map,
+  input  logic        active_set,
+  input  logic        frame_open,
+
+  output logic        steer_valid,
+  output logic        steer_wavelength,
+  output logic [10:0] steer_bin,
+  output logic        steer_set
+);
+
+  logic [16:0] offset;
+  logic        in_gate;
+  logic [1:0]  destination;
+  logic        kept;
+
+  // range gate, no wrap-around
+  assign offset  = {1'b0, event_data[15:0]} - {1'b0, gate_start};
+  assign in_gate = ~offset[16] & (offset[15:11] == 5'd0);
+
+  // tag map: 01 is 1064 nm, 10 is 532 nm, 00 and 11 discard
+  assign destination = tag_map[{event_data[17:16], 1'b0} +: 2];
+
+  assign kept = event_valid & frame_open & in_gate & (destination[0] ^ destination[1]);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      steer_valid <= 1'b0;
+    end else begin
+      steer_valid <= kept;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    steer_wavelength <= destination[1];
+    steer_bin        <= offset[10:0];
+    steer_set        <= active_set;
+  end
+
+endmodule
