@@ -1,0 +1,370 @@
+# ============================================================================
+# test_model.py : checks of the reference model on worked examples
+# ============================================================================
+
+import dataclasses
+import os
+import sys
+
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import encoding  # noqa: E402
+import peebles_model as model  # noqa: E402
+from peebles_model import Entry, KIND_EVENT, KIND_MARKER  # noqa: E402
+
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+def bits(symbol):
+    return "".join(str((symbol >> k) & 1) for k in range(10))
+
+
+def word(first, second):
+    return first | (second << 10)
+
+
+def stimulus(p=4, run_cycles=12000, ring_in=None, resets=None):
+    release = 102000
+    if resets is None:
+        resets = [(0, pin, 0) for pin in model.RESET_PINS] + [(release, pin, 1) for pin in model.RESET_PINS]
+    words = run_cycles * model.CORE_PERIOD_PS // model.LANE_PERIOD_PS + 8
+    return model.Stimulus(lane_words=[[0] * words for _ in range(model.LANES)], ring_in=ring_in or [],
+                          resets=resets, run_ps=run_cycles * model.CORE_PERIOD_PS, p=p)
+
+
+def run_core(entries, p=4, config=None, run_cycles=12000):
+    """Core alone, at the nominal corner, with a set taken at 2 us."""
+    test_stimulus = stimulus(p, run_cycles)
+    corner = model.corners(5)[0]
+    deliveries = [(2000000, config or model.Config.defaults())]
+    core = model.Core(test_stimulus, corner, entries, deliveries)
+    return core, core.run()
+
+
+def markers(*indices_by_lane):
+    return [[Entry(KIND_MARKER, index) for index in indices] for indices in indices_by_lane]
+
+
+def with_events(entries, lane, events):
+    entries[lane] = sorted(entries[lane] + [Entry(KIND_EVENT, index, value) for index, value in events],
+                           key=lambda entry: entry.word)
+    return entries
+
+
+def raw_bin(words, frame, wavelength, bin_index):
+    frame_words = [w for w in words if w.frame == frame and w.index < 1024]
+    value = frame_words[wavelength * 512 + bin_index // 4].value
+    return (value >> (16 * (bin_index % 4))) & 0xFFFF
+
+
+# ============================================================================
+# Line code
+# ============================================================================
+
+def test_known_symbols():
+    assert bits(encoding.encode_symbol(encoding.K28_5, True, encoding.MINUS)[0]) == "0011111010"
+    assert bits(encoding.encode_symbol(encoding.K28_5, True, encoding.PLUS)[0]) == "1100000101"
+    assert bits(encoding.encode_symbol(0xB5, False, encoding.MINUS)[0]) == "1010101010"
+    assert bits(encoding.encode_symbol(0xF1, False, encoding.MINUS)[0]) == "1000110111"
+    assert bits(encoding.encode_symbol(0xF1, False, encoding.PLUS)[0]) == "1000110001"
+    assert bits(encoding.encode_symbol(0xEB, False, encoding.PLUS)[0]) == "1101001000"
+
+
+def test_every_data_symbol_decodes():
+    for rd in (encoding.MINUS, encoding.PLUS):
+        for value in range(256):
+            symbol, _ = encoding.encode_symbol(value, False, rd)
+            assert encoding.decode_symbol(symbol, rd) == (value, False, None)
+
+
+def test_lane_words_to_entries():
+    encoder = encoding.Encoder()
+
+    def idle():
+        return word(encoder.control(encoding.K28_5), encoder.data(encoding.D16_2))
+
+    def data(low, high):
+        return word(encoder.data(low), encoder.data(high))
+
+    words = [idle(), idle(), data(0x34, 0x12), data(0x56, 0x78), idle(), data(0x01, 0x02), idle(),
+             word(encoder.control(encoding.K28_5), encoder.control(encoding.K28_0)), idle(), idle()]
+    entries = model.receive_lane(words, model.Clock(16000, 0), [], 0, model.HYPOTHESES[0])
+    kinds = [(entry.kind, entry.word, entry.value) for entry in entries]
+    assert kinds == [("event", 3, 0x78561234), ("code_error", 6, 0), ("marker", 7, 0)]
+
+
+def test_aligner_finds_any_offset():
+    encoder = encoding.Encoder()
+    stream = ""
+    for n in range(12):
+        if n == 6:
+            symbols = (encoder.data(0xCD), encoder.data(0xAB))
+        elif n == 7:
+            symbols = (encoder.data(0x01), encoder.data(0x00))
+        else:
+            symbols = (encoder.control(encoding.K28_5), encoder.data(encoding.D16_2))
+        stream += bits(symbols[0]) + bits(symbols[1])
+    for offset in (1, 9, 13, 19):
+        words = [int(stream[20 * i + offset:20 * i + offset + 20][::-1], 2) for i in range(11)]
+        entries = model.receive_lane(words, model.Clock(16000, 0), [], 0, model.HYPOTHESES[0])
+        assert [(e.kind, e.value) for e in entries] == [("event", 0x0001ABCD)]
+
+
+# ============================================================================
+# Steering, filter and processing
+# ============================================================================
+
+def test_gate_edges():
+    config = dataclasses.replace(model.Config.defaults(), gate_start=1000)
+    assert model.steer(999, config) is None
+    assert model.steer(1000, config) == (model.WAVELENGTH_1064, 0)
+    assert model.steer(1000 + 2047, config) == (model.WAVELENGTH_1064, 2047)
+    assert model.steer(1000 + 2048, config) is None
+    high = dataclasses.replace(config, gate_start=65535)
+    assert model.steer(65535, high) == (model.WAVELENGTH_1064, 0)
+    assert model.steer(0, high) is None
+
+
+def test_tag_map():
+    config = model.Config.defaults()
+    assert model.steer(5 | (1 << 16), config) == (model.WAVELENGTH_532, 5)
+    assert model.steer(5 | (2 << 16), config) is None
+    assert model.steer(5 | (3 << 16), config) is None
+    swapped = dataclasses.replace(config, tag_map=0x16)
+    assert model.steer(5, swapped) == (model.WAVELENGTH_532, 5)
+    assert model.steer(5 | (2 << 16), swapped) == (model.WAVELENGTH_1064, 5)
+
+
+def test_filter_worked_example():
+    histogram = [0] * model.BINS
+    histogram[10], histogram[11], histogram[12] = 4, 6, 2
+    histogram[2047] = 9
+    taps = [1, 2, -1] + [0] * 9
+    filtered = model.matched_filter(histogram, taps, 1)
+    assert filtered[8:14] == [0, 1, 7, 5, 1, 0]
+    assert filtered[2046] == 9
+    assert filtered[2047] == 4
+
+
+def test_filter_clamps():
+    histogram = [0] * model.BINS
+    histogram[5] = 65535
+    filtered = model.matched_filter(histogram, [127, 0, -128] + [0] * 9, 0)
+    assert filtered[5] == 65535
+    assert filtered[3] == 0
+
+
+def test_noise_window_clipped():
+    filtered = [0] * model.BINS
+    for b in range(2040, 2048):
+        filtered[b] = 8
+    assert model.noise_floor(filtered, 2040, 4) == 4
+    assert model.noise_floor(filtered, 1024, 12) == 64 // 1024
+
+
+def processing_config():
+    gains = [16] * 16
+    gains[3] = 64
+    return dataclasses.replace(model.Config.defaults(), gains=tuple(gains))
+
+
+def test_first_frame_finds_seabed():
+    config = processing_config()
+    hist_1064 = [0] * model.BINS
+    hist_1064[100] = hist_1064[101] = 50
+    hist_532 = [0] * model.BINS
+    hist_532[260] = 41
+    hist_532[600] = 30
+    result = model.process(hist_1064, hist_532, config, 0xFFFF, model.Tracker())
+    assert (result.surface_bin, result.surface_peak, result.surface_valid) == (100, 50, True)
+    assert (result.window_low, result.window_high) == (101, 2047)
+    assert (result.seabed_bin, result.seabed_peak, result.seabed_valid) == (600, 120, True)
+    assert result.slant == 500
+    assert (result.tracker.x, result.tracker.v, result.tracker.valid) == (128000, 0, True)
+    assert result.depth == 7999
+
+
+def test_tracker_update():
+    config = processing_config()
+    hist_1064 = [0] * model.BINS
+    hist_1064[100] = 50
+    hist_532 = [0] * model.BINS
+    hist_532[610] = 25
+    hist_532[300] = 90
+    tracker = model.Tracker(x=128000, v=0, valid=True)
+    result = model.process(hist_1064, hist_532, config, 0xFFFF, tracker)
+    assert (result.window_low, result.window_high) == (536, 664)
+    assert (result.seabed_bin, result.seabed_peak) == (610, 100)
+    assert (result.tracker.x, result.tracker.v) == (129280, 320)
+
+
+def test_tracker_rounds_down():
+    hist_1064 = [0] * model.BINS
+    hist_1064[100] = 50
+    hist_532 = [0] * model.BINS
+    hist_532[200] = 40
+    tracker = model.Tracker(x=25603, v=0, valid=True)
+    result = model.process(hist_1064, hist_532, model.Config.defaults(), 0xFFFF, tracker)
+    assert result.slant == 100
+    assert (result.tracker.x, result.tracker.v) == (25601, -1)
+
+
+def test_track_lost_after_eight_misses():
+    hist_1064 = [0] * model.BINS
+    hist_1064[100] = 50
+    empty = [0] * model.BINS
+    tracker = model.Tracker(x=25600, v=256, valid=True)
+    for miss in range(1, 9):
+        result = model.process(hist_1064, empty, model.Config.defaults(), 0xFFFF, tracker)
+        tracker = result.tracker
+        assert tracker.valid == (miss < 8)
+    assert tracker.x == 25600 + 8 * 256
+
+
+def test_record_layout():
+    config = dataclasses.replace(processing_config(), gate_start=0x1234)
+    hist_1064 = [0] * model.BINS
+    hist_1064[100] = hist_1064[101] = 50
+    hist_532 = [0] * model.BINS
+    hist_532[600] = 30
+    result = model.process(hist_1064, hist_532, config, 0xF747, model.Tracker())
+    words = model.record_words(7, config, 0xF747, 0b1011, result)
+    assert words[0] == 7 | (0x1234 << 16) | (0b1011 << 32) | (0b111 << 36) | (0xF747 << 48)
+    assert words[1] == 0 | (0 << 16) | (100 << 32) | (50 << 48)
+    assert words[2] == 600 | (120 << 16) | (500 << 32) | (((128000 * 0xF747) >> 20) << 48)
+    assert words[3] == 128000 | (0 << 24) | (101 << 48)
+
+
+# ============================================================================
+# Deskew and frames
+# ============================================================================
+
+def test_window_decisions():
+    entries = markers([700, 2200, 3700], [703, 2200, 2700, 3700 + 18], [706], [710, 2200])
+    core, result = run_core(entries)
+    decisions = [(accepted, holding, active) for _, _, accepted, holding, active in result.windows]
+    assert decisions == [
+        (True, (0, 1, 2, 3), ()),
+        (True, (0, 1, 3), (0, 1, 2, 3)),
+        (False, (1,), (0, 1, 3)),
+        (False, (0,), (0, 1, 3)),
+        (False, (1,), (0, 1, 3)),
+    ]
+    assert core.misalign == [0, 0, 1, 0]
+    assert core.marker_rejects == [1, 2, 0, 0]
+    assert core.aligned == [True, True, False, True]
+
+
+def test_half_of_the_lanes_is_not_enough():
+    entries = markers([700, 2200], [700, 2200], [700], [700])
+    core, result = run_core(entries)
+    assert [accepted for _, _, accepted, _, _ in result.windows] == [True, False]
+    assert core.marker_rejects == [1, 1, 0, 0]
+    assert core.aligned == [True] * 4
+
+
+def test_window_is_24_cycles():
+    _, result = run_core(markers([700], [700 + 13], [], []))
+    assert [holding for _, _, _, holding, _ in result.windows] == [(0, 1)]
+    _, result = run_core(markers([700], [700 + 15], [], []))
+    assert [holding for _, _, _, holding, _ in result.windows] == [(0,), (1,)]
+    start, decision, _, _, _ = result.windows[0]
+    assert decision == start + 24
+
+
+def test_frames_follow_lane_order_at_swap():
+    entries = markers(*[[700, 2200, 3700]] * 4)
+    entries = with_events(entries, 0, [(2198, 40)])
+    entries = with_events(entries, 1, [(2201, 40), (2203, 40)])
+    entries = with_events(entries, 2, [(2199, 41 | (1 << 16))])
+    core, result = run_core(entries)
+    assert raw_bin(result.words, 0, 0, 40) == 1
+    assert raw_bin(result.words, 1, 0, 40) == 2
+    assert raw_bin(result.words, 0, 1, 41) == 1
+
+
+def test_bin_saturates():
+    per_lane = 16385
+    entries = markers(*[[700, 700 + 2 * per_lane + 4, 700 + 2 * per_lane + 1504]] * 4)
+    for lane in range(model.LANES):
+        entries = with_events(entries, lane, [(702 + 2 * n, 5) for n in range(per_lane)])
+    _, result = run_core(entries, run_cycles=62000)
+    assert raw_bin(result.words, 0, 0, 5) == 65535
+
+
+def test_early_window_is_ignored():
+    entries = markers(*[[700, 700 + 1000, 700 + 1500]] * 4)
+    core, result = run_core(entries)
+    assert len(result.early_windows) == 1
+    assert core.frame_errors == 1
+    assert [info.number for info in result.frames] == [0]
+
+
+def test_schedule_at_two_bins_per_cycle():
+    """At P = 2 a window 2,600 cycles after the release is early, and raw words come every 2 cycles."""
+    spacing = 1503
+    indices = [700, 700 + spacing, 700 + 2 * spacing]
+    _, four = run_core(markers(*[indices] * 4), p=4, run_cycles=14000)
+    assert len(four.frames) == 2 and not four.early_windows
+    _, two = run_core(markers(*[indices] * 4), p=2, run_cycles=14000)
+    assert len(two.frames) == 1 and len(two.early_windows) == 1
+    release = two.frames[0].release
+    cycles = [w.cycle - release for w in two.words]
+    assert cycles[:3] == [68, 70, 72]
+    assert cycles[1023] == 68 + 2 * 1023
+    assert cycles[1024:] == [2752, 2753, 2754, 2755]
+    assert model.minimum_frame(2) == 3072
+
+
+# ============================================================================
+# Register ring
+# ============================================================================
+
+def ring_run(entries, core_runs=((0, 200000),), copies=()):
+    test_stimulus = stimulus(run_cycles=400, ring_in=entries)
+    corner = model.corners(5)[0]
+    return model.run_ring(test_stimulus, corner, list(core_runs), list(copies), strict=False)
+
+
+def packets(*triples):
+    entries = [(0, 0)] * 20
+    for triple in triples:
+        entries += [(1, byte) for byte in triple] + [(0, 0)]
+    return entries
+
+
+def test_ring_passes_and_serves():
+    result = ring_run(packets((0x83, 0x10, 0x55), (0xC0, 0x12, 0x66), (0x00, 0x00, 0x00)))
+    assert [byte for _, byte in result.out] == [0x82, 0x10, 0x55, 0xC0, 0x12, 0x66, 0x40, 0x00, 0x91]
+    assert [edge for edge, _ in result.out][:3] == [21, 22, 23]
+
+
+def test_ring_reserved_bits_and_commit():
+    result = ring_run(packets((0x80, 0x13, 0xFF), (0x00, 0x13, 0x00), (0x80, 0x01, 0x01)))
+    assert result.out[5][1] == 0x0F
+    assert result.deliveries[-1][1].filter_shift == 0x0F
+
+
+def test_pending_commit_keeps_its_set():
+    """A commit made while the core is in reset is sent whole, without later writes."""
+    entries = packets((0x80, 0x10, 0x21), (0x80, 0x01, 0x01), (0x80, 0x10, 0x99))
+    result = ring_run(entries, core_runs=[(0, 2000000)])
+    assert [config.gate_start for _, config in result.deliveries] == [0x21]
+
+
+def test_latency_case_at_two_bins_per_cycle():
+    """The latency case's 2,432-cycle frames are too short at P = 2, so every other window is early."""
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "latency")
+    case_stimulus, _ = model.read_case(folder)
+    case_stimulus.p = 2
+    outcome = model.run_corner(case_stimulus, model.corners(case_stimulus.lane_extra_max)[0])
+    releases = [decision for _, decision, accepted, _, _ in outcome.core.windows if accepted]
+    assert outcome.core.early_windows == [releases[1]]
+    assert [info.release for info in outcome.core.frames] == [releases[2]]
+    release = releases[2]
+    cycles = [w.cycle - release for w in outcome.core.words]
+    assert cycles[:1024] == [68 + 2 * n for n in range(1024)]
+    assert cycles[1024:] == [model.record_cycle(2) + n for n in range(4)]
