@@ -269,7 +269,7 @@ bin, 24-bit two's complement. With *p* = *x* + *v*:
 - The seabed is the first bin *m_bin* at which g is greatest, with peak
   g[m_bin]. It is valid if the surface is valid, the window is not empty and
   the peak is greater than noise_532 + SEABED_MARGIN. With an empty window,
-  m_bin and the peak are 0.
+  m_bin, the peak and the window's low end in the record are 0.
 
 The slant depth measurement is *m* = *m_bin* - *s* bins. The tracker then
 updates, with ALPHA and BETA unsigned 8-bit:
@@ -283,9 +283,14 @@ no                     yes          x = p, v unchanged (coast)
 no                     no           nothing
 =====================  ===========  ====================================================
 
-After 8 frames in a row without a valid seabed, the track becomes invalid. The
+A frame without a valid seabed is a miss. At the eighth miss in a row the
+position still coasts, and the track then becomes invalid. The record keeps
+the last position and velocity. The
 vertical depth is z = (max(x, 0) * COSINE) >> 20, in 1/16 bin, where COSINE
-is the one latched at the frame's closing marker.
+is the one latched at the frame's closing marker. The values p, x and v are
+24-bit two's complement and wrap, and z is the low 16 bits of the shifted
+product. Neither limit is reached while the depth stays inside the 2,048
+bins.
 
 6.3 Settings of a frame
 -----------------------
@@ -309,7 +314,7 @@ Word     Bits     Field
 =======  =======  ==========================================================
 0        [15:0]   frame number, from 0 for the first frame after a core reset
 0        [31:16]  GATE_START of the frame
-0        [35:32]  aligned lanes at the frame's opening marker (bit K = lane K)
+0        [35:32]  lanes released by the frame's opening window (bit K = lane K)
 0        [36]     surface valid
 0        [37]     seabed valid
 0        [38]     track valid, after the update
