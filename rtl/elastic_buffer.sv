@@ -19,9 +19,9 @@ module elastic_buffer (
   output logic [31:0] entry_data
 );
 
-  // Gray pointers and two-flop synchronizers as in the lecture on multiple
-  // clock domains. The lane reset does not reach this module, so the core
-  // never sees the write pointer jump.
+  // Gray pointers and two-flop synchronizers follow the lecture "Multiple
+  // clock domains". The lane reset does not reach this module, because the
+  // core must never see the write pointer jump.
 
   // ==========================================================================
   // Write half, lane clock
@@ -46,7 +46,7 @@ module elastic_buffer (
 
   logic [3:0] read_gray;
   logic [3:0] read_gray_lane;
-  logic [3:0] write_binary;
+  logic [2:0] write_address;
   logic [3:0] write_binary_next;
   logic [3:0] write_gray;
   logic       buffer_full;
@@ -63,17 +63,18 @@ module elastic_buffer (
     .data_out (read_gray_lane)
   );
 
+  // The top bit of a Gray count equals the binary one
   assign buffer_full       = write_gray == {~read_gray_lane[3:2], read_gray_lane[1:0]};
   assign write_accept      = write_valid & !buffer_full;
-  assign write_binary_next = write_binary + 4'(write_accept);
+  assign write_binary_next = {write_gray[3], write_address} + 4'(write_accept);
 
   always_ff @(posedge lane_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
-      write_binary <= 4'd0;
-      write_gray   <= 4'd0;
+      write_address <= 3'd0;
+      write_gray    <= 4'd0;
     end else begin
-      write_binary <= write_binary_next;
-      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+      write_address <= write_binary_next[2:0];
+      write_gray    <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
@@ -97,7 +98,7 @@ module elastic_buffer (
 
     clock_gate u_gate (
       .clock       (lane_clock),
-      .enable      (write_accept & (write_binary[2:0] == 3'(index))),
+      .enable      (write_accept & (write_address == 3'(index))),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
@@ -116,7 +117,7 @@ module elastic_buffer (
   // --------------------------------------------------------------------------
 
   logic [3:0] write_gray_core;
-  logic [3:0] read_binary;
+  logic [2:0] read_address;
   logic [3:0] read_binary_next;
   logic       buffer_empty;
   logic       load_entry;
@@ -133,17 +134,17 @@ module elastic_buffer (
 
   assign buffer_empty     = read_gray == write_gray_core;
   assign load_entry       = !buffer_empty & (!entry_valid | read_enable);
-  assign read_binary_next = read_binary + 4'(load_entry);
+  assign read_binary_next = {read_gray[3], read_address} + 4'(load_entry);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      read_binary <= 4'd0;
-      read_gray   <= 4'd0;
-      entry_valid <= 1'b0;
+      read_address <= 3'd0;
+      read_gray    <= 4'd0;
+      entry_valid  <= 1'b0;
     end else begin
-      read_binary <= read_binary_next;
-      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
-      entry_valid <= load_entry | (entry_valid & !read_enable);
+      read_address <= read_binary_next[2:0];
+      read_gray    <= read_binary_next ^ (read_binary_next >> 1);
+      entry_valid  <= load_entry | (entry_valid & !read_enable);
     end
   end
 
@@ -163,7 +164,7 @@ module elastic_buffer (
   );
 
   always_ff @(posedge output_clock) begin
-    {entry_kind, entry_lost, entry_data} <= entries[read_binary[2:0]];
+    {entry_kind, entry_lost, entry_data} <= entries[read_address];
   end
 
 endmodule

@@ -170,8 +170,7 @@ module lane_deskew (
   assign active_count = count_lanes(active);
   assign agree_count  = count_lanes(active & holding);
 
-  // With no aligned lane any marker is accepted, else a majority of the
-  // aligned lanes must hold one
+  // Any marker with no aligned lane, else a majority of the aligned lanes
   assign accept      = (active == 4'd0) ? (holding != 4'd0) : ({agree_count, 1'b0} > {1'b0, active_count});
   assign release_now = window_closing & accept;
   assign reject_now  = window_closing & !accept;
