@@ -105,7 +105,7 @@ Bits       Field       Use
 =========  ==========  ======================================================
 [15:0]     timestamp   arrival time in 250 ps bins after the laser pulse
 [17:16]    tag         pulse tag, mapped to a wavelength by TAG_MAP
-[31:18]    pixel       SPAD pixel index, carried but not used
+[31:18]    pixel       SPAD pixel index, not used and not kept
 =========  ==========  ======================================================
 
 2.4 Elastic buffer and overflow
@@ -116,7 +116,8 @@ through an 8-entry dual-clock FIFO. A lane writes at most one entry per
 laneK_clk cycle and the core reads up to one per core_clk cycle, so the FIFO
 fills only while the deskew holds the lane (section 3). An entry that finds
 the FIFO full is lost, and the next entry written carries a loss flag that
-adds one to the lane's DROPS counter.
+adds one to the lane's DROPS counter. A run of entries lost in a row therefore
+counts as one.
 
 3 Deskew and frame markers
 ==========================
@@ -156,8 +157,9 @@ marker inside an accepted window, a leading or lagging lane joins the window
 that the others open, and one false or late marker costs only its own lane.
 With no lane aligned, the first marker of any lane opens a window. The window
 absorbs 24 core cycles (12.9 laneK_clk cycles at the nominal clocks) between
-the first and the last marker of a frame, against the 12 laneK_clk cycles of
-inter-lane skew that the block must absorb.
+the first and the last marker of a frame reaching the deskew. Skew between
+lanes is measured as the time between the markers' last bits at the pins, and
+the block absorbs 12 laneK_clk cycles (192 ns) of it.
 
 3.2 Lane reset seen from the core
 ---------------------------------
