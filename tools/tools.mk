@@ -1,0 +1,51 @@
+# ===========================================================================
+# tools.mk : tool names and command lines
+# ===========================================================================
+
+SYNTHESIS   := gatesyn
+PNR         := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+TOOLS_DIR   := tools
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The script reads its inputs from the environment that the Makefile exports.
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+RUN_SYNTH     = $(SYNTHESIS) $(SYNTH_SCRIPT)
+
+# $(call run_reference,NETLIST,FINDINGS) writes the RTL as a reference netlist
+# for the equivalence check, and what the check should know of it.
+run_reference = $(SYNTHESIS) ref --top $(DESIGN) --threads $(THREADS) \
+                $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+                $(foreach folder,$(RTL_INCLUDE),-I $(folder)) \
+                -o $(1) --findings $(2) $(RTL_FILES)
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+
+RUN_PNR = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Options of the tool's own that the flow adds to OpenROAD commands. The
+# tree builder bounds skew only when told, and repair leaves the nets of
+# ports under case analysis (scan_en, scan_mode) unbuffered unless asked.
+CTS_ARGS           = -max_skew $(CTS_MAX_SKEW)
+REPAIR_DESIGN_ARGS = -case_ports
+export CTS_ARGS REPAIR_DESIGN_ARGS
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+EQUIVALENCE_JOB := $(TOOLS_DIR)/equivalence_job.py
+RUN_EQUIVALENCE  = $(EQUIVALENCE) --config
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+RUN_SIMULATION = $(SIMULATOR) sim
