@@ -1,0 +1,228 @@
+# ===========================================================================
+# Makefile : peebles_hist build
+# ===========================================================================
+
+DESIGN    := peebles_hist
+BUILD_DIR ?= build/$(DESIGN)
+THREADS   ?= 4
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+
+include tools/tools.mk
+include flow/settings.mk
+
+.PHONY: all synth floorplan place cts_probe early_def eqcheck pictures \
+        check_floorplan test_check_floorplan clean_flow FORCE
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard design.json),)
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES   := $(wildcard rtl/*.sv)
+endif
+endif
+RTL_INCLUDE ?=
+
+CLOCK_PORTS     := core_clk ring_clk lane0_clk lane1_clk lane2_clk lane3_clk
+FUNC_SDC        := constraints/func.sdc
+SHIFT_SDC       := constraints/shift.sdc
+SDC_FILES       := $(wildcard constraints/*.sdc)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# ---------------------------------------------------------------------------
+# Build folders
+# ---------------------------------------------------------------------------
+
+KIT_DIR       := $(BUILD_DIR)/kit
+SYNTH_DIR     := $(BUILD_DIR)/synth
+FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
+PLACE_DIR     := $(BUILD_DIR)/place
+CTS_PROBE_DIR := $(BUILD_DIR)/cts_probe
+EQUIV_DIR     := $(BUILD_DIR)/equivalence
+
+# The SRAM view has a 0.04 ns transition limit on its address and mask pins
+# that no cell meets, so synthesis and layout read a copy without it, where
+# the view's default limit of 0.5 ns applies.
+SRAM_LIB   := $(KIT_DIR)/$(notdir $(SRAM_KIT_LIB))
+SYNTH_LIBS  = $(SLOW_LIB_FILES) $(SRAM_LIB)
+
+export DESIGN THREADS RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC SIGNOFF_SDC_DIR
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_PROBE_DIR
+export TECH_LEF SC_LEF SRAM_LEF SRAM_LIB SRAM_MASTER SLOW_LIB_FILES FAST_LIB_FILES
+export TRACKS_TCL RC_TCL DONT_USE_CELLS SYNTH_LIBS
+export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH MACRO_PLACE_HALO
+export PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY
+export ROUTING_LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_BAND_HEIGHT
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its files or its values
+# change, so a stage reruns on content and not on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(strip $(2))' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv -f $@.new $@ ; fi
+endef
+
+# $(call run_logged,LOG,COMMAND) keeps the log and shows its end on failure.
+define run_logged
+	@echo "$(2)"
+	@$(2) > $(1) 2>&1 || { tail -n 30 $(1) ; echo "failed, see $(1)" ; exit 1 ; }
+endef
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_LIB)
+SYNTH_VALUES = $(RTL_INCLUDE) $(SYNTH_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(DONT_USE_CELLS)
+
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call run_logged,$(SYNTH_DIR)/synth.log,$(RUN_SYNTH))
+	@cat $(SYNTH_DIR)/synth_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Equivalence of the synthesized netlist and the RTL
+# ---------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+eqcheck: $(SYNTH_DIR)/synth.v
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(call run_logged,$(EQUIV_DIR)/reference.log,$(call run_reference,$(EQUIV_DIR)/inputs/reference.v,$(EQUIV_DIR)/findings.txt))
+	cp $(SYNTH_DIR)/synth.v $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(PYTHON) $(EQUIVALENCE_JOB) --design $(DESIGN) --inputs inputs --libs $(SYNTH_LIBS) \
+	    --clocks $(CLOCK_PORTS) --findings $(EQUIV_DIR)/findings.txt --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIVALENCE) job.yaml > equivalence.log 2>&1 ; \
+	    status=$$? ; tail -n 5 equivalence.log ; exit $$status
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
+                   flow/pdn.tcl flow/floorplan.py flow/macro_place.py flow/pin_place.py \
+                   flow/layout_data.py $(SDC_FILES) $(SRAM_LIB)
+FLOORPLAN_VALUES = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB_FILES) $(TRACKS_TCL) $(DONT_USE_CELLS) \
+                   $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(DIE_AREA_LIMIT) $(DIE_SIZE) $(PLACE_SITE) \
+                   $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(ROW_MIN_WIDTH) \
+                   $(LANE_STRIP_WIDTH) $(CHANNEL_WIDTHS) $(EAST_STRIP_WIDTH) $(MACRO_PLACE_HALO) \
+                   $(MACRO_CHANNEL) $(SRAM_ROW_GRID) $(SRAM_TOP_OFFSET) $(SRAM_Y_PITCH) $(IO_PLACER_H) $(IO_PLACER_V) \
+                   $(PIN_PITCH) $(PDN_RAIL_WIDTH) $(PDN_MET4_WIDTH) $(PDN_MET4_PITCH) \
+                   $(PDN_MET5_WIDTH) $(PDN_MET5_PITCH)
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v $(SRAM_LIB) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VALUES))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
+	$(PYTHON) flow/floorplan.py --settings flow/settings.mk --netlist $(SYNTH_DIR)/synth.v --out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/macro_place.py --settings flow/settings.mk --outline $(FLOORPLAN_DIR)/outline.json --out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/pin_place.py --settings flow/settings.mk --outline $(FLOORPLAN_DIR)/outline.json \
+	    --netlist $(SYNTH_DIR)/synth.v --out $(FLOORPLAN_DIR)
+	$(call run_logged,$(FLOORPLAN_DIR)/floorplan.log,$(RUN_PNR) flow/floorplan.tcl)
+	@grep -h "scan_swap:\|^Design area" $(FLOORPLAN_DIR)/floorplan.log
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(SDC_FILES)
+PLACE_VALUES = $(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
+               $(PLACE_DENSITY) $(ROUTING_LAYER_ADJUSTMENTS) $(DONT_USE_CELLS) $(SCAN_CHAINS) \
+               $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS)
+
+place: $(PLACE_DIR)/place.odb
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_VALUES))
+
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
+	$(call run_logged,$(PLACE_DIR)/place.log,$(RUN_PNR) flow/place.tcl)
+	@cat $(PLACE_DIR)/place_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Clock tree probe on a copy of the placed design
+# ---------------------------------------------------------------------------
+
+CTS_PROBE_INPUTS = $(PLACE_DIR)/place.odb flow/cts_probe.tcl $(SDC_FILES)
+CTS_PROBE_VALUES = $(FAST_LIB_FILES) $(CTS_ARGS)
+
+cts_probe: $(CTS_PROBE_DIR)/cts_probe.rpt
+
+$(CTS_PROBE_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
+	$(call content_stamp,$(CTS_PROBE_INPUTS),$(CTS_PROBE_VALUES))
+
+$(CTS_PROBE_DIR)/cts_probe.rpt: $(CTS_PROBE_DIR)/inputs.sha
+	$(call run_logged,$(CTS_PROBE_DIR)/cts_probe.log,$(RUN_PNR) flow/cts_probe.tcl)
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Placed DEF for the early sign-off run and the pictures
+# ---------------------------------------------------------------------------
+
+early_def: $(PLACE_DIR)/placed.def
+
+$(PLACE_DIR)/placed.def: $(PLACE_DIR)/place.odb flow/write_def.tcl
+	$(call run_logged,$(PLACE_DIR)/write_def.log,$(RUN_PNR) flow/write_def.tcl)
+
+$(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def flow/picture.tcl
+	$(call run_logged,$(PLACE_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< $(OPENROAD) -exit -no_splash flow/picture.tcl)
+
+pictures: $(PLACE_DIR)/placed.png
+	@mkdir -p runs
+	cp $(PLACE_DIR)/placed.png runs/placed.png
+	cp $(PLACE_DIR)/placed_congestion.png runs/placed_congestion.png
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan check of the placed design
+# ---------------------------------------------------------------------------
+
+check_floorplan: $(PLACE_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.mk --def $<
+
+# The check must reject a layout with a macro in R90 and a lane pin on the
+# north edge.
+test_check_floorplan:
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) flow/check_floorplan.py --settings flow/settings.mk \
+	        --def tests/cases/check_floorplan_bad.def > $(BUILD_DIR)/check_floorplan_bad.log 2>&1 ; then \
+	    cat $(BUILD_DIR)/check_floorplan_bad.log ; echo "check_floorplan passed a bad layout" ; exit 1 ; fi
+	@grep -q "orientation R90" $(BUILD_DIR)/check_floorplan_bad.log
+	@grep -q "lane1_rxd\[4\] is on the north edge" $(BUILD_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan rejects the bad layout"
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+clean_flow:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_PROBE_DIR) $(EQUIV_DIR)
+
+FORCE:

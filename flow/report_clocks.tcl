@@ -1,0 +1,192 @@
+# ===========================================================================
+# report_clocks.tcl : insertion delay and skew of every clock tree
+# ===========================================================================
+
+set corner $::env(CHECK_CORNER)
+set report_file $::env(CLOCK_REPORT)
+
+# ---------------------------------------------------------------------------
+# Design at one corner
+# ---------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+
+set corner_libraries [dict create ss $::env(SLOW_LIB_FILES) ff $::env(FAST_LIB_FILES)]
+# The SRAM has a typical view only, which stands in at both corners.
+foreach library [concat [dict get $corner_libraries $corner] $::env(SRAM_LIB)] {
+    read_liberty $library
+}
+
+read_db $::env(CLOCK_DB)
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(RC_TCL)
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted ($::env(CLOCK_SPEF))"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# ---------------------------------------------------------------------------
+# Sink latencies
+# ---------------------------------------------------------------------------
+
+# Latency of the rising edge at the clock port. A sink behind an odd number of
+# inverters answers it with a falling edge, and the other edge arrives half a
+# period later, so the earlier of the two is the one wanted.
+proc sink_latency {pin early_late} {
+    return [expr {min([get_property $pin arrival_${early_late}_rise], \
+                      [get_property $pin arrival_${early_late}_fall])}]
+}
+
+set macro_count [llength [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"]]
+
+set clocks {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port_nets {}
+    foreach source [get_property $clock sources] {
+        lappend port_nets [get_full_name [get_nets -of_objects $source]]
+    }
+    set sinks [all_registers -clock $name -clock_pins]
+    set macro_pins 0
+    set untreed 0
+    set derated {}
+    foreach pin $sinks {
+        if {[get_property [get_property $pin instance] ref_name] eq $::env(SRAM_MASTER)} {
+            incr macro_pins
+        }
+        if {[get_full_name [get_property $pin net]] in $port_nets} {
+            incr untreed
+        }
+        lappend derated [list [sink_latency $pin min] [sink_latency $pin max]]
+    }
+    dict set clocks $name [dict create sinks $sinks macro_pins $macro_pins untreed $untreed derated $derated]
+}
+
+# Derated latencies above, nominal ones below
+unset_timing_derate
+
+foreach name [dict keys $clocks] {
+    set nominal {}
+    foreach pin [dict get $clocks $name sinks] {
+        lappend nominal [list [sink_latency $pin max] [get_full_name $pin]]
+    }
+    dict set clocks $name nominal [lsort -real -index 0 $nominal]
+}
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+
+set limits {}
+foreach {name skew_limit insertion_limit} $::env(CLOCK_LIMITS) {
+    dict set limits $name [list [format %.3f $skew_limit] [format %.3f $insertion_limit]]
+}
+
+set failures {}
+set rows {}
+set extremes {}
+foreach name [lsort [dict keys $clocks]] {
+    set sinks [dict get $clocks $name sinks]
+    set macro_pins [dict get $clocks $name macro_pins]
+    lassign {- -} skew_limit insertion_limit
+    if {[dict exists $limits $name]} {
+        lassign [dict get $limits $name] skew_limit insertion_limit
+    }
+
+    if {[llength $sinks] == 0} {
+        lappend failures "$name has no sinks"
+        lappend rows [list $name 0 0 - - - $insertion_limit $skew_limit fail]
+        continue
+    }
+    set untreed [dict get $clocks $name untreed]
+    if {$untreed > 0} {
+        lappend failures "$name has no tree: $untreed sinks hang on the port net"
+    }
+    if {$name eq "core_clk" && $macro_pins != 2 * $macro_count} {
+        lappend failures "core_clk reaches $macro_pins macro clock pins of [expr {2 * $macro_count}]"
+    }
+
+    set nominal [dict get $clocks $name nominal]
+    lassign [lindex $nominal 0] earliest earliest_pin
+    lassign [lindex $nominal end] latest latest_pin
+    set insertion $latest
+    set skew [expr {$latest - $earliest}]
+    set early_min [tcl::mathfunc::min {*}[lmap pair [dict get $clocks $name derated] {lindex $pair 0}]]
+    set late_max [tcl::mathfunc::max {*}[lmap pair [dict get $clocks $name derated] {lindex $pair 1}]]
+    set derated_skew [expr {$late_max - $early_min}]
+    lappend extremes [format "  %-10s earliest %7.3f %s" $name $earliest $earliest_pin]
+    lappend extremes [format "  %-10s latest   %7.3f %s" $name $latest $latest_pin]
+
+    set result pass
+    if {$insertion_limit ne "-" && $insertion > $insertion_limit} {
+        lappend failures [format "%s insertion delay %.3f ns over %.3f ns" $name $insertion $insertion_limit]
+        set result fail
+    }
+    if {$skew_limit ne "-" && $skew > $skew_limit} {
+        lappend failures [format "%s skew %.3f ns over %.3f ns" $name $skew $skew_limit]
+        set result fail
+    }
+    if {$untreed > 0} {
+        set result fail
+    }
+    if {$skew_limit eq "-" && $insertion_limit eq "-" && $result eq "pass"} {
+        set result reported
+    }
+    lappend rows [list $name [llength $sinks] $macro_pins \
+        [format %.3f $insertion] [format %.3f $skew] [format %.3f $derated_skew] \
+        $insertion_limit $skew_limit $result]
+}
+
+foreach name [dict keys $limits] {
+    if {![dict exists $clocks $name]} {
+        lappend failures "$name is not a clock of the design"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+set verdict [expr {[llength $failures] == 0 ? "pass" : "fail"}]
+set stream [open $report_file w]
+puts $stream "Clock trees of $::env(DESIGN) at $corner"
+puts $stream ""
+puts $stream "  Database     $::env(CLOCK_DB)"
+puts $stream "  Libraries    [file tail [lindex [dict get $corner_libraries $corner] 0]]"
+puts $stream "  Parasitics   $parasitics"
+puts $stream ""
+puts $stream "Latencies in ns from the rising edge at the clock port to every register and"
+puts $stream "macro clock pin. Insertion delay and skew are nominal. The derated skew"
+puts $stream "applies the OCV derates of the constraints and is not held to a limit."
+puts $stream ""
+set format "  %-10s %6s %6s %9s %7s %8s %9s %7s  %s"
+puts $stream [format $format Clock Sinks Macro Insertion Skew Derated Insertion Skew Result]
+puts $stream [format $format "" "" pins "" "" skew limit limit ""]
+foreach row $rows {
+    puts $stream [format $format {*}$row]
+}
+puts $stream ""
+puts $stream "Earliest and latest sinks (nominal)"
+puts $stream ""
+puts $stream [join $extremes \n]
+puts $stream ""
+foreach failure $failures {
+    puts $stream "FAIL $failure"
+}
+puts $stream "report_clocks $corner: $verdict"
+close $stream
+
+foreach failure $failures {
+    puts "report_clocks $corner: $failure"
+}
+puts "report_clocks $corner: $verdict, see $report_file"
+if {$verdict ne "pass"} {
+    exit 1
+}

@@ -1,0 +1,112 @@
+# ===========================================================================
+# settings.mk : flow settings of peebles_hist by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR              = $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF                  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF                    = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+TRACKS_TCL                = $(PLATFORM_DIR)/make_tracks.tcl
+RC_TCL                    = $(PLATFORM_DIR)/setRC.tcl
+
+CELL_LIB_DIR              = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB_FILES            = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB_FILES            = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+SRAM_MASTER               = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR                  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF                  = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+SRAM_KIT_LIB              = $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Enable flops are barred because their scan twins (sedfxtp) are slow, and
+# plain clock gates because every gate must take the scan enable.
+DONT_USE_CELLS            = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                            sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* \
+                            sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlclkp_*
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Utilization counts cells, taps and macros over the core. Port buffers and
+# repair add cells after the floorplan, which the placed range allows for.
+CORE_UTILIZATION          = 56
+UTILIZATION_RANGE         = 55 63
+DIE_ASPECT_RATIO          = 1.5
+DIE_AREA_LIMIT            = 7.0
+
+# Die width and height in um once the outline is frozen with the RTL. While
+# it is empty, the outline follows the synthesized area.
+DIE_SIZE                  =
+
+PLACE_SITE                = unithd
+CORE_MARGIN_X             = 5.06
+CORE_MARGIN_Y             = 5.44
+
+TAP_CELL_NAME             = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE              = 14
+ROW_MIN_WIDTH             = 14
+
+# Regions from the core's west edge, in um
+LANE_STRIP_WIDTH          = 300
+CHANNEL_WIDTHS            = 60 120 80 60
+EAST_STRIP_WIDTH          = 91
+
+MACRO_PLACE_HALO          = 10 10
+MACRO_CHANNEL             = 60
+SRAM_ROW_GRID             = 6.9
+SRAM_TOP_OFFSET           = 0.8 1.5
+SRAM_Y_PITCH              = 0.68
+
+IO_PLACER_H               = met3
+IO_PLACER_V               = met2
+PIN_PITCH                 = 10
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+PDN_RAIL_WIDTH            = 0.48
+PDN_MET4_WIDTH            = 1.6
+PDN_MET4_PITCH            = 27.14
+PDN_MET5_WIDTH            = 1.6
+PDN_MET5_PITCH            = 27.2
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Clocks with their number of chains, which take scan_in and scan_out bits
+# in this order: chains 0 to 3 for the lanes, 4 for the ring, 5 to 11 for
+# the core.
+SCAN_CHAINS               = lane0_clk 1 lane1_clk 1 lane2_clk 1 lane3_clk 1 ring_clk 1 core_clk 7
+SCAN_BAND_HEIGHT          = 20
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+MIN_ROUTING_LAYER         = met1
+MAX_ROUTING_LAYER         = met4
+MIN_CLK_ROUTING_LAYER     = met3
+PLACE_DENSITY             = 0.50
+
+# Global-route capacity cuts, read only by the congestion estimate after
+# placement because the placer inflates cells by them.
+ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree builder picks its own buffers and inverters. A list of clock
+# buffers alone gave trees three to five levels deeper and over 1 ns later.
+# The skew bound is in ns.
+CTS_MAX_SKEW              = 0.4
