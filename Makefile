@@ -226,3 +226,10 @@ clean_flow:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_PROBE_DIR) $(EQUIV_DIR)
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Testbench and own checks
+# ---------------------------------------------------------------------------
+
+include tb/bench.mk
+include checks.mk

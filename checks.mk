@@ -1,0 +1,176 @@
+# ===========================================================================
+# checks.mk : project checks beyond the sign-off command
+# ===========================================================================
+
+# A test target reruns a check with the settings of a case file, which must
+# come ahead of the defaults below.
+ifneq ($(CHECK_CASE),)
+include $(CHECK_CASE)
+endif
+
+CHECKS_DIR    ?= $(BUILD_DIR)/checks
+CHECK_CORNERS ?= ss ff
+CELL_MODELS   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL    := $(CHECKS_DIR)/$(SRAM_MASTER).v
+
+.PHONY: checks report_clocks report_gray_buses reset_xcheck reset_xcheck_netlist scan_shift \
+        test_checks test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift
+
+checks: report_clocks report_gray_buses reset_xcheck scan_shift
+
+# $(call expect_failure,NAME,COMMAND,PATTERN) passes when COMMAND fails and
+# its output holds PATTERN.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(2) > $(CHECKS_DIR)/$(1).log 2>&1 ; then \
+	    tail -n 20 $(CHECKS_DIR)/$(1).log ; echo "$(1): the check passed a bad input" ; exit 1 ; fi
+	@grep -q -e '$(3)' $(CHECKS_DIR)/$(1).log || \
+	    { tail -n 20 $(CHECKS_DIR)/$(1).log ; echo "$(1): failed without '$(3)'" ; exit 1 ; }
+	@echo "$(1): fails as expected on the bad input"
+endef
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The trees are measured on the probe's copy of the placed design until the
+# flow has a clock tree stage of its own.
+CLOCK_DB     ?= $(CTS_PROBE_DIR)/cts_probe.odb
+CLOCK_SPEF   ?=
+
+# Skew and insertion delay limits in ns. ring_clk has none and is reported.
+CLOCK_LIMITS ?= core_clk  0.6 4.5 \
+                lane0_clk 0.5 3.5 \
+                lane1_clk 0.5 3.5 \
+                lane2_clk 0.5 3.5 \
+                lane3_clk 0.5 3.5
+
+report_clocks: $(SRAM_LIB)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0 ; \
+	for corner in $(CHECK_CORNERS) ; do \
+	    rm -f $(CHECKS_DIR)/clocks_$$corner.rpt ; \
+	    CHECK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" \
+	    CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_REPORT=$(CHECKS_DIR)/clocks_$$corner.rpt \
+	        $(RUN_PNR) flow/report_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1 ; \
+	    grep -q "^report_clocks $$corner: pass$$" $(CHECKS_DIR)/clocks_$$corner.rpt 2>/dev/null || status=1 ; \
+	    grep "^report_clocks $$corner:" $(CHECKS_DIR)/clocks_$$corner.log || \
+	        { tail -n 5 $(CHECKS_DIR)/clocks_$$corner.log ; echo "report_clocks $$corner: did not run" ; } ; \
+	done ; \
+	exit $$status
+
+test_report_clocks: $(SRAM_LIB)
+	$(call expect_failure,report_clocks_tight,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    report_clocks CHECK_CASE=tests/cases/report_clocks_tight.mk CHECKS_DIR=$(CHECKS_DIR)/report_clocks_tight,core_clk skew .* over 0.050 ns)
+	@grep -q "lane0_clk insertion delay .* over 0.100 ns" $(CHECKS_DIR)/report_clocks_tight/clocks_ss.rpt
+	@echo "report_clocks_tight: skew and insertion limits both enforced"
+
+# ---------------------------------------------------------------------------
+# Gray pointer buses
+# ---------------------------------------------------------------------------
+
+# The placed design has ideal clocks and estimated parasitics. The routed
+# design takes GRAY_DB, GRAY_SPEF and GRAY_CLOCKS=propagated.
+GRAY_DB           ?= $(PLACE_DIR)/place.odb
+GRAY_SPEF         ?=
+GRAY_CLOCKS       ?= ideal
+GRAY_LANES        ?= 0 1 2 3
+GRAY_WIDTH        ?= 4
+GRAY_DELAY_LIMIT  ?= 6.0
+GRAY_SPREAD_LIMIT ?= 1.5
+
+report_gray_buses: $(SRAM_LIB) $(GRAY_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0 ; \
+	for corner in $(CHECK_CORNERS) ; do \
+	    rm -f $(CHECKS_DIR)/gray_buses_$$corner.rpt ; \
+	    CHECK_CORNER=$$corner GRAY_DB=$(GRAY_DB) GRAY_SPEF="$(GRAY_SPEF)" GRAY_CLOCKS=$(GRAY_CLOCKS) \
+	    GRAY_LANES="$(GRAY_LANES)" GRAY_WIDTH=$(GRAY_WIDTH) GRAY_DELAY_LIMIT=$(GRAY_DELAY_LIMIT) \
+	    GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) GRAY_REPORT=$(CHECKS_DIR)/gray_buses_$$corner.rpt \
+	        $(RUN_PNR) flow/report_gray_buses.tcl > $(CHECKS_DIR)/gray_buses_$$corner.log 2>&1 || status=1 ; \
+	    grep -q "^report_gray_buses $$corner: pass$$" $(CHECKS_DIR)/gray_buses_$$corner.rpt 2>/dev/null || status=1 ; \
+	    grep "^report_gray_buses $$corner:" $(CHECKS_DIR)/gray_buses_$$corner.log || \
+	        { tail -n 5 $(CHECKS_DIR)/gray_buses_$$corner.log ; echo "report_gray_buses $$corner: did not run" ; } ; \
+	done ; \
+	exit $$status
+
+test_report_gray_buses: $(SRAM_LIB) $(GRAY_DB)
+	$(call expect_failure,report_gray_buses_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    report_gray_buses CHECK_CASE=tests/cases/report_gray_buses_bad.mk CHECK_CORNERS=ss \
+	    CHECKS_DIR=$(CHECKS_DIR)/report_gray_buses_bad,lane4 write: no registers)
+	@grep -q "spread .* over 0.010 ns" $(CHECKS_DIR)/report_gray_buses_bad/gray_buses_ss.rpt
+	@echo "report_gray_buses_bad: missing bus and spread both reported"
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+
+# The PDK's SRAM model prints every access unless VERBOSE is 0.
+$(SRAM_MODEL): $(SRAM_DIR)/verilog/$(SRAM_MASTER).v
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+RESET_XCHECK_CASE    ?= tests/cases/workload
+RESET_XCHECK_NETLIST ?= $(SYNTH_DIR)/synth.v
+
+# $(call reset_xcheck,NAME,DESIGN FILES)
+define reset_xcheck
+	@mkdir -p $(CHECKS_DIR)
+	@$(RUN_SIMULATION) -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) \
+	    $(2) tests/reset_xcheck_tb.sv +case=$(RESET_XCHECK_CASE) > $(CHECKS_DIR)/$(1).log 2>&1 ; \
+	    status=$$? ; \
+	    grep -e '^UNKNOWN' -e '^reset_xcheck:' -e '^RESET XCHECK' $(CHECKS_DIR)/$(1).log ; \
+	    if [ $$status -ne 0 ] || ! grep -q '^RESET XCHECK PASS$$' $(CHECKS_DIR)/$(1).log ; then \
+	        tail -n 5 $(CHECKS_DIR)/$(1).log ; echo "$(1): FAIL, see $(CHECKS_DIR)/$(1).log" ; exit 1 ; fi
+endef
+
+reset_xcheck: $(SRAM_MODEL)
+	$(call reset_xcheck,reset_xcheck,$(RTL_FILES))
+
+reset_xcheck_netlist: $(SRAM_MODEL) $(RESET_XCHECK_NETLIST)
+	$(call reset_xcheck,reset_xcheck_netlist,$(RESET_XCHECK_NETLIST))
+
+test_reset_xcheck: $(SRAM_MODEL)
+	$(call expect_failure,reset_xcheck_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    reset_xcheck_netlist RESET_XCHECK_NETLIST=tests/cases/reset_xcheck_bad/peebles_hist.v \
+	    CHECKS_DIR=$(CHECKS_DIR)/reset_xcheck_bad,UNKNOWN out_valid)
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# Shift mode holds scan_en and scan_mode high and every reset released.
+SCAN_CHAIN_FILE ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_NETLIST    ?= $(PLACE_DIR)/place.v
+SCAN_TOP        ?= $(DESIGN)
+SCAN_HOLD       ?= scan_en=1 scan_mode=1 rst_core_n=1 rst_ring_n=1 \
+                   rst_lane0_n=1 rst_lane1_n=1 rst_lane2_n=1 rst_lane3_n=1
+
+# $(call scan_shift,NAME,CHAINS,NETLIST,TOP,HOLD)
+define scan_shift
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/scan_shift_tb.py --chains $(2) --netlist $(3) --top $(4) --hold $(5) \
+	    --out $(CHECKS_DIR)/$(1)_tb.sv
+	@$(RUN_SIMULATION) -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) \
+	    $(3) $(CHECKS_DIR)/$(1)_tb.sv > $(CHECKS_DIR)/$(1).log 2>&1 ; \
+	    status=$$? ; \
+	    grep -e '^chain ' -e '^SCAN SHIFT' $(CHECKS_DIR)/$(1).log ; \
+	    if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS$$' $(CHECKS_DIR)/$(1).log ; then \
+	        tail -n 5 $(CHECKS_DIR)/$(1).log ; echo "$(1): FAIL, see $(CHECKS_DIR)/$(1).log" ; exit 1 ; fi
+endef
+
+scan_shift: $(SRAM_MODEL)
+	$(call scan_shift,scan_shift,$(SCAN_CHAIN_FILE),$(SCAN_NETLIST),$(SCAN_TOP),$(SCAN_HOLD))
+
+# The small netlist must shift, and the same netlist with a bypassed flop
+# must not.
+test_scan_shift: $(SRAM_MODEL)
+	$(call scan_shift,scan_shift_small,tests/cases/scan_shift_small/chains.txt,\
+	    tests/cases/scan_shift_small/netlist.v,scan_small,scan_en=1 scan_mode=1 rst_n=1)
+	$(call expect_failure,scan_shift_broken,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    scan_shift SCAN_CHAIN_FILE=tests/cases/scan_shift_small/chains.txt \
+	    SCAN_NETLIST=tests/cases/scan_shift_broken/netlist.v SCAN_TOP=scan_small \
+	    SCAN_HOLD="scan_en=1 scan_mode=1 rst_n=1" CHECKS_DIR=$(CHECKS_DIR)/scan_shift_broken,chain 0: 3 flops. 2 shift cycles. [1-9][0-9]* of 64 bits wrong)
+
+test_checks: test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift
