@@ -475,8 +475,9 @@ Case                                               Outcome
 Events of several lanes for one word, one cycle    merged, every event counted
 Old-set and new-set events for one word at a swap  each counted in its own frame
 Event for a bin at 65535                           bin stays 65535
-Update and scan on one memory                      never: updates go to the open set only, and the
-                                                   closed set drains before cycle 64
+Update and scan on one memory                      never: updates queued before the swap drain
+                                                   into the closed set by cycle 37, before its scan
+                                                   at cycle 64
 Scan read and clear of one address                 the clear follows the read by two cycles
 Marker reaching a head in the decision cycle       belongs to the next window
 Lane reset while its marker is held                marker discarded, not counted

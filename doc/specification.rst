@@ -164,8 +164,8 @@ The frame schedule is fixed from the release cycle of the window that closes
 the frame, and is given with P in the interface (section 5). The drain bound
 sets the scan start. At the swap at most 4 lanes x 8 queued events are still
 bound for the closed set, and with round-robin arbitration they are written
-within 32 + 7 = 39 cycles, so the scan of the closed set starts at a fixed
-R = 64. P is 1, 2 or 4 because the pair of banks of a wavelength delivers four
+by cycle 37 (32 arbitration cycles and the pipeline stage by stage), so the
+scan of the closed set starts at a fixed R = 64. P is 1, 2 or 4 because the pair of banks of a wavelength delivers four
 bins per address. The minimum frame length of 4096/P + 1024 cycles leaves
 room for both scans, the search and the record before the next swap.
 
