@@ -3,8 +3,7 @@
 // ==========================================================================
 
 module bank_update #(
-  parameter bit WAVELENGTH = 1'b0,
-  parameter bit PARITY     = 1'b0
+  parameter bit WAVELENGTH = 1'b0
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -285,8 +284,11 @@ module bank_update #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checked at the falling edge, which sees what the next rising edge
+  // samples, so that a random start state, which the reset reaches only at
+  // the first rising edge, is never checked.
   scanned_set_idle : assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(negedge clock) disable iff (!reset_n)
     !scan_hit
     || !(update_valid && update_set == scan_set)
     && !(transport_valid && transport.set == scan_set)
@@ -296,7 +298,7 @@ module bank_update #(
   );
 
   initial_clear_idle : assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(negedge clock) disable iff (!reset_n)
     !clear_all
     || !update_valid && !transport_valid && !lookup_valid
     && !compare_valid && !modify_valid && !scan_hit
@@ -304,7 +306,7 @@ module bank_update #(
 
   for (genvar s = 0; s < 2; s++) begin : g_port_check
     read_write_apart : assert property (
-      @(posedge clock) disable iff (!reset_n)
+      @(negedge clock) disable iff (!reset_n)
       !(read_enable[s] && write_enable[s] && read_address[s] == write_address[s])
     );
   end

@@ -282,9 +282,12 @@ module config_ring
   assign transfer_start = handshake_idle && (pending_valid || need_config_synced);
   assign transfer_load  = transfer_start && pending_valid;
 
+  // The gate is held open during the power-up reset. A simulation that
+  // starts from random values may see no falling reset edge, and the
+  // asynchronous reset then takes effect only at a clock edge.
   clock_gate u_transfer_gate (
     .clock       (ring_clock),
-    .enable      (transfer_load),
+    .enable      (transfer_load | !ring_power_reset_n),
     .scan_en     (scan_en),
     .gated_clock (transfer_clock)
   );
@@ -354,9 +357,10 @@ module config_ring
     end
   end
 
+  // Held open during the power-up reset, as the transfer gate
   clock_gate u_status_copy_gate (
     .clock       (ring_clock),
-    .enable      (status_load),
+    .enable      (status_load | !ring_power_reset_n),
     .scan_en     (scan_en),
     .gated_clock (status_copy_clock)
   );

@@ -2,21 +2,23 @@
 // elastic_buffer.sv : dual-clock FIFO from a lane into the core
 // ==========================================================================
 
-module elastic_buffer (
-  input  logic        lane_clock,
-  input  logic        core_clock,
-  input  logic        core_reset_n,
-  input  logic        core_reset_pin_n,
-  input  logic        scan_mode,
-  input  logic        scan_en,
-  input  logic        write_valid,
-  input  logic [1:0]  write_kind,
-  input  logic [31:0] write_data,
-  input  logic        read_enable,
-  output logic        entry_valid,
-  output logic [1:0]  entry_kind,
-  output logic        entry_lost,
-  output logic [31:0] entry_data
+module elastic_buffer
+  import peebles_pkg::EVENT_BITS;
+(
+  input  logic                  lane_clock,
+  input  logic                  core_clock,
+  input  logic                  core_reset_n,
+  input  logic                  core_reset_pin_n,
+  input  logic                  scan_mode,
+  input  logic                  scan_en,
+  input  logic                  write_valid,
+  input  logic [1:0]            write_kind,
+  input  logic [EVENT_BITS-1:0] write_data,
+  input  logic                  read_enable,
+  output logic                  entry_valid,
+  output logic [1:0]            entry_kind,
+  output logic                  entry_lost,
+  output logic [EVENT_BITS-1:0] entry_data
 );
 
   // Gray pointers and two-flop synchronizers follow the lecture "Multiple
@@ -91,7 +93,7 @@ module elastic_buffer (
   // Storage
   // --------------------------------------------------------------------------
 
-  logic [34:0] entries [8];
+  logic [EVENT_BITS+2:0] entries [8];
 
   for (genvar index = 0; index < 8; index++) begin : g_entry
     logic entry_clock;

@@ -2,22 +2,24 @@
 // event_steer.sv : range gate and tag map of one lane
 // ==========================================================================
 
-module event_steer (
-  input  logic        clock,
-  input  logic        reset_n,
+module event_steer
+  import peebles_pkg::EVENT_BITS;
+(
+  input  logic                  clock,
+  input  logic                  reset_n,
 
-  input  logic        event_valid,
-  input  logic [31:0] event_data,
+  input  logic                  event_valid,
+  input  logic [EVENT_BITS-1:0] event_data,
 
-  input  logic [15:0] gate_start,
-  input  logic [7:0]  tag_map,
-  input  logic        active_set,
-  input  logic        frame_open,
+  input  logic [15:0]           gate_start,
+  input  logic [7:0]            tag_map,
+  input  logic                  active_set,
+  input  logic                  frame_open,
 
-  output logic        steer_valid,
-  output logic        steer_wavelength,
-  output logic [10:0] steer_bin,
-  output logic        steer_set
+  output logic                  steer_valid,
+  output logic                  steer_wavelength,
+  output logic [10:0]           steer_bin,
+  output logic                  steer_set
 );
 
   logic [16:0] offset;

@@ -100,7 +100,6 @@ module frame_control
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_open   <= 1'b0;
-      active_set   <= 1'b0;
       processing   <= 1'b0;
       frame_cycle  <= '0;
       open_number  <= 16'd0;
@@ -108,7 +107,6 @@ module frame_control
       frame_error  <= 1'b0;
     end else begin
       frame_open   <= frame_open | open_first;
-      active_set   <= active_set ^ close_frame;
       frame_opened <= open_frame;
       frame_error  <= marker_release & frame_open & ~frame_long;
 
@@ -129,6 +127,9 @@ module frame_control
       end
     end
   end
+
+  // The sets alternate with the frame number
+  assign active_set = open_number[0];
 
   // --------------------------------------------------------------------------
   // Settings of the open and the processed frame
@@ -317,8 +318,11 @@ module frame_control
   // Old-set updates still queued at the swap must be written before the
   // scan reads the closed set. An update that leaves the crossbar in cycle
   // 59 is written in cycle 63, the last cycle before the first scan read.
+  // The check is made at the falling edge, which sees what the next rising
+  // edge samples, so that a random start state before the first rising edge
+  // is never checked.
   closed_set_drained : assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(negedge clock) disable iff (!reset_n)
     !processing || frame_cycle < CYCLE_BITS'(DRAINED_CYCLE) || !busy[scan_set]
   );
 

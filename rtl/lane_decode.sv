@@ -2,23 +2,17 @@
 // lane_decode.sv : 8b/10b decode and event assembly of one lane
 // ==========================================================================
 
-module lane_decode (
-  input  logic        lane_clock,
-  input  logic        lane_reset_n,
-  input  logic        aligned_valid,
-  input  logic [19:0] aligned_word,
-  output logic        entry_valid,
-  output logic [1:0]  entry_kind,
-  output logic [31:0] entry_data
+module lane_decode
+  import peebles_pkg::*;
+(
+  input  logic                  lane_clock,
+  input  logic                  lane_reset_n,
+  input  logic                  aligned_valid,
+  input  logic [19:0]           aligned_word,
+  output logic                  entry_valid,
+  output logic [1:0]            entry_kind,
+  output logic [EVENT_BITS-1:0] entry_data
 );
-
-  // --------------------------------------------------------------------------
-  // Entry kinds
-  // --------------------------------------------------------------------------
-
-  localparam logic [1:0] KIND_EVENT  = 2'd0;
-  localparam logic [1:0] KIND_MARKER = 2'd1;
-  localparam logic [1:0] KIND_ERROR  = 2'd2;
 
   // --------------------------------------------------------------------------
   // Symbol decoder
@@ -217,11 +211,11 @@ module lane_decode (
 
   always_comb begin
     if (word_data & half_valid) begin
-      word_kind = KIND_EVENT;
+      word_kind = ENTRY_EVENT;
     end else if (half_valid | word_error) begin
-      word_kind = KIND_ERROR;
+      word_kind = ENTRY_CODE_ERROR;
     end else begin
-      word_kind = KIND_MARKER;
+      word_kind = ENTRY_MARKER;
     end
   end
 
@@ -255,9 +249,9 @@ module lane_decode (
   always_comb begin
     if (pending_valid) begin
       next_valid          = 1'b1;
-      next_kind           = pending_marker ? KIND_MARKER : KIND_ERROR;
+      next_kind           = pending_marker ? ENTRY_MARKER : ENTRY_CODE_ERROR;
       next_pending_valid  = word_entry;
-      next_pending_marker = word_kind == KIND_MARKER;
+      next_pending_marker = word_kind == ENTRY_MARKER;
     end else begin
       next_valid          = word_entry;
       next_kind           = word_kind;
@@ -278,11 +272,12 @@ module lane_decode (
 
   // The elastic buffer keeps its write pointer through a lane reset, so this
   // register has no asynchronous reset and changes only on a clock edge. It
-  // clears at the first clock edge inside the reset.
+  // clears at the first clock edge inside the reset. The pixel index (event
+  // bits [31:18]) is not kept.
   always_ff @(posedge lane_clock) begin
     entry_valid <= next_valid;
     entry_kind  <= next_kind;
-    entry_data  <= {second_symbol.value, first_symbol.value, first_half};
+    entry_data  <= {first_symbol.value[1:0], first_half};
   end
 
 endmodule

@@ -2,28 +2,28 @@
 // lane_deskew.sv : per-lane deskew FIFOs and the frame marker window
 // ==========================================================================
 
-module lane_deskew (
-  input  logic             core_clock,
-  input  logic             core_reset_n,
-  input  logic             scan_en,
-  input  logic [3:0]       entry_valid,
-  input  logic [3:0][1:0]  entry_kind,
-  input  logic [3:0]       entry_lost,
-  input  logic [3:0][31:0] entry_data,
-  input  logic [3:0]       lane_in_reset,
-  output logic [3:0]       read_enable,
-  output logic [3:0]       event_valid,
-  output logic [3:0][31:0] event_data,
-  output logic             marker_release,
-  output logic [3:0]       aligned,
-  output logic [3:0]       code_error,
-  output logic [3:0]       misalign,
-  output logic [3:0]       marker_reject,
-  output logic [3:0]       buffer_lost
+module lane_deskew
+  import peebles_pkg::*;
+(
+  input  logic                        core_clock,
+  input  logic                        core_reset_n,
+  input  logic                        scan_en,
+  input  logic [3:0]                  entry_valid,
+  input  logic [3:0][1:0]             entry_kind,
+  input  logic [3:0]                  entry_lost,
+  input  logic [3:0][EVENT_BITS-1:0]  entry_data,
+  input  logic [3:0]                  lane_in_reset,
+  output logic [3:0]                  read_enable,
+  output logic [3:0]                  event_valid,
+  output logic [3:0][EVENT_BITS-1:0]  event_data,
+  output logic                        marker_release,
+  output logic [3:0]                  aligned,
+  output logic [3:0]                  code_error,
+  output logic [3:0]                  misalign,
+  output logic [3:0]                  marker_reject,
+  output logic [3:0]                  buffer_lost
 );
 
-  localparam logic [1:0] KIND_EVENT  = 2'd0;
-  localparam logic [1:0] KIND_MARKER = 2'd1;
   localparam logic [4:0] WINDOW_LAST = 5'd23;
 
   function automatic logic [2:0] count_lanes(input logic [3:0] lanes);
@@ -74,7 +74,7 @@ module lane_deskew (
     // Storage
     // ------------------------------------------------------------------------
 
-    logic [33:0] slots [16];
+    logic [EVENT_BITS+1:0] slots [16];
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
       logic slot_clock;
@@ -95,17 +95,18 @@ module lane_deskew (
     // Head entry
     // ------------------------------------------------------------------------
 
-    logic [33:0] head;
-    logic        head_valid;
-    logic        take;
+    logic [1:0]            head_kind;
+    logic [EVENT_BITS-1:0] head_data;
+    logic                  head_valid;
+    logic                  take;
 
-    assign head       = slots[read_pointer[3:0]];
-    assign head_valid = !fifo_empty & !lane_in_reset[lane];
+    assign {head_kind, head_data} = slots[read_pointer[3:0]];
+    assign head_valid             = !fifo_empty & !lane_in_reset[lane];
 
     // Markers wait for the decision. Nothing else moves in the last window
     // cycle, so no event leaves in the release cycle.
-    assign holding[lane] = head_valid & (head[33:32] == KIND_MARKER);
-    assign take          = head_valid & (head[33:32] != KIND_MARKER) & !window_closing;
+    assign holding[lane] = head_valid & (head_kind == ENTRY_MARKER);
+    assign take          = head_valid & (head_kind != ENTRY_MARKER) & !window_closing;
     assign pop           = take | (window_closing & holding[lane]);
 
     // ------------------------------------------------------------------------
@@ -118,14 +119,14 @@ module lane_deskew (
         code_error[lane]  <= 1'b0;
         buffer_lost[lane] <= 1'b0;
       end else begin
-        event_valid[lane] <= take & (head[33:32] == KIND_EVENT) & aligned[lane];
-        code_error[lane]  <= take & head[33];
+        event_valid[lane] <= take & (head_kind == ENTRY_EVENT) & aligned[lane];
+        code_error[lane]  <= take & (head_kind == ENTRY_CODE_ERROR);
         buffer_lost[lane] <= read_enable[lane] & entry_lost[lane];
       end
     end
 
     always_ff @(posedge core_clock) begin
-      event_data[lane] <= head[31:0];
+      event_data[lane] <= head_data;
     end
   end
 

@@ -2,21 +2,23 @@
 // lane_receiver.sv : aligner, decoder and elastic buffer of one lane
 // ==========================================================================
 
-module lane_receiver (
-  input  logic        lane_clock,
-  input  logic        lane_reset_n,
-  input  logic [19:0] lane_rxd,
-  input  logic        core_clock,
-  input  logic        core_reset_n,
-  input  logic        core_reset_pin_n,
-  input  logic        scan_mode,
-  input  logic        scan_en,
-  input  logic        read_enable,
-  output logic        entry_valid,
-  output logic [1:0]  entry_kind,
-  output logic        entry_lost,
-  output logic [31:0] entry_data,
-  output logic        lane_in_reset
+module lane_receiver
+  import peebles_pkg::EVENT_BITS;
+(
+  input  logic                  lane_clock,
+  input  logic                  lane_reset_n,
+  input  logic [19:0]           lane_rxd,
+  input  logic                  core_clock,
+  input  logic                  core_reset_n,
+  input  logic                  core_reset_pin_n,
+  input  logic                  scan_mode,
+  input  logic                  scan_en,
+  input  logic                  read_enable,
+  output logic                  entry_valid,
+  output logic [1:0]            entry_kind,
+  output logic                  entry_lost,
+  output logic [EVENT_BITS-1:0] entry_data,
+  output logic                  lane_in_reset
 );
 
   // --------------------------------------------------------------------------
@@ -66,9 +68,9 @@ module lane_receiver (
   // Decode
   // --------------------------------------------------------------------------
 
-  logic        decoded_valid;
-  logic [1:0]  decoded_kind;
-  logic [31:0] decoded_data;
+  logic                  decoded_valid;
+  logic [1:0]            decoded_kind;
+  logic [EVENT_BITS-1:0] decoded_data;
 
   lane_decode u_decode (
     .lane_clock    (lane_clock),

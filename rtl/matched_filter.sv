@@ -608,11 +608,18 @@ module matched_filter
   // Output flags
   // ========================================================================
 
+  // The base counts groups of P bins, so its low bits are zero
+  localparam int GROUP_BITS = 11 - $clog2(P);
+
+  logic [GROUP_BITS-1:0] filtered_group;
+
   always_ff @(posedge output_clock)
     if (stage_first[3])
-      filtered_bin_base <= 11'd0;
+      filtered_group <= '0;
     else
-      filtered_bin_base <= filtered_bin_base + 11'(P);
+      filtered_group <= filtered_group + GROUP_BITS'(1);
+
+  assign filtered_bin_base = 11'(filtered_group) << $clog2(P);
 
   assign filtered_valid      = stage_valid[4];
   assign filtered_first      = stage_first[4];

@@ -76,12 +76,12 @@ module peebles_hist
   // Lane receivers
   // ==========================================================================
 
-  logic [3:0]       read_enable;
-  logic [3:0]       entry_valid;
-  logic [3:0][1:0]  entry_kind;
-  logic [3:0]       entry_lost;
-  logic [3:0][31:0] entry_data;
-  logic [3:0]       lane_in_reset;
+  logic [3:0]                 read_enable;
+  logic [3:0]                 entry_valid;
+  logic [3:0][1:0]            entry_kind;
+  logic [3:0]                 entry_lost;
+  logic [3:0][EVENT_BITS-1:0] entry_data;
+  logic [3:0]                 lane_in_reset;
 
   lane_receiver u_lane0 (
     .lane_clock       (lane0_clk),
@@ -155,14 +155,14 @@ module peebles_hist
   // Deskew
   // ==========================================================================
 
-  logic [3:0]       event_valid;
-  logic [3:0][31:0] event_data;
-  logic             marker_release;
-  logic [3:0]       aligned;
-  logic [3:0]       code_error;
-  logic [3:0]       misalign;
-  logic [3:0]       marker_reject;
-  logic [3:0]       buffer_lost;
+  logic [3:0]                 event_valid;
+  logic [3:0][EVENT_BITS-1:0] event_data;
+  logic                       marker_release;
+  logic [3:0]                 aligned;
+  logic [3:0]                 code_error;
+  logic [3:0]                 misalign;
+  logic [3:0]                 marker_reject;
+  logic [3:0]                 buffer_lost;
 
   lane_deskew u_deskew (
     .core_clock     (core_clk),
@@ -344,8 +344,7 @@ module peebles_hist
 
   // Bank index is {wavelength, bin[1]}
   bank_update #(
-    .WAVELENGTH (1'b0),
-    .PARITY     (1'b0)
+    .WAVELENGTH (1'b0)
   ) u_bank_1064_0 (
     .clock                 (core_clk),
     .reset_n               (core_reset_n),
@@ -365,8 +364,7 @@ module peebles_hist
   );
 
   bank_update #(
-    .WAVELENGTH (1'b0),
-    .PARITY     (1'b1)
+    .WAVELENGTH (1'b0)
   ) u_bank_1064_1 (
     .clock                 (core_clk),
     .reset_n               (core_reset_n),
@@ -386,8 +384,7 @@ module peebles_hist
   );
 
   bank_update #(
-    .WAVELENGTH (1'b1),
-    .PARITY     (1'b0)
+    .WAVELENGTH (1'b1)
   ) u_bank_532_0 (
     .clock                 (core_clk),
     .reset_n               (core_reset_n),
@@ -407,8 +404,7 @@ module peebles_hist
   );
 
   bank_update #(
-    .WAVELENGTH (1'b1),
-    .PARITY     (1'b1)
+    .WAVELENGTH (1'b1)
   ) u_bank_532_1 (
     .clock                 (core_clk),
     .reset_n               (core_reset_n),

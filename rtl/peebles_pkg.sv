@@ -12,6 +12,9 @@ package peebles_pkg;
   localparam logic [1:0] ENTRY_MARKER     = 2'd1;
   localparam logic [1:0] ENTRY_CODE_ERROR = 2'd2;
 
+  // Event bits kept after the decoder (tag and timestamp)
+  localparam int EVENT_BITS = 18;
+
   // --------------------------------------------------------------------------
   // Frame configuration
   // --------------------------------------------------------------------------

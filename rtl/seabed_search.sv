@@ -37,40 +37,55 @@ module seabed_search
   // Waveform writes
   // ========================================================================
 
-  // Bin b is in macro b[1], address b[10:2], half b[0]
+  // Bin b is in macro b[1], address b[10:2], half b[0]. A group of four
+  // bins fills one address of both macros, a group of two both halves of
+  // one macro, and a single bin one half.
   logic             write_clock;
+  logic             group_write;
   logic [1:0]       wave_write;
   logic [8:0]       wave_address;
   logic [1:0][31:0] wave_data;
-  logic [1:0][3:0]  wave_mask;
-  logic [1:0]       half_present [2];
+  logic [3:0]       wave_mask;
+
+  assign group_write = filtered_valid & filtered_wavelength;
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (filtered_valid & filtered_wavelength),
+    .enable      (group_write),
     .scan_en     (scan_en),
     .gated_clock (write_clock)
   );
 
-  always_comb
-    for (int macro = 0; macro < 2; macro++)
-      for (int half = 0; half < 2; half++)
-        half_present[macro][half] = ((filtered_bin_base[1:0] ^ 2'(2 * macro + half)) & ~2'(P - 1)) == 2'd0;
+  if (P == 4) begin : g_both_macros
+    logic write_both;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)
-      wave_write <= 2'b00;
-    else
-      for (int macro = 0; macro < 2; macro++)
-        wave_write[macro] <= filtered_valid & filtered_wavelength & (|half_present[macro]);
+    always_ff @(posedge clock or negedge reset_n)
+      if (!reset_n)
+        write_both <= 1'b0;
+      else
+        write_both <= group_write;
+
+    assign wave_write = {2{write_both}};
+  end else begin : g_one_macro
+    always_ff @(posedge clock or negedge reset_n)
+      if (!reset_n)
+        wave_write <= 2'b00;
+      else
+        wave_write <= {2{group_write}} & {filtered_bin_base[1], ~filtered_bin_base[1]};
+  end
+
+  if (P == 1) begin : g_half_mask
+    always_ff @(posedge write_clock)
+      wave_mask <= filtered_bin_base[0] ? 4'b1100 : 4'b0011;
+  end else begin : g_whole_mask
+    assign wave_mask = 4'b1111;
+  end
 
   always_ff @(posedge write_clock) begin
     wave_address <= filtered_bin_base[10:2];
     for (int macro = 0; macro < 2; macro++)
-      for (int half = 0; half < 2; half++) begin
+      for (int half = 0; half < 2; half++)
         wave_data[macro][16*half +: 16] <= filtered[(2 * macro + half) % P];
-        wave_mask[macro][2*half +: 2]   <= {2{half_present[macro][half]}};
-      end
   end
 
   // ========================================================================
@@ -84,13 +99,13 @@ module seabed_search
   logic [2:0]          gain_shift;
   logic [7:0]          search_half;
   logic [15:0]         predicted_bin;
-  logic signed [17:0]  center;
-  logic signed [17:0]  first_bin;
+  logic signed [16:0]  center;
+  logic [11:0]         first_bin;
   logic [16:0]         threshold;
-  logic signed [17:0]  raw_low;
-  logic signed [17:0]  raw_high;
-  logic signed [17:0]  clipped_low;
-  logic signed [17:0]  clipped_high;
+  logic signed [16:0]  raw_low;
+  logic signed [16:0]  raw_high;
+  logic [15:0]         clipped_low;
+  logic signed [15:0]  clipped_high;
   logic [11:0]         window_first;
   logic [10:0]         window_last;
   logic                window_empty;
@@ -119,28 +134,30 @@ module seabed_search
     gains       <= process_config.gains;
     gain_shift  <= process_config.gain_shift;
     search_half <= process_config.search_half;
-    center      <= 18'(surface_bin) + 18'(signed'(predicted_bin));
-    first_bin   <= 18'(surface_bin) + 18'sd1;
+    center      <= 17'(surface_bin) + 17'(signed'(predicted_bin));
+    first_bin   <= 12'(surface_bin) + 12'd1;
     threshold   <= 17'(noise_532) + 17'(process_config.seabed_margin);
   end
 
+  // The center lies from -32768 to 34814, so the low end after clipping
+  // is positive and below 2^16, and the high end is at least -32768.
   always_ff @(posedge setup_clock) begin
-    raw_low  <= center - 18'(search_half);
-    raw_high <= center + 18'(search_half);
+    raw_low  <= center - 17'(search_half);
+    raw_high <= center + 17'(search_half);
 
-    if (track_valid && raw_low > first_bin)
-      clipped_low <= raw_low;
+    if (track_valid && raw_low > signed'(17'(first_bin)))
+      clipped_low <= 16'(raw_low);
     else
-      clipped_low <= first_bin;
+      clipped_low <= 16'(first_bin);
 
-    if (track_valid && raw_high < 18'sd2047)
-      clipped_high <= raw_high;
+    if (track_valid && raw_high < 17'sd2047)
+      clipped_high <= 16'(raw_high);
     else
-      clipped_high <= 18'sd2047;
+      clipped_high <= 16'sd2047;
 
-    window_first <= clipped_low > 18'sd2048 ? 12'd2048 : 12'(clipped_low);
+    window_first <= clipped_low > 16'd2048 ? 12'd2048 : 12'(clipped_low);
     window_last  <= 11'(clipped_high);
-    window_empty <= clipped_low > clipped_high;
+    window_empty <= signed'({1'b0, clipped_low}) > 17'(clipped_high);
   end
 
   assign window_low = window_empty ? 11'd0 : 11'(clipped_low);
@@ -174,7 +191,7 @@ module seabed_search
     .write_enable  (wave_write[0]),
     .write_address (wave_address),
     .write_data    (wave_data[0]),
-    .write_mask    (wave_mask[0]),
+    .write_mask    (wave_mask),
     .read_enable   (sweep_read),
     .read_address  (sweep_address),
     .read_data     (read_data[0])
@@ -185,7 +202,7 @@ module seabed_search
     .write_enable  (wave_write[1]),
     .write_address (wave_address),
     .write_data    (wave_data[1]),
-    .write_mask    (wave_mask[1]),
+    .write_mask    (wave_mask),
     .read_enable   (sweep_read),
     .read_address  (sweep_address),
     .read_data     (read_data[1])
@@ -209,7 +226,7 @@ module seabed_search
   // Gain segment and window test, one cycle behind the address
   // ------------------------------------------------------------------------
 
-  logic [3:0][11:0] bin_offset;
+  logic [3:0][10:0] bin_offset;
   logic [8:0]       offset_address;
   logic [3:0][7:0]  bin_gain;
   logic [3:0]       in_window;
@@ -218,9 +235,9 @@ module seabed_search
     offset_address <= sweep_address;
     for (int lane = 0; lane < 4; lane++)
       if (sweep_address == 9'd0)
-        bin_offset[lane] <= 12'(lane) - {1'b0, surface_bin};
+        bin_offset[lane] <= 11'(lane) - surface_bin;
       else
-        bin_offset[lane] <= bin_offset[lane] + 12'd4;
+        bin_offset[lane] <= bin_offset[lane] + 11'd4;
   end
 
   always_ff @(posedge sweep_clock)
@@ -228,7 +245,7 @@ module seabed_search
       logic [10:0] scaled;
       logic [3:0]  segment;
       logic [11:0] bin;
-      scaled  = bin_offset[lane][10:0] >> gain_shift;
+      scaled  = bin_offset[lane] >> gain_shift;
       segment = |scaled[10:4] ? 4'd15 : scaled[3:0];
       bin     = {1'b0, offset_address, 2'(lane)};
       bin_gain[lane]  <= gains[segment];
@@ -322,8 +339,9 @@ module seabed_search
   // Seabed result
   // ========================================================================
 
-  logic sweep_done;
-  logic update;
+  logic        sweep_done;
+  logic        update;
+  logic [11:0] slant_bins;
 
   assign sweep_done = sweep_valid[6] & ~sweep_valid[5];
 
@@ -341,8 +359,11 @@ module seabed_search
     if (sweep_done) begin
       seabed_bin  <= found ? best_bin : 11'd0;
       seabed_peak <= found ? best_value : 16'd0;
-      slant_depth <= 16'(found ? best_bin : 11'd0) - 16'(surface_bin);
+      slant_bins  <= 12'(found ? best_bin : 11'd0) - 12'(surface_bin);
     end
+
+  // Both bins are below 2048, so the depth is the sign extension of 12 bits
+  assign slant_depth = {{4{slant_bins[11]}}, slant_bins};
 
   // ========================================================================
   // Tracker

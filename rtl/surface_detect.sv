@@ -60,7 +60,7 @@ module surface_detect
   // ========================================================================
 
   logic [LAST:0] stage_valid;
-  logic [LAST:0] stage_first;
+  logic [2:0]    stage_first;
   logic [LAST:0] stage_last;
   logic [LAST:0] stage_wavelength;
   logic          stream_clock;
@@ -73,7 +73,7 @@ module surface_detect
       stage_wavelength <= '0;
     end else begin
       stage_valid      <= {stage_valid[LAST-1:0], filtered_valid};
-      stage_first      <= {stage_first[LAST-1:0], filtered_first};
+      stage_first      <= {stage_first[1:0], filtered_first};
       stage_last       <= {stage_last[LAST-1:0], filtered_last};
       stage_wavelength <= {stage_wavelength[LAST-1:0], filtered_wavelength};
     end
@@ -89,12 +89,15 @@ module surface_detect
   // Capture
   // ========================================================================
 
-  logic [P-1:0][15:0] values;
-  logic [10:0]        base;
+  // The base is a multiple of P, so only its group number is kept
+  localparam int GROUP_BITS = 11 - LEVELS;
+
+  logic [P-1:0][15:0]    values;
+  logic [GROUP_BITS-1:0] group_number;
 
   always_ff @(posedge stream_clock) begin
-    values <= filtered;
-    base   <= filtered_bin_base;
+    values       <= filtered;
+    group_number <= filtered_bin_base[10:LEVELS];
   end
 
   // ========================================================================
@@ -108,7 +111,7 @@ module surface_detect
   always_ff @(posedge stream_clock) begin
     for (int lane = 0; lane < P; lane++) begin
       logic [11:0] bin;
-      bin = {1'b0, base} + 12'(lane);
+      bin = (12'(group_number) << LEVELS) | 12'(lane);
       if (bin >= {1'b0, noise_start} && bin < noise_end)
         noise_terms[lane] <= values[lane];
       else
@@ -144,7 +147,8 @@ module surface_detect
   // First maximum of f_1064
   // ========================================================================
 
-  // A tie keeps the lower bin at every level
+  // A tie keeps the lower bin at every level. Each level registers the
+  // winner's lane within its part of the group, and the group number once.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     logic [(P>>level)-1:0][15:0] peak;
     logic [(P>>level)-1:0][10:0] bin;
@@ -152,18 +156,27 @@ module surface_detect
     if (level == 0) begin : g_capture
       for (genvar lane = 0; lane < P; lane++) begin : g_lane
         assign peak[lane] = values[lane];
-        assign bin[lane]  = base | 11'(lane);
+        assign bin[lane]  = (11'(group_number) << LEVELS) | 11'(lane);
       end
     end else begin : g_compare
-      always_ff @(posedge stream_clock)
+      logic [(P>>level)-1:0][level-1:0] offset;
+      logic [GROUP_BITS-1:0]            stage_group;
+
+      always_ff @(posedge stream_clock) begin
         for (int pair = 0; pair < (P >> level); pair++)
           if (g_level[level-1].peak[2*pair+1] > g_level[level-1].peak[2*pair]) begin
-            peak[pair] <= g_level[level-1].peak[2*pair+1];
-            bin[pair]  <= g_level[level-1].bin[2*pair+1];
+            peak[pair]   <= g_level[level-1].peak[2*pair+1];
+            offset[pair] <= g_level[level-1].bin[2*pair+1][level-1:0];
           end else begin
-            peak[pair] <= g_level[level-1].peak[2*pair];
-            bin[pair]  <= g_level[level-1].bin[2*pair];
+            peak[pair]   <= g_level[level-1].peak[2*pair];
+            offset[pair] <= g_level[level-1].bin[2*pair][level-1:0];
           end
+        stage_group <= g_level[level-1].bin[0][10:LEVELS];
+      end
+
+      for (genvar pair = 0; pair < (P >> level); pair++) begin : g_pair
+        assign bin[pair] = (11'(stage_group) << LEVELS) | 11'(pair << level) | 11'(offset[pair]);
+      end
     end
   end
 

@@ -45,9 +45,12 @@ module tracker
       step <= step + 6'd1;
     end
 
+  // The gate is held open during reset. A simulation that starts from
+  // random values may see no falling reset edge, and the asynchronous reset
+  // of the track state then takes effect only at a clock edge.
   clock_gate u_track_gate (
     .clock       (clock),
-    .enable      (update | busy),
+    .enable      (update | busy | !reset_n),
     .scan_en     (scan_en),
     .gated_clock (track_clock)
   );
