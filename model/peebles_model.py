@@ -575,6 +575,21 @@ def receive_segment(words, first, last, hypothesis):
     entries = []
     rd = None
     low_half = None
+    queued_until = -1
+
+    # One entry leaves per lane cycle. The second entry of a word, and every
+    # entry that follows it in the next words without a break, leaves one
+    # lane cycle after its word.
+    def emit(kind, word, value, offset, second=False):
+        nonlocal queued_until
+        if second:
+            word = entries[-1].word + 1
+            queued_until = word
+        elif word <= queued_until:
+            word = queued_until + 1
+            queued_until = word
+        entries.append(Entry(kind, word, value, offset))
+
     for start, last_word, uncertain, symbol0, symbol1 in aligned_words(words, first, last):
         if uncertain and not hypothesis.keep_uncertain:
             continue
@@ -587,16 +602,17 @@ def receive_segment(words, first, last, hypothesis):
             if low_half is None:
                 low_half = half
             else:
-                entries.append(Entry(KIND_EVENT, last_word, low_half | (half << 16), offset))
+                emit(KIND_EVENT, last_word, low_half | (half << 16), offset)
                 low_half = None
             continue
-        if low_half is not None:
-            entries.append(Entry(KIND_CODE_ERROR, last_word, 0, offset))
+        cut = low_half is not None
+        if cut:
+            emit(KIND_CODE_ERROR, last_word, 0, offset)
             low_half = None
         if kind == "marker":
-            entries.append(Entry(KIND_MARKER, last_word, 0, offset))
+            emit(KIND_MARKER, last_word, 0, offset, second=cut)
         elif kind == "error":
-            entries.append(Entry(KIND_CODE_ERROR, last_word, 0, offset))
+            emit(KIND_CODE_ERROR, last_word, 0, offset, second=cut)
     return entries
 
 

@@ -96,6 +96,25 @@ def test_lane_words_to_entries():
     assert kinds == [("event", 3, 0x78561234), ("code_error", 6, 0), ("marker", 7, 0)]
 
 
+def test_cut_half_gives_two_entries_in_turn():
+    encoder = encoding.Encoder()
+
+    def idle():
+        return word(encoder.control(encoding.K28_5), encoder.data(encoding.D16_2))
+
+    def data(low, high):
+        return word(encoder.data(low), encoder.data(high))
+
+    def marker():
+        return word(encoder.control(encoding.K28_5), encoder.control(encoding.K28_0))
+
+    words = [idle(), idle(), data(0x34, 0x12), marker(), marker(), idle(), data(0x01, 0x02),
+             word(encoder.raw(0b0010001111), encoder.data(encoding.D16_2)), idle(), idle()]
+    entries = model.receive_lane(words, model.Clock(16000, 0), [], 0, model.HYPOTHESES[0])
+    kinds = [(entry.kind, entry.word) for entry in entries]
+    assert kinds == [("code_error", 3), ("marker", 4), ("marker", 5), ("code_error", 7), ("code_error", 8)]
+
+
 def test_aligner_finds_any_offset():
     encoder = encoding.Encoder()
     stream = ""

@@ -29,6 +29,10 @@ TAG_1064 = 0
 TAG_532 = 1
 TAG_DISCARD = 3
 
+# D21.5 is balanced in both sub-blocks, so an idle word that carries it
+# changes the running disparity, and the commas after it change form.
+D21_5 = 0xB5
+
 
 # ============================================================================
 # Lane streams
@@ -37,9 +41,10 @@ TAG_DISCARD = 3
 class Lane:
     """Transmit side of one lane, planned word by word."""
 
-    def __init__(self, words, offset=0):
+    def __init__(self, words, offset=0, disparity=encoding.MINUS):
         self.items = [None] * words
         self.offset = offset
+        self.disparity = disparity
         self.slips = []
 
     def __len__(self):
@@ -69,13 +74,24 @@ class Lane:
             raise ValueError("lane word %d is taken" % index)
         self.items[index] = ("low", value)
 
-    def idle(self, first, count):
-        """Keep words idle, so that the aligner finds a comma there."""
+    def idle(self, first, count, comma=None):
+        """Keep words idle, so that the aligner finds a comma there.
+
+        With comma set to a disparity, every comma after the first word of
+        the run has that form.
+        """
         self.ensure(first + count)
         for index in range(first, first + count):
             if self.items[index] is not None:
                 raise ValueError("lane word %d is taken" % index)
             self.items[index] = ("idle",)
+        if comma is not None:
+            self.items[first] = ("idle", comma)
+
+    def put(self, index, item):
+        if not self.free(index):
+            raise ValueError("lane word %d is taken" % index)
+        self.items[index] = item
 
     def slip(self, index, offset):
         self.slips.append((index, offset))
@@ -94,13 +110,14 @@ class Lane:
         return count
 
     def encode(self):
-        encoder = encoding.Encoder()
+        encoder = encoding.Encoder(self.disparity)
         symbols = []
         for item in self.items + [None, None]:
             kind = item[0] if item else "idle"
             if kind == "idle":
+                flip = len(item or ()) > 1 and item[1] != encoder.rd
                 symbols.append(encoder.control(encoding.K28_5))
-                symbols.append(encoder.data(encoding.D16_2))
+                symbols.append(encoder.data(D21_5 if flip else encoding.D16_2))
             elif kind == "marker":
                 symbols.append(encoder.control(encoding.K28_5))
                 symbols.append(encoder.control(encoding.K28_0))
@@ -113,6 +130,15 @@ class Lane:
             elif kind == "disparity_error":
                 symbols.append(encoder.control(encoding.K28_5))
                 symbols.append(wrong_column(encoder, encoding.D16_2))
+            elif kind == "disparity_error_first":
+                symbols.append(wrong_column(encoder, encoding.D16_2))
+                symbols.append(encoder.data(encoding.D16_2))
+            elif kind == "bad_four_first":
+                symbols.append(encoder.raw(BAD_FOUR_SYMBOL[encoder.rd]))
+                symbols.append(encoder.data(encoding.D16_2))
+            elif kind == "bad_four_second":
+                symbols.append(encoder.data(encoding.D16_2))
+                symbols.append(encoder.raw(BAD_FOUR_SYMBOL[encoder.rd]))
             elif kind == "low":
                 symbols.append(encoder.data(item[1] & 0xFF))
                 symbols.append(encoder.data((item[1] >> 8) & 0xFF))
@@ -141,6 +167,10 @@ def _symbol(text):
 # Invalid symbols that leave the running disparity where it was, so a decoder
 # that takes the disparity from the bits and one that keeps it agree afterwards.
 INVALID_SYMBOL = {encoding.MINUS: _symbol("1111000100"), encoding.PLUS: _symbol("0000111011")}
+
+# A valid 6b block of D8 followed by a 4b block that no character uses, with
+# no disparity error, so only the 4b table rejects it.
+BAD_FOUR_SYMBOL = {encoding.MINUS: _symbol("1110010000"), encoding.PLUS: _symbol("0001101111")}
 
 
 def wrong_column(encoder, value):
@@ -204,12 +234,12 @@ class Ring:
 
 class Case:
     def __init__(self, name, lane_words=0, lane_phases=(3000, 5500, 8000, 10500), offsets=(0, 0, 0, 0),
-                 core_phase=4625, ring_phase=20000, lane_extra_max=5):
+                 core_phase=4625, ring_phase=20000, lane_extra_max=5, disparities=(encoding.MINUS,) * 4):
         self.name = name
         self.core_clock = model.Clock(CORE, core_phase)
         self.lane_clocks = tuple(model.Clock(LANE, phase) for phase in lane_phases)
         self.ring_clock = model.Clock(RING, ring_phase)
-        self.lanes = [Lane(lane_words, offsets[k]) for k in range(model.LANES)]
+        self.lanes = [Lane(lane_words, offsets[k], disparities[k]) for k in range(model.LANES)]
         self.ring = Ring()
         self.resets = [(0, pin, 0) for pin in model.RESET_PINS]
         self.extra_setup = {}
@@ -355,6 +385,8 @@ STATUS_READS = ([model.ADDRESS_FRAME_COUNT, model.ADDRESS_FRAME_COUNT + 1, model
 
 FRAME = 38
 
+UNMAPPED = [0x03, 0x0F, 0x21, 0x2F, 0x3C, 0x3F, 0x50, 0x7F, 0x83, 0x95, 0xA0, 0xFF]
+
 
 def full_settings(settings=None, taps=None, gains=None):
     result = dict(BASE_SETTINGS)
@@ -399,6 +431,48 @@ class Returns:
 
 def discards(generator):
     return lambda: event_value(generator.randrange(1 << 16), TAG_DISCARD, generator.randrange(1 << 14))
+
+
+class Scene:
+    """Photons of one frame, tagged through the frame's tag map.
+
+    Most 532 nm photons come from the seabed, so that the search finds it
+    rather than the water surface. A wavelength that no tag reaches gets
+    discarded tags, and background photons carry every tag.
+    """
+
+    def __init__(self, generator, settings, surface, depth, seabed_share=0.8, background=0.1,
+                 spread=(0, model.BINS)):
+        self.generator = generator
+        self.gate = settings["GATE_START"]
+        self.surface = surface
+        self.depth = depth
+        self.seabed_share = seabed_share
+        self.background = background
+        self.spread = spread
+        tag_map = settings["TAG_MAP"]
+        destinations = [(tag_map >> (2 * tag)) & 0x3 for tag in range(4)]
+        discarded = [tag for tag in range(4) if destinations[tag] in (0, 3)]
+        self.tags_1064 = [tag for tag in range(4) if destinations[tag] == 1] or discarded
+        self.tags_532 = [tag for tag in range(4) if destinations[tag] == 2] or discarded
+
+    def timestamp(self, centre, width):
+        while True:
+            bin_index = int(round(self.generator.gauss(centre, width)))
+            if 0 <= bin_index < model.BINS:
+                return self.gate + bin_index
+
+    def __call__(self):
+        g = self.generator
+        pixel = g.randrange(1 << 14)
+        if g.random() < self.background:
+            first, count = self.spread
+            return event_value(self.gate + first + g.randrange(count), g.randrange(4), pixel)
+        if g.random() < 0.5:
+            return event_value(self.timestamp(self.surface, 2), g.choice(self.tags_1064), pixel)
+        if g.random() < self.seabed_share:
+            return event_value(self.timestamp(self.surface + self.depth, 3), g.choice(self.tags_532), pixel)
+        return event_value(self.timestamp(self.surface + 1, 2), g.choice(self.tags_532), pixel)
 
 
 def start(case, settings):
@@ -455,9 +529,9 @@ def end_with_status(case, last_marker_index, addresses=STATUS_READS):
     finish(case, last_marker_index)
 
 
-def lane_reset(case, lane, index, width_ps, generator, first_event=True):
-    """Reset one lane at its word index. Returns the first word after the reset."""
-    fall, rise = case.pulse("rst_lane%d_n" % lane, case.lane_time(lane, index) + 4000, width_ps)
+def lane_reset(case, lane, index, width_ps, generator, first_event=True, delay_ps=4000):
+    """Reset one lane after its word index. Returns the first word after the reset."""
+    fall, rise = case.pulse("rst_lane%d_n" % lane, case.lane_time(lane, index) + delay_ps, width_ps)
     clock = case.lane_clocks[lane]
     running = clock.first_edge_after(rise) + 2
     fill(case, index - 30, case.lane_index(lane, fall) + 2, discards(generator), lanes=[lane])
@@ -575,24 +649,70 @@ def case_swap():
 
 
 def case_marker_loss():
-    """A corrupted marker on lane 2 and false markers on lanes 1 and 3."""
+    """Corrupted and false markers, code and disparity errors on every lane."""
     case = Case("marker_loss")
     g = random.Random(15)
-    starts = frame_starts(start(case, full_settings()), 3)
+    starts = frame_starts(start(case, full_settings()), 5)
+    corrupted = {1: 2, 2: 0, 3: 1, 4: 3}
     for n, index in enumerate(starts):
-        place_markers(case, index, lanes=[0, 1, 3] if n == 1 else range(model.LANES))
-    case.lanes[2].items[starts[1]] = ("corrupt_marker",)
-    fill(case, starts[1] - 40, starts[1] + 40, discards(g), lanes=[2])
-    case.lanes[1].marker(starts[1] + 700)
-    case.lanes[3].marker(starts[2] + 500)
+        lost = corrupted.get(n)
+        place_markers(case, index, lanes=[k for k in range(model.LANES) if k != lost])
+        if lost is not None:
+            case.lanes[lost].put(index, ("corrupt_marker",))
+            fill(case, index - 40, index + 40, discards(g), lanes=[lost])
+    gate = BASE_SETTINGS["GATE_START"]
+
+    # one early window that every lane joins
+    place_markers(case, starts[0] + 900)
+
+    for k, lane in enumerate(case.lanes):
+        shift = 20 * k
+
+        # Code and disparity errors in either slot. The lanes get different
+        # counts, so that a counter bit that flips at every count shows.
+        for index in range(2 * k + 2):
+            lane.put(starts[0] + 500 + shift + 2 * index, ("code_error",))
+        lane.put(starts[0] + 700 + shift, ("disparity_error",))
+        lane.put(starts[3] + 500 + shift, ("disparity_error_first",))
+
+        # An invalid 4b block ahead of an event, which a decoder that took
+        # it for data would pair with the event's first half
+        for n, item in enumerate(["bad_four_first", "bad_four_second"] * 2):
+            index = starts[n] + 560 + shift + 6 * n
+            lane.put(index, (item,))
+            lane.event(index + 1, event_value(gate + 93 + n, TAG_532 if n % 2 else TAG_1064, k))
+            lane.put(index + 3, ("idle",))
+
+        # half events cut by an error, an idle and a false marker
+        lane.half(starts[3] + 700 + shift, event_value(gate + 90, TAG_1064, k))
+        lane.put(starts[3] + 701 + shift, ("code_error",))
+        lane.half(starts[4] + 300 + shift, event_value(gate + 91, TAG_532, k))
+        lane.put(starts[4] + 301 + shift, ("idle",))
+        false_marker = starts[4] + 450 + 120 * k
+        lane.half(false_marker - 1, event_value(gate + 92, TAG_1064, k))
+        lane.marker(false_marker)
+
+        # a false marker alone
+        lane.marker(starts[1] + 300 + 150 * k)
+
+        # Two false markers in a row and a burst of errors behind them fill
+        # the deskew FIFO, so that the elastic buffer holds its output.
+        burst = starts[2] + 300 + 200 * k
+        lane.marker(burst)
+        lane.marker(burst + 1)
+        for index in range(burst + 2, burst + 20):
+            lane.put(index, ("code_error",))
+        lane.idle(burst + 20, 16)
+
     for n in range(len(starts) - 1):
-        fill(case, starts[n], starts[n + 1], Returns(g, BASE_SETTINGS["GATE_START"], 400 + 4 * n, 350))
+        fill(case, starts[n], starts[n + 1], Returns(g, gate, 400 + 4 * n, 350))
+    read_status(case, status_readable(case, starts[-3]))
     end_with_status(case, starts[-1])
     return case
 
 
 def case_lane_reset():
-    """Each lane reset alone, then all four together, with leading and lagging lanes."""
+    """Each lane reset alone, then all four together, with leading and lagging lanes, and under held markers."""
     case = Case("lane_reset")
     g = random.Random(16)
     starts = frame_starts(start(case, full_settings()), 4)
@@ -616,6 +736,15 @@ def case_lane_reset():
         running = case.lane_clocks[k].first_edge_after(rise) + 2
         case.lanes[k].event(running, event_value(BASE_SETTINGS["GATE_START"] + 310, TAG_532, 2))
         case.lanes[k].idle(running + 2, 4)
+
+    # A false marker on every lane, reset while the deskew holds it. A lane
+    # whose reset comes before its marker reaches the deskew has the same
+    # outcome, so the reset is placed where the marker waits at the
+    # nominal latency.
+    for k in range(model.LANES):
+        index = starts[3] + 200 + 250 * k
+        case.lanes[k].marker(index)
+        lane_reset(case, k, index, 400000, g, delay_ps=185000)
 
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1] + 9, Returns(g, BASE_SETTINGS["GATE_START"], 450 + 6 * n, 330))
@@ -654,12 +783,12 @@ def case_core_reset():
 
 
 def case_ring():
-    """Ring traffic, commits around markers and resets, status reads."""
+    """Ring traffic, every register written and read, commits around markers and resets."""
     case = Case("ring")
     g = random.Random(18)
     ring = case.ring
     c1 = full_settings()
-    case.power_up()
+    powered = case.power_up()
 
     # other nodes, reads and ignored writes
     ring.at(8)
@@ -672,26 +801,43 @@ def case_ring():
     ring.read(model.ADDRESS_IDENT)
     ring.write(0x25, 0x5A)
     ring.read(0x25)
-    ring.write(model.ADDRESS_CONTROL, 0)
-    ring.read(model.ADDRESS_CONTROL)
-    ring.write(0x13, 0xFF)
-    ring.read(0x13)
-    ring.read(0x15)
-    ring.configure(c1)
-    ring.commit()
+    ring.write(model.ADDRESS_CONTROL, 0xFE)
     ring.read(model.ADDRESS_RING_STATUS)
-    for address in (0x10, 0x11, 0x1F, 0x20, 0x30, 0x37):
+    ring.read(model.ADDRESS_CONTROL)
+    for address in (model.ADDRESS_RING_STATUS, model.ADDRESS_FRAME_COUNT, model.ADDRESS_LANE_ALIGNED):
+        ring.write(address, 0xFF)
+    for address in UNMAPPED:
+        ring.write(address, 0xFF)
         ring.read(address)
+    ring.read(model.ADDRESS_RING_STATUS)
     ring.packet(0x01, 0x02, 0x00)
-    settled = case.ring_clock.edge(ring.edge) + 20 * RING
+
+    # The first frames run on the reset values, which the ring sends when
+    # the core asks for a set after power-up.
+    settled = max(case.ring_clock.edge(ring.edge) + 20 * RING, powered + 8000000)
     first = max(case.lane_index(k, settled) for k in range(model.LANES))
-    starts = frame_starts(first, 2)
+    starts = frame_starts(first, 4)
     starts.append(starts[-1] + 1100)
 
+    # Every register byte is written with the complement of its setting and
+    # read back, then written with the setting and read back.
+    ring.at(case.ring_index(case.lane_time(0, starts[0] + 60)))
+    writes = [(address, data) for name, value in c1.items() for address, data in model.register_writes(name, value)]
+    for address, data in writes:
+        ring.write(address, data ^ 0xFF)
+        ring.read(address)
+    for address, data in writes:
+        ring.write(address, data)
+        ring.read(address)
+    ring.commit()
+    commit_edge = ring.edge
+    ring.at(commit_edge + 20)
+    ring.read(model.ADDRESS_RING_STATUS)
+
     # cosine low byte before the closing marker, the rest after it
-    ring.at(case.ring_index(case.lane_time(0, starts[1] - 200)))
+    ring.at(case.ring_index(case.lane_time(0, starts[3] - 200)))
     ring.write(0x1F, 0x00)
-    ring.at(case.ring_index(case.lane_time(0, starts[1] + 120)))
+    ring.at(case.ring_index(case.lane_time(0, starts[3] + 120)))
     c2 = dict(c1, COSINE=0xE000, GATE_START=240, TAP0=2, TAP1=5)
     ring.configure(c2)
     ring.commit()
@@ -715,7 +861,7 @@ def case_ring():
         ring.read(address)
 
     # commit pending while the core is held in reset, then a partial write
-    fall, rise = case.pulse("rst_core_n", status_readable(case, starts[2]) + 40 * CORE, 2500000)
+    fall, rise = case.pulse("rst_core_n", status_readable(case, starts[4]) + 40 * CORE, 2500000)
     ring.at(case.ring_index(fall) + 3)
     ring.set("GATE_START", 180)
     ring.write(0x32, 6)
@@ -724,26 +870,81 @@ def case_ring():
     ring.set("COSINE", 0x1234)
     clear_done = case.core_clock.edge(case.core_clock.first_edge_after(rise) + 540)
     after = case.lane_index(0, clear_done) + 60
-    starts[3] = after
+    starts[5] = after
     starts.append(after + FRAME_UNIT_LANE * FRAME)
+    starts.append(after + 2 * FRAME_UNIT_LANE * FRAME)
     for index in starts:
         place_markers(case, index)
 
-    gate = c1["GATE_START"]
+    # A ring reset held over two records leaves the first status copy
+    # waiting, so the second one must follow it when the reset ends.
+    held = status_readable(case, starts[6]) - 30 * RING - (model.record_cycle(4) + 300) * CORE
+    reset_fall, reset_rise = case.pulse("rst_ring_n", held, 2 * FRAME_UNIT_LANE * FRAME * LANE)
+    ring.entries = ring.entries[:case.ring_index(reset_fall)]
+    ring.shadows = model.reset_shadows()
+    running = case.ring_clock.first_edge_after(reset_rise) + 2
+    ring.at(running)
+    ring.read(model.ADDRESS_IDENT)
+    ring.at(running + 40)
+
     for n in range(len(starts) - 1):
+        gate = 0 if n < 2 else c1["GATE_START"]
         fill(case, starts[n], starts[n + 1], Returns(g, gate, 470 + 7 * n, 300))
-    end_with_status(case, starts[-1], STATUS_READS + [model.ADDRESS_RING_STATUS, 0x10, 0x11, 0x1F, 0x20])
+    end_with_status(case, starts[-1], STATUS_READS + [0x10, 0x11, 0x1F, 0x20])
     return case
 
 
+# Taps of both signs with few zero radix-4 digits
+BOOTH_TAPS = [
+    [85, -85, 102, -102, 43, -43, 127, -128, -1, 1, 21, -22],
+    [-85, 102, 85, -1, -102, 127, 43, 21, -128, -43, -22, 85],
+    [102, 21, -128, 85, -22, -85, 1, 127, 43, -102, -1, -43],
+]
+
+# Settings and scene (surface bin, depth, background share and spread) of
+# each frame after the third. The track is held from frame 1, lost at the
+# eighth miss in frame 9 and found again in frame 15.
+TRACK_FRAMES = [
+    # clamps at 0 and 65535, surface never valid
+    ({"TAG_MAP": 0xE4, "FILTER_SHIFT": 0, "SURFACE_MARGIN": 65535, "GAIN_SHIFT": 0, "COSINE": 0xFA00},
+     [127, 127, 127, 127, -128, -128, -1, 0, 0, 0, 0, 0], [255] * 16, 640, 290),
+    ({"TAG_MAP": 0x1B, "FILTER_SHIFT": 2, "NOISE_START": 600, "NOISE_LOG2": 7, "GAIN_SHIFT": 1,
+      "SEABED_MARGIN": 65535, "COSINE": 0xF100}, BOOTH_TAPS[0], None, 660, 300),
+    ({"TAG_MAP": 0xC5, "FILTER_SHIFT": 3, "NOISE_START": 649, "NOISE_LOG2": 0, "GAIN_SHIFT": 2,
+      "COSINE": 0xEC00}, BOOTH_TAPS[1], None, 650, 300),
+    ({"TAG_MAP": 0x72, "FILTER_SHIFT": 4, "NOISE_START": 1100, "NOISE_LOG2": 7, "GAIN_SHIFT": 3,
+      "SEARCH_HALF": 16, "SEABED_MARGIN": 300, "COSINE": 0xE400}, BOOTH_TAPS[2], None, 655, 520),
+    ({"FILTER_SHIFT": 1, "GAIN_SHIFT": 4, "NOISE_LOG2": 10, "NOISE_START": 512},
+     [1, 2, 3, 4, 5, 6, 6, 5, 4, 3, 2, 1], [0] * 16, 670, 305),
+    ({"FILTER_SHIFT": 4, "SEABED_MARGIN": 65535, "NOISE_START": 968, "NOISE_LOG2": 4},
+     [3, -1, 2, 5, 9, 12, 12, 9, 5, 2, -1, 3], None, 665, 310),
+    ({"TAG_MAP": 0x8E, "FILTER_SHIFT": 2, "COSINE": 0xDC00}, None, None, 660, 300),
+] + [
+    # Taps of both signs over dense background, so that most partial
+    # products reach the noise sums. Every seabed is a miss.
+    ({"FILTER_SHIFT": shift, "NOISE_START": noise_start, "NOISE_LOG2": noise_log2, "SEABED_MARGIN": 65535,
+      "GAIN_SHIFT": 5}, taps, None, 650, 300, background, spread)
+    for taps, shift, background, spread, noise_start, noise_log2 in [
+        ([-47, 2, -42, 11, 22, 104, 36, 126, 114, -70, -116, 31], 3, 0.4, (0, 2048), 640, 4),
+        ([-16, 102, -14, -113, 74, 36, 90, -98, 24, -64, -20, -104], 2, 0.1, (600, 256), 512, 10),
+        ([-5, -76, -77, -118, -35, -10, -75, -17, -116, 109, 104, 30], 4, 0.7, (0, 2048), 640, 4),
+        ([-26, 83, 120, 54, 84, 49, -128, 41, 106, -114, -11, -38], 4, 0.7, (600, 256), 600, 8),
+        ([93, -29, 124, -75, 71, 23, 127, -120, 38, 77, 16, -119], 1, 0.1, (0, 2048), 640, 4),
+    ]
+] + [
+    ({"FILTER_SHIFT": 3, "GAIN_SHIFT": 3}, [1, 2, 3, 4, 5, 6, 6, 5, 4, 3, 2, 1], None, 700, 90),
+    ({"FILTER_SHIFT": 3, "GAIN_SHIFT": 4, "SEARCH_HALF": 200, "ALPHA": 200, "BETA": 64},
+     [2, 1, 4, 6, 8, 9, 9, 8, 6, 4, 1, 2], None, 705, 100),
+    ({"FILTER_SHIFT": 2, "GAIN_SHIFT": 5, "SEARCH_HALF": 120, "ALPHA": 64, "BETA": 8, "COSINE": 0xC000},
+     None, None, 1850, 112),
+]
+
+
 def case_config_change():
-    """Gate, taps and cosine committed in the middle of frames."""
+    """Settings committed in the middle of frames, filter and search corners, track loss."""
     case = Case("config_change")
     g = random.Random(19)
     c1 = full_settings()
-    starts = frame_starts(start(case, c1), 3)
-    for index in starts:
-        place_markers(case, index)
     c2 = full_settings({"GATE_START": 240, "COSINE": 0xE8F0, "SEARCH_HALF": 32, "ALPHA": 160, "BETA": 16,
                         "NOISE_START": 1200, "NOISE_LOG2": 9, "SURFACE_MARGIN": 40, "GAIN_SHIFT": 5},
                        taps=[2, 4, 6, 8, 6, 4, 2, 0, 0, 0, 0, 0])
@@ -751,22 +952,26 @@ def case_config_change():
                         "NOISE_LOG2": 12, "SEABED_MARGIN": 2000},
                        taps=[-2, 1, 4, 8, 8, 4, 1, -2, 0, 0, 0, 0],
                        gains=[16] * 8 + [24] * 8)
-    for index, settings in ((starts[0] + 700, c2), (starts[1] + 650, c3)):
-        case.ring.at(case.ring_index(case.lane_time(0, index)))
-        case.ring.configure(settings)
+    frames = [(c1, 700, 300, ()), (c2, 690, 320, ()), (c3, 680, 310, ())]
+    for settings, taps, gains, surface, depth, *background in TRACK_FRAMES:
+        frames.append((full_settings(dict(settings, GATE_START=180), taps, gains), surface, depth, background))
+
+    starts = frame_starts(start(case, c1), len(frames))
+    for index in starts:
+        place_markers(case, index)
+    for n in range(1, len(frames)):
+        case.ring.at(case.ring_index(case.lane_time(0, starts[n - 1] + 650)))
+        case.ring.configure(frames[n][0])
         case.ring.commit()
 
-    for n in range(len(starts) - 1):
-        returns = Returns(g, 0, 700 + 11 * n, 300 - 5 * n, tags=(TAG_1064, TAG_532))
-        mixed = lambda r=returns: (r() if g.random() < 0.9
-                                   else event_value(g.randrange(150, 2400), 2, g.randrange(1 << 14)))
-        fill(case, starts[n], starts[n + 1], mixed)
+    for n, (settings, surface, depth, background) in enumerate(frames):
+        fill(case, starts[n], starts[n + 1], Scene(g, settings, surface, depth, 0.8, *background))
     end_with_status(case, starts[-1])
     return case
 
 
 def case_saturation():
-    """One bin driven past 65535, and the range gate edges."""
+    """One bin driven past 65535, a word of each bank past 2048, and the range gate edges."""
     case = Case("saturation")
     g = random.Random(20)
     gate = 1000
@@ -774,7 +979,7 @@ def case_saturation():
                        taps=[127, 127, -128, 0, 0, 0, 0, 0, 0, 0, 0, 0],
                        gains=[255] * 16)
     first = start(case, c1)
-    long_frame = FRAME_UNIT_LANE * 910
+    long_frame = FRAME_UNIT_LANE * 1140
     starts = [first, first + long_frame, first + long_frame + FRAME_UNIT_LANE * FRAME]
     for index in starts:
         place_markers(case, index)
@@ -782,12 +987,19 @@ def case_saturation():
     hot_bin = 700
     edges = [gate - 1, gate, gate + model.BINS - 1, gate + model.BINS]
 
+    # The four bins of a word fall in both banks and both halves of a
+    # wavelength, so one warm word of each wavelength carries high count
+    # bits through every bank.
     def long_value():
         roll = g.random()
         if roll < 0.004:
             return event_value(g.choice(edges), TAG_1064, 3)
         if roll < 0.009:
             return event_value(gate + g.randrange(hot_bin + 300, hot_bin + 340), TAG_532, 4)
+        if roll < 0.109:
+            return event_value(gate + hot_bin + g.randrange(4), TAG_532, 7)
+        if roll < 0.209:
+            return event_value(gate + hot_bin + 8 + g.randrange(4), TAG_1064, 8)
         return event_value(gate + hot_bin, TAG_1064, g.randrange(1 << 14))
 
     fill(case, starts[0], starts[1], long_value)
@@ -829,33 +1041,39 @@ def case_short_frame():
 
 
 def case_align():
-    """Bit slips, realignment, code and disparity errors, a cut event."""
-    case = Case("align", offsets=(0, 7, 13, 19))
+    """Bit slips to commas of either form on every lane, code and disparity errors, cut events."""
+    case = Case("align", offsets=(0, 7, 13, 19),
+                disparities=(encoding.MINUS, encoding.PLUS, encoding.MINUS, encoding.PLUS))
     g = random.Random(22)
     starts = frame_starts(start(case, full_settings()), 2)
     for index in starts:
         place_markers(case, index)
 
     lane = case.lanes[0]
-    errors = [("code_error",), ("disparity_error",), ("code_error",), ("disparity_error",), ("code_error",)]
+    errors = [("code_error",), ("disparity_error",), ("code_error",), ("disparity_error_first",), ("code_error",)]
     for n, item in enumerate(errors):
-        index = starts[n % 2] + 200 + 230 * n
-        lane.ensure(index + 4)
-        lane.items[index] = item
+        lane.put(starts[n % 2] + 200 + 230 * n, item)
     for index in (starts[0] + 900, starts[1] + 1000):
         lane.half(index, event_value(BASE_SETTINGS["GATE_START"] + 77, TAG_1064, 5))
         lane.items[index + 1] = None
 
-    slips = [(1, starts[0] + 400, 2), (2, starts[0] + 600, 4), (3, starts[1] + 300, 11), (1, starts[1] + 700, 17)]
-    for k, index, offset in slips:
-        case.lanes[k].slip(index, offset)
-        case.lanes[k].idle(index - 8, 16)
+    # Every lane visits each word boundary twice, once to commas of either
+    # form, so the aligner must find both forms at every offset.
+    for k, lane in enumerate(case.lanes):
+        index = starts[0] + 40 + 13 * k
+        for step in range(1, 41):
+            while not lane.free(index - 4, 8) or any(abs(index - marker) < 30 for marker in starts):
+                index += 1
+            comma = encoding.PLUS if step <= 20 else encoding.MINUS
+            lane.slip(index, (lane.offset + 7 * step) % 20)
+            lane.idle(index - 4, 8, comma)
+            index += 62
 
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1], Returns(g, BASE_SETTINGS["GATE_START"], 520 + 8 * n, 310),
              spacing=3)
     end_with_status(case, starts[-1], [a for a in STATUS_READS
-                                       if not model.ADDRESS_CODE_ERRORS < a < model.ADDRESS_MISALIGN])
+                                       if not model.ADDRESS_CODE_ERRORS <= a < model.ADDRESS_MISALIGN])
     return case
 
 
