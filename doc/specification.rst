@@ -58,7 +58,11 @@ the lane data is timed against it at the pin.
 There are two modes. In ``func`` scan_en and scan_mode are 0. In ``shift``
 both are 1 and every clock runs at 25 MHz. Clock gates are
 sky130_fd_sc_hd__sdlclkp cells whose SCE input is scan_en, so every gated
-register shifts.
+register shifts. Chains 0 to 3 are clocked by the lane clocks, chain 4 by
+ring_clk and chains 5 to 11 by core_clk, stitched by location after global
+placement. The scan ports are timed against their chain's clock with 4.0 ns
+of input delay and 4.2 ns of output delay, and the functional ports keep
+their functional budgets in shift mode.
 
 2.3 Resets
 ----------
@@ -109,7 +113,8 @@ status_counters    u_status                core    saturating error and frame co
 
 Events are assembled from two lane words in the lane domain, so the elastic
 buffer and the deskew carry whole events and markers, and an event leaves the
-deskew in one cycle. Counted from that cycle *d*, the stages are given in the
+deskew in one cycle. The pixel index is dropped at the decoder, so an event
+carries 18 bits (timestamp and tag) from there on. Counted from that cycle *d*, the stages are given in the
 following table.
 
 =======  ============================================================
@@ -200,14 +205,35 @@ other in the lane strip.
 6.1 Outline
 -----------
 
-The die is a rectangle 1.5:1 wide, under 7 mm2, at 56% utilization. The budget
-is worked back from that limit. A die of 3,230 x 2,153 um (6.95 mm2) with a
-5 um core margin gives a core of 3,220 x 2,143 um (6.90 mm2), which holds
+The die is a rectangle 1.5:1 wide, under 7 mm2, at 56% utilization. The plan
+worked the budget back from that limit. A die of 3,230 x 2,153 um (6.95 mm2)
+with a 5 um core margin gives a core of 3,220 x 2,143 um, which holds
 3.864 mm2 at 56%. The ten macros take 2.845 mm2 and the tap cells about
 0.062 mm2, which leaves 0.95 mm2 for standard cells at the floorplan, scan
-flops and the register-keep setting included. This budget fixes P.
+flops and the register-keep setting included. This budget fixed P.
 Utilization is standard-cell area (taps included, fill excluded) plus macro
 area, over core area.
+
+The first synthesis at P = 4 gave 39,744 cells and 0.456 mm2 (scan flops and
+the register-keep setting excluded), so P = 4, the largest value, fits the
+budget with room to spare. The design is smaller than the plan's 85,000
+cells because its filter, the largest unit, came out at 15,000 cells against
+a planned 40,000, with Booth-recoded taps shared by the four outputs. The
+outline is derived from the synthesized area at 56%, as the following table
+shows (floorplan of the current RTL).
+
+==========================  =========================
+Item                        Value
+==========================  =========================
+Standard cells              39,796 cells, 0.457 mm2
+Scan flop growth            0.067 mm2
+Tap cells, estimated        0.054 mm2
+Macros                      10, 2.845 mm2
+Core                        3,029.56 x 2,015.52 um
+Die                         3,039.68 x 2,026.40 um, 6.16 mm2
+Aspect                      1.500
+Utilization                 56.06%
+==========================  =========================
 
 6.2 Regions
 -----------
@@ -215,30 +241,35 @@ area, over core area.
 The data flow runs west to east. The regions are given in the following
 table, with x from the core's west edge.
 
-==================  ============  ====================================================
-Region              x (um)        Contents
-==================  ============  ====================================================
-Lane strip          0-300         lane receivers in PHY order, elastic buffers,
-                                  deskew, steering and queues at the strip's east side
-Channel             300-360       write ports of the 1064 nm column
-1064 nm column      360-1,043     four bank macros
-Channel             1,043-1,163   port-1 addresses of the 1064 nm column, write
-                                  ports of the 532 nm column
-532 nm column       1,163-1,846   four bank macros
-Channel             1,846-1,926   port-1 addresses of the 532 nm column, readout
-Filter              1,926-2,386   matched filter, full height
-Channel             2,386-2,446   west side of the waveform pair
-East                2,446-3,220   waveform pair in the north half, surface, seabed
-                                  search and tracker in the south half, output
-                                  register at the east edge
-==================  ============  ====================================================
+==================  ================  ====================================================
+Region              x (um)            Contents
+==================  ================  ====================================================
+Lane strip          0-300             lane receivers in PHY order, each in a band of a
+                                      quarter of the height, with its part of the deskew
+Channel             300-360           write ports of the 1064 nm column
+1064 nm column      360.2-1,043.3     four bank macros
+Channel             1,043.3-1,163.3   port-1 addresses of the 1064 nm column, write
+                                      ports of the 532 nm column
+532 nm column       1,163.3-1,846.4   four bank macros
+Channel             1,846.4-1,926.4   port-1 addresses of the 532 nm column, readout
+Filter              1,926.4-2,195.3   matched filter and the rest of the core logic
+Channel             2,195.3-2,255.4   west side of the waveform pair
+Waveform pair       2,255.4-2,938.5   two macros in the north half, surface, seabed
+                                      search and tracker below them
+East strip          2,938.5-3,029.6   output register, middle third of the height
+==================  ================  ====================================================
 
-Each column stacks four macros with about 95 um between them and at the core
-edges. The two macros of one logical bank form a pair, stacked R0 below and
-MX above, so that both macros' read data and port-1 clock face the pair's
-inner channel. Macros sit on the placement grid with a halo, only R0 and MX
-are used, and slivers too narrow for tap cells are blocked. The macro plan is
-a script that finds the macros by query and places them from these rules.
+Each column stacks four macros with at least 66.9 um between them and 67 to
+69 um at the core edges. The two macros of one logical bank form a pair,
+stacked R0 below and MX above, so that both macros' read data and port-1
+clock face the pair's inner channel. Only R0 and MX are used, with a halo of
+10 um. The macros sit on the site grid in x. In y they sit on the met3 track
+pitch (0.68 um), which carries their side pins, rather than on the row pitch,
+because on the row pitch the 6.9 um rule for SRAM edges allows channels
+between stacked macros of only 59.5 um or of at least 73 um. Each macro's top
+edge lies 0.84 to 1.44 um above a 6.9 um grid line. Slivers too narrow for
+tap cells are blocked (none arise in this outline). The macro plan is a
+script that finds the macros by query and places them from these rules.
 
 6.3 Pins
 --------
