@@ -117,13 +117,14 @@ module bank_update #(
 
   // The update one ahead (now in modify) is written after this update's
   // read, and the one two ahead (now in last) at the edge of the read, so
-  // both are forwarded. The nearer one wins.
+  // both are forwarded. The nearer one wins. Each select is kept once per
+  // half word, so that it drives only that half's 16 bits ahead of the add.
 
   logic        match_modify;
   logic        match_last;
-  logic        pick_memory;
-  logic        pick_last;
-  logic        pick_previous;
+  logic [1:0]  pick_memory;
+  logic [1:0]  pick_last;
+  logic [1:0]  pick_previous;
   logic [1:0]  write_to;
   logic        last_valid;
   logic        last_set;
@@ -141,14 +142,14 @@ module bank_update #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pick_memory   <= 1'b0;
-      pick_last     <= 1'b0;
-      pick_previous <= 1'b0;
+      pick_memory   <= 2'b00;
+      pick_last     <= 2'b00;
+      pick_previous <= 2'b00;
       write_to      <= 2'b00;
     end else begin
-      pick_memory   <= compare_valid & ~match_modify & ~match_last;
-      pick_last     <= compare_valid & match_modify;
-      pick_previous <= compare_valid & ~match_modify & match_last;
+      pick_memory   <= {2{compare_valid & ~match_modify & ~match_last}};
+      pick_last     <= {2{compare_valid & match_modify}};
+      pick_previous <= {2{compare_valid & ~match_modify & match_last}};
       write_to[0]   <= compare_valid & ~compare.set;
       write_to[1]   <= compare_valid & compare.set;
     end
@@ -168,9 +169,13 @@ module bank_update #(
   logic [16:0] sum_high;
   logic [31:0] new_word;
 
-  assign operand = ({32{pick_memory}} & fetched_word)
-                 | ({32{pick_last}} & last_word)
-                 | ({32{pick_previous}} & previous_word);
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      operand[16*half +: 16] = ({16{pick_memory[half]}} & fetched_word[16*half +: 16])
+                             | ({16{pick_last[half]}} & last_word[16*half +: 16])
+                             | ({16{pick_previous[half]}} & previous_word[16*half +: 16]);
+    end
+  end
 
   assign sum_low  = {1'b0, operand[15:0]} + 17'(modify.increment_low);
   assign sum_high = {1'b0, operand[31:16]} + 17'(modify.increment_high);

@@ -22,14 +22,18 @@ module event_steer
   output logic                  steer_set
 );
 
-  logic [16:0] offset;
+  logic [10:0] offset;
+  logic        borrow;
   logic        in_gate;
   logic [1:0]  destination;
   logic        kept;
 
   // range gate, no wrap-around
-  assign offset  = {1'b0, event_data[15:0]} - {1'b0, gate_start};
-  assign in_gate = ~offset[16] & (offset[15:11] == 5'd0);
+  // The upper five bits must match, or differ by the borrow of the lower
+  // eleven, so the gate needs no full 16-bit subtraction.
+  assign {borrow, offset} = {1'b0, event_data[10:0]} - {1'b0, gate_start[10:0]};
+  assign in_gate          = borrow ? ({1'b0, event_data[15:11]} == {1'b0, gate_start[15:11]} + 6'd1)
+                                   : (event_data[15:11] == gate_start[15:11]);
 
   // tag map: 01 is 1064 nm, 10 is 532 nm, 00 and 11 discard
   assign destination = tag_map[{event_data[17:16], 1'b0} +: 2];
@@ -46,7 +50,7 @@ module event_steer
 
   always_ff @(posedge clock) begin
     steer_wavelength <= destination[1];
-    steer_bin        <= offset[10:0];
+    steer_bin        <= offset;
     steer_set        <= active_set;
   end
 

@@ -31,7 +31,11 @@ module lane_deskew
   endfunction
 
   logic [3:0] holding;
+  logic [3:0] active;
   logic       window_closing;
+  logic       closing_next;
+  logic       release_now;
+  logic       reject_now;
 
   // ==========================================================================
   // Deskew FIFO per lane
@@ -57,16 +61,19 @@ module lane_deskew
     assign read_enable[lane] = entry_valid[lane] & (lane_in_reset[lane] | !fifo_full);
     assign store             = entry_valid[lane] & !lane_in_reset[lane] & !fifo_full;
 
+    logic [4:0] write_next;
+    logic [4:0] read_next;
+
+    assign write_next = lane_in_reset[lane] ? 5'd0 : write_pointer + 5'(store);
+    assign read_next  = lane_in_reset[lane] ? 5'd0 : read_pointer + 5'(pop);
+
     always_ff @(posedge core_clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
         write_pointer <= 5'd0;
         read_pointer  <= 5'd0;
-      end else if (lane_in_reset[lane]) begin
-        write_pointer <= 5'd0;
-        read_pointer  <= 5'd0;
       end else begin
-        write_pointer <= write_pointer + 5'(store);
-        read_pointer  <= read_pointer + 5'(pop);
+        write_pointer <= write_next;
+        read_pointer  <= read_next;
       end
     end
 
@@ -75,6 +82,7 @@ module lane_deskew
     // ------------------------------------------------------------------------
 
     logic [EVENT_BITS+1:0] slots [16];
+    logic [15:0]           slot_marker;
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
       logic slot_clock;
@@ -89,6 +97,8 @@ module lane_deskew
       always_ff @(posedge slot_clock) begin
         slots[slot] <= {entry_kind[lane], entry_data[lane]};
       end
+
+      assign slot_marker[slot] = slots[slot][EVENT_BITS+1:EVENT_BITS] == ENTRY_MARKER;
     end
 
     // ------------------------------------------------------------------------
@@ -98,16 +108,49 @@ module lane_deskew
     logic [1:0]            head_kind;
     logic [EVENT_BITS-1:0] head_data;
     logic                  head_valid;
+    logic                  head_marker;
+    logic                  next_marker;
     logic                  take;
 
     assign {head_kind, head_data} = slots[read_pointer[3:0]];
     assign head_valid             = !fifo_empty & !lane_in_reset[lane];
 
+    // A marker at the head is flagged one cycle ahead, from the next
+    // pointers, so that the window decision starts from a register. An entry
+    // stored into the slot that becomes the head is taken from the input.
+    always_comb begin
+      if (store && write_pointer[3:0] == read_next[3:0]) begin
+        next_marker = entry_kind[lane] == ENTRY_MARKER;
+      end else begin
+        next_marker = slot_marker[read_next[3:0]];
+      end
+    end
+
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        head_marker <= 1'b0;
+      end else begin
+        head_marker <= (write_next != read_next) & next_marker;
+      end
+    end
+
+    // Each lane keeps its own copy of the closing flag, so that the flag
+    // does not cross the lane strip ahead of the pointer update.
+    logic lane_closing;
+
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        lane_closing <= 1'b0;
+      end else begin
+        lane_closing <= closing_next;
+      end
+    end
+
     // Markers wait for the decision. Nothing else moves in the last window
     // cycle, so no event leaves in the release cycle.
-    assign holding[lane] = head_valid & (head_kind == ENTRY_MARKER);
-    assign take          = head_valid & (head_kind != ENTRY_MARKER) & !window_closing;
-    assign pop           = take | (window_closing & holding[lane]);
+    assign holding[lane] = head_marker & !lane_in_reset[lane];
+    assign take          = head_valid & !head_marker & !lane_closing;
+    assign pop           = take | (lane_closing & holding[lane]);
 
     // ------------------------------------------------------------------------
     // Output registers
@@ -128,6 +171,32 @@ module lane_deskew
     always_ff @(posedge core_clock) begin
       event_data[lane] <= head_data;
     end
+
+    // ------------------------------------------------------------------------
+    // Lane state at the decision
+    // ------------------------------------------------------------------------
+
+    // Kept with the lane, so that only the release and reject strobes cross
+    // the lane strip after the majority vote.
+    logic lane_aligned;
+    logic lane_misalign;
+    logic lane_reject;
+
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        lane_aligned  <= 1'b0;
+        lane_misalign <= 1'b0;
+        lane_reject   <= 1'b0;
+      end else begin
+        lane_aligned  <= (release_now ? holding[lane] : lane_aligned) & !lane_in_reset[lane];
+        lane_misalign <= release_now & active[lane] & !holding[lane];
+        lane_reject   <= reject_now & holding[lane];
+      end
+    end
+
+    assign aligned[lane]       = lane_aligned;
+    assign misalign[lane]      = lane_misalign;
+    assign marker_reject[lane] = lane_reject;
   end
 
   // ==========================================================================
@@ -141,18 +210,23 @@ module lane_deskew
   logic       window_open;
   logic [4:0] window_count;
 
-  assign window_closing = window_open & (window_count == WINDOW_LAST);
+  // closing is registered from the cycle before the last
+  assign closing_next = window_open & (window_count == WINDOW_LAST - 5'd1);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      window_open  <= 1'b0;
-      window_count <= 5'd0;
-    end else if (window_open) begin
-      window_open  <= !window_closing;
-      window_count <= window_count + 5'd1;
-    end else if (|holding) begin
-      window_open  <= 1'b1;
-      window_count <= 5'd1;
+      window_open    <= 1'b0;
+      window_count   <= 5'd0;
+      window_closing <= 1'b0;
+    end else begin
+      window_closing <= closing_next;
+      if (window_open) begin
+        window_open  <= !window_closing;
+        window_count <= window_count + 5'd1;
+      end else if (|holding) begin
+        window_open  <= 1'b1;
+        window_count <= 5'd1;
+      end
     end
   end
 
@@ -160,12 +234,9 @@ module lane_deskew
   // Decision
   // --------------------------------------------------------------------------
 
-  logic [3:0] active;
   logic [2:0] active_count;
   logic [2:0] agree_count;
   logic       accept;
-  logic       release_now;
-  logic       reject_now;
 
   assign active       = aligned & ~lane_in_reset;
   assign active_count = count_lanes(active);
@@ -179,14 +250,8 @@ module lane_deskew
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       marker_release <= 1'b0;
-      aligned        <= 4'd0;
-      misalign       <= 4'd0;
-      marker_reject  <= 4'd0;
     end else begin
       marker_release <= release_now;
-      aligned        <= (release_now ? holding : aligned) & ~lane_in_reset;
-      misalign       <= release_now ? (active & ~holding) : 4'd0;
-      marker_reject  <= reject_now ? holding : 4'd0;
     end
   end
 

@@ -27,7 +27,8 @@ module surface_detect
 );
 
   localparam int LEVELS = $clog2(P);
-  localparam int LAST   = 4;
+  localparam int PAIRS  = (P + 1) / 2;
+  localparam int LAST   = 5;
 
   // ========================================================================
   // Frame settings
@@ -60,7 +61,7 @@ module surface_detect
   // ========================================================================
 
   logic [LAST:0] stage_valid;
-  logic [2:0]    stage_first;
+  logic [3:0]    stage_first;
   logic [LAST:0] stage_last;
   logic [LAST:0] stage_wavelength;
   logic          stream_clock;
@@ -73,7 +74,7 @@ module surface_detect
       stage_wavelength <= '0;
     end else begin
       stage_valid      <= {stage_valid[LAST-1:0], filtered_valid};
-      stage_first      <= {stage_first[1:0], filtered_first};
+      stage_first      <= {stage_first[2:0], filtered_first};
       stage_last       <= {stage_last[LAST-1:0], filtered_last};
       stage_wavelength <= {stage_wavelength[LAST-1:0], filtered_wavelength};
     end
@@ -104,9 +105,10 @@ module surface_detect
   // Noise floor
   // ========================================================================
 
-  logic [P-1:0][15:0]    noise_terms;
-  logic [15+LEVELS:0]    noise_group;
-  logic [25:0]           noise_sum;
+  logic [P-1:0][15:0]     noise_terms;
+  logic [PAIRS-1:0][16:0] noise_pairs;
+  logic [15+LEVELS:0]     noise_group;
+  logic [25:0]            noise_sum;
 
   always_ff @(posedge stream_clock) begin
     for (int lane = 0; lane < P; lane++) begin
@@ -119,25 +121,35 @@ module surface_detect
     end
   end
 
+  // the group is summed in two steps
+  always_ff @(posedge stream_clock) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (2 * pair + 1 < P)
+        noise_pairs[pair] <= 17'(noise_terms[2*pair]) + 17'(noise_terms[(2*pair+1) % P]);
+      else
+        noise_pairs[pair] <= 17'(noise_terms[2*pair]);
+    end
+  end
+
   always_ff @(posedge stream_clock) begin
     logic [15+LEVELS:0] group;
     group = '0;
-    for (int lane = 0; lane < P; lane++)
-      group = group + (16+LEVELS)'(noise_terms[lane]);
+    for (int pair = 0; pair < PAIRS; pair++)
+      group = group + (16+LEVELS)'(noise_pairs[pair]);
     noise_group <= group;
   end
 
   always_ff @(posedge stream_clock)
-    if (stage_valid[2]) begin
-      if (stage_first[2])
+    if (stage_valid[3]) begin
+      if (stage_first[3])
         noise_sum <= 26'(noise_group);
       else
         noise_sum <= noise_sum + 26'(noise_group);
     end
 
   always_ff @(posedge stream_clock)
-    if (stage_valid[3] & stage_last[3]) begin
-      if (stage_wavelength[3])
+    if (stage_valid[4] & stage_last[4]) begin
+      if (stage_wavelength[4])
         noise_532 <= 16'(noise_sum >> noise_shift);
       else
         noise_1064 <= 16'(noise_sum >> noise_shift);
