@@ -114,7 +114,7 @@ foreach lane {0 1 2 3} {
 
     # The core loads an entry only once the synchronized write pointer shows
     # it, so the entry is stable when sampled and needs only the bound.
-    set from [get_cells $buffer.entries*]
+    set from [get_cells $buffer.g_entry*.entry*]
     set to   [get_cells [list $buffer.entry_kind* $buffer.entry_lost* $buffer.entry_data*]]
     set_max_delay 6.0 -ignore_clock_latency -from $from -to $to
     # Entries are stable while read, no hold relation.

@@ -93,10 +93,13 @@ module elastic_buffer
   // Storage
   // --------------------------------------------------------------------------
 
-  logic [EVENT_BITS+2:0] entries [8];
+  // Storage is one register per entry on its own gated clock, gathered into
+  // a packed vector so that no tool takes it for a memory.
+  logic [7:0][EVENT_BITS+2:0] entries;
 
   for (genvar index = 0; index < 8; index++) begin : g_entry
-    logic entry_clock;
+    logic                  entry_clock;
+    logic [EVENT_BITS+2:0] entry;
 
     clock_gate u_gate (
       .clock       (lane_clock),
@@ -106,8 +109,10 @@ module elastic_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      entries[index] <= {write_kind, loss_pending, write_data};
+      entry <= {write_kind, loss_pending, write_data};
     end
+
+    assign entries[index] = entry;
   end
 
   // ==========================================================================

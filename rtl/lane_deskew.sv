@@ -81,11 +81,14 @@ module lane_deskew
     // Storage
     // ------------------------------------------------------------------------
 
-    logic [EVENT_BITS+1:0] slots [16];
-    logic [15:0]           slot_marker;
+    // One register per slot on its own gated clock, gathered into a packed
+    // vector so that no tool takes it for a memory.
+    logic [15:0][EVENT_BITS+1:0] slots;
+    logic [15:0]                 slot_marker;
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-      logic slot_clock;
+      logic                  slot_clock;
+      logic [EVENT_BITS+1:0] content;
 
       clock_gate u_gate (
         .clock       (core_clock),
@@ -95,8 +98,10 @@ module lane_deskew
       );
 
       always_ff @(posedge slot_clock) begin
-        slots[slot] <= {entry_kind[lane], entry_data[lane]};
+        content <= {entry_kind[lane], entry_data[lane]};
       end
+
+      assign slots[slot] = content;
 
       assign slot_marker[slot] = slots[slot][EVENT_BITS+1:EVENT_BITS] == ENTRY_MARKER;
     end
