@@ -26,6 +26,11 @@ foreach folder $::env(RTL_INCLUDE) {
 read_rtl -top $design {*}$include_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FUNC_SDC)
 
+# Aim at 85% of the period, because the estimate misses the scan flops'
+# setup, the lane-strip regions and the detours round the macros, and at the
+# full period the adders come out as ripple chains with no slack left.
+set_layout_estimate -figures {aim 0.85}
+
 # Build
 synthesize -stages $out_dir/stages
 
