@@ -88,25 +88,25 @@ The units are listed in the following table, with their instances and clock
 domains. Each is one module in a file of its own. SRAMs, clock gates,
 synchronizers and reset synchronizers sit behind wrappers.
 
-=================  ======================  ======  ===============================================
-Unit               Instances               Domain  Function
-=================  ======================  ======  ===============================================
-lane_receiver      u_lane0..3              laneK   aligner, decoder and elastic buffer of one lane
-lane_align         u_laneK.u_align         laneK   K28.5 search over the bit stream, barrel shift
-lane_decode        u_laneK.u_decode        laneK   two 8b/10b decoders, disparity, event assembly
-elastic_buffer     u_laneK.u_buffer        both    8-entry dual-clock FIFO, Gray pointers
-lane_deskew        u_deskew                core    16-entry FIFO per lane, marker window
-event_steer        u_steer0..3             core    range gate, tag map, bin and set bit
-rmw_crossbar       u_crossbar              core    per-lane queues, per-bank round robin, merge
-bank_update        u_bank_1064_0..u_bank_532_1  core  read-modify-write, forwarding, scan and clear
-frame_control      u_frame                 core    swap, schedule, clear, configuration copies
-matched_filter     u_filter                core    12-tap FIR, P outputs per cycle
-surface_detect     u_surface               core    noise floors, 1064 nm surface
-seabed_search      u_seabed                core    532 nm waveform store, search, tracker
-output_format      u_output                core    raw words and the record
-config_ring        u_ring                  both    register ring, commit, handshakes
-status_counters    u_status                core    saturating error and frame counters
-=================  ======================  ======  ===============================================
+===============  ===================================  ======  ===============================================
+Unit             Instances                            Domain  Function
+===============  ===================================  ======  ===============================================
+lane_receiver    u_lane0..3                           laneK   aligner, decoder and elastic buffer of one lane
+lane_align       u_laneK.u_align                      laneK   K28.5 search over the bit stream, barrel shift
+lane_decode      u_laneK.u_decode                     laneK   two 8b/10b decoders, disparity, event assembly
+elastic_buffer   u_laneK.u_buffer                     both    8-entry dual-clock FIFO, Gray pointers
+lane_deskew      u_deskew                             core    16-entry FIFO per lane, marker window
+event_steer      u_steer0..3                          core    range gate, tag map, bin and set bit
+rmw_crossbar     u_crossbar                           core    per-lane queues, per-bank round robin, merge
+bank_update      u_bank_1064_0, _1, u_bank_532_0, _1  core    read-modify-write, forwarding, scan and clear
+frame_control    u_frame                              core    swap, schedule, clear, configuration copies
+matched_filter   u_filter                             core    12-tap FIR, P outputs per cycle
+surface_detect   u_surface                            core    noise floors, 1064 nm surface
+seabed_search    u_seabed                             core    532 nm waveform store, search, tracker
+output_format    u_output                             core    raw words and the record
+config_ring      u_ring                               both    register ring, commit, handshakes
+status_counters  u_status                             core    saturating error and frame counters
+===============  ===================================  ======  ===============================================
 
 3.2 Event path
 --------------
@@ -222,9 +222,9 @@ a planned 40,000, with Booth-recoded taps shared by the four outputs. The
 outline is derived from the synthesized area at 56%, as the following table
 shows (floorplan of the current RTL).
 
-==========================  =========================
+==========================  ================================
 Item                        Value
-==========================  =========================
+==========================  ================================
 Standard cells              39,796 cells, 0.457 mm2
 Scan flop growth            0.067 mm2
 Tap cells, estimated        0.054 mm2
@@ -233,7 +233,7 @@ Core                        3,029.56 x 2,015.52 um
 Die                         3,039.68 x 2,026.40 um, 6.16 mm2
 Aspect                      1.500
 Utilization                 56.06%
-==========================  =========================
+==========================  ================================
 
 6.2 Regions
 -----------
@@ -307,9 +307,9 @@ a 10% derate on the typical-only SRAM model and the setup uncertainty. The
 bank update is the path that the requirements name as a risk, and its budget
 is given in the following table.
 
-===============================================  ======
-Term                                             ns
-===============================================  ======
+================================================  ======
+Term                                              ns
+================================================  ======
 Read register clock to output (scan flop, 20 fF)  0.95
 Registered one-hot forwarding select (AO222)      0.60
 16-bit saturating add of 0 to 4                   2.50
@@ -319,7 +319,7 @@ OCV, 5% of the path                               0.27
 Skew from the read register to clk0               0.60
 Setup uncertainty                                 0.28
 Total, against 9.259                              6.51
-===============================================  ======
+================================================  ======
 
 The port-1 read delivers data after the falling edge, so the read register
 has half a cycle (4.63 ns) for the macro's output delay, wire, setup and
