@@ -340,3 +340,27 @@ Its runs print the figures that the limits hold as goals: events per 1,000
 core cycles and events lost in the sustained workload, the event latency, the
 first-word latency (which must not vary between frames) and the deskew skew
 absorbed.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at the state that the first full sign-off runs were made
+on, after the fixes that those runs and the reviews called for. From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The frozen figures, from synthesis and the floorplan of that
+RTL, are given in the following table. The outline is proposed for the
+limits.
+
+==============================================  ===============================
+Item                                            Value
+==============================================  ===============================
+Standard cells after synthesis                  40,608 cells, 0.459 mm2
+Scan flop growth                                10,653 flops, 0.067 mm2
+Scan-inserted standard-cell area                0.526 mm2
+Tap cells, estimated                            0.054 mm2
+Macros                                          10, 2.845 mm2
+Core                                            3,033.70 x 2,018.24 um
+Die (outline)                                   3,043.82 x 2,029.12 um, 6.176 mm2
+Aspect                                          1.500
+Utilization at the floorplan                    55.94%
+==============================================  ===============================
