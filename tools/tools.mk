@@ -30,12 +30,21 @@ run_reference = $(SYNTHESIS) ref --top $(DESIGN) --threads $(THREADS) \
 
 RUN_PNR = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# The routed design is streamed by the place-and-route tool's own writer.
+GDS_SCRIPT := $(TOOLS_DIR)/gds.tcl
+
 # Options of the tool's own that the flow adds to OpenROAD commands. The
 # tree builder bounds skew only when told, and repair leaves the nets of
 # ports under case analysis (scan_en, scan_mode) unbuffered unless asked.
 CTS_ARGS           = -max_skew $(CTS_MAX_SKEW)
 REPAIR_DESIGN_ARGS = -case_ports
 export CTS_ARGS REPAIR_DESIGN_ARGS
+
+# The ECO on the routed design balances the trees again with the tool's own
+# command, on extracted wires, to the same skew bound as the tree builder.
+CLOCK_ECO_TCL     := $(TOOLS_DIR)/clock_eco.tcl
+CLOCK_REPAIR_ARGS  = -max_skew $(CTS_MAX_SKEW)
+export CLOCK_ECO_TCL CLOCK_REPAIR_ARGS
 
 # ---------------------------------------------------------------------------
 # Equivalence

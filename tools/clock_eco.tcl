@@ -1,0 +1,13 @@
+# ===========================================================================
+# clock_eco.tcl : clock trees balanced on extracted wires
+# ===========================================================================
+
+# Rounds that lose skew or slack are taken back, with their wiring. Only
+# the slow corner's rules are extracted, which is where the skew is set.
+repair_clock_tree {*}$::env(CLOCK_REPAIR_ARGS) \
+    -extract_args [list -ext_model_file $::env(RCX_MAX_RULES)] \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                      -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+
+# Router check of the whole design after the reroute
+detailed_route -check_only -output_drc $::env(ECO_DIR)/eco_drc.rpt
