@@ -11,10 +11,10 @@ OPENROAD  ?= openroad
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts_probe early_def eqcheck pictures \
+.PHONY: all synth floorplan place cts_probe cts route eco gds signoff early_def eqcheck pictures \
         check_floorplan test_check_floorplan clean_flow FORCE
 
-all: place
+all: gds
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -45,7 +45,12 @@ SYNTH_DIR     := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR     := $(BUILD_DIR)/place
 CTS_PROBE_DIR := $(BUILD_DIR)/cts_probe
+CTS_DIR       := $(BUILD_DIR)/cts
+ROUTE_DIR     := $(BUILD_DIR)/route
+ECO_DIR       := $(BUILD_DIR)/eco
+GDS_DIR       := $(BUILD_DIR)/gds
 EQUIV_DIR     := $(BUILD_DIR)/equivalence
+SIGNOFF_DIR   := $(BUILD_DIR)/signoff
 
 # The SRAM view has a 0.04 ns transition limit on its address and mask pins
 # that no cell meets, so synthesis and layout read a copy without it, where
@@ -53,14 +58,24 @@ EQUIV_DIR     := $(BUILD_DIR)/equivalence
 SRAM_LIB   := $(KIT_DIR)/$(notdir $(SRAM_KIT_LIB))
 SYNTH_LIBS  = $(SLOW_LIB_FILES) $(SRAM_LIB)
 
+# The SRAM LEF has no antenna values, so the router would leave the nets
+# into the macros unprotected. The layout reads a copy that gives every input
+# pin a gate area, from the floorplan on. The floorplan scripts keep reading
+# the kit's LEF, which has the same outline and pins.
+SRAM_KIT_LEF := $(SRAM_LEF)
+SRAM_LEF     := $(KIT_DIR)/$(notdir $(SRAM_KIT_LEF))
+
 export DESIGN THREADS RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC SIGNOFF_SDC_DIR
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_PROBE_DIR
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_PROBE_DIR CTS_DIR ROUTE_DIR ECO_DIR GDS_DIR
 export TECH_LEF SC_LEF SRAM_LEF SRAM_LIB SRAM_MASTER SLOW_LIB_FILES FAST_LIB_FILES
 export TRACKS_TCL RC_TCL DONT_USE_CELLS SYNTH_LIBS
 export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH MACRO_PLACE_HALO
 export PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY
 export ROUTING_LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_BAND_HEIGHT
+export CTS_TRUNK_CLOCKS CTS_TRUNK_WIDTH CTS_TRUNK_SPACING
+export CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS PHYSICAL_CELLS
+export RCX_MAX_RULES RCX_MIN_RULES KLAYOUT_TECH CELL_GDS SRAM_GDS
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -88,16 +103,20 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+$(SRAM_LEF): $(SRAM_KIT_LEF) flow/settings.mk
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;/' $< > $@
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_LIB)
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF)
 SYNTH_VALUES = $(RTL_INCLUDE) $(SYNTH_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(DONT_USE_CELLS)
 
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
@@ -127,7 +146,7 @@ eqcheck: $(SYNTH_DIR)/synth.v
 
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
                    flow/pdn.tcl flow/floorplan.py flow/macro_place.py flow/pin_place.py \
-                   flow/layout_data.py $(SDC_FILES) $(SRAM_LIB)
+                   flow/layout_data.py $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF)
 FLOORPLAN_VALUES = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB_FILES) $(TRACKS_TCL) $(DONT_USE_CELLS) \
                    $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(DIE_AREA_LIMIT) $(DIE_SIZE) $(PLACE_SITE) \
                    $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(ROW_MIN_WIDTH) \
@@ -138,7 +157,7 @@ FLOORPLAN_VALUES = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB_FILES) $(TRACKS_
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v $(SRAM_LIB) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VALUES))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
@@ -184,7 +203,78 @@ $(CTS_PROBE_DIR)/cts_probe.rpt: $(CTS_PROBE_DIR)/inputs.sha
 	@cat $@
 
 # ---------------------------------------------------------------------------
-# Placed DEF for the early sign-off run and the pictures
+# Clock trees and timing repair
+# ---------------------------------------------------------------------------
+
+CTS_INPUTS = $(PLACE_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl $(SDC_FILES) $(SRAM_LIB)
+CTS_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CTS_ARGS) \
+             $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) $(SETUP_SLACK_MARGIN) \
+             $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS)
+
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(CTS_VALUES))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	$(call run_logged,$(CTS_DIR)/cts.log,$(RUN_PNR) flow/cts.tcl)
+	@cat $(CTS_DIR)/cts_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl flow/corners.tcl $(SDC_FILES) $(SRAM_LIB)
+ROUTE_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(ROUTING_LAYER_ADJUSTMENTS) \
+               $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) \
+               $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN) \
+               $(FILL_CELLS) $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES)
+
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_VALUES))
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
+	$(call run_logged,$(ROUTE_DIR)/route.log,$(RUN_PNR) flow/route.tcl)
+	@cat $(ROUTE_DIR)/route_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Clock tree ECO on the routed design
+# ---------------------------------------------------------------------------
+
+ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(SDC_FILES) $(SRAM_LIB)
+ECO_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CLOCK_REPAIR_ARGS) \
+             $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(FILL_CELLS) \
+             $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES)
+
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(ECO_VALUES))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
+	$(call run_logged,$(ECO_DIR)/eco.log,$(RUN_PNR) flow/eco.tcl)
+	@cat $(ECO_DIR)/eco_summary.rpt
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+GDS_INPUTS = $(ECO_DIR)/eco.odb $(GDS_SCRIPT) flow/gds_pins.py
+GDS_VALUES = $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS)
+
+gds: $(GDS_DIR)/$(DESIGN).gds
+
+$(GDS_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
+	$(call content_stamp,$(GDS_INPUTS),$(GDS_VALUES))
+
+$(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha
+	$(call run_logged,$(GDS_DIR)/gds.log,$(RUN_PNR) $(GDS_SCRIPT))
+	$(PYTHON) flow/gds_pins.py --top $(DESIGN) --input $(GDS_DIR)/streamed.gds --output $@
+
+# ---------------------------------------------------------------------------
+# Placed DEF for the early sign-off run, and the pictures
 # ---------------------------------------------------------------------------
 
 early_def: $(PLACE_DIR)/placed.def
@@ -195,17 +285,24 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/place.odb flow/write_def.tcl
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def flow/picture.tcl
 	$(call run_logged,$(PLACE_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< $(OPENROAD) -exit -no_splash flow/picture.tcl)
 
-pictures: $(PLACE_DIR)/placed.png
+$(ECO_DIR)/routed.png: $(ECO_DIR)/eco.odb flow/picture_routed.tcl
+	$(call run_logged,$(ECO_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def \
+	    PICTURE_FILE=$@ $(OPENROAD) -exit -no_splash flow/picture_routed.tcl)
+
+pictures: $(PLACE_DIR)/placed.png $(ECO_DIR)/routed.png
 	@mkdir -p runs
 	cp $(PLACE_DIR)/placed.png runs/placed.png
 	cp $(PLACE_DIR)/placed_congestion.png runs/placed_congestion.png
+	cp $(ECO_DIR)/routed.png runs/routed.png
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check of the placed design
 # ---------------------------------------------------------------------------
 
-check_floorplan: $(PLACE_DIR)/placed.def
-	$(PYTHON) flow/check_floorplan.py --settings flow/settings.mk --def $<
+FLOORPLAN_DEF ?= $(PLACE_DIR)/placed.def
+
+check_floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.mk --def $(FLOORPLAN_DEF)
 
 # The check must reject a layout with a macro in R90 and a lane pin on the
 # north edge.
@@ -219,11 +316,47 @@ test_check_floorplan:
 	@echo "check_floorplan rejects the bad layout"
 
 # ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES  ?= $(THREADS)
+SIGNOFF_FLAGS  ?=
+
+# The project's own checks on the signed-off layout: the trees on the clock
+# tree database and again on the final one with its parasitics at each
+# corner, the Gray buses on the final database, and the reset and scan
+# simulations on the final netlist.
+FINAL_DB := $(ECO_DIR)/eco.odb
+SIGNOFF_CHECKS = report_clocks \
+                 "report_clocks CHECK_CORNERS=ss CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_DIR)/ss.spef CHECKS_DIR=$(CHECKS_DIR)/final" \
+                 "report_clocks CHECK_CORNERS=ff CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_DIR)/ff.spef CHECKS_DIR=$(CHECKS_DIR)/final" \
+                 "report_gray_buses CHECK_CORNERS=ss GRAY_DB=$(FINAL_DB) GRAY_CLOCKS=propagated GRAY_SPEF=$(ECO_DIR)/ss.spef" \
+                 "report_gray_buses CHECK_CORNERS=ff GRAY_DB=$(FINAL_DB) GRAY_CLOCKS=propagated GRAY_SPEF=$(ECO_DIR)/ff.spef" \
+                 "reset_xcheck_netlist RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v" \
+                 "scan_shift SCAN_NETLIST=$(ECO_DIR)/final.v" \
+                 "check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/final.def"
+
+# Every check runs even when an earlier one fails, and the target fails if
+# any of them did. The checks take the databases as they stand, so that they
+# judge the layout that the command judged even if a source changed since.
+signoff: $(GDS_DIR)/$(DESIGN).gds $(CTS_DIR)/cts.odb $(SRAM_LEF)
+	@status=0 ; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1 ; \
+	for check in $(SIGNOFF_CHECKS) ; do \
+	    echo "make $$check" ; \
+	    $(MAKE) --no-print-directory -o $(FINAL_DB) -o $(CTS_DIR)/cts.odb $$check || \
+	        { status=1 ; echo "FAIL $$check" ; } ; \
+	done ; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 
 clean_flow:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_PROBE_DIR) $(EQUIV_DIR)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_PROBE_DIR) $(CTS_DIR) $(ROUTE_DIR) \
+	    $(ECO_DIR) $(GDS_DIR) $(EQUIV_DIR)
 
 FORCE:
 
@@ -231,5 +364,10 @@ FORCE:
 # Testbench and own checks
 # ---------------------------------------------------------------------------
 
+# The clock trees are measured on the tree stage's database.
+CLOCK_DB := $(CTS_DIR)/cts.odb
+
 include tb/bench.mk
 include checks.mk
+include formal/model.mk
+include ci.mk

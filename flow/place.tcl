@@ -26,7 +26,9 @@ repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Legalization
 # Legalization and annealing lengthen some wires, so the repair runs once
-# more on the legal placement.
+# more on the legal placement. A tie cell beside some cells breaks the npc
+# spacing rule, so it keeps one free site on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 improve_placement
 estimate_parasitics -placement

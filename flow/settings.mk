@@ -26,10 +26,12 @@ SRAM_KIT_LIB              = $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 # ---------------------------------------------------------------------------
 
 # Enable flops are barred because their scan twins (sedfxtp) are slow, and
-# plain clock gates because every gate must take the scan enable.
+# plain clock gates because every gate must take the scan enable. and2_0
+# beside several cells breaks the npc spacing rule (npc.2) of the full deck.
 DONT_USE_CELLS            = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                             sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* \
-                            sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlclkp_*
+                            sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlclkp_* \
+                            sky130_fd_sc_hd__and2_0
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -44,7 +46,7 @@ DIE_AREA_LIMIT            = 7.0
 
 # Die width and height in um once the outline is frozen with the RTL. While
 # it is empty, the outline follows the synthesized area.
-DIE_SIZE                  =
+DIE_SIZE                  = 3043.82 2029.12
 
 PLACE_SITE                = unithd
 CORE_MARGIN_X             = 5.06
@@ -98,8 +100,9 @@ MAX_ROUTING_LAYER         = met4
 MIN_CLK_ROUTING_LAYER     = met3
 PLACE_DENSITY             = 0.50
 
-# Global-route capacity cuts, read only by the congestion estimate after
-# placement because the placer inflates cells by them.
+# Global-route capacity cuts, read by the congestion estimate after
+# placement and by the routing stage. The placer never sees them, because it
+# would inflate cells by them.
 ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 # ---------------------------------------------------------------------------
@@ -110,3 +113,48 @@ ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # buffers alone gave trees three to five levels deeper and over 1 ns later.
 # The skew bound is in ns.
 CTS_MAX_SKEW              = 0.4
+
+# The core trunk runs up to 3.7 mm to the south corners, so its nets take
+# twice the width and spacing of met3 and met4 (um).
+CTS_TRUNK_CLOCKS          = core_clk
+CTS_TRUNK_WIDTH           = 0.6
+CTS_TRUNK_SPACING         = 0.6
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Margins in ns. Setup keeps about 1% of the core period for the routed
+# wires, hold keeps room for the difference between estimate and extraction.
+SETUP_SLACK_MARGIN        = 0.1
+HOLD_SLACK_MARGIN         = 0.12
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+DIODE_CELL                = sky130_fd_sc_hd__diode_2
+ANTENNA_RATIO_MARGIN      = 30
+
+# Antenna gate area given to every SRAM input in the run-time copy of its
+# LEF, in um2, because the kit's LEF has none.
+SRAM_ANTENNA_GATE_AREA    = 0.06
+
+FILL_CELLS                = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+                            sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Cells without logic, left out of the netlists written for simulation
+PHYSICAL_CELLS            = sky130_fd_sc_hd__tapvpwrvgnd_1 $(FILL_CELLS)
+
+# Extraction rules of the kit at maximum and minimum RC, for the slow and
+# fast corners
+RCX_MAX_RULES             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_MIN_RULES             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+KLAYOUT_TECH              = $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS                  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS                  = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds

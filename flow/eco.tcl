@@ -1,0 +1,106 @@
+# ===========================================================================
+# eco.tcl : clock trees balanced again on the routed wires
+# ===========================================================================
+
+set eco_dir $::env(ECO_DIR)
+
+source flow/corners.tcl
+read_db $::env(ROUTE_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(RC_TCL)
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_spef -corner ss $::env(ROUTE_DIR)/ss.spef
+read_spef -corner ff $::env(ROUTE_DIR)/ff.spef
+
+# Number of places named in a report file
+proc count_lines {file pattern} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set count [regexp -all -line $pattern [read $stream]]
+    close $stream
+    return $count
+}
+
+set before {}
+foreach corner {ss ff} {
+    lappend before [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees on extracted wires
+# ---------------------------------------------------------------------------
+
+# The core trunk into the lane strip runs down the channel west of the 1064 nm
+# column, where the extracted wires carry about half again the capacitance of
+# the estimate, and its branch arrives up to 0.5 ns after the macros. The
+# trees are balanced again on the extracted wires, with the changed clock
+# nets routed again, so fill is taken out to give the clock cells room.
+remove_fillers
+source $::env(CLOCK_ECO_TCL)
+set drc_count [count_lines $eco_dir/eco_drc.rpt {^\s*violation type}]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set antenna_count [check_antennas -report_file $eco_dir/antennas.rpt]
+
+write_db  $eco_dir/eco.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $eco_dir/final.v
+
+# ---------------------------------------------------------------------------
+# Extraction and timing
+# ---------------------------------------------------------------------------
+
+# Slow corner with maximum RC, fast corner with minimum RC
+extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
+write_spef $eco_dir/ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
+write_spef $eco_dir/ff.spef
+read_spef -corner ss $eco_dir/ss.spef
+read_spef -corner ff $eco_dir/ff.spef
+
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
+        -digits 3 > $eco_dir/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 3 > $eco_dir/hold_$corner.rpt
+    report_checks -path_delay max -scenes $corner -format end -slack_max 0 -group_path_count 1000 \
+        > $eco_dir/setup_ends_$corner.rpt
+    report_checks -path_delay min -scenes $corner -format end -slack_max 0 -group_path_count 1000 \
+        > $eco_dir/hold_ends_$corner.rpt
+    report_clock_skew -setup -scenes $corner -digits 3 > $eco_dir/skew_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.rpt
+report_design_area > $eco_dir/area.rpt
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+set summary [open $eco_dir/eco_summary.rpt w]
+puts $summary "Clock tree ECO of $::env(DESIGN), extracted parasitics"
+puts $summary ""
+puts $summary [format "  %-22s %9s %9s" "" Before After]
+lassign $before setup_ss hold_ss setup_ff hold_ff
+puts $summary [format "  %-22s %9.3f %9.3f" "Setup slack ss (ns)" $setup_ss [worst_slack -max -corner ss]]
+puts $summary [format "  %-22s %9.3f %9.3f" "Setup slack ff (ns)" $setup_ff [worst_slack -max -corner ff]]
+puts $summary [format "  %-22s %9.3f %9.3f" "Hold slack ss (ns)" $hold_ss [worst_slack -min -corner ss]]
+puts $summary [format "  %-22s %9.3f %9.3f" "Hold slack ff (ns)" $hold_ff [worst_slack -min -corner ff]]
+puts $summary ""
+puts $summary [format "  Setup TNS ss           %9.3f ns" [total_negative_slack -max -corner ss]]
+puts $summary [format "  Hold TNS ss, ff        %9.3f %9.3f ns" \
+    [total_negative_slack -min -corner ss] [total_negative_slack -min -corner ff]]
+puts $summary "  Router DRC violations  $drc_count"
+puts $summary "  Antenna violations     $antenna_count"
+set stream [open $eco_dir/area.rpt]
+puts $summary "  [string trim [read $stream]]"
+close $stream
+close $summary

@@ -1,0 +1,142 @@
+# ===========================================================================
+# route.tcl : global route, repair, antennas, detailed route and fill
+# ===========================================================================
+
+set route_dir $::env(ROUTE_DIR)
+
+source flow/corners.tcl
+read_db $::env(CTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(RC_TCL)
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Number of places named in a report file
+proc count_lines {file pattern} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set count [regexp -all -line $pattern [read $stream]]
+    close $stream
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $route_dir/congestion.rpt
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 3 > $route_dir/global_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 3 > $route_dir/global_hold_$corner.rpt
+}
+set global_figures {}
+foreach corner {ss ff} {
+    lappend global_figures [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc $route_dir/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+set drc_count [count_lines $route_dir/route_drc.rpt {^\s*violation type}]
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set antenna_count [check_antennas -report_file $route_dir/antennas.rpt]
+
+write_db  $route_dir/route.odb
+write_def $route_dir/route.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $route_dir/route.v
+
+# ---------------------------------------------------------------------------
+# Extraction and timing
+# ---------------------------------------------------------------------------
+
+# Slow corner with maximum RC, fast corner with minimum RC
+extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
+write_spef $route_dir/ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
+write_spef $route_dir/ff.spef
+read_spef -corner ss $route_dir/ss.spef
+read_spef -corner ff $route_dir/ff.spef
+
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
+        -digits 3 > $route_dir/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 3 > $route_dir/hold_$corner.rpt
+    report_checks -path_delay max -scenes $corner -format end -slack_max 0 -group_path_count 1000 \
+        > $route_dir/setup_ends_$corner.rpt
+    report_checks -path_delay min -scenes $corner -format end -slack_max 0 -group_path_count 1000 \
+        > $route_dir/hold_ends_$corner.rpt
+    report_clock_skew -setup -scenes $corner -digits 3 > $route_dir/skew_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $route_dir/electrical.rpt
+report_design_area > $route_dir/area.rpt
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+set summary [open $route_dir/route_summary.rpt w]
+puts $summary "Routing of $::env(DESIGN)"
+puts $summary ""
+puts $summary "  Global route, estimated parasitics"
+lassign $global_figures setup_ss hold_ss setup_ff hold_ff
+puts $summary [format "    Setup slack ss %7.3f ns   ff %7.3f ns" $setup_ss $setup_ff]
+puts $summary [format "    Hold slack  ss %7.3f ns   ff %7.3f ns" $hold_ss $hold_ff]
+puts $summary "    Gcells over the reduced capacity  [count_lines $route_dir/congestion_repair.rpt {violation type}]"
+puts $summary ""
+puts $summary "  Detailed route, extracted parasitics"
+foreach corner {ss ff} {
+    puts $summary [format "    Setup slack %s  %7.3f ns   TNS %9.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+    puts $summary [format "    Hold slack  %s  %7.3f ns   TNS %9.3f ns" $corner \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+puts $summary "    Router DRC violations    $drc_count"
+puts $summary "    Antenna violations       $antenna_count"
+set stream [open $route_dir/area.rpt]
+puts $summary "    [string trim [read $stream]]"
+close $stream
+close $summary
