@@ -31,14 +31,14 @@ The routes follow their estimates closely in length (641 um against an HPWL of
 590 um for the longest), but the extracted capacitance is far above the
 estimate, and the small inverters turn that into delay.
 
-=====================  ==================  ===========  ===========
-Net of the branch      Driver              Estimate     Extracted
-=====================  ==================  ===========  ===========
-clknet_5_0_0_core_clk  clkinvlp_4          0.017 pF     0.029 pF
-clknet_7_0_0_core_clk  inv_2               0.029 pF     0.050 pF
-clknet_8_0_0_core_clk  buf_12              0.102 pF     0.152 pF
-clknet_9_1__f_core_clk buf_12              0.091 pF     0.150 pF
-=====================  ==================  ===========  ===========
+======================  ==================  ===========  ===========
+Net of the branch       Driver              Estimate     Extracted
+======================  ==================  ===========  ===========
+clknet_5_0_0_core_clk   clkinvlp_4          0.017 pF     0.029 pF
+clknet_7_0_0_core_clk   inv_2               0.029 pF     0.050 pF
+clknet_8_0_0_core_clk   buf_12              0.102 pF     0.152 pF
+clknet_9_1__f_core_clk  buf_12              0.091 pF     0.150 pF
+======================  ==================  ===========  ===========
 
 A route of the same placement without the trunk rule (double width and
 spacing on met3 and met4) reached 0.586 ns, so the wider trunk adds only part

@@ -47,9 +47,9 @@ and ended as follows, in 23 minutes with four cores.
 
 The figures of the signed-off layout are given in the following table.
 
-===========================================  ===============
+===========================================  ====================
 Figure                                       Value
-===========================================  ===============
+===========================================  ====================
 Setup slack, func, ss                        0.770 ns
 Setup slack, shift, ss                       0.345 ns
 Hold slack, func and shift, ff               0.108 ns
@@ -66,7 +66,7 @@ Utilization                                  57.3 %
 Wire length                                  3.66 m, 452,032 vias
 Line and branch coverage                     99.8 %, 98.3 %
 Mutants caught, all and control              93.3 %, 95.0 %
-===========================================  ===============
+===========================================  ====================
 
 The project's own checks after the command passed on the same layout. Their
 clock figures are given in the following table, in ns, first on the clock
