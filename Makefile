@@ -371,3 +371,4 @@ include tb/bench.mk
 include checks.mk
 include formal/model.mk
 include ci.mk
+include handoff.mk
