@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# equivalence_job.py : eqcheck job for the synthesized netlist
+# equivalence_job.py : eqcheck job for a netlist against the RTL
 # ===========================================================================
 
 import argparse
 import os
+import re
+import shlex
+import subprocess
+import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
@@ -14,7 +18,45 @@ parser.add_argument("--clocks", nargs="+", required=True)
 parser.add_argument("--findings", required=True)
 parser.add_argument("--threads", default="4")
 parser.add_argument("--budget", default="3600")
+parser.add_argument("--constants", nargs="+", default=["scan_en=0"])
+parser.add_argument("--folder", default=".")
+parser.add_argument("--reference")
+parser.add_argument("--netlist")
+parser.add_argument("--remove-port", nargs="+", default=[])
 args = parser.parse_args()
+
+inputs = os.path.join(args.folder, args.inputs)
+
+# ---------------------------------------------------------------------------
+# Reference and netlist copy
+# ---------------------------------------------------------------------------
+
+# The RTL ties the scan outputs to 0 and the stitched chains drive them, so
+# they are compared on neither side.
+if args.reference:
+    command = shlex.split(args.reference)
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    with open(os.path.join(args.folder, "reference.log"), "w") as log:
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    if status:
+        sys.exit("equivalence_job: the reference was not written, see %s/reference.log" % args.folder)
+
+if args.netlist:
+    text = open(args.netlist).read()
+    header, body = text.split(");", 1)
+    for port in args.remove_port:
+        header, found = re.subn(r",\s*%s\b" % port, "", header)
+        body, declared = re.subn(r"^(\s*)output(\s[^;]*\b%s\s*;)" % port, r"\1wire\2", body,
+                                 count=1, flags=re.MULTILINE)
+        if not found or not declared:
+            sys.exit("equivalence_job: %s has no output %s" % (args.netlist, port))
+    with open(os.path.join(inputs, "netlist.v"), "w") as copy:
+        copy.write(header + ");" + body)
+
+# ---------------------------------------------------------------------------
+# Job
+# ---------------------------------------------------------------------------
 
 # eqcheck refuses paths through links, and the build folder is one.
 libraries = [os.path.realpath(path) for path in args.libs]
@@ -25,6 +67,8 @@ kinds = set()
 if os.path.exists(args.findings):
     kinds = {line.split()[0] for line in open(args.findings) if line.strip()}
 loose = {"x", "undriven", "full_case", "parallel_case"} & kinds
+
+constants = ", ".join(pair.replace("=", ": ") for pair in args.constants)
 
 reference = "%s/reference.v" % args.inputs
 boxes = reference + ".boxes"
@@ -41,8 +85,8 @@ job = [
     "clock: [%s]" % ", ".join(args.clocks),
     # Several clocks: glitches and crossings are left to the crossing checks.
     "control_rule: off",
-    # Functional comparison with the scan flops taking D.
-    "constants: {scan_en: 0}",
+    # Held in the functional mode, so that the scan flops take D.
+    "constants: {%s}" % constants,
     "hints: ['%s/stages']" % args.inputs,
     "threads: %s" % args.threads,
     "budget_wall_s: %s" % args.budget,
