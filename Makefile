@@ -11,7 +11,7 @@ OPENROAD  ?= openroad
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts_probe cts route eco gds signoff early_def eqcheck pictures \
+.PHONY: all synth floorplan place cts_probe cts route eco gds signoff early_def equivalence pictures \
         check_floorplan test_check_floorplan clean_flow FORCE
 
 all: gds
@@ -130,7 +130,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level below.
-eqcheck: $(SYNTH_DIR)/synth.v
+equivalence: $(SYNTH_DIR)/synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(call run_logged,$(EQUIV_DIR)/reference.log,$(call run_reference,$(EQUIV_DIR)/inputs/reference.v,$(EQUIV_DIR)/findings.txt))
 	cp $(SYNTH_DIR)/synth.v $(EQUIV_DIR)/inputs/netlist.v

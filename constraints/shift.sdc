@@ -34,3 +34,18 @@ set_case_analysis 1 [get_ports scan_mode]
 
 set lanes_at_pin 0
 source constraints/common.sdc
+
+# ---------------------------------------------------------------------------
+# Reset pins
+# ---------------------------------------------------------------------------
+
+# Every reset pin is clocked by its own domain with no delay. With the reset
+# synchronizers bypassed, the lane reset pins reach the data pins of the
+# core's running synchronizers (u_laneK.u_running_sync.capture), which are
+# left unconstrained while the pins have no clock. The 6 ns bound of
+# common.sdc still counts from the pin.
+set_input_delay -clock core_clk 0.0 [get_ports rst_core_n]
+set_input_delay -clock ring_clk 0.0 [get_ports rst_ring_n]
+foreach lane {0 1 2 3} {
+    set_input_delay -clock lane${lane}_clk 0.0 [get_ports rst_lane${lane}_n]
+}
