@@ -15,7 +15,7 @@ from peebles_model import Entry, KIND_EVENT, KIND_MARKER  # noqa: E402
 
 
 # ============================================================================
-# Helpers
+# Common functions
 # ============================================================================
 
 def bits(symbol):

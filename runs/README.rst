@@ -47,18 +47,18 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold   Over-
 
 The records of the runs that decided something are the following.
 
-=============================  =====  ============================================================
-Record                         Runs   Decision
-=============================  =====  ============================================================
-repair_shift_paths.rst         2      repair with scan_en and scan_mode free
-clock_tree_clusters.rst        3      the tree builder's own leaf clusters are kept
-routed_core_skew.rst           4-6    clock tree ECO on the extracted wires
-signoff_first.rst              7      and2_0 barred, conb_1 padded
-reset_nets.rst                 8-9    reset chains rebuilt in the clock tree stage
-signoff_second.rst             10     checks after the command judge the same layout
-shift_reset_paths.rst          11-13  no routing-stage change kept; RTL fix closed the paths
-signoff_third.rst              14-16  reset port nets kept; SIGNOFF PASS
-=============================  =====  ============================================================
+=============================================  =====  ======================================================
+Record                                         Runs   Decision
+=============================================  =====  ======================================================
+Timing repair with scan_en and scan_mode free  2      repair with scan_en and scan_mode free
+Leaf clusters of the core tree                 3      the tree builder's own leaf clusters are kept
+Core tree skew after routing                   4-6    clock tree ECO on the extracted wires
+First full sign-off run                        7      and2_0 barred, conb_1 padded
+Reset nets rebuilt for the shift-mode bound    8-9    reset chains rebuilt in the clock tree stage
+Second full sign-off run                       10     checks after the command judge the same layout
+Reset bypass paths on two interim netlists     11-13  no routing-stage change kept; RTL fix closed the paths
+Sign-off of the frozen RTL                     14-16  reset port nets kept; SIGNOFF PASS
+=============================================  =====  ======================================================
 
 2 Pictures
 ==========

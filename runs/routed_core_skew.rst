@@ -71,4 +71,4 @@ Routed, after the ECO       3.876       0.367      1.338       0.109      0.542 
 
 The lane trees stayed between 0.08 and 0.16 ns of skew and under 1.8 ns of
 insertion throughout. The full sign-off run that preceded the ECO was made on
-the routed layout without it (signoff_first.rst).
+the routed layout without it (First full sign-off run).

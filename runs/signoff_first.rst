@@ -68,4 +68,4 @@ The project's own checks ran after the command. During the run the RTL
 changed, so the first of them rebuilt the flow from synthesis. The Gray bus,
 reset and scan checks therefore ran on the new netlist and not on the
 layout that the command judged. That rebuild missed setup at the slow corner
-(reset_nets.rst).
+(Reset nets rebuilt for the shift-mode bound).

@@ -11,7 +11,7 @@ Two more SRAMs hold the filtered 532 nm waveform for the seabed search.
 ![routed layout](runs/routed.png)
 
 The routed layout of the frozen RTL passed the whole sign-off (SIGNOFF PASS,
-run 16 in runs/README.rst), and the project's own checks passed on the same
+run 16 in the table of runs under runs/), and the project's own checks passed on the same
 layout. SRAM timing, power and IR drop rest on the macro's typical-only model
 and are estimates. The table gives each target against its figure from that
 run.
@@ -35,8 +35,7 @@ run.
 | Cells | about 85,000, at most 170,000 | 40,608 | synthesis at ss |
 
 The design needs about half the planned cells because its matched filter came
-out at 15,000 cells against a planned 40,000 (doc/specification.rst, section
-6.1). The outline is the one that 56% gives for that area.
+out at 15,000 cells against a planned 40,000 (specification, section 6.1). The outline is the one that 56% gives for that area.
 
 ## Repository
 
@@ -50,13 +49,13 @@ out at 15,000 cells against a planned 40,000 (doc/specification.rst, section
 | formal/ | Murphi models of the update pipeline and the frame protocol |
 | constraints/ | timing constraints of the functional and scan shift modes |
 | flow/ | layout stages (Tcl in OpenROAD commands, Python for floorplan, pins and scan) |
-| tools/ | tool command lines, synthesis script and tool versions (see tools/README.rst) |
+| tools/ | tool command lines, synthesis script and tool versions (see tools/) |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | runs/ | table of runs, run records, layout pictures and recorded figures |
 
 ## Building and testing
 
-The flow needs the tools named in tools/README.rst, the sky130A PDK at
+The flow needs the tools named in the notes under tools/, the sky130A PDK at
 $PDK_ROOT, the sky130hd platform of OpenROAD-flow-scripts at $FLOW_HOME,
 OpenROAD, Verilator, Yosys, KLayout, Python 3 with pytest, rumur for the
 Murphi models, and the machine's sign-off command `signoff`, which is the
