@@ -43,6 +43,7 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold   Over-
 15   Reset port nets kept        40,608    eco      0.341   0       0.106  0        0    3,510,774 (57%)
                                                                            (630)
 16   Sign-off of run 15          40,608    signoff  0.345   0       0.108  0        0    3,510,774 (57%)
+17   Clean checkout, CI landed   40,608    signoff  0.345   0       0.108  0        0    3,510,774 (57%)
 ===  ==========================  ========  =======  ======  ======  =====  =======  ===  ===============
 
 The records of the runs that decided something are the following.
@@ -58,6 +59,7 @@ Reset nets rebuilt for the shift-mode bound    8-9    reset chains rebuilt in th
 Second full sign-off run                       10     checks after the command judge the same layout
 Reset bypass paths on two interim netlists     11-13  no routing-stage change kept; RTL fix closed the paths
 Sign-off of the frozen RTL                     14-16  reset port nets kept; SIGNOFF PASS
+Sign-off rebuilt from a clean checkout         17     the layout rebuilds identically; SIGNOFF PASS
 =============================================  =====  ======================================================
 
 2 Pictures
