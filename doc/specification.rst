@@ -341,6 +341,34 @@ core cycles and events lost in the sustained workload, the event latency, the
 first-word latency (which must not vary between frames) and the deskew skew
 absorbed.
 
+9.1 Results and known gaps
+--------------------------
+
+The twelve runs of the testbench pass on the RTL and, through the sign-off
+command, on the synthesized and final netlists from three random starts and
+from all ones. They reach 99.8% of the RTL's lines and 98.3% of its branches,
+and catch 28 of 30 drawn mutants and 19 of 20 in control logic (the full
+sign-off of the frozen RTL). The gaps that the runs, the mutants and the
+models showed are listed below.
+
+- No case overflows a queue or an elastic buffer on purpose, because which
+  events are lost depends on the crossing latency, which the pins do not fix.
+  The DROPS counters therefore read 0 in every case, and the queue-full path
+  is exercised only by the unit tests of the histogram path.
+- Old-set and new-set events for one word in the same cycle at a swap cannot
+  be forced from the pins. The swap case makes them likely, and the Murphi
+  model of the update pipeline covers the case exhaustively at its size.
+- A lane reset first seen by the core in the decision cycle of a window, with
+  that lane's marker held, is not reached by any case, since the spread of
+  crossing latencies is wider than one cycle. A mutant there survives other
+  draws of the mutant set.
+- The 8-bit counters are not driven to saturation by any case.
+- The Murphi models leave out four lanes and eight-entry queues, several
+  banks, the deskew and steering, queue drops, the core reset and the initial
+  clear, scanning at P bins per cycle and the configuration latches.
+- SRAM timing, power and IR drop rest on the macro's typical-only model and
+  are estimates.
+
 10 RTL freeze
 =============
 
