@@ -233,8 +233,12 @@ The models leave out the following, which the testbench must cover.
 =====================================
 
 The design configurations gave no counterexample. Each counterexample of a
-fault configuration is turned into a testbench case, as the following table
-shows. Each case must pass on the design and would fail on the fault.
+fault configuration is written below as a testbench scenario, which must pass
+on the design and would fail on the fault. The scenarios are not bench cases
+of their own. Those that the pins can set up are part of the bench runs named
+at the end of this section. The others need a cycle-exact placement of events
+against the release, which the crossing latency does not allow from the pins,
+so the models alone cover them exactly.
 
 =====================  ============================================================
 Fault                  Test case for the testbench
@@ -264,6 +268,20 @@ frame protocol 3       One lane sends an event in the last cycle before the rele
                        and another for the same bin in the first cycle after it.
                        Each frame's raw output holds one count in that bin.
 =====================  ============================================================
+
+The bench runs that contain the scenarios are the following:
+
+- bank update 1 and 3, frame protocol 3: test=swap sends events for one word
+  from several lanes on both sides of each release, which makes them likely
+  but cannot force the exact cycles.
+- bank update 2: test=workload and test=saturation update the same words
+  back to back under sustained traffic, so forwarding from one and two
+  updates ahead is exercised, at distances that the traffic sets.
+- frame protocol 1: test=workload releases markers while the queues hold
+  traffic at full rate, without filling them.
+- frame protocol 2: test=short_frame releases windows well before the minimum
+  frame length. A window one cycle before it, or exactly at it, is not
+  reached from the pins.
 
 7 Running the models
 ====================
