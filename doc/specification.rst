@@ -220,7 +220,9 @@ budget with room to spare. The design is smaller than the plan's 85,000
 cells because its filter, the largest unit, came out at 15,000 cells against
 a planned 40,000, with Booth-recoded taps shared by the four outputs. The
 outline is derived from the synthesized area at 56%, as the following table
-shows (floorplan of the current RTL).
+shows (floorplan of an RTL state before the freeze). The outline frozen with
+the RTL (section 10) is 3,043.82 x 2,029.12 um, held by the limits to a die
+area of at most 6,180,000 um2.
 
 ==========================  ================================
 Item                        Value
@@ -376,8 +378,9 @@ The RTL is frozen at the state that the first full sign-off runs were made
 on, after the fixes that those runs and the reviews called for. From here on
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit. The frozen figures, from synthesis and the floorplan of that
-RTL, are given in the following table. The outline is proposed for the
-limits.
+RTL, are given in the following table. The outline stands in the limits as
+a goal, a die area of at most 6,180,000 um2, and the limits plan the block at
+82,000 cells, twice the frozen count.
 
 ==============================================  ===============================
 Item                                            Value
