@@ -8,6 +8,3 @@ repair_clock_tree {*}$::env(CLOCK_REPAIR_ARGS) \
     -extract_args [list -ext_model_file $::env(RCX_MAX_RULES)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
                       -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-
-# Router check of the whole design after the reroute
-detailed_route -check_only -output_drc $::env(ECO_DIR)/eco_drc.rpt

@@ -46,6 +46,11 @@ CLOCK_ECO_TCL     := $(TOOLS_DIR)/clock_eco.tcl
 CLOCK_REPAIR_ARGS  = -max_skew $(CTS_MAX_SKEW)
 export CLOCK_ECO_TCL CLOCK_REPAIR_ARGS
 
+# The router's own check of the whole design, once the ECOs and the fill
+# are in.
+ROUTE_CHECK_TCL := $(TOOLS_DIR)/route_check.tcl
+export ROUTE_CHECK_TCL
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
