@@ -74,6 +74,7 @@ export PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITC
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY
 export ROUTING_LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_BAND_HEIGHT
 export CTS_TRUNK_CLOCKS CTS_TRUNK_WIDTH CTS_TRUNK_SPACING
+export SPARE_PITCH CHANNEL_WIDTHS DECAP_CELLS DECAP_WINDOW CUT_RESISTANCES ECO_HOLD_MARGIN
 export CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS PHYSICAL_CELLS
 export RCX_MAX_RULES RCX_MIN_RULES KLAYOUT_TECH CELL_GDS SRAM_GDS
 
@@ -153,7 +154,7 @@ FLOORPLAN_VALUES = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_LIB_FILES) $(TRACKS_
                    $(LANE_STRIP_WIDTH) $(CHANNEL_WIDTHS) $(EAST_STRIP_WIDTH) $(MACRO_PLACE_HALO) \
                    $(MACRO_CHANNEL) $(SRAM_ROW_GRID) $(SRAM_TOP_OFFSET) $(SRAM_Y_PITCH) $(IO_PLACER_H) $(IO_PLACER_V) \
                    $(PIN_PITCH) $(PDN_RAIL_WIDTH) $(PDN_MET4_WIDTH) $(PDN_MET4_PITCH) \
-                   $(PDN_MET5_WIDTH) $(PDN_MET5_PITCH)
+                   $(PDN_MET5_WIDTH) $(PDN_MET5_PITCH) $(CUT_RESISTANCES)
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -172,10 +173,11 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 # Placement
 # ---------------------------------------------------------------------------
 
-PLACE_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(SDC_FILES)
+PLACE_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
+               flow/regions.tcl flow/spare_cells.tcl $(SDC_FILES)
 PLACE_VALUES = $(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
                $(PLACE_DENSITY) $(ROUTING_LAYER_ADJUSTMENTS) $(DONT_USE_CELLS) $(SCAN_CHAINS) \
-               $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS)
+               $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS) $(SPARE_PITCH) $(CHANNEL_WIDTHS)
 
 place: $(PLACE_DIR)/place.odb
 
@@ -243,9 +245,11 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # Clock tree ECO on the routed design
 # ---------------------------------------------------------------------------
 
-ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(SDC_FILES) $(SRAM_LIB)
+ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(ROUTE_CHECK_TCL) $(SDC_FILES) $(SRAM_LIB) \
+             flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl
 ECO_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CLOCK_REPAIR_ARGS) \
              $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(FILL_CELLS) \
+             $(DECAP_CELLS) $(DECAP_WINDOW) $(CHANNEL_WIDTHS) $(ECO_HOLD_MARGIN) \
              $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES)
 
 eco: $(ECO_DIR)/eco.odb

@@ -44,11 +44,18 @@ foreach corner {ss ff} {
 # nets routed again, so fill is taken out to give the clock cells room.
 remove_fillers
 source $::env(CLOCK_ECO_TCL)
-set drc_count [count_lines $eco_dir/eco_drc.rpt {^\s*violation type}]
 
-filler_placement $::env(FILL_CELLS)
+# The clock ECO moves leaf arrivals by up to 0.08 ns, which the hold repair
+# of the routing stage could not foresee, so hold is repaired once more on
+# the extracted wires.
+source flow/hold_eco.tcl
+
+set ::env(DECAP_REPORT) $eco_dir/decap.rpt
+source flow/decap_fill.tcl
 global_connect
 check_placement
+source $::env(ROUTE_CHECK_TCL)
+set drc_count [count_lines $eco_dir/eco_drc.rpt {^\s*violation type}]
 
 set antenna_count [check_antennas -report_file $eco_dir/antennas.rpt]
 
@@ -86,7 +93,7 @@ report_design_area > $eco_dir/area.rpt
 # ---------------------------------------------------------------------------
 
 set summary [open $eco_dir/eco_summary.rpt w]
-puts $summary "Clock tree ECO of $::env(DESIGN), extracted parasitics"
+puts $summary "ECO of $::env(DESIGN): clock trees and hold on extracted parasitics"
 puts $summary ""
 puts $summary [format "  %-22s %9s %9s" "" Before After]
 lassign $before setup_ss hold_ss setup_ff hold_ff
@@ -100,6 +107,8 @@ puts $summary [format "  Hold TNS ss, ff        %9.3f %9.3f ns" \
     [total_negative_slack -min -corner ss] [total_negative_slack -min -corner ff]]
 puts $summary "  Router DRC violations  $drc_count"
 puts $summary "  Antenna violations     $antenna_count"
+puts $summary "  Hold ECO cells         $hold_cells"
+puts $summary "  Decap cells            $total_count, [format %.1f [expr {$total_capacitance / 1000.0}]] pF"
 set stream [open $eco_dir/area.rpt]
 puts $summary "  [string trim [read $stream]]"
 close $stream

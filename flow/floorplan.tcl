@@ -5,6 +5,13 @@
 set plan_dir $::env(FLOORPLAN_DIR)
 
 source flow/libraries.tcl
+
+# The technology LEF gives the cuts no resistance, so the kit's value for
+# one cut of each layer is set here and kept in every later database.
+foreach {layer ohms} $::env(CUT_RESISTANCES) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 read_verilog $::env(SYNTH_DIR)/synth.v
 link_design $::env(DESIGN)
 

@@ -17,6 +17,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Scan chains by location
 source flow/scan_stitch.tcl
 
+# Spare gate groups, after the chains so that no spare flop joins one
+source flow/spare_cells.tcl
+
 # Port buffers and electrical repair
 # REPAIR_DESIGN_ARGS carries the options that have the nets of scan_en and
 # scan_mode buffered too, which the functional mode holds by case analysis.

@@ -49,6 +49,9 @@ DIE_AREA_LIMIT            = 7.0
 DIE_SIZE                  = 3043.82 2029.12
 
 PLACE_SITE                = unithd
+
+# Resistance of one cut in ohms, for extraction
+CUT_RESISTANCES           = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 CORE_MARGIN_X             = 5.06
 CORE_MARGIN_Y             = 5.44
 
@@ -95,6 +98,10 @@ SCAN_BAND_HEIGHT          = 20
 # Placement
 # ---------------------------------------------------------------------------
 
+# Spare gate groups for metal-only changes, on a grid of this pitch in um
+# over every standard-cell region
+SPARE_PITCH               = 400
+
 MIN_ROUTING_LAYER         = met1
 MAX_ROUTING_LAYER         = met4
 MIN_CLK_ROUTING_LAYER     = met3
@@ -129,6 +136,9 @@ CTS_TRUNK_SPACING         = 0.6
 SETUP_SLACK_MARGIN        = 0.1
 HOLD_SLACK_MARGIN         = 0.12
 
+# Hold margin of the repair on extracted wires after the clock ECO, in ns
+ECO_HOLD_MARGIN           = 0.1
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -143,8 +153,17 @@ SRAM_ANTENNA_GATE_AREA    = 0.06
 FILL_CELLS                = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
                             sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
+# Decap cells with their gate capacitance in fF, estimated from the drawn
+# gate area of each cell at 8.3 fF/um2. The first pass fills the rows
+# within DECAP_WINDOW um of the filter, the bank update logic and the
+# larger clock drivers.
+DECAP_CELLS               = sky130_fd_sc_hd__decap_12 55.7 sky130_fd_sc_hd__decap_8 34.1 \
+                            sky130_fd_sc_hd__decap_6 23.2 sky130_fd_sc_hd__decap_4 12.4 \
+                            sky130_fd_sc_hd__decap_3 7.0
+DECAP_WINDOW              = 10
+
 # Cells without logic, left out of the netlists written for simulation
-PHYSICAL_CELLS            = sky130_fd_sc_hd__tapvpwrvgnd_1 $(FILL_CELLS)
+PHYSICAL_CELLS            = sky130_fd_sc_hd__tapvpwrvgnd_1 $(FILL_CELLS) $(filter sky130%,$(DECAP_CELLS))
 
 # Extraction rules of the kit at maximum and minimum RC, for the slow and
 # fast corners

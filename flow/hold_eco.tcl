@@ -1,0 +1,64 @@
+# ===========================================================================
+# hold_eco.tcl : hold repair on extracted wires after the clock ECO
+# ===========================================================================
+
+# Needs the routed design without fill and both corners' libraries. Only
+# new and resized cells move, and only their nets are routed again.
+
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
+
+extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
+write_spef $eco_dir/hold_eco_ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
+write_spef $eco_dir/hold_eco_ff.spef
+read_spef -corner ss $eco_dir/hold_eco_ss.spef
+read_spef -corner ff $eco_dir/hold_eco_ff.spef
+
+set hold_before [worst_slack -min]
+set hold_cells 0
+if {$hold_before < $margin} {
+    # Cells as they stand, held in place
+    array set master_of {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set master_of([$inst getName]) [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net on a new or resized cell are routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr hold_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/hold_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+puts [format "hold_eco: worst hold %.3f ns before, %d cells added or resized" $hold_before $hold_cells]
