@@ -246,7 +246,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(ROUTE_CHECK_TCL) $(SDC_FILES) $(SRAM_LIB) \
-             flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl
+             flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl flow/spare_report.tcl
 ECO_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CLOCK_REPAIR_ARGS) \
              $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(FILL_CELLS) \
              $(DECAP_CELLS) $(DECAP_WINDOW) $(CHANNEL_WIDTHS) $(ECO_HOLD_MARGIN) \

@@ -55,6 +55,8 @@ source flow/decap_fill.tcl
 global_connect
 check_placement
 source $::env(ROUTE_CHECK_TCL)
+set ::env(SPARE_REPORT) $eco_dir/spare_cells.rpt
+source flow/spare_report.tcl
 set drc_count [count_lines $eco_dir/eco_drc.rpt {^\s*violation type}]
 
 set antenna_count [check_antennas -report_file $eco_dir/antennas.rpt]
