@@ -208,7 +208,8 @@ $(CTS_PROBE_DIR)/cts_probe.rpt: $(CTS_PROBE_DIR)/inputs.sha
 # Clock trees and timing repair
 # ---------------------------------------------------------------------------
 
-CTS_INPUTS = $(PLACE_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl $(SDC_FILES) $(SRAM_LIB)
+CTS_INPUTS = $(PLACE_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/spare_clocks.tcl \
+             $(SDC_FILES) $(SRAM_LIB)
 CTS_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CTS_ARGS) \
              $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) $(SETUP_SLACK_MARGIN) \
              $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS)

@@ -51,6 +51,9 @@ foreach lane {0 1 2 3} {
     }
 }
 
+# Spare flops on the nearest leaf
+source flow/spare_clocks.tcl
+
 # ---------------------------------------------------------------------------
 # Timing repair at both corners
 # ---------------------------------------------------------------------------

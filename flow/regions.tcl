@@ -108,10 +108,68 @@ foreach {name column pattern} [list 1064 $column_1064 "u_bank_1064_*" 532 $colum
 }
 
 # Filter column with the channel west of the waveform pair, search logic
-# below the pair, output strip
+# below the pair, and the output registers' fence in the east strip
 lappend regions [list filter core_clk \
     [list $filter_xlo $core_ylo [lindex $wave_pair 0] $core_yhi]]
 lappend regions [list search core_clk \
     [list [lindex $wave_pair 0] $core_ylo [lindex $wave_pair 2] [lindex $wave_pair 1]]]
-lappend regions [list output core_clk \
-    [list [lindex $wave_pair 2] $core_ylo $core_xhi $core_yhi]]
+set fence [$block findRegion output]
+if {$fence eq "NULL"} {
+    error "regions: no fence output"
+}
+set box [lindex [$fence getBoundaries] 0]
+lappend regions [list output core_clk [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] output]
+
+# Clock port that a register's clock pin is reached from, through buffers,
+# inverters and clock gates, or empty
+array set root_of_net {}
+proc clock_root {inst} {
+    global root_of_net
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$clock_pin getNet]
+    set path {}
+    set root ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[info exists root_of_net($net)]} {
+            set root $root_of_net($net)
+            break
+        }
+        lappend path $net
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            set root [[lindex $bterms 0] getName]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        set clock_input [$driver findITerm CLK]
+        if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+            set net [$clock_input getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            break
+        }
+    }
+    foreach visited $path {
+        set root_of_net($visited) $root
+    }
+    return $root
+}
+

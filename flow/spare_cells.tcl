@@ -14,6 +14,7 @@ set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 
 # Each group has its own tie cells. The first ties the gates' inputs low,
 # the second the mux, the buffer and the flop, whose reset it holds high.
+# The flop's clock is joined once the trees stand (spare_clocks.tcl).
 set gate_cells {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2}
 set flop_cells {mux2_2 buf_4 sdfrtp_1}
 set flop_pins_low {A0 A1 S A D SCD SCE}
@@ -27,15 +28,65 @@ proc library_master {name} {
     return $master
 }
 
-# Row that holds a point, for the site grid and orientation
+# Row nearest a point, for the site grid and orientation
 proc row_at {block x y} {
+    set best NULL
+    set best_distance {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            return $row
+        set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x >= [$box xMax] ? $x - [$box xMax] + 1 : 0)}]
+        set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0)}]
+        if {$best_distance eq {} || $dx + $dy < $best_distance} {
+            set best $row
+            set best_distance [expr {$dx + $dy}]
         }
     }
-    return NULL
+    return $best
+}
+
+# Registers of each region's clock, gated or not. A group goes to the one
+# nearest its grid point, so that it lies among logic and its flop can later
+# join that register's clock leaf with a short wire.
+array set registers {}
+foreach region $regions {
+    set registers([lindex $region 0]) {}
+}
+foreach inst [$block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+        lassign $region name clock box
+        lassign $box xlo ylo xhi yhi
+        if {$x >= $xlo && $x < $xhi && $y >= $ylo && $y < $yhi} {
+            if {[clock_root $inst] eq $clock} {
+                lappend registers($name) [list $x $y]
+            }
+            break
+        }
+    }
+}
+
+# A region without a register of its clock gets no group.
+set empty {}
+foreach region $regions {
+    if {[llength $registers([lindex $region 0])] == 0} {
+        lappend empty [lindex $region 0]
+    }
+}
+
+# Location of the register nearest a point
+proc nearest_register {candidates x y} {
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $cx $cy]
+        }
+    }
+    return [lrange $best 1 2]
 }
 
 set spare_report [open $::env(PLACE_DIR)/spare_cells.txt w]
@@ -46,22 +97,27 @@ set unplaced {}
 
 foreach region $regions {
     lassign $region name clock box fence
+    if {[lsearch -exact $empty $name] >= 0} {
+        continue
+    }
     lassign $box xlo ylo xhi yhi
     set columns [expr {max(1, ($xhi - $xlo + $pitch - 1) / $pitch)}]
     set rows    [expr {max(1, ($yhi - $ylo + $pitch - 1) / $pitch)}]
-    set clock_net [[$block findBTerm $clock] getNet]
 
     for {set column 0} {$column < $columns} {incr column} {
         for {set row_index 0} {$row_index < $rows} {incr row_index} {
             set x [expr {$xlo + ($xhi - $xlo) * (2 * $column + 1) / (2 * $columns)}]
             set y [expr {$ylo + ($yhi - $ylo) * (2 * $row_index + 1) / (2 * $rows)}]
+            lassign [nearest_register $registers($name) $x $y] x y
             set row [row_at $block $x $y]
             if {$row eq "NULL"} {
                 lappend unplaced "$name ($x, $y)"
                 continue
             }
             set site_width [[$row getSite] getWidth]
-            set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site_width) * $site_width}]
+            set row_box [$row getBBox]
+            set x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - round(40 * $dbu))}]
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
             set y [[$row getBBox] yMin]
             set group spare_${name}_$column$row_index
             incr group_count
@@ -98,7 +154,6 @@ foreach region $regions {
                 }
                 if {[$inst findITerm RESET_B] ne "NULL"} {
                     [$inst findITerm RESET_B] connect $flop_high
-                    [$inst findITerm CLK] connect $clock_net
                 }
                 lappend members $inst
             }
@@ -130,4 +185,7 @@ close $spare_report
 if {[llength $unplaced] > 0} {
     error "spare_cells: grid points outside every row: [join $unplaced {, }]"
 }
-puts "spare_cells: $group_count groups, $cell_count cells in [llength $regions] regions"
+puts "spare_cells: $group_count groups, $cell_count cells in [expr {[llength $regions] - [llength $empty]}] regions"
+if {[llength $empty] > 0} {
+    puts "spare_cells: no register of the region's clock, so no group, in [join $empty {, }]"
+}
