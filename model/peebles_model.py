@@ -27,6 +27,8 @@ BIN_MAX = 0xFFFF
 WINDOW_CYCLES = 24
 DESKEW_DEPTH = 16
 ELASTIC_DEPTH = 8
+QUEUE_DEPTH = 8
+DROPS_MAX = 255
 
 WAVELENGTH_1064 = 0
 WAVELENGTH_532 = 1
@@ -405,6 +407,27 @@ def in_ranges(index, ranges):
 # Stimulus and latency corners
 # ============================================================================
 
+LOSS_QUEUE = "queue"
+LOSS_BUFFER = "buffer"
+
+
+@dataclasses.dataclass(frozen=True)
+class LossSpan:
+    """Lane words whose events may be lost, in the lane's queue or in its elastic buffer."""
+    lane: int
+    first_word: int
+    last_word: int
+    kind: str
+
+
+@dataclasses.dataclass(frozen=True)
+class Bound:
+    """A value that the pins do not fix, known to lie from low to high."""
+    low: int
+    high: int
+    balance: bool = False
+
+
 @dataclasses.dataclass
 class Stimulus:
     lane_words: list
@@ -416,6 +439,7 @@ class Stimulus:
     run_ps: int = 0
     p: int = 4
     lane_extra_max: int = 5
+    loss_spans: tuple = ()
 
 
 @dataclasses.dataclass(frozen=True)
@@ -664,7 +688,7 @@ STATUS_ADDRESSES = set(range(0x80, 0x83)) | set(range(0x84, 0x95))
 def _zero_snapshot():
     return {"frame_count": 0, "frame_errors": 0, "code_errors": [0] * LANES,
             "misalign": [0] * LANES, "marker_rejects": [0] * LANES, "drops": [0] * LANES,
-            "lane_aligned": 0}
+            "lane_aligned": 0, "serial": None, "balance": None}
 
 
 def run_ring(stimulus, corner, core_runs, status_copies, strict):
@@ -809,7 +833,8 @@ def run_ring(stimulus, corner, core_runs, status_copies, strict):
                         pending = tuple(sorted(shadows.items()))
                 elif serve:
                     value = read_register(edge, address)
-                    reads.append((edge, address, value))
+                    copy = status.get("serial") if status is not None and address in STATUS_ADDRESSES else None
+                    reads.append((edge, address, value, copy))
                     if value is None:
                         if strict:
                             raise AmbiguousCase("ring read of 0x%02X at ring edge %d has no defined value"
@@ -841,12 +866,16 @@ def run_ring(stimulus, corner, core_runs, status_copies, strict):
 # ============================================================================
 
 class Frame:
-    def __init__(self, number, opened, config, aligned_mask):
+    def __init__(self, number, serial, opened, config, aligned_mask):
         self.number = number
+        self.serial = serial
         self.opened = opened
         self.config = config
         self.aligned_mask = aligned_mask
         self.histograms = [[0] * BINS, [0] * BINS]
+        self.lossable = [[0] * BINS, [0] * BINS]
+        self.lossy = False
+        self.events = None
 
 
 @dataclasses.dataclass
@@ -855,6 +884,7 @@ class OutputWord:
     value: int
     frame: int
     index: int
+    bounded: bool = False
 
 
 @dataclasses.dataclass
@@ -864,6 +894,9 @@ class FrameInfo:
     marker_ps: int
     marker_key: tuple
     result: object
+    serial: int = 0
+    bounded: bool = False
+    events: int = 0
 
 
 @dataclasses.dataclass
@@ -874,10 +907,22 @@ class CoreResult:
     counted_events: int
     early_windows: list
     windows: list
+    lane_reset_seen: list = dataclasses.field(default_factory=list)
 
 
 def _saturate(value, limit):
     return min(value, limit)
+
+
+# A lane held by its marker stores at most its deskew FIFO, its elastic buffer
+# and the buffer's output register. The margin covers entries that the model
+# already counts as arrived while the lane is still writing them.
+HELD_ENTRIES = DESKEW_DEPTH + ELASTIC_DEPTH + 1
+HELD_MARGIN = 6
+
+# A status copy must come this long after the last entry of a loss span,
+# so that every drop of the span has been counted.
+SPAN_SETTLE_CYCLES = 64
 
 
 class Core:
@@ -891,8 +936,32 @@ class Core:
         self.core_runs = core_runs(stimulus, corner)
         self.deliveries = sorted(((self.clock.first_edge_at_or_after(time), config)
                                   for time, config in deliveries), key=lambda item: item[0])
+        self.spans = list(stimulus.loss_spans)
         self.arrivals = [self._arrivals(lane, lane_entries[lane]) for lane in range(LANES)]
         self.lane_reset_seen = [self._lane_reset_seen(lane) for lane in range(LANES)]
+        self.cycle = 0
+        self.frame_serial = 0
+        self.copy_serial = 0
+
+        # loss span bookkeeping
+        count = len(self.spans)
+        self.span_entries = [0] * count
+        for lane_arrivals in self.arrivals:
+            for _, _, _, span in lane_arrivals:
+                if span is not None:
+                    self.span_entries[span] += 1
+        self.span_taken = [0] * count
+        self.span_arrived = [None] * count
+        self.span_done = [None] * count
+        self.span_kept = [0] * count
+        self.span_counted = [None] * count
+        self.span_full = [0] * count
+
+    def _span_of(self, lane, word):
+        for index, span in enumerate(self.spans):
+            if span.lane == lane and span.first_word <= word <= span.last_word:
+                return index
+        return None
 
     # ------------------------------------------------------------------------
     # Entry timing
@@ -930,7 +999,10 @@ class Core:
             if lost:
                 continue
             cycle = self.clock.first_edge_at_or_after(arrival)
-            result.append((cycle, entry, pin))
+            span = self._span_of(lane, entry.word)
+            if span is not None and entry.kind != KIND_EVENT:
+                raise AmbiguousCase("lane %d word %d: a %s inside a loss span" % (lane, entry.word, entry.kind))
+            result.append((cycle, entry, pin, span))
         return result
 
     def _lane_reset_seen(self, lane):
@@ -966,16 +1038,100 @@ class Core:
         self.misalign = [0] * LANES
         self.marker_rejects = [0] * LANES
         self.lane_in_reset = [False] * LANES
+        self.queue_estimate = [0.0] * LANES
+        self.queue_high = [0] * LANES
+        self.buffer_low = [0] * LANES
+        self.buffer_high = [0] * LANES
+        self.lossy_frames = []
+        self.spans_done = []
+
+    # ------------------------------------------------------------------------
+    # Drops
+    # ------------------------------------------------------------------------
+
+    def _drops(self, lane):
+        """DROPS of a lane, exact or as a Bound.
+
+        Under round robin a lane whose queue holds events for a saturated bank
+        gets a quarter of the bank's cycles, so the loss of a queue span is
+        estimated as its events less a quarter of its cycles and the queue.
+        The estimate only decides that DROPS is above 0, or at 255 when it
+        exceeds 255 by half again. A lane gets at least a sixth of the bank,
+        which gives the upper bound. In the elastic buffer every decision
+        that frees a slot of a full buffer ends a run of lost entries.
+        """
+        queue_low = 0
+        if self.queue_estimate[lane] >= 1.5 * DROPS_MAX:
+            queue_low = DROPS_MAX
+        elif self.queue_estimate[lane] >= 2 * QUEUE_DEPTH:
+            queue_low = 1
+        low = min(DROPS_MAX, self.buffer_low[lane] + queue_low)
+        high = min(DROPS_MAX, self.buffer_high[lane] + self.queue_high[lane])
+        return low if low == high else Bound(low, high)
+
+    def _span_taken(self, index):
+        self.span_taken[index] += 1
+        if self.span_taken[index] < self.span_entries[index]:
+            return
+        self.span_done[index] = self.cycle
+        span = self.spans[index]
+        if span.kind == LOSS_QUEUE:
+            kept = self.span_kept[index]
+            if kept:
+                first, last = self.span_counted[index]
+                cycles = last - first + 1
+                self.queue_estimate[span.lane] += kept - cycles / 4 - (QUEUE_DEPTH + 1)
+                self.queue_high[span.lane] += max(0, kept - cycles // 6)
+        else:
+            self.buffer_low[span.lane] += self.span_full[index]
+            self.buffer_high[span.lane] += self.span_entries[index]
+        self.spans_done.append(index)
+
+    def _take(self, lane):
+        item = self.fifo[lane].popleft()
+        if item[3] is not None:
+            self._span_taken(item[3])
+        return item
+
+    def _clear(self, lane):
+        while self.fifo[lane]:
+            self._take(lane)
+
+    def _balance(self, drops):
+        """(frame serials, events) when every drop so far is a queue drop that DROPS holds."""
+        if not self.spans_done or any(self.spans[i].kind != LOSS_QUEUE for i in self.spans_done):
+            return None
+        if any(isinstance(value, Bound) and value.high >= DROPS_MAX for value in drops):
+            return None
+        if any(value == DROPS_MAX for value in drops):
+            return None
+        if any(frame.events is None for frame in self.lossy_frames):
+            return None
+        return (tuple(frame.serial for frame in self.lossy_frames),
+                sum(frame.events for frame in self.lossy_frames))
 
     def _snapshot(self):
+        for index, span in enumerate(self.spans):
+            arrived = self.span_arrived[index]
+            if arrived is None or arrived > self.cycle:
+                continue
+            done = self.span_done[index]
+            if done is None or self.cycle - done < SPAN_SETTLE_CYCLES:
+                raise AmbiguousCase("status copy in cycle %d while the loss span of lane %d from word %d drains"
+                                    % (self.cycle, span.lane, span.first_word))
+        drops = [self._drops(k) for k in range(LANES)]
+        serial = self.copy_serial
+        self.copy_serial += 1
         return {
             "frame_count": self.frame_count,
             "frame_errors": self.frame_errors,
             "code_errors": list(self.code_errors),
             "misalign": list(self.misalign),
             "marker_rejects": list(self.marker_rejects),
-            "drops": [0] * LANES,
+            "drops": drops,
             "lane_aligned": sum(1 << k for k in range(LANES) if self.aligned[k]),
+            "serial": serial,
+            "balance": self._balance(drops),
         }
 
     # ------------------------------------------------------------------------
@@ -996,7 +1152,8 @@ class Core:
         self._open(cycle, mask)
 
     def _open(self, cycle, mask):
-        self.frame = Frame(self.next_frame, cycle, self.config, mask)
+        self.frame = Frame(self.next_frame, self.frame_serial, cycle, self.config, mask)
+        self.frame_serial += 1
         self.next_frame += 1
         self.frame_count = _saturate(self.frame_count + 1, 0xFFFF)
 
@@ -1005,19 +1162,44 @@ class Core:
         cosine = self.config.cosine
         result = process(frame.histograms[0], frame.histograms[1], frame.config, cosine,
                          self.tracker)
+        if frame.lossy:
+            self._check_lossy_frame(frame, cosine, result)
         self.tracker = result.tracker
         words = raw_words(frame.histograms[0], frame.histograms[1])
         for n, value in enumerate(words):
+            wavelength, base = divmod(4 * n, BINS)
+            bounded = any(frame.lossable[wavelength][base:base + 4])
             self.pending_words.append(OutputWord(cycle + raw_word_cycle(self.p, n), value,
-                                                 frame.number, n))
+                                                 frame.number, n, bounded))
         record = record_words(frame.number, frame.config, cosine, frame.aligned_mask, result)
         for n, value in enumerate(record):
             self.pending_words.append(OutputWord(cycle + record_cycle(self.p) + n, value,
                                                  frame.number, len(words) + n))
         self.pending_snapshots.append(cycle + record_cycle(self.p))
         marker_ps, marker_key = min(released)
-        self.frames.append(FrameInfo(frame.number, cycle, marker_ps, marker_key, result))
-        self.counted += sum(frame.histograms[0]) + sum(frame.histograms[1])
+        frame.events = sum(frame.histograms[0]) + sum(frame.histograms[1])
+        self.frames.append(FrameInfo(frame.number, cycle, marker_ps, marker_key, result,
+                                     frame.serial, frame.lossy, frame.events))
+        self.counted += frame.events
+
+    def _check_lossy_frame(self, frame, cosine, result):
+        """The record of a frame must not depend on which of its lossable events are lost."""
+        for wavelength in range(2):
+            for bin_index in range(BINS):
+                if frame.lossable[wavelength][bin_index] and frame.histograms[wavelength][bin_index] >= BIN_MAX:
+                    raise AmbiguousCase("frame %d: lossable events in a saturated bin" % frame.number)
+        generator = random.Random(frame.serial)
+        for draw in range(4):
+            kept = []
+            for wavelength in range(2):
+                counts = frame.histograms[wavelength]
+                lossable = frame.lossable[wavelength]
+                if draw == 0:
+                    kept.append([c - l for c, l in zip(counts, lossable)])
+                else:
+                    kept.append([c - generator.randint(0, l) if l else c for c, l in zip(counts, lossable)])
+            if process(kept[0], kept[1], frame.config, cosine, self.tracker) != result:
+                raise AmbiguousCase("the record of frame %d depends on which events are lost" % frame.number)
 
     # ------------------------------------------------------------------------
     # Deskew
@@ -1033,7 +1215,11 @@ class Core:
         accepted = (not active and bool(holding)) or 2 * len(in_both) > len(active)
         released = []
         for k in holding:
-            arrival, entry, pin = self.fifo[k].popleft()
+            if len(self.fifo[k]) >= HELD_ENTRIES + HELD_MARGIN:
+                span = self.fifo[k][-1][3]
+                if span is not None and self.spans[span].kind == LOSS_BUFFER:
+                    self.span_full[span] += 1
+            arrival, entry, pin, _ = self._take(k)
             self.head_since[k] = None
             released.append((pin, (k, entry.offset,
                                    (pin - self.clock.phase) % CORE_PERIOD_PS)))
@@ -1050,7 +1236,7 @@ class Core:
             self._release(cycle, released)
         self.window_start = None
 
-    def _count(self, event):
+    def _count(self, event, span=None):
         if self.frame is None:
             return
         steered = steer(event, self.frame.config)
@@ -1059,6 +1245,15 @@ class Core:
         wavelength, bin_index = steered
         histogram = self.frame.histograms[wavelength]
         histogram[bin_index] = _saturate(histogram[bin_index] + 1, BIN_MAX)
+        if span is None:
+            return
+        self.frame.lossable[wavelength][bin_index] += 1
+        if not self.frame.lossy:
+            self.frame.lossy = True
+            self.lossy_frames.append(self.frame)
+        self.span_kept[span] += 1
+        first = self.span_counted[span][0] if self.span_counted[span] else self.cycle
+        self.span_counted[span] = (first, self.cycle)
 
     # ------------------------------------------------------------------------
     # Run
@@ -1092,6 +1287,8 @@ class Core:
 
         cycle = 0
         while cycle < end:
+            self.cycle = cycle
+
             # core reset
             while reset_index < len(resets) and resets[reset_index][0] <= cycle:
                 asserted, running = resets[reset_index]
@@ -1121,19 +1318,29 @@ class Core:
                 if inside and not self.lane_in_reset[lane]:
                     self.aligned[lane] = False
                     self.head_since[lane] = None
-                    self.fifo[lane].clear()
+                    self._clear(lane)
                 self.lane_in_reset[lane] = inside
 
             # arrivals
             for lane in range(LANES):
                 entries = self.arrivals[lane]
                 while next_entry[lane] < len(entries) and entries[next_entry[lane]][0] <= cycle:
-                    if not self.lane_in_reset[lane]:
-                        self.fifo[lane].append(entries[next_entry[lane]])
+                    item = entries[next_entry[lane]]
                     next_entry[lane] += 1
-                if len(self.fifo[lane]) > DESKEW_DEPTH + ELASTIC_DEPTH - 2:
-                    raise AmbiguousCase("lane %d backlog of %d entries at cycle %d"
-                                        % (lane, len(self.fifo[lane]), cycle))
+                    span = item[3]
+                    if span is not None and self.span_arrived[span] is None:
+                        self.span_arrived[span] = cycle
+                    if self.lane_in_reset[lane]:
+                        if span is not None:
+                            self._span_taken(span)
+                        continue
+                    self.fifo[lane].append(item)
+
+                    # Only an entry that may be lost may find the lane's
+                    # buffers nearly full.
+                    if span is None and len(self.fifo[lane]) > DESKEW_DEPTH + ELASTIC_DEPTH - 2:
+                        raise AmbiguousCase("lane %d backlog of %d entries at cycle %d"
+                                            % (lane, len(self.fifo[lane]), cycle))
 
             # deskew
             if self.window_start is not None and cycle == self.window_start + WINDOW_CYCLES:
@@ -1142,17 +1349,17 @@ class Core:
                 for lane in range(LANES):
                     if not self.fifo[lane]:
                         continue
-                    _, entry, _ = self.fifo[lane][0]
+                    _, entry, _, span = self.fifo[lane][0]
                     if entry.kind == KIND_MARKER:
                         if self.head_since[lane] is None:
                             self.head_since[lane] = cycle
                         if self.window_start is None:
                             self.window_start = cycle
                         continue
-                    self.fifo[lane].popleft()
+                    self._take(lane)
                     if entry.kind == KIND_EVENT:
                         if self.aligned[lane]:
-                            self._count(entry.value)
+                            self._count(entry.value, span)
                     else:
                         self.code_errors[lane] = _saturate(self.code_errors[lane] + 1, 255)
 
@@ -1180,7 +1387,7 @@ class Core:
 
         self._flush_outputs(INFINITY)
         return CoreResult(self.words, self.frames, self.copies, self.counted, self.early,
-                          self.windows)
+                          self.windows, self.lane_reset_seen)
 
     def _running_cycle(self, running_ps):
         if running_ps >= INFINITY:
@@ -1220,6 +1427,40 @@ class Outcome:
     core: CoreResult
     ring_result: RingResult
     corner: Corner
+    bounded_words: list = dataclasses.field(default_factory=list)
+    balance_events: object = None
+
+
+def _mark_balance(core, ring):
+    """Flag the DROPS bytes and frames of the first status copy that balances the queue drops.
+
+    Returns (ring bytes, frame serials, events), with the bytes as a new list.
+    """
+    out = list(ring.out)
+    snapshots = {snapshot["serial"]: snapshot for _, snapshot in core.status_copies}
+    reads = [(edge, address - ADDRESS_DROPS, copy) for edge, address, _, copy in ring.reads
+             if ADDRESS_DROPS <= address < ADDRESS_DROPS + LANES]
+    for _, _, copy in reads:
+        snapshot = snapshots.get(copy)
+        if snapshot is None or snapshot["balance"] is None:
+            continue
+        chosen = {}
+        for edge, lane, other in reads:
+            if other == copy and lane not in chosen:
+                chosen[lane] = edge
+        if len(chosen) != LANES:
+            raise AmbiguousCase("DROPS of only some lanes read from the status copy that balances the drops")
+        position = {sample: index for index, (sample, _) in enumerate(out)}
+        for edge in chosen.values():
+            index = position.get(edge + 1)
+            if index is None:
+                raise AmbiguousCase("DROPS read at ring edge %d lost to a ring reset" % edge)
+            value = out[index][1]
+            low, high = (value.low, value.high) if isinstance(value, Bound) else (value, value)
+            out[index] = (edge + 1, Bound(low, high, True))
+        serials, events = snapshot["balance"]
+        return out, serials, events
+    return out, (), None
 
 
 def run_corner(stimulus, corner, hypothesis=HYPOTHESES[0]):
@@ -1229,14 +1470,50 @@ def run_corner(stimulus, corner, hypothesis=HYPOTHESES[0]):
     first_pass = run_ring(stimulus, corner, runs, [], strict=False)
     core = Core(stimulus, corner, lane_entries, first_pass.deliveries).run()
     ring = run_ring(stimulus, corner, runs, core.status_copies, strict=True)
+    out, balance_serials, balance_events = _mark_balance(core, ring)
     frames = []
     for info in core.frames:
         first = next((i for i, w in enumerate(core.words) if w.frame == info.number
                       and w.index == 0 and w.cycle > info.release), None)
         if first is not None:
-            frames.append((info.number, first, info.marker_ps, info.marker_key))
+            frames.append((info.number, first, info.marker_ps, info.marker_key, info.bounded,
+                           info.serial in balance_serials))
+        elif info.serial in balance_serials:
+            raise AmbiguousCase("frame %d balances the drops but is not output" % info.number)
     words = [w.value for w in core.words]
-    return Outcome(words, ring.out, frames, core, ring, corner)
+    bounded = [index for index, w in enumerate(core.words) if w.bounded]
+    return Outcome(words, out, frames, core, ring, corner, bounded, balance_events)
+
+
+def _merge_value(a, b):
+    """One ring byte of two corners, a bound widened to cover both, or None if they differ."""
+    if a == b:
+        return a
+    if not isinstance(a, Bound) and not isinstance(b, Bound):
+        return None
+    a = a if isinstance(a, Bound) else Bound(a, a)
+    b = b if isinstance(b, Bound) else Bound(b, b)
+    if a.balance != b.balance:
+        return None
+    return Bound(min(a.low, b.low), max(a.high, b.high), a.balance)
+
+
+def _merge_ring(reference, other):
+    if len(reference) != len(other):
+        return None
+    merged = []
+    for (edge, a), (other_edge, b) in zip(reference, other):
+        value = _merge_value(a, b)
+        if edge != other_edge or value is None:
+            return None
+        merged.append((edge, value))
+    return merged
+
+
+def _byte_text(value):
+    if isinstance(value, Bound):
+        return "%02X to %02X" % (value.low, value.high)
+    return "%02X" % value
 
 
 def _difference(reference, other):
@@ -1246,30 +1523,41 @@ def _difference(reference, other):
         index = next(i for i, (a, b) in enumerate(zip(reference.words, other.words)) if a != b)
         return "output word %d is %016X against %016X" % (index, reference.words[index],
                                                           other.words[index])
-    if reference.ring != other.ring:
+    if reference.bounded_words != other.bounded_words:
+        return "output words that may fall short differ"
+    if _merge_ring(reference.ring, other.ring) is None:
         for a, b in zip(reference.ring, other.ring):
-            if a != b:
-                return "ring byte at edge %d is %02X against %02X at edge %d" % (a[0], a[1], b[1], b[0])
+            if a[0] != b[0] or _merge_value(a[1], b[1]) is None:
+                return "ring byte at edge %d is %s against %s at edge %d" % (a[0], _byte_text(a[1]),
+                                                                          _byte_text(b[1]), b[0])
         return "%d ring bytes against %d" % (len(reference.ring), len(other.ring))
-    if [f[:2] for f in reference.frames] != [f[:2] for f in other.frames]:
+    if [f[:2] + f[4:] for f in reference.frames] != [f[:2] + f[4:] for f in other.frames]:
         return "frames differ"
+    if reference.balance_events != other.balance_events:
+        return "events of the frames that balance the drops differ"
     return None
 
 
-def run(stimulus, corner_count=14):
-    """Run every corner and hypothesis. Returns the nominal Outcome."""
+def run(stimulus, corner_count=14, inspect=None):
+    """Run every corner and hypothesis. Returns the nominal Outcome.
+
+    A DROPS byte that the pins do not fix is widened to cover every run.
+    inspect, if given, is called with the Outcome of every run.
+    """
     all_corners = corners(stimulus.lane_extra_max, corner_count)
     reference = run_corner(stimulus, all_corners[0])
-    for corner in all_corners[1:]:
-        other = run_corner(stimulus, corner)
+    if inspect:
+        inspect(reference)
+    others = [(corner, HYPOTHESES[0], "at corner %s" % (corner,)) for corner in all_corners[1:]]
+    others += [(all_corners[0], hypothesis, "with %s" % (hypothesis,)) for hypothesis in HYPOTHESES[1:]]
+    for corner, hypothesis, where in others:
+        other = run_corner(stimulus, corner, hypothesis)
+        if inspect:
+            inspect(other)
         difference = _difference(reference, other)
         if difference:
-            raise AmbiguousCase("%s at corner %s" % (difference, corner))
-    for hypothesis in HYPOTHESES[1:]:
-        other = run_corner(stimulus, all_corners[0], hypothesis)
-        difference = _difference(reference, other)
-        if difference:
-            raise AmbiguousCase("%s with %s" % (difference, hypothesis))
+            raise AmbiguousCase("%s %s" % (difference, where))
+        reference.ring = _merge_ring(reference.ring, other.ring)
     return reference
 
 
@@ -1305,6 +1593,10 @@ def read_case(folder):
     for line in _data_lines(os.path.join(folder, "resets.txt")):
         time, pin, value = line.split()
         resets.append((int(time), pin, int(value)))
+    spans = []
+    for line in _data_lines(os.path.join(folder, "losses.txt")):
+        lane, first, last, kind = line.split()
+        spans.append(LossSpan(int(lane), int(first), int(last), kind))
     stimulus = Stimulus(
         lane_words=lanes,
         ring_in=ring_in,
@@ -1316,17 +1608,23 @@ def read_case(folder):
         run_ps=setup["run_ps"],
         p=setup["p"],
         lane_extra_max=setup.get("lane_extra_max", 5),
+        loss_spans=tuple(spans),
     )
     return stimulus, setup
 
 
 def read_expected(folder):
+    """Expected words, the lines that are upper bounds, and ring bytes with their bounds."""
     words = [int(line, 16) for line in _data_lines(os.path.join(folder, "expected_out.hex"))]
+    bounded = [int(line) for line in _data_lines(os.path.join(folder, "out_bounds.txt"))]
     ring = []
     for line in _data_lines(os.path.join(folder, "expected_ring.hex")):
         value = int(line, 16)
         ring.append((value >> 8, value & 0xFF))
-    return words, ring
+    for line in _data_lines(os.path.join(folder, "ring_bounds.txt")):
+        index, low, high, balance = (int(field) for field in line.split())
+        ring[index] = (ring[index][0], Bound(low, high, bool(balance)))
+    return words, bounded, ring
 
 
 def main(argv=None):
@@ -1361,8 +1659,8 @@ def main(argv=None):
 
     expected_path = os.path.join(arguments.case, "expected_out.hex")
     if os.path.exists(expected_path) and not arguments.p:
-        words, ring = read_expected(arguments.case)
-        same = words == outcome.words and ring == outcome.ring
+        words, bounded, ring = read_expected(arguments.case)
+        same = words == outcome.words and bounded == outcome.bounded_words and ring == outcome.ring
         print("expected files %s" % ("match" if same else "DIFFER"))
         return 0 if same else 1
     return 0

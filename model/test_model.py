@@ -35,9 +35,10 @@ def stimulus(p=4, run_cycles=12000, ring_in=None, resets=None):
                           resets=resets, run_ps=run_cycles * model.CORE_PERIOD_PS, p=p)
 
 
-def run_core(entries, p=4, config=None, run_cycles=12000):
+def run_core(entries, p=4, config=None, run_cycles=12000, spans=()):
     """Core alone, at the nominal corner, with a set taken at 2 us."""
     test_stimulus = stimulus(p, run_cycles)
+    test_stimulus.loss_spans = tuple(spans)
     corner = model.corners(5)[0]
     deliveries = [(2000000, config or model.Config.defaults())]
     core = model.Core(test_stimulus, corner, entries, deliveries)
@@ -336,6 +337,71 @@ def test_schedule_at_two_bins_per_cycle():
     assert cycles[1023] == 68 + 2 * 1023
     assert cycles[1024:] == [2752, 2753, 2754, 2755]
     assert model.minimum_frame(2) == 3072
+
+
+# ============================================================================
+# Loss spans
+# ============================================================================
+
+def queue_burst_entries(surface=True):
+    """All four lanes into their own words of 532 nm bank 0, words 800 to 1400."""
+    entries = markers(*[[700, 3300]] * 4)
+    for lane in range(model.LANES):
+        burst = [(800 + 2 * n, 512 + 4 * (32 * lane + n % 32) | (1 << 16)) for n in range(300)]
+        entries = with_events(entries, lane, burst)
+    if surface:
+        entries = with_events(entries, 0, [(1500 + 2 * n, 1900) for n in range(20)])
+    spans = [model.LossSpan(lane, 800, 1400, model.LOSS_QUEUE) for lane in range(model.LANES)]
+    return entries, spans
+
+
+def test_queue_span_gives_bounds_and_balance():
+    entries, spans = queue_burst_entries()
+    core, result = run_core(entries, run_cycles=9000, spans=spans)
+    bounded = [w.index for w in result.words if w.bounded]
+    assert bounded == list(range(512 + 128, 512 + 256))
+    _, snapshot = result.status_copies[0]
+    for value in snapshot["drops"]:
+        assert isinstance(value, model.Bound) and value.low == 1 and value.high < model.DROPS_MAX
+    serials, events = snapshot["balance"]
+    assert events == 4 * 300 + 20 and len(serials) == 1
+
+
+def test_record_that_depends_on_losses_is_ambiguous():
+    entries, spans = queue_burst_entries(surface=False)
+    try:
+        run_core(entries, run_cycles=9000, spans=spans)
+    except model.AmbiguousCase as error:
+        assert "depends on which events are lost" in str(error)
+    else:
+        raise AssertionError("a record that reads lossable bins was accepted")
+
+
+def test_buffer_span_counts_decisions_of_a_full_buffer():
+    entries = markers(*[[700, 3300]] * 4)
+    entries[1] = sorted(entries[1] + [Entry(KIND_MARKER, 900 + n) for n in range(20)], key=lambda e: e.word)
+    entries = with_events(entries, 1, [(920 + 2 * n, 512 + n % 64 | (1 << 16)) for n in range(130)])
+    entries = with_events(entries, 0, [(1500 + 2 * n, 1900) for n in range(20)])
+    spans = [model.LossSpan(1, 920, 1180, model.LOSS_BUFFER)]
+    core, result = run_core(entries, run_cycles=9000, spans=spans)
+    assert core.marker_rejects == [0, 20, 0, 0]
+    _, snapshot = result.status_copies[0]
+    drops = snapshot["drops"][1]
+    assert isinstance(drops, model.Bound) and 10 <= drops.low <= 20 and drops.high == 130
+    assert snapshot["balance"] is None
+
+
+def test_status_copy_inside_a_span_is_ambiguous():
+    entries, spans = queue_burst_entries()
+    late = [model.LossSpan(lane, 3400, 5000, model.LOSS_QUEUE) for lane in range(model.LANES)]
+    for lane in range(model.LANES):
+        entries = with_events(entries, lane, [(3400 + 2 * n, 600 | (1 << 16)) for n in range(800)])
+    try:
+        run_core(entries, run_cycles=9000, spans=spans + late)
+    except model.AmbiguousCase as error:
+        assert "drains" in str(error)
+    else:
+        raise AssertionError("a status copy during a loss span was accepted")
 
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 THREADS         ?= 4
-BENCH_DIR       := build/bench
+BENCH_DIR       ?= build/bench
 BENCH_TOP       := peebles_hist_tb
 BENCH_FILES     := tb/sram_probe_pkg.sv tb/sram_model.sv tb/peebles_hist_tb.sv
 BENCH_PERIOD_NS := 9.259
@@ -19,18 +19,19 @@ BENCH_CELLS   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives
                  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_BINARY  := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS)) bench-bad bench-deskew bench-deskew-bad
 
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
 
 # Same options as the sign-off build, so that both see the same bench.
-BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-                         -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-                         --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj \
-                         -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+BENCH_VERILATOR_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                           -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                           -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                           -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+BENCH_VERILATOR_FLAGS   := $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
+                           --Mdir $(BENCH_DIR)/obj
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -62,3 +63,77 @@ bench: $(BENCH_BINARY)
 	done ; \
 	if [ -n "$$failed" ] ; then echo "bench runs failed:$$failed" ; exit 1 ; fi ; \
 	echo "bench: all $(words $(BENCH_RUNS)) runs pass"
+
+# ---------------------------------------------------------------------------
+# Bad case
+# ---------------------------------------------------------------------------
+
+# The saturation case with a bounded word below the bins seen, DROPS bounds
+# above the counts and a wrong event total, from the sed scripts in
+# tests/cases/bench_bad/. The bench must report all three.
+BENCH_BAD_CASE     := saturation
+BENCH_BAD_DIR      := $(BENCH_DIR)/bad_cases
+BENCH_BAD_SCRIPTS  := $(wildcard tests/cases/bench_bad/$(BENCH_BAD_CASE)/*.sed)
+BENCH_BAD_MESSAGES := 'BENCH FAIL .* above its bound' 'BENCH FAIL .* expected 200 to 255' 'BENCH FAIL drop balance'
+
+bench-bad: $(BENCH_BINARY)
+	@rm -rf $(BENCH_BAD_DIR)
+	@mkdir -p $(BENCH_BAD_DIR)
+	@cp -r tests/cases/$(BENCH_BAD_CASE) $(BENCH_BAD_DIR)/
+	@for script in $(BENCH_BAD_SCRIPTS) ; do \
+	    file=$(BENCH_BAD_DIR)/$(BENCH_BAD_CASE)/$$(basename $$script .sed) ; \
+	    sed -f $$script tests/cases/$(BENCH_BAD_CASE)/$$(basename $$script .sed) > $$file ; \
+	    if cmp -s $$file tests/cases/$(BENCH_BAD_CASE)/$$(basename $$script .sed) ; then \
+	        echo "bench-bad: $$script changes nothing" ; exit 1 ; fi ; \
+	done
+	@$(BENCH_BINARY) +verilator+seed+1 +test=$(BENCH_BAD_CASE) +cases=$(BENCH_BAD_DIR) +all_failures \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BAD_DIR)/$(BENCH_BAD_CASE).log 2>&1 ; \
+	    for pattern in $(BENCH_BAD_MESSAGES) ; do \
+	        grep -q -e "$$pattern" $(BENCH_BAD_DIR)/$(BENCH_BAD_CASE).log || \
+	            { echo "bench-bad: no '$$pattern', see $(BENCH_BAD_DIR)/$(BENCH_BAD_CASE).log" ; exit 1 ; } ; \
+	    done
+	@grep -m 6 'BENCH FAIL' $(BENCH_BAD_DIR)/$(BENCH_BAD_CASE).log | sed 's/^/bench-bad: /'
+	@echo "bench-bad: fails as expected on the bad case"
+
+# ---------------------------------------------------------------------------
+# Unit testbench of the deskew
+# ---------------------------------------------------------------------------
+
+# Lane resets first seen before, in and after a window's decision cycle, on
+# every lane and in rejected, accepted and lone windows. The lane_reset case
+# reaches that cycle on lane 3 alone and cannot tell which of its resets
+# lands there. The bad input removes the lane reset from the held-marker
+# term, and the bench must catch it.
+DESKEW_TOP   := lane_deskew_tb
+DESKEW_DIR   := $(BENCH_DIR)/deskew
+DESKEW_BAD   := tests/cases/lane_deskew_bad.sed
+
+# $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
+define run_deskew
+	@mkdir -p $(1)
+	@verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(DESKEW_TOP) -o $(DESKEW_TOP) --Mdir $(1)/obj \
+	    $(BENCH_CELLS) rtl/peebles_pkg.sv rtl/clock_gate.sv $(2) tb/lane_deskew_tb.sv \
+	    > $(1)/build.log 2>&1 || { grep -m 10 "%Error" $(1)/build.log ; exit 1 ; }
+	@$(1)/obj/$(DESKEW_TOP) +verilator+seed+1 > $(1)/run.log 2>&1 ; true
+endef
+
+bench-deskew:
+	$(call run_deskew,$(DESKEW_DIR),rtl/lane_deskew.sv)
+	@last=$$(grep -v -e '^- ' -e '^ *$$' $(DESKEW_DIR)/run.log | tail -n 1) ; \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(DESKEW_DIR)/run.log ; then \
+	        grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /' ; \
+	        echo "deskew: FAIL, see $(DESKEW_DIR)/run.log" ; exit 1 ; \
+	    fi
+	@grep -e '^checked' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /'
+	@echo "deskew: PASS"
+
+bench-deskew-bad:
+	@mkdir -p $(DESKEW_DIR)_bad
+	@sed -f $(DESKEW_BAD) rtl/lane_deskew.sv > $(DESKEW_DIR)_bad/lane_deskew.sv
+	@if cmp -s $(DESKEW_DIR)_bad/lane_deskew.sv rtl/lane_deskew.sv ; then \
+	    echo "deskew-bad: $(DESKEW_BAD) changes nothing" ; exit 1 ; fi
+	$(call run_deskew,$(DESKEW_DIR)_bad,$(DESKEW_DIR)_bad/lane_deskew.sv)
+	@grep -q 'BENCH FAIL .* marker counted' $(DESKEW_DIR)_bad/run.log || \
+	    { echo "deskew-bad: the bench passed the bad deskew, see $(DESKEW_DIR)_bad/run.log" ; exit 1 ; }
+	@grep -m 4 'BENCH FAIL' $(DESKEW_DIR)_bad/run.log | sed 's/^/deskew-bad: /'
+	@echo "deskew-bad: fails as expected on the bad deskew"

@@ -242,6 +242,8 @@ class Case:
         self.lanes = [Lane(lane_words, offsets[k], disparities[k]) for k in range(model.LANES)]
         self.ring = Ring()
         self.resets = [(0, pin, 0) for pin in model.RESET_PINS]
+        self.loss_spans = []
+        self.inspections = []
         self.extra_setup = {}
         self.lane_extra_max = lane_extra_max
         self.run_ps = 0
@@ -297,6 +299,7 @@ class Case:
             ring_clock=self.ring_clock,
             run_ps=self.run_ps,
             lane_extra_max=self.lane_extra_max,
+            loss_spans=tuple(self.loss_spans),
         )
 
     def check_commas(self, words, lane):
@@ -347,16 +350,30 @@ class Case:
             "lane_extra_max": self.lane_extra_max,
         })
         setup.update(self.extra_setup)
+        if outcome.balance_events is not None:
+            setup["balance_events"] = outcome.balance_events
+
+        ring_bytes = []
+        ring_bounds = []
+        for index, (edge, value) in enumerate(outcome.ring):
+            if isinstance(value, model.Bound):
+                ring_bounds.append("%d %d %d %d" % (index, value.low, value.high, value.balance))
+                value = value.low
+            ring_bytes.append("%06X%02X" % (edge, value))
 
         lines("setup.txt", ["%s %d" % item for item in setup.items()])
         for k in range(model.LANES):
             lines("lane%d.hex" % k, ["%05X" % w for w in stimulus.lane_words[k]])
         lines("ring_in.hex", ["%03X" % ((valid << 8) | byte) for valid, byte in stimulus.ring_in])
         lines("resets.txt", ["%d %s %d" % item for item in stimulus.resets])
+        lines("losses.txt", ["%d %d %d %s" % (span.lane, span.first_word, span.last_word, span.kind)
+                             for span in stimulus.loss_spans])
         lines("expected_out.hex", ["%016X" % w for w in outcome.words])
-        lines("expected_ring.hex", ["%06X%02X" % (edge, byte) for edge, byte in outcome.ring])
-        lines("frames.txt", ["%d %d %d %d" % (number, first, marker_ps, check)
-                             for (number, first, marker_ps, _), check in zip(frames, checked)])
+        lines("out_bounds.txt", ["%d" % index for index in outcome.bounded_words])
+        lines("expected_ring.hex", ring_bytes)
+        lines("ring_bounds.txt", ring_bounds)
+        lines("frames.txt", ["%d %d %d %d %d" % (number, first, marker_ps, check, balance)
+                             for (number, first, marker_ps, _, _, balance), check in zip(frames, checked)])
 
 
 # ============================================================================
@@ -541,6 +558,101 @@ def lane_reset(case, lane, index, width_ps, generator, first_event=True, delay_p
     return running
 
 
+# Loss scenarios
+QUEUE_DRAIN_WORDS = 60
+HELD_MARKERS = 20
+FLOOD_EVENT_WORDS = 260
+FLOOD_DRAIN_WORDS = 110
+
+
+def queue_burst(case, first, last, gate):
+    """Every lane at full rate into its own words of one 532 nm bank.
+
+    Bin bit 1 is 0 throughout, so all events meet in one bank, and lane k
+    keeps to words 32k to 32k + 31, so that no merge absorbs the load. The
+    queues drain in the idle words that follow.
+    """
+    for k, lane in enumerate(case.lanes):
+        for n, index in enumerate(range(first, last - 1, 2)):
+            word = 32 * k + n % 32
+            lane.event(index, event_value(gate + 4 * word + (n // 32) % 2, TAG_532, k))
+        lane.idle(last, QUEUE_DRAIN_WORDS)
+        case.loss_spans.append(model.LossSpan(k, first, last - 1, model.LOSS_QUEUE))
+
+
+def buffer_flood(case, lane, first, gate):
+    """A row of false markers that holds one lane while its events pile up behind.
+
+    The markers enter an empty deskew FIFO, so none of them is lost, and each
+    window is rejected with this lane alone. The events behind them overflow
+    the elastic buffer, which gains one place at each decision. The events
+    go to 532 nm bins below 200, which no record reads. Returns the first
+    word after the drain.
+    """
+    channel = case.lanes[lane]
+    for index in range(first, first + HELD_MARKERS):
+        channel.marker(index)
+    events_first = first + HELD_MARKERS
+    events_last = events_first + FLOOD_EVENT_WORDS
+    for n, index in enumerate(range(events_first, events_last, 2)):
+        channel.event(index, event_value(gate + n % 200, TAG_532, lane))
+    channel.idle(events_last, FLOOD_DRAIN_WORDS)
+    case.loss_spans.append(model.LossSpan(lane, events_first, events_last - 1, model.LOSS_BUFFER))
+    return events_last + FLOOD_DRAIN_WORDS
+
+
+# Decision sweep. Across the latencies that the model allows, lane 3's
+# reset is seen from 26 cycles before to 3 cycles after the decision of a
+# marker at a fixed offset, so 40 offsets cover the decision cycle with
+# room on either side.
+SWEEP_FRAMES = 4
+SWEEP_PER_FRAME = 10
+SWEEP_FIRST_OFFSET = 22
+SWEEP_SPACING = 3 * FRAME_UNIT_LANE
+SWEEP_REJOIN = 60
+SWEEP_DEPENDENT = [model.ADDRESS_FRAME_ERRORS, model.ADDRESS_MISALIGN + 1, model.ADDRESS_MARKER_REJECTS + 2]
+
+
+def sweep_fall(case, lane, pin, offset):
+    """A reset fall in the core cycle that begins offset core edges after pin.
+
+    Only core_clk and the lane's own clock sample a lane reset pin, so the
+    fall keeps 2 ns from their edges alone.
+    """
+    core = case.core_clock
+    edge = core.first_edge_after(pin) + offset
+    clocks = (core, case.lane_clocks[lane])
+    for time in range(core.edge(edge) + 2000, core.edge(edge + 1) - 2000 + 1, 250):
+        if all(min((time - c.phase) % c.period, c.period - (time - c.phase) % c.period) >= 2000
+               for c in clocks):
+            return time
+    raise model.AmbiguousCase("no quiet time for a lane %d reset %d cycles after %d ps" % (lane, offset, pin))
+
+
+def decision_sweep(case, opening, first_offset):
+    """Lane 3's reset swept over the decision of windows that lanes 2 and 3 hold.
+
+    Lanes 1 to 3 are aligned and lane 0 is not. While lane 3 still counts at
+    the decision, two of three lanes hold and the window is accepted. Once
+    its reset is seen, one of two holds, the window is rejected and lane 3's
+    marker is discarded without a count. Either way MARKER_REJECTS of lane 3
+    stays as it was. The markers recur at the same phase to core_clk, so
+    the offsets step the reset one core cycle at a time across the
+    decision. Lanes 1 to 3 rejoin after each point.
+    """
+    for point in range(SWEEP_PER_FRAME):
+        index = opening + 90 + point * SWEEP_SPACING
+        case.lanes[2].marker(index)
+        case.lanes[3].marker(index)
+        fall = sweep_fall(case, 3, case.lane_time(3, index), first_offset + point)
+        rise = case.quiet(fall + 200000)
+        if case.lane_time(3, index + SWEEP_REJOIN) < rise + 8 * LANE:
+            raise model.AmbiguousCase("lane 3 rejoins before its reset ends")
+        case.resets += [(fall, "rst_lane3_n", 0), (rise, "rst_lane3_n", 1)]
+        for k in (1, 2, 3):
+            case.lanes[k].marker(index + SWEEP_REJOIN)
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -649,10 +761,12 @@ def case_swap():
 
 
 def case_marker_loss():
-    """Corrupted and false markers, code and disparity errors on every lane."""
+    """Corrupted and false markers, code and disparity errors on every lane, elastic buffer overflow."""
     case = Case("marker_loss")
     g = random.Random(15)
     starts = frame_starts(start(case, full_settings()), 5)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * 54)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * 181)
     corrupted = {1: 2, 2: 0, 3: 1, 4: 3}
     for n, index in enumerate(starts):
         lost = corrupted.get(n)
@@ -704,15 +818,26 @@ def case_marker_loss():
             lane.put(index, ("code_error",))
         lane.idle(burst + 20, 16)
 
+    # Rows of false markers on lane 1 overflow its elastic buffer, two in
+    # frame 5 and fourteen in frame 6, which saturate DROPS and
+    # MARKER_REJECTS. They follow the status copy taken at the record of
+    # the frame before, 999 lane words after the opening marker.
+    for opening, rows in ((starts[5], 2), (starts[6], 14)):
+        index = opening + 1060
+        for _ in range(rows):
+            index = buffer_flood(case, 1, index, gate)
+
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1], Returns(g, gate, 400 + 4 * n, 350))
-    read_status(case, status_readable(case, starts[-3]))
-    end_with_status(case, starts[-1])
+    read_status(case, status_readable(case, starts[3]))
+    read_status(case, status_readable(case, starts[5]))
+    read_status(case, status_readable(case, starts[6]))
+    end_with_status(case, starts[7])
     return case
 
 
 def case_lane_reset():
-    """Each lane reset alone, then all four together, with leading and lagging lanes, and under held markers."""
+    """Each lane reset alone and all four together, leading and lagging lanes, held markers, decision sweep."""
     case = Case("lane_reset")
     g = random.Random(16)
     starts = frame_starts(start(case, full_settings()), 4)
@@ -748,7 +873,34 @@ def case_lane_reset():
 
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1] + 9, Returns(g, BASE_SETTINGS["GATE_START"], 450 + 6 * n, 330))
-    end_with_status(case, starts[-1])
+    read_status(case, status_readable(case, starts[4]))
+
+    # Lane reset in the decision cycle. Lane 0 leaves after the status copy
+    # of frame 3 and stays out of four frames of idle lanes, in which lane
+    # 3's reset is swept over forty decisions. All four lanes join again at
+    # the last marker. Which windows are accepted depends on the latency, so
+    # FRAME_ERRORS, MISALIGN of lane 1 and MARKER_REJECTS of lane 2 are not
+    # read after the sweep.
+    case.pulse("rst_lane0_n", case.lane_time(0, starts[4] + 1060), 400000)
+    sweep = [starts[4] + FRAME_UNIT_LANE * FRAME * n for n in range(1, SWEEP_FRAMES + 2)]
+    for n, opening in enumerate(sweep[:-1]):
+        place_markers(case, opening, lanes=[1, 2, 3])
+        decision_sweep(case, opening, SWEEP_FIRST_OFFSET + n * SWEEP_PER_FRAME)
+    place_markers(case, sweep[-1])
+    end_with_status(case, sweep[-1], [a for a in STATUS_READS if a not in SWEEP_DEPENDENT])
+
+    # At every latency one reset must be seen first in a decision cycle
+    first_cycle = case.core_clock.first_edge_after(case.lane_time(2, sweep[0] + 90))
+
+    def reaches_decision(outcome):
+        seen = {start for start, _ in outcome.core.lane_reset_seen[3]}
+        hits = [decision for start, decision, _, holding, _ in outcome.core.windows
+                if start >= first_cycle and 2 in holding and 1 not in holding and decision in seen]
+        if len(hits) != 1:
+            raise model.AmbiguousCase("%d lane 3 resets seen in a decision cycle at corner %s"
+                                      % (len(hits), outcome.corner))
+
+    case.inspections.append(reaches_decision)
     return case
 
 
@@ -937,6 +1089,9 @@ TRACK_FRAMES = [
      [2, 1, 4, 6, 8, 9, 9, 8, 6, 4, 1, 2], None, 705, 100),
     ({"FILTER_SHIFT": 2, "GAIN_SHIFT": 5, "SEARCH_HALF": 120, "ALPHA": 64, "BETA": 8, "COSINE": 0xC000},
      None, None, 1850, 112),
+    # noise windows on the last four bins, which the scan delivers last
+    ({"FILTER_SHIFT": 1, "GAIN_SHIFT": 5, "SEARCH_HALF": 120, "ALPHA": 64, "BETA": 8, "COSINE": 0xC000,
+      "NOISE_START": 2044, "NOISE_LOG2": 2}, None, None, 1850, 112, 0.2, (1984, 64)),
 ]
 
 
@@ -971,7 +1126,7 @@ def case_config_change():
 
 
 def case_saturation():
-    """One bin driven past 65535, a word of each bank past 2048, and the range gate edges."""
+    """One bin driven past 65535, a word of each bank past 2048, the range gate edges, queue overflow."""
     case = Case("saturation")
     g = random.Random(20)
     gate = 1000
@@ -981,6 +1136,8 @@ def case_saturation():
     first = start(case, c1)
     long_frame = FRAME_UNIT_LANE * 1140
     starts = [first, first + long_frame, first + long_frame + FRAME_UNIT_LANE * FRAME]
+    starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * 185)
     for index in starts:
         place_markers(case, index)
 
@@ -1016,7 +1173,26 @@ def case_saturation():
         return event_value(high_gate + g.randrange(1001), g.choice((TAG_1064, TAG_532)), 6)
 
     fill(case, starts[1], starts[2], short_value)
-    end_with_status(case, starts[-1])
+
+    # Queue overflow. A burst of 1,500 cycles in frame 2 is small enough
+    # that the DROPS read after its record, together with the bins, accounts
+    # for every event sent. A burst of 9,500 cycles in frame 3 saturates
+    # DROPS on every lane. Both start after the status copy taken 1,728
+    # cycles after the frame's opening marker.
+    c3 = full_settings()
+    case.ring.at(case.ring_index(case.lane_time(0, starts[2] - 600)))
+    case.ring.configure(c3)
+    case.ring.commit()
+    bursts = [(starts[2], 1500), (starts[3], 9500)]
+    for opening, cycles in bursts:
+        burst_first = opening + words_for_cycles(1850)
+        queue_burst(case, burst_first, burst_first + words_for_cycles(cycles), c3["GATE_START"])
+    for n in (2, 3):
+        fill(case, starts[n], starts[n + 1], Returns(g, c3["GATE_START"], 700 + 5 * n, 300))
+
+    read_status(case, status_readable(case, starts[2]))
+    read_status(case, status_readable(case, starts[3]))
+    end_with_status(case, starts[4])
     return case
 
 
@@ -1103,7 +1279,7 @@ def build(name, write=True):
         words = [entry.word for entry in entries]
         if len(words) != len(set(words)):
             raise model.AmbiguousCase("lane %d has two entries from one lane word" % k)
-    outcome = model.run(stimulus)
+    outcome = model.run(stimulus, inspect=lambda run: [check(run) for check in case.inspections])
     if write:
         case.write(outcome, stimulus, os.path.join(CASES_FOLDER, name))
     return case, outcome

@@ -1,0 +1,331 @@
+// ==========================================================================
+// lane_deskew_tb.sv : lane resets against the deskew's window decision
+// ==========================================================================
+
+module lane_deskew_tb;
+
+  import peebles_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES    = 4;
+  localparam int SETTLE   = 60;
+  localparam int WATCHDOG = 20000;
+
+  // --------------------------------------------------------------------------
+  // Deskew under test
+  // --------------------------------------------------------------------------
+
+  logic                       clock = 1'b0;
+  logic                       reset_n = 1'b0;
+  logic [3:0]                 entry_valid;
+  logic [3:0][1:0]            entry_kind;
+  logic [3:0]                 entry_lost;
+  logic [3:0][EVENT_BITS-1:0] entry_data;
+  logic [3:0]                 lane_in_reset = '0;
+  logic [3:0]                 read_enable;
+  logic [3:0]                 event_valid;
+  logic [3:0][EVENT_BITS-1:0] event_data;
+  logic                       marker_release;
+  logic [3:0]                 aligned;
+  logic [3:0]                 code_error;
+  logic [3:0]                 misalign;
+  logic [3:0]                 marker_reject;
+  logic [3:0]                 buffer_lost;
+
+  lane_deskew dut (
+    .core_clock     (clock),
+    .core_reset_n   (reset_n),
+    .scan_en        (1'b0),
+    .entry_valid    (entry_valid),
+    .entry_kind     (entry_kind),
+    .entry_lost     (entry_lost),
+    .entry_data     (entry_data),
+    .lane_in_reset  (lane_in_reset),
+    .read_enable    (read_enable),
+    .event_valid    (event_valid),
+    .event_data     (event_data),
+    .marker_release (marker_release),
+    .aligned        (aligned),
+    .code_error     (code_error),
+    .misalign       (misalign),
+    .marker_reject  (marker_reject),
+    .buffer_lost    (buffer_lost)
+  );
+
+  always #5 clock = ~clock;
+
+  int failures = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s", message);
+    failures++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Elastic buffer outputs
+  // --------------------------------------------------------------------------
+
+  // Each lane offers the head of its own queue, as the buffer's output
+  // register does, and a read takes it at the next edge.
+  typedef struct packed {
+    logic [1:0]            kind;
+    logic [EVENT_BITS-1:0] data;
+  } item_t;
+
+  item_t    waiting [LANES][$];
+  bit [3:0] taken = '0;
+
+  function automatic void present();
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_valid[lane] = waiting[lane].size() != 0;
+      entry_kind[lane]  = entry_valid[lane] ? waiting[lane][0].kind : ENTRY_EVENT;
+      entry_data[lane]  = entry_valid[lane] ? waiting[lane][0].data : '0;
+      entry_lost[lane]  = 1'b0;
+    end
+  endfunction
+
+  initial present();
+
+  // Heads read at an edge leave at the falling edge after it, so that the
+  // inputs never change at the edge that samples them.
+  always @(negedge clock) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (taken[lane])
+        void'(waiting[lane].pop_front());
+    taken = '0;
+    present();
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge count and strobe counters
+  // --------------------------------------------------------------------------
+
+  // Every output is a register, so the value sampled at edge e was set at
+  // edge e - 1 by the cycle that ended there.
+  int edge_count = 0;
+  int releases   = 0;
+  int release_edge;
+  int reject_edge [LANES];
+  int rejects     [LANES];
+  int misaligns   [LANES];
+  int events      [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      rejects[lane]     = 0;
+      misaligns[lane]   = 0;
+      events[lane]      = 0;
+      reject_edge[lane] = -1;
+    end
+
+  always @(posedge clock) begin
+    edge_count++;
+    if (reset_n) begin
+      if ($isunknown({marker_release, marker_reject, misalign, event_valid, aligned}))
+        fail($sformatf("edge %0d: unknown deskew output", edge_count));
+      if (marker_release) begin
+        releases++;
+        release_edge = edge_count;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (marker_reject[lane]) begin
+          rejects[lane]++;
+          reject_edge[lane] = edge_count;
+        end
+        misaligns[lane] += int'(misalign[lane]);
+        events[lane]    += int'(event_valid[lane]);
+        taken[lane]      = entry_valid[lane] & read_enable[lane];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus steps
+  // --------------------------------------------------------------------------
+
+  // Inputs change at the falling edge, half a cycle before they are sampled.
+  task automatic cycles(int count);
+    repeat (count) @(negedge clock);
+  endtask
+
+  task automatic to_edge(int target);
+    while (edge_count < target - 1)
+      @(negedge clock);
+    if (edge_count != target - 1)
+      $fatal(1, "BENCH FAIL edge %0d has passed, at edge %0d", target, edge_count);
+    @(negedge clock);
+  endtask
+
+  task automatic offer(int lane, logic [1:0] kind, int value = 0);
+    waiting[lane].push_back('{kind, EVENT_BITS'(value)});
+    present();
+  endtask
+
+  task automatic offer_events(int lane, int count);
+    for (int n = 0; n < count; n++)
+      offer(lane, ENTRY_EVENT, 100 + n);
+  endtask
+
+  // A lane reset seen for a few cycles, long enough to empty the lane
+  task automatic pulse_reset(int lane, int first_edge);
+    to_edge(first_edge - 1);
+    lane_in_reset[lane] = 1'b1;
+    cycles(4);
+    lane_in_reset[lane] = 1'b0;
+  endtask
+
+  // All four lanes join with one marker each, or leave through a reset
+  task automatic join_all();
+    for (int lane = 0; lane < LANES; lane++)
+      offer(lane, ENTRY_MARKER);
+    cycles(SETTLE);
+    if (aligned != 4'hF)
+      fail($sformatf("lanes %b aligned after markers on all four", aligned));
+  endtask
+
+  task automatic leave_all();
+    lane_in_reset = 4'hF;
+    cycles(4);
+    lane_in_reset = 4'h0;
+    cycles(4);
+    if (aligned != 4'h0)
+      fail($sformatf("lanes %b still aligned after a reset of all four", aligned));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+
+  // Edges from a marker's offer to the strobe of its window's outcome,
+  // measured with no reset. The decision cycle ends one edge earlier, and a
+  // reset first seen in that cycle is sampled at that edge and not before.
+  int outcome_delay;
+
+  task automatic measure(int lane);
+    int offered;
+    int rejects_before;
+    join_all();
+    rejects_before = rejects[lane];
+    offered        = edge_count + 1;
+    offer(lane, ENTRY_MARKER);
+    cycles(SETTLE);
+    if (rejects[lane] != rejects_before + 1)
+      fail($sformatf("lane %0d: a false marker alone is counted %0d times", lane, rejects[lane] - rejects_before));
+    outcome_delay = reject_edge[lane] - offered;
+    $display("lane %0d: a marker offered at an edge is decided %0d edges later", lane, outcome_delay - 1);
+  endtask
+
+  // A false marker of one aligned lane, with that lane's reset first seen
+  // offset cycles after the decision cycle. Before or in the decision cycle
+  // the marker is discarded without a count, after it the window is
+  // rejected with the lane in it. Entries behind the marker must not leave.
+  task automatic rejected_window(int lane, int offset);
+    int offered;
+    int rejects_before;
+    int events_before;
+    bit counted;
+    join_all();
+    rejects_before = rejects[lane];
+    events_before  = events[lane];
+    offered        = edge_count + 1;
+    offer(lane, ENTRY_MARKER);
+    offer_events(lane, 6);
+    pulse_reset(lane, offered + outcome_delay - 1 + offset);
+    cycles(SETTLE);
+    counted = rejects[lane] != rejects_before;
+    if (counted != (offset > 0))
+      fail($sformatf("lane %0d, reset %0d cycles after the decision: marker counted %0d times",
+                     lane, offset, rejects[lane] - rejects_before));
+    if (offset <= 0 && events[lane] != events_before)
+      fail($sformatf("lane %0d, reset %0d cycles after the decision: %0d events left behind the marker",
+                     lane, offset, events[lane] - events_before));
+    if (aligned[lane] || waiting[lane].size() != 0)
+      fail($sformatf("lane %0d, reset %0d cycles after the decision: aligned %b, %0d entries left",
+                     lane, offset, aligned[lane], waiting[lane].size()));
+    if (releases != 0 && release_edge > offered)
+      fail($sformatf("lane %0d, reset %0d cycles after the decision: a rejected window released",
+                     lane, offset));
+  endtask
+
+  // No lane aligned and one marker. A reset seen in the decision cycle
+  // leaves no marker, so the window is rejected, without a count.
+  task automatic lone_window(int lane, int offset);
+    int offered;
+    int releases_before;
+    int rejects_before;
+    leave_all();
+    releases_before = releases;
+    rejects_before  = rejects[lane];
+    offered         = edge_count + 1;
+    offer(lane, ENTRY_MARKER);
+    pulse_reset(lane, offered + outcome_delay - 1 + offset);
+    cycles(SETTLE);
+    if ((releases != releases_before) != (offset > 0))
+      fail($sformatf("lane %0d alone, reset %0d cycles after the decision: %0d releases",
+                     lane, offset, releases - releases_before));
+    if (rejects[lane] != rejects_before)
+      fail($sformatf("lane %0d alone, reset %0d cycles after the decision: marker counted", lane, offset));
+    if (aligned != 4'h0)
+      fail($sformatf("lane %0d alone, reset %0d cycles after the decision: lanes %b aligned",
+                     lane, offset, aligned));
+  endtask
+
+  // Markers on all four lanes, one of them reset in the decision cycle.
+  // The other three are a majority of the lanes left, so the window is
+  // accepted, and the reset lane is neither released nor misaligned.
+  task automatic accepted_window(int lane);
+    int offered;
+    int releases_before;
+    int misaligns_before;
+    join_all();
+    releases_before  = releases;
+    misaligns_before = misaligns[lane];
+    offered          = edge_count + 1;
+    for (int other = 0; other < LANES; other++)
+      offer(other, ENTRY_MARKER);
+    pulse_reset(lane, offered + outcome_delay - 1);
+    cycles(SETTLE);
+    if (releases != releases_before + 1 || release_edge != offered + outcome_delay)
+      fail($sformatf("lane %0d reset in the decision of a frame marker: %0d releases, the last at edge %0d",
+                     lane, releases - releases_before, release_edge));
+    if (aligned != (4'hF & ~(4'b1 << lane)) || misaligns[lane] != misaligns_before)
+      fail($sformatf("lane %0d reset in the decision of a frame marker: lanes %b aligned, %0d misaligned",
+                     lane, aligned, misaligns[lane] - misaligns_before));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  initial begin
+    cycles(4);
+    reset_n = 1'b1;
+    cycles(4);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      measure(lane);
+      for (int offset = -1; offset <= 1; offset++)
+        rejected_window(lane, offset);
+      for (int offset = -1; offset <= 1; offset++)
+        lone_window(lane, offset);
+      accepted_window(lane);
+    end
+
+    $display("checked lane resets before, in and after the decision cycle on every lane, at edge %0d",
+             edge_count);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG * 10);
+    $display("BENCH FAIL watchdog at edge %0d", edge_count);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
