@@ -63,3 +63,6 @@ RUN_EQUIVALENCE  = $(EQUIVALENCE) --config
 # ---------------------------------------------------------------------------
 
 RUN_SIMULATION = $(SIMULATOR) sim
+
+# Timed netlist simulation with SDF
+include $(TOOLS_DIR)/timed_sim.mk
