@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# timed_compare.py : Gray-bus figures of the timed runs against the report
+# ===========================================================================
+
+import argparse
+import re
+import sys
+
+GRAY_LINE = re.compile(r"^GRAY (lane\d+ (?:write|read)) (\d+) edge (\d+) at (\d+) clock (-?\d+) "
+                       r"reset (-?\d+) value ([01xXzZ])$")
+FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?\d+(?:\.\d+)?)$")
+ANNOTATION_LINE = re.compile(r"^annotation cells (\d+) (\d+) paths (\d+) (\d+) wires (\d+) (\d+) unresolved (\d+) "
+                             r"checks (\d+) (\d+) errors (\d+) clamped (\d+)$")
+VIOLATION_LINE = re.compile(r"^violation (\d+) (\S+) (\S+)$")
+EXIT_LINE = re.compile(r"^exit (\d+)$")
+REPORT_ROW = re.compile(r"^\s+(lane\d+ (?:write|read))\s+(\d+)\s+(\S+)\s+(\S+)\s+(pass|fail)$")
+REPORT_VERDICT = re.compile(r"^report_gray_buses (\w+): (pass|fail)$")
+
+
+class Findings:
+
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+
+# ---------------------------------------------------------------------------
+# Case files
+# ---------------------------------------------------------------------------
+
+def data_lines(path, findings):
+    try:
+        with open(path) as stream:
+            return [line.split() for line in stream
+                    if line.strip() and not line.startswith("//") and not line.startswith("#")]
+    except OSError as error:
+        findings.fail(f"cannot read {path}: {error.strerror}")
+        return []
+
+
+# Periods of the case, and the time by which every reset pin has been
+# released once
+def read_case(folder, findings):
+    setup = {}
+    for words in data_lines(f"{folder}/setup.txt", findings):
+        if len(words) != 2 or not re.fullmatch(r"-?\d+", words[1]):
+            findings.fail(f"{folder}/setup.txt: unparsed line '{' '.join(words)}'")
+            continue
+        setup[words[0]] = int(words[1])
+    released = {}
+    for words in data_lines(f"{folder}/resets.txt", findings):
+        if len(words) != 3 or not words[0].isdigit() or words[2] not in ("0", "1"):
+            findings.fail(f"{folder}/resets.txt: unparsed line '{' '.join(words)}'")
+            continue
+        if words[2] == "1":
+            released.setdefault(words[1], int(words[0]))
+    for key in ("core_period_ps", "lane0_period_ps", "lane1_period_ps", "lane2_period_ps", "lane3_period_ps"):
+        if key not in setup:
+            findings.fail(f"{folder}/setup.txt has no {key}")
+    if not released:
+        findings.fail(f"{folder}/resets.txt releases no reset")
+    return setup, max(released.values(), default=0)
+
+
+# ---------------------------------------------------------------------------
+# Simulation log and findings
+# ---------------------------------------------------------------------------
+
+def read_run(name, log, summary, folder, port_wires, buses, figures, findings):
+    setup, release_ps = read_case(folder, findings)
+    run = {"bench": None, "unknown": 0, "reset": 0, "violations": [], "startup_violations": 0}
+    groups = {}
+
+    try:
+        stream = open(log)
+    except OSError as error:
+        findings.fail(f"{name}: cannot read {log}: {error.strerror}")
+        return run
+    case_seen = False
+    with stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if line.startswith("GRAY"):
+                match = GRAY_LINE.match(line)
+                if not match:
+                    findings.fail(f"{name}: unparsed line '{line}'")
+                    continue
+                bus, bit, edge, at, clock, reset, value = match.groups()
+                bit, edge, at, clock, reset = int(bit), int(edge), int(at), int(clock), int(reset)
+                if bus not in buses:
+                    findings.fail(f"{name}: probe of an unknown bus '{bus}'")
+                    continue
+                # The unknown start settles through the delays while the resets
+                # are asserted, so nothing before their release is measured.
+                if at < release_ps:
+                    continue
+                if value not in "01":
+                    run["unknown"] += 1
+                    findings.fail(f"{name}: {bus} bit {bit} is {value} at the first-stage D pin at {at} ps")
+                    continue
+                # A reset of the launching flop since its last edge
+                if reset >= clock:
+                    run["reset"] += 1
+                    continue
+                lane = int(bus.split()[0][4:])
+                period = setup.get(f"lane{lane}_period_ps" if bus.endswith("write") else "core_period_ps", 0)
+                delay = at - clock
+                if clock < 0 or delay >= period:
+                    findings.fail(f"{name}: {bus} bit {bit} changes at {at} ps, {delay} ps after its last "
+                                  f"launching edge, which is not within one period of {period} ps")
+                    continue
+                buses[bus]["delays"].append(delay)
+                buses[bus]["changes"] += 1
+                groups.setdefault((bus, edge), []).append(at)
+            elif line.startswith("BENCH"):
+                if line == "BENCH PASS":
+                    run["bench"] = run["bench"] or "pass"
+                else:
+                    run["bench"] = "fail"
+                    findings.fail(f"{name}: {line}")
+            elif line.startswith("FIGURE"):
+                match = FIGURE_LINE.match(line)
+                if not match:
+                    findings.fail(f"{name}: unparsed line '{line}'")
+                    continue
+                figures[(name, match.group(1))] = float(match.group(2))
+            elif line.startswith(f"case {name}:"):
+                case_seen = True
+    if not case_seen:
+        findings.fail(f"{name}: the log does not show case {name} loaded")
+    if run["bench"] is None:
+        findings.fail(f"{name}: no BENCH PASS in {log}")
+
+    # A Gray pointer changes one bit a step, so a launching edge that changes
+    # more than one bit fails, with the spread of its own arrivals.
+    for (bus, edge), arrivals in groups.items():
+        if len(arrivals) > 1:
+            buses[bus]["multiple"] += 1
+            findings.fail(f"{name}: {bus}: {len(arrivals)} bits changed by launching edge {edge}, "
+                          f"{(max(arrivals) - min(arrivals)) / 1000.0:.3f} ns apart")
+
+    annotations = 0
+    units = 0
+    status = None
+    try:
+        stream = open(summary)
+    except OSError as error:
+        findings.fail(f"{name}: cannot read {summary}: {error.strerror}")
+        return run
+    with stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                continue
+            match = ANNOTATION_LINE.match(line)
+            if match:
+                annotations += 1
+                cells, cells_all, paths, paths_all, wires, wires_all, unresolved, checks, checks_all, \
+                    errors, clamped = (int(value) for value in match.groups())
+                # Wires into the block's output pins end outside the annotated
+                # scope and are the only ones left out.
+                for label, done, total in (("cells", cells, cells_all), ("paths", paths, paths_all),
+                                           ("wires", wires + port_wires, wires_all),
+                                           ("checks", checks, checks_all)):
+                    if done != total:
+                        findings.fail(f"{name}: SDF {label} annotated {done} of {total}")
+                if unresolved or errors:
+                    findings.fail(f"{name}: {unresolved} SDF wires unresolved, {errors} parse errors")
+                run["clamped"] = clamped
+                continue
+            if line.startswith("violation_unit "):
+                units += 1
+                if line != "violation_unit 1ps":
+                    findings.fail(f"{name}: violation times in {line.split()[-1]}, not ps")
+                continue
+            match = VIOLATION_LINE.match(line)
+            if match:
+                time_ps, instance, check = int(match.group(1)), match.group(2), match.group(3)
+                # As above, rows before the resets are released come from the start
+                if time_ps < release_ps:
+                    run["startup_violations"] += 1
+                else:
+                    run["violations"].append((time_ps, instance, check))
+                    findings.fail(f"{name}: {check} violation at {instance} at {time_ps} ps")
+                continue
+            match = EXIT_LINE.match(line)
+            if match:
+                status = int(match.group(1))
+                continue
+            findings.fail(f"{name}: unparsed line in {summary}: '{line}'")
+    if annotations != 1 or units != 1:
+        findings.fail(f"{name}: {annotations} SDF annotation and {units} violation summaries in {summary}, "
+                      f"expected 1 of each")
+    if status is None:
+        findings.fail(f"{name}: no exit status in {summary}")
+    elif status != 0:
+        findings.fail(f"{name}: the simulator exited with {status}")
+    run["release_ps"] = release_ps
+    run["skew_lane_cycles"] = setup.get("skew_lane_cycles")
+    return run
+
+
+def read_counts(path, findings):
+    counts = {}
+    for words in data_lines(path, findings):
+        if len(words) != 2 or not words[1].isdigit():
+            findings.fail(f"{path}: unparsed line '{' '.join(words)}'")
+            continue
+        counts[words[0]] = int(words[1])
+    return counts
+
+
+# ---------------------------------------------------------------------------
+# Static report
+# ---------------------------------------------------------------------------
+
+def read_report(path, corner, findings):
+    rows = {}
+    verdict = None
+    clocks = None
+    parasitics = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        findings.fail(f"cannot read {path}: {error.strerror}")
+        return rows
+    with stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            match = REPORT_ROW.match(line)
+            if match and match.group(3) != "-" and re.fullmatch(r"\d+\.\d+", match.group(3)):
+                rows[match.group(1)] = (int(match.group(2)), float(match.group(3)), float(match.group(4)),
+                                        match.group(5))
+                continue
+            match = REPORT_VERDICT.match(line)
+            if match:
+                if match.group(1) != corner:
+                    findings.fail(f"{path} is of corner {match.group(1)}, not {corner}")
+                verdict = match.group(2)
+            if line.startswith("  Clocks"):
+                clocks = line.split()[-1]
+            if line.startswith("  Parasitics"):
+                parasitics = line.split()[1]
+    if verdict is None:
+        findings.fail(f"{path} has no verdict line")
+    elif verdict != "pass":
+        findings.fail(f"{path} says {verdict}")
+    if clocks != "propagated" or parasitics != "extracted":
+        findings.fail(f"{path} is not of propagated clocks and extracted parasitics")
+    return rows
+
+
+# ---------------------------------------------------------------------------
+# Table
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--run", nargs=4, action="append", required=True,
+                        metavar=("CASE", "LOG", "SUMMARY", "FOLDER"))
+    parser.add_argument("--lanes", nargs="+", required=True)
+    parser.add_argument("--delay-limit", type=float, required=True)
+    parser.add_argument("--spread-limit", type=float, required=True)
+    parser.add_argument("--deskew-cycles", type=int, required=True)
+    parser.add_argument("--sdf-counts", required=True)
+    args = parser.parse_args()
+
+    findings = Findings()
+    buses = {f"lane{lane} {side}": {"delays": [], "changes": 0, "multiple": 0}
+             for lane in args.lanes for side in ("write", "read")}
+    figures = {}
+    runs = {}
+    counts = read_counts(args.sdf_counts, findings)
+    for key in ("port_wires", "first_stage_flops", "first_stage_checks", "reset_sync_flops", "reset_sync_checks"):
+        if key not in counts:
+            findings.fail(f"{args.sdf_counts} has no {key}")
+    port_wires = counts.get("port_wires", -1)
+    for name, log, summary, folder in args.run:
+        runs[name] = read_run(name, log, summary, folder, port_wires, buses, figures, findings)
+    report = read_report(args.report, args.corner, findings)
+
+    # Deskew of the skew case
+    for name, run in runs.items():
+        skew = run.get("skew_lane_cycles")
+        if skew is None:
+            continue
+        figure = figures.get((name, "deskew_lane_cycles"))
+        if figure is None:
+            findings.fail(f"{name}: no deskew figure")
+        elif figure < args.deskew_cycles or figure != skew:
+            findings.fail(f"{name}: deskew absorbed {figure:g} lane cycles, the case skews {skew}, "
+                          f"the limit is {args.deskew_cycles}")
+
+    rows = []
+    for bus, data in buses.items():
+        delays = data["delays"]
+        if not delays:
+            findings.fail(f"{bus}: no launched change reached the first stage")
+            rows.append((bus, 0, None, None, report.get(bus), "no"))
+            continue
+        spread = (max(delays) - min(delays)) / 1000.0
+        delay = max(delays) / 1000.0
+        static = report.get(bus)
+        if static is None:
+            findings.fail(f"{bus}: no row in {args.report}")
+        within = spread <= args.spread_limit and delay <= args.delay_limit and static is not None \
+            and static[2] <= args.spread_limit and static[1] <= args.delay_limit and static[3] == "pass"
+        if not within:
+            findings.fail(f"{bus}: outside the limits of {args.spread_limit:.3f} ns spread "
+                          f"and {args.delay_limit:.3f} ns delay")
+        rows.append((bus, data["changes"], spread, delay, static, "yes" if within else "no"))
+
+    print(f"Gray buses of the timed netlist runs at {args.corner} "
+          f"({', '.join(runs)}) against {args.report}")
+    print(f"Timing checks off: setup and hold of D at {counts.get('first_stage_flops', 0)} first-stage flops "
+          f"({counts.get('first_stage_checks', 0)} checks), recovery and removal at "
+          f"{counts.get('reset_sync_flops', 0)} reset synchronizer flops ({counts.get('reset_sync_checks', 0)} checks)")
+    print("Times in ns from the launching flop's clock pin to the first-stage D pin. The sim spread")
+    print("is the latest less the earliest arrival over every bit and change of a bus.")
+    print()
+    header = "  %-12s %8s %11s %14s %10s %13s  %s"
+    print(header % ("Bus", "Changes", "Sim spread", "Report spread", "Sim delay", "Report delay", "Within target"))
+    for bus, changes, spread, delay, static, within in rows:
+        print(header % (bus, changes,
+                        "-" if spread is None else f"{spread:.3f}",
+                        "-" if static is None else f"{static[2]:.3f}",
+                        "-" if delay is None else f"{delay:.3f}",
+                        "-" if static is None else f"{static[1]:.3f}",
+                        within))
+    print()
+    multiple = sum(data["multiple"] for data in buses.values())
+    print(f"  Launching edges that changed more than one bit: {multiple}")
+    for name, run in runs.items():
+        deskew = figures.get((name, "deskew_lane_cycles"))
+        print(f"  {name:<12} bench {run['bench'] or 'no result'}"
+              + ("" if deskew is None else f", deskew_lane_cycles {deskew:g}")
+              + f", {len(run['violations'])} timing check violations after the resets"
+              + f" ({run['startup_violations']} before {run.get('release_ps', 0)} ps)"
+              + f", {run['unknown']} unknown first-stage values, {run['reset']} changes by reset"
+              + f", {run.get('clamped', 0)} negative SDF delays clamped")
+    print()
+    for failure in findings.failures:
+        print(f"FAIL {failure}")
+    verdict = "pass" if not findings.failures else "fail"
+    print(f"timed_sim {args.corner}: {verdict}")
+    sys.exit(0 if verdict == "pass" else 1)
+
+
+if __name__ == "__main__":
+    main()
