@@ -30,3 +30,38 @@ foreach {corner rules} $::env(HANDOFF_RCX_RULES) {
     extract_parasitics -ext_model_file $rules
     write_spef $handoff_dir/${design}_$corner.spef
 }
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A region comes from the instance's own region, or else from a string
+# property named region. The file is written with its header and count also
+# when the layout has no spare cell.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set line [format "%-40s %-32s %10.3f %10.3f" $name [[$inst getMaster] getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set region [$inst getRegion]
+    set property [odb::dbStringProperty_find $inst region]
+    if {$region ne "NULL"} {
+        append line " [$region getName]"
+    } elseif {$property ne "NULL"} {
+        append line " [$property getValue]"
+    }
+    lappend spares [list $name $line]
+}
+
+set stream [open $handoff_dir/spare_cells.txt w]
+puts $stream "# Spare cells of $design"
+puts $stream "# Count: [llength $spares]"
+puts $stream "# Instance, master, x and y of the lower left corner in um, region where one is set"
+foreach spare [lsort -dictionary -index 0 $spares] {
+    puts $stream [lindex $spare 1]
+}
+close $stream
