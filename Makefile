@@ -340,7 +340,8 @@ SIGNOFF_CHECKS = report_clocks \
                  "report_gray_buses CHECK_CORNERS=ff GRAY_DB=$(FINAL_DB) GRAY_CLOCKS=propagated GRAY_SPEF=$(ECO_DIR)/ff.spef" \
                  "reset_xcheck_netlist RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v" \
                  "scan_shift SCAN_NETLIST=$(ECO_DIR)/final.v" \
-                 "check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/final.def"
+                 "check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/final.def" \
+                 worst_paths
 
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The checks take the databases as they stand, so that they
@@ -374,6 +375,7 @@ CLOCK_DB := $(CTS_DIR)/cts.odb
 
 include tb/bench.mk
 include checks.mk
+include tb/timed_sim.mk
 include formal/model.mk
 include ci.mk
 include handoff.mk

@@ -174,3 +174,66 @@ test_scan_shift: $(SRAM_MODEL)
 	    SCAN_HOLD="scan_en=1 scan_mode=1 rst_n=1" CHECKS_DIR=$(CHECKS_DIR)/scan_shift_broken,chain 0: 3 flops. 2 shift cycles. [1-9][0-9]* of 64 bits wrong)
 
 test_checks: test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift
+
+# ---------------------------------------------------------------------------
+# Worst paths by class
+# ---------------------------------------------------------------------------
+
+# The final database with its extracted parasitics, setup at ss and hold at
+# ff, one corner per session.
+WORST_DB             ?= $(ECO_DIR)/eco.odb
+WORST_SPEF_SS        ?= $(ECO_DIR)/ss.spef
+WORST_SPEF_FF        ?= $(ECO_DIR)/ff.spef
+WORST_RUNS           ?= func:ss shift:ss func:ff shift:ff
+WORST_BANK_CELLS     ?= u_bank*
+WORST_FILTER_CELLS   ?= u_filter*
+WORST_CROSSBAR_CELLS ?= u_crossbar* u_steer*
+WORST_LANE_PORTS     ?= lane*_rxd*
+WORST_OUTPUT_PORTS   ?= out_*
+
+# The SRAM has a typical view only. Its paths are timed again at ss with the
+# macro's arcs and checks scaled by the standard cells' own ss-to-tt ratio.
+WORST_SRAM_RUNS         ?= func shift
+WORST_RATIO_PATHS       ?= 10
+WORST_TYPICAL_LIB_FILES ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+WORST_ENV = WORST_DB=$(WORST_DB) WORST_BANK_CELLS="$(WORST_BANK_CELLS)" \
+            WORST_FILTER_CELLS="$(WORST_FILTER_CELLS)" WORST_CROSSBAR_CELLS="$(WORST_CROSSBAR_CELLS)" \
+            WORST_LANE_PORTS="$(WORST_LANE_PORTS)" WORST_OUTPUT_PORTS="$(WORST_OUTPUT_PORTS)" \
+            WORST_RATIO_PATHS=$(WORST_RATIO_PATHS) TYPICAL_LIB_FILES="$(WORST_TYPICAL_LIB_FILES)"
+
+# $(call worst_session,SCRIPT,NAME,MODE,CORNER,SPEF) runs one session and
+# adds its failure to status.
+define worst_session
+rm -f $(CHECKS_DIR)/$(2).rpt ; \
+	$(WORST_ENV) WORST_MODE=$(3) CHECK_CORNER=$(4) WORST_SPEF=$(5) WORST_REPORT=$(CHECKS_DIR)/$(2).rpt \
+	    $(RUN_PNR) $(1) > $(CHECKS_DIR)/$(2).log 2>&1 || status=1 ; \
+	grep -q "^$(basename $(notdir $(1))) .*: pass$$" $(CHECKS_DIR)/$(2).rpt 2>/dev/null || status=1 ; \
+	grep "^$(basename $(notdir $(1))) " $(CHECKS_DIR)/$(2).log || \
+	    { tail -n 5 $(CHECKS_DIR)/$(2).log ; echo "$(2): did not run" ; }
+endef
+
+.PHONY: worst_paths test_worst_paths
+
+worst_paths: $(SRAM_LIB)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0 ; \
+	for run in $(WORST_RUNS) ; do \
+	    mode=$${run%:*} ; corner=$${run#*:} ; \
+	    spef=$(WORST_SPEF_SS) ; [ $$corner = ff ] && spef=$(WORST_SPEF_FF) ; \
+	    $(call worst_session,flow/report_worst_paths.tcl,worst_$${mode}_$$corner,$$mode,$$corner,$$spef) ; \
+	done ; \
+	for mode in $(WORST_SRAM_RUNS) ; do \
+	    $(call worst_session,flow/report_sram_scaling.tcl,sram_scaling_$$mode,$$mode,ss,$(WORST_SPEF_SS)) ; \
+	done ; \
+	exit $$status
+
+# A class pattern that matches nothing must fail the run, and so must the
+# SRAM estimate without its typical library.
+test_worst_paths: $(SRAM_LIB)
+	$(call expect_failure,worst_paths_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    worst_paths WORST_RUNS=func:ss WORST_SRAM_RUNS= WORST_FILTER_CELLS=u_fir* \
+	    CHECKS_DIR=$(CHECKS_DIR)/worst_paths_bad,filter adder tree: no cells match u_fir)
+	$(call expect_failure,sram_scaling_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    worst_paths WORST_RUNS= WORST_SRAM_RUNS=func WORST_TYPICAL_LIB_FILES=$(CHECKS_DIR)/no_such.lib \
+	    CHECKS_DIR=$(CHECKS_DIR)/sram_scaling_bad,sram_scaling_func: did not run)

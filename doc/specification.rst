@@ -288,6 +288,73 @@ The grid uses met1 rails, met4 vertical and met5 horizontal straps, with met5
 straps across every macro tied to its met4 rings. Signals route on met1 to
 met4. Static IR drop must stay within 2.5% per rail, taking 5 mW per SRAM.
 
+6.5 Decoupling
+--------------
+
+Decap cells of the library (decap_3 to decap_12) fill the free rows before
+the plain fill, so that the block carries its own charge reserve for the
+switching of its clock trees and its busiest logic. They are placed in the
+final ECO stage, in two passes. The first pass fills every free stretch of
+three sites or more within 10 um of the filter's registers, of the bank
+update registers and of the clock buffers and inverters of drive 8 and 16.
+The second pass fills every other free stretch. Macro halos and hard
+blockages stay free of decap cells, and fill cells close the stretches of
+one and two sites. The capacitance of each cell is estimated from its drawn
+gate area at 8.3 fF/um2 (55.7 fF for decap_12). The figures of run 18 are
+given in the following table.
+
+==========================================  ========  ================
+Placed                                      Cells     Capacitance (pF)
+==========================================  ========  ================
+Beside the filter                           14,110    415
+Beside the bank update logic                8,059     253
+Beside the larger clock drivers             5,336     181
+Rest of the free rows                       170,197   7,238
+Total                                       197,702   8,087
+==========================================  ========  ================
+
+By region of the floorplan, the same decap cells are distributed as the
+following table shows. The bank rows are the rows across each column below,
+between and above its four macros.
+
+==========================================  ================  ================
+Region                                      Cells             Capacitance (pF)
+==========================================  ================  ================
+Lane bands 0 to 3, each                     10,268 to 10,337  450 to 454
+Channel west of the 1064 nm column          5,761             206
+Channel between the columns                 13,837            559
+Channel east of the 532 nm column           9,197             398
+Rows across the 1064 nm column              11,583            458
+Rows across the 532 nm column               12,363            498
+Filter column                               37,039            1,390
+Search logic below the waveform pair        48,720            1,981
+Output strip                                13,292            596
+Other rows                                  4,699             194
+==========================================  ================  ================
+
+6.6 Spare cells
+---------------
+
+Spare gate groups allow a logic change by metal masks alone. Each group holds
+two inv_2, two nand2_2, two nor2_2, one mux2_2, one buf_4, one sdfrtp_1 (a
+scan flop with asynchronous reset) and two conb_1 tie cells, one tying the
+gates' inputs low and one tying the mux, buffer and flop inputs low and the
+flop's reset high. The outputs are left open. The spare flop is clocked by its
+region's clock (laneK_clk in lane band K, core_clk elsewhere), so that a
+change can use it without a new clock wire, and it is on no scan chain.
+
+The groups are created after global placement and legalized with the rest.
+A script finds the regions from the macros and the lane fences and puts
+groups on a grid of 400 um in each region, at least one per region and two
+in every lane band and in every row across a column. Groups in a lane band
+join that band's fence. The gates and tie cells are marked dont_touch, so
+that repair leaves them alone. The flops are not marked, because the clock
+tree builder must take them as sinks. Run 18 has 64 groups (704 cells): 6 in
+each of the three bank channels, the filter column, the search region and
+the output strip, and 2 in each lane band and in each of the ten rows across
+the columns. Half of the logic cells lie within 137 um of a group, 99% within
+342 um and all within 519 um.
+
 7 Clock trees
 =============
 
@@ -346,25 +413,52 @@ absorbed.
 9.1 Results and known gaps
 --------------------------
 
-The twelve runs of the testbench pass on the RTL and, through the sign-off
-command, on the synthesized and final netlists from three random starts and
-from all ones. They reach 99.8% of the RTL's lines and 98.3% of its branches,
-and catch 28 of 30 drawn mutants and 19 of 20 in control logic (the full
-sign-off of the frozen RTL). The gaps that the runs, the mutants and the
-models showed are listed below.
+The twelve runs of the testbench pass on the RTL and reach 100% of its lines
+and 98.6% of its branches. They catch 29 of 30 drawn mutants and 20 of 20 in
+control logic (function checks of the sign-off command on the current
+cases). A unit testbench of the deskew (``make bench-deskew``) runs beside
+them.
 
-- No case overflows a queue or an elastic buffer on purpose, because which
-  events are lost depends on the crossing latency, which the pins do not fix.
-  The DROPS counters therefore read 0 in every case, and the queue-full path
-  is exercised only by the unit tests of the histogram path.
+Queue overflow is driven in the saturation case. The four lanes send at full
+rate into distinct words of one 532 nm bank, first for 1,500 cycles and then
+for 9,500 cycles. After the first burst DROPS reads 51, 52, 52 and 51, and
+these 206 drops and the 4,106 events in the frame's bins account for all
+4,312 events sent. After the second burst DROPS reads 255 on every lane.
+Elastic-buffer overflow is driven in the marker_loss case by rows of 20 false
+markers that hold lane 1 while its events arrive. DROPS of lane 1 reads 36
+after two rows and 255 after sixteen, when MARKER_REJECTS of lane 1 is also
+255, and the other lanes' DROPS stay at 0. Which events are lost depends on
+the crossing latency, so the bins that lost events can reach are checked as
+upper bounds from the reference model, the drop counts against bounds, and
+the records exactly.
+
+A lane reset first seen in the decision cycle of a window is reached in the
+lane_reset case. Lane 3's reset is swept over 40 windows, one core cycle at a
+time, and at every crossing latency that the model allows exactly one reset
+lands in a decision cycle. The held marker of lane 3 is never counted in
+these windows, wherever its reset lands, so MARKER_REJECTS of lane 3 is
+checked exactly. The sweep covers lane 3 only. The unit testbench of the
+deskew places the reset one cycle before, in and one cycle after the
+decision on every lane.
+
+The gaps that remain are listed below.
+
+- A mutant that loads the ring's status copy in every cycle of a status
+  request, rather than in the first only, survives. The core changes the
+  status transfer register only after it has seen the acknowledge fall, and
+  the ring lowers the acknowledge only after the request has fallen. The
+  copy is therefore loaded again with the value it already holds, and no
+  test at the pins can see it.
 - Old-set and new-set events for one word in the same cycle at a swap cannot
   be forced from the pins. The swap case makes them likely, and the Murphi
   model of the update pipeline covers the case exhaustively at its size.
-- A lane reset first seen by the core in the decision cycle of a window, with
-  that lane's marker held, is not reached by any case, since the spread of
-  crossing latencies is wider than one cycle. A mutant there survives other
-  draws of the mutant set.
-- The 8-bit counters are not driven to saturation by any case.
+- DROPS and MARKER_REJECTS are driven to saturation. CODE_ERRORS, MISALIGN
+  and FRAME_ERRORS are not.
+- After the reset sweep of the lane_reset case, FRAME_ERRORS, MISALIGN of
+  lane 1 and MARKER_REJECTS of lane 2 depend on the crossing latency and are
+  not read.
+- The lower bound of 34 on lane 1's DROPS after two rows of false markers
+  lies two counts below the 36 read.
 - The Murphi models leave out four lanes and eight-entry queues, several
   banks, the deskew and steering, queue drops, the core reset and the initial
   clear, scanning at P bins per cycle and the configuration latches.

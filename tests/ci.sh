@@ -79,7 +79,9 @@ layout_step signoff_early    bash -c "make early_def && signoff run signoff/peeb
                              --early $build_dir/place/placed.def --out $log_dir/signoff_early"
 layout_step equivalence      make equivalence_final
 layout_step floorplan_check  make check_floorplan
-layout_step checks_fail_once make test_check_floorplan test_checks test_check_flow
+layout_step checks_fail_once make test_check_floorplan test_checks test_check_flow test_worst_paths \
+                             test_timed_sim
+step bench_checks make bench-deskew bench-deskew-bad bench-bad
 
 echo "=== signoff_function"
 wait "$function_pid"
