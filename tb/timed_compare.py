@@ -318,7 +318,7 @@ def main():
 
     print(f"Gray buses of the timed netlist runs at {args.corner} "
           f"({', '.join(runs)}) against {args.report}")
-    print(f"Timing checks off: setup and hold of D at {counts.get('first_stage_flops', 0)} first-stage flops "
+    print(f"Timing checks off: setup and hold of D at {counts.get('first_stage_flops', 0)} synchronizer first-stage flops "
           f"({counts.get('first_stage_checks', 0)} checks), recovery and removal at "
           f"{counts.get('reset_sync_flops', 0)} reset synchronizer flops ({counts.get('reset_sync_checks', 0)} checks)")
     print("Times in ns from the launching flop's clock pin to the first-stage D pin. The sim spread")

@@ -89,8 +89,9 @@ def find_buses(cells, lanes, width):
 # SDF
 # ---------------------------------------------------------------------------
 
-# The checks of D are dropped from the first-stage flops, which sample the
-# pointers asynchronously, and the recovery and removal checks from any reset
+# The checks of D are dropped from the first-stage flops of the Gray buses
+# and of every other synchronizer named, which sample their inputs
+# asynchronously, and the recovery and removal checks from any reset
 # synchronizer named, whose reset pin is released asynchronously. The model's
 # own limits of 0 remain, which never flag a change, and every other check of
 # those flops stays annotated.
@@ -188,6 +189,7 @@ def main():
     parser.add_argument("--sram-cell", required=True)
     parser.add_argument("--lanes", nargs="+", required=True)
     parser.add_argument("--width", type=int, required=True)
+    parser.add_argument("--sync-stages", nargs="*", default=[])
     parser.add_argument("--reset-syncs", nargs="*", default=[])
     args = parser.parse_args()
 
@@ -198,7 +200,14 @@ def main():
         fail(f"no {args.sram_cell} in {args.netlist}")
 
     dropped_checks = {capture: SDF_DATA_CHECK for bus, bit, launch, capture in buses}
-    for pattern in args.reset_syncs:
+    for pattern in args.sync_stages:
+        flops = [name for name in cells if fnmatch.fnmatchcase(name, pattern) and "CLK" in cells[name][1]]
+        if not flops:
+            fail(f"no synchronizer flop matches {pattern}")
+        for name in flops:
+            dropped_checks.setdefault(name, SDF_DATA_CHECK)
+    reset_patterns = args.reset_syncs
+    for pattern in reset_patterns:
         flops = [name for name in cells if fnmatch.fnmatchcase(name, pattern)
                  and "RESET_B" in cells[name][1] and "CLK" in cells[name][1]]
         if not flops:
@@ -211,7 +220,7 @@ def main():
         fail(f"{args.sdf} has no read delay for {' '.join(missing)}")
 
     write_hooks(args.hooks, args.scope, buses, cells, sram_delays, args.netlist, args.sdf)
-    first_stages = [capture for bus, bit, launch, capture in buses]
+    first_stages = [name for name, check in dropped_checks.items() if check is SDF_DATA_CHECK]
     reset_flops = sorted(set(dropped) - set(first_stages))
     counts = {
         "port_wires": port_wires,
@@ -225,7 +234,7 @@ def main():
         for key, value in counts.items():
             stream.write(f"{key} {value}\n")
     print(f"timed_hooks: {len(buses)} bits of {len(buses) // args.width} buses, "
-          f"{counts['first_stage_checks']} checks of D dropped on {len(first_stages)} first-stage flops, "
+          f"{counts['first_stage_checks']} checks of D dropped on {len(first_stages)} synchronizer first-stage flops, "
           f"{counts['reset_sync_checks']} recovery and removal checks dropped on "
           f"{len(reset_flops)} reset synchronizer flops, "
           f"SRAM read delay {min(sram_delays.values()):.4f} to {max(sram_delays.values()):.4f} ns "

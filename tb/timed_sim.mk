@@ -13,12 +13,17 @@ TIMED_SCOPE          = $(BENCH_TOP).dut
 TIMED_TOPS           = $(BENCH_TOP) timed_hooks
 TIMED_DESKEW_CYCLES ?= 12
 
-# The checks of D are turned off at the first stages of the Gray buses.
+# The checks of D are turned off at the first stages of the Gray buses and
+# of the other synchronizers.
 # Both stages of a reset synchronizer see a reset pin released
 # asynchronously, which is what they are built for, and a release inside
 # their removal window would make them, and the domain behind them, unknown
 # in simulation. Their recovery and removal checks are turned off too.
 TIMED_RESET_SYNCS   ?= *reset_sync.capture* *reset_sync.settled*
+
+# The first stages of the other synchronizers (a lane's running flag, the
+# ring handshakes) sample asynchronously too, and lose their checks of D.
+TIMED_SYNC_STAGES   ?= *_sync.capture*
 
 ifeq ($(strip $(TIMED_DIR)),)
 $(error TIMED_DIR is empty)
@@ -41,6 +46,7 @@ define timed_corner
 	elif ! $(PYTHON) tb/timed_hooks.py --netlist $(TIMED_NETLIST) --sdf $$dir/$(1).sdf --sdf-out $$dir/$(1)_sim.sdf \
 	        --hooks $$dir/timed_hooks.sv --counts $$dir/sdf_counts.txt --scope $(TIMED_SCOPE) \
 	        --sram-cell $(SRAM_MASTER) --lanes $(GRAY_LANES) --width $(GRAY_WIDTH) \
+	        --sync-stages $(foreach pattern,$(TIMED_SYNC_STAGES),'$(pattern)') \
 	        --reset-syncs $(foreach pattern,$(TIMED_RESET_SYNCS),'$(pattern)') ; then \
 	    echo "timed_sim $(1): FAIL, no probes" ; status=1 ; \
 	else \
