@@ -8,9 +8,10 @@ peebles_hist integration notes
 
 peebles_hist is delivered as one hardened sky130hd block with its own power
 grid up to met5. It contains the photon-timing histogrammer with ten
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 50,172 placed cells. The
-views are written from the final database of the layout, after the clock tree
-ECO on the routed design, which passed the sign-off command (SIGNOFF PASS).
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 53,063 placed logic cells
+and 198,918 decap cells. The views are written from the final database of
+the layout of run 23, after the clock tree and hold ECO on the routed design,
+which passed the sign-off command (SIGNOFF PASS).
 Its function and port protocols are given in the interface document
 (peebles_hist interface), and its structure in the specification
 (peebles_hist specification).
@@ -31,7 +32,7 @@ Outline               3,043.82 x 2,029.12 um, 6.176 mm2
 Core                  5.06 to 3,038.76 um in x, 5.44 to 2,023.68 um in y
 Signal layers         met1 to met4
 Power layers          met4 and met5
-Utilization           57.3% (cells and macros over core)
+Utilization           57.4% (cells without decap and fill, and macros, over core)
 ====================  ====================================
 
 1.2 Pins
@@ -82,16 +83,16 @@ following table (``clocks_ss.rpt`` and ``clocks_ff.rpt`` of the hand-off).
 ===========  ==========  ===========  ================  =========  ================  =========
 Clock        Period      Sinks        Insertion, ss     Skew, ss   Insertion, ff     Skew, ff
 ===========  ==========  ===========  ================  =========  ================  =========
-core_clk     9.259 ns    8,169 + 20   3.455 to 3.816    0.362      1.220 to 1.395    0.175
-lane0_clk    16.0 ns     317          1.486 to 1.605    0.119      0.517 to 0.578    0.061
-lane1_clk    16.0 ns     317          1.519 to 1.592    0.073      0.525 to 0.569    0.044
-lane2_clk    16.0 ns     317          1.574 to 1.704    0.129      0.539 to 0.595    0.056
-lane3_clk    16.0 ns     317          1.521 to 1.707    0.186      0.522 to 0.584    0.062
-ring_clk     40.0 ns     1,216        1.643 to 1.783    0.141      0.598 to 0.661    0.062
+core_clk     9.259 ns    8,213 + 20   3.708 to 4.191    0.482      1.285 to 1.466    0.181
+lane0_clk    16.0 ns     319          1.886 to 1.984    0.098      0.646 to 0.695    0.049
+lane1_clk    16.0 ns     319          1.617 to 1.708    0.091      0.561 to 0.600    0.038
+lane2_clk    16.0 ns     319          1.510 to 1.687    0.177      0.524 to 0.589    0.065
+lane3_clk    16.0 ns     319          1.928 to 2.076    0.148      0.668 to 0.732    0.064
+ring_clk     40.0 ns     1,216        1.626 to 1.736    0.110      0.596 to 0.660    0.064
 ===========  ==========  ===========  ================  =========  ================  =========
 
 Times are in ns. The sinks are register clock pins, and for core_clk also
-the 20 clock pins of the ten macros. In shift mode every clock runs at 40 ns.
+the 20 clock pins of the ten macros. The spare flops are among the sinks. In shift mode every clock runs at 40 ns.
 
 2.2 Mean arrival
 ----------------
@@ -103,12 +104,12 @@ following table shows.
 ===========  ========  ========  ========
 Clock        ss        tt        ff
 ===========  ========  ========  ========
-core_clk     3.579     1.989     1.334
-lane0_clk    1.540     0.840     0.554
-lane1_clk    1.552     0.850     0.555
-lane2_clk    1.639     0.882     0.574
-lane3_clk    1.567     0.842     0.553
-ring_clk     1.717     0.962     0.651
+core_clk     3.776     2.070     1.371
+lane0_clk    1.919     1.037     0.682
+lane1_clk    1.656     0.896     0.584
+lane2_clk    1.564     0.844     0.555
+lane3_clk    1.972     1.064     0.698
+ring_clk     1.724     0.970     0.652
 ===========  ========  ========  ========
 
 Times are in ns from the clock pin. The Liberty models carry each tree as a
@@ -190,7 +191,7 @@ given in the following table.
 =====================================  ===========================
 Item                                   Value
 =====================================  ===========================
-Power, sustained workload at tt        147.7 mW (estimate)
+Power, sustained workload at tt        147.6 mW (estimate)
 Static IR drop, VDD and VSS            0.43% (7.8 mV at 1.80 V)
 Limit of the requirements, per rail    2.5%
 Share taken by the block               0.5%
@@ -201,6 +202,32 @@ Because the drops of the levels add, the chip's grid must hold its drop from
 the supply to the strap ends within 2.0% per rail, or the shares must be
 agreed again. The power and the drop rest on the SRAM's typical-only model and
 on the 5 mW per macro, and are estimates.
+
+4.3 Decap cells
+---------------
+
+Decap cells of the library fill every free stretch of three sites or more in
+the rows, first beside the filter, the bank update logic and the larger clock
+drivers, then everywhere else (specification, section 6.5). Run 23 has
+198,918 decap cells with about 8,135 pF of gate
+capacitance (an estimate from the drawn gate area), distributed by region as
+the following table shows.
+
+==========================================  ================  ================
+Region                                      Cells             Capacitance (pF)
+==========================================  ================  ================
+Lane bands 0 to 3, each                     10,243 to 10,326  450 to 453
+Channels beside and between the columns     28,830            1,163
+Rows across the two columns                 24,127            964
+Filter column                               37,424            1,406
+Search logic below the waveform pair        49,381            2,006
+East strip and other rows                   18,005            792
+Total                                       198,918           8,135
+==========================================  ================  ================
+
+The capacitance is between VDD and VSS inside the block. The chip's own decap
+can be sized on the assumption that the block supplies its own switching
+charge for about one core cycle.
 
 5 Scan chains
 =============
@@ -225,26 +252,38 @@ synchronizers. The order of the flops in each chain is given in
 (Scan chain file format, section 1). A shift test through every chain of the
 final netlist passed.
 
+5.1 Spare cells
+---------------
+
+52 groups of spare gates are spread over the standard-cell regions
+for changes by metal masks alone (specification, section 6.6). Each group
+holds two inv_2, two nand2_2, two nor2_2, one mux2_2, one buf_4, one sdfrtp_1
+and two conb_1 tie cells, with every input tied and every output open. The
+spare flops are on no scan chain. Each is clocked from the clock leaf of the
+nearest register of its region's clock, has its reset held inactive and its
+D, SCD and SCE tied low. ``spare_cells.txt`` of the hand-off lists every
+spare instance with its cell and location.
+
 6 Gray pointer buses
 ====================
 
 Each lane's elastic buffer has a write pointer bus into the core domain and a
 read pointer bus into the lane domain, each of 4 bits. The spread across the
 bits and the delay from the launching clock pin to the capturing D pin were
-measured on the final layout with propagated clocks and extracted
+measured on the final layout of run 23 with propagated clocks and extracted
 parasitics, and are given in the following table in ns.
 
 ==============  ===========  ==========  ===========  ==========
 Bus             Delay, ss    Spread, ss  Delay, ff    Spread, ff
 ==============  ===========  ==========  ===========  ==========
-lane0 write     1.049        0.080       0.319        0.023
-lane0 read      0.883        0.032       0.271        0.010
-lane1 write     1.059        0.122       0.326        0.038
-lane1 read      0.936        0.055       0.284        0.015
-lane2 write     1.048        0.140       0.322        0.044
-lane2 read      1.058        0.207       0.322        0.062
-lane3 write     1.060        0.162       0.326        0.049
-lane3 read      0.931        0.062       0.287        0.021
+lane0 write     0.986        0.059       0.307        0.022
+lane0 read      0.939        0.083       0.282        0.020
+lane1 write     1.055        0.120       0.326        0.039
+lane1 read      0.967        0.097       0.293        0.029
+lane2 write     1.027        0.134       0.313        0.038
+lane2 read      0.918        0.146       0.279        0.047
+lane3 write     1.196        0.275       0.359        0.080
+lane3 read      0.907        0.055       0.280        0.019
 ==============  ===========  ==========  ===========  ==========
 
 The delay is the longest bit's, against the limit of 6 ns, and the spread is
@@ -261,27 +300,28 @@ them are ``gray_buses_ss.rpt`` and ``gray_buses_ff.rpt`` of the hand-off.
 ``make handoff`` writes the views to ``build/peebles_hist/handoff`` and
 checks them. It builds the layout first where that is out of date. The files
 are listed in the following table, with their sizes for the signed-off
-layout.
+layout of run 23.
 
 ================================  ========  ==================================================
 File                              Size      Content
 ================================  ========  ==================================================
-peebles_hist.gds                  126 MB    routed layout with the cell and SRAM layouts,
+peebles_hist.gds                  121 MB    routed layout with the cell and SRAM layouts,
                                             the signed-off GDS unchanged
 peebles_hist.lef                  108 kB    abstract with pins, antenna data and obstructions
-peebles_hist_ss_100C_1v60.lib     489 kB    timing model at ss, 1.60 V, 100 C
-peebles_hist_tt_025C_1v80.lib     534 kB    timing model at tt, 1.80 V, 25 C
-peebles_hist_ff_n40C_1v95.lib     535 kB    timing model at ff, 1.95 V, -40 C
-peebles_hist.v                    7.6 MB    final netlist without fill and tap cells
-peebles_hist_ss_100C_1v60.spef    95 MB     parasitics at maximum RC
-peebles_hist_tt_025C_1v80.spef    92 MB     parasitics at nominal RC
-peebles_hist_ff_n40C_1v95.spef    88 MB     parasitics at minimum RC
+peebles_hist_ss_100C_1v60.lib     482 kB    timing model at ss, 1.60 V, 100 C
+peebles_hist_tt_025C_1v80.lib     545 kB    timing model at tt, 1.80 V, 25 C
+peebles_hist_ff_n40C_1v95.lib     553 kB    timing model at ff, 1.95 V, -40 C
+peebles_hist.v                    7.8 MB    final netlist without fill, decap and tap cells
+peebles_hist_ss_100C_1v60.spef    97 MB     parasitics at maximum RC
+peebles_hist_tt_025C_1v80.spef    93 MB     parasitics at nominal RC
+peebles_hist_ff_n40C_1v95.spef    89 MB     parasitics at minimum RC
 peebles_hist_func.sdc             11 kB     functional mode constraints
 peebles_hist_shift.sdc            12 kB     scan shift mode constraints
 gray_buses_ss.rpt, _ff.rpt        2 kB      Gray-bus report, with the paths in
                                             gray_buses_ss_paths.rpt and gray_buses_ff_paths.rpt
 clocks_ss.rpt, clocks_ff.rpt      2 kB      insertion delay and skew of every clock
 scan_chains.txt                   454 kB    flops of every scan chain in order
+spare_cells.txt                   55 kB     every spare cell with its cell and location
 peebles_hist.sha256               2 kB      checksums of the files above
 ================================  ========  ==================================================
 
@@ -294,10 +334,12 @@ place-and-route tool.
 - The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
   which blocks each layer in use over the whole outline. Signals fill met1 to
   met4 and the straps cover met5, so nothing can be routed across the block.
-- The netlist is written by ``write_verilog`` without the fill and tap cells.
-  It holds the clock trees, the port and hold buffers and the antenna diodes.
+- The netlist is written by ``write_verilog`` without the fill, decap and tap
+  cells. It holds the clock trees, the port and hold buffers, the antenna
+  diodes and the spare cells.
 - The parasitics are extracted with the PDK's OpenRCX rules (max, nom and min
-  for ss, tt and ff), with coupling capacitances, as the flow extracts them.
+  for ss, tt and ff), with coupling capacitances and the kit's resistance of
+  one cut of each via layer, as the flow extracts them.
 - The constraints of each mode are the project's own, with the shared
   constraints inlined and every comment kept. The procedure that finds the
   reference register of the port budgets is replaced by a table of the
@@ -314,29 +356,138 @@ place-and-route tool.
 -----------------------
 
 ``make handoff`` fails unless every check of the following table passes.
-They passed on the signed-off layout.
+They passed on the layout of run 23 (hand-off run 25).
 
 ==========================  ==========================================================
 Check                       Result
 ==========================  ==========================================================
 Abstract against the DEF    outline, 203 pins and their 349 shapes and directions
                             equal to those of the final DEF
-Models read by OpenSTA      201 pins with the directions of the netlist's ports, at
-                            every corner
+Models against flat timing  every setup, hold and clock-to-output arc of every port
+                            bit at ss, tt and ff within 10 ps or 0.25% (section 7.4)
+Abstract in a test top      every signal pin routed to the die edge on met1 to met4,
+                            no router violation (section 7.5)
 Constraints of each mode    read on the final database at ss and ff with no unmatched
                             name and no unconstrained endpoint, and worst slack and
                             TNS equal to those under the source files
 Gray buses at ss and ff     pass
 Clock trees at ss and ff    pass
+Timed netlist simulation    skew and lane_reset cases pass at ss and ff, Gray buses
+                            within their limits (section 7.6)
 ==========================  ==========================================================
 
-The functional constraints were also read by OpenSTA alone, with the netlist
-and the ss parasitics and without any script of this repository, and gave the
-same worst slacks within 1 ps. The models were not compared arc by arc with
-flat timing. One clock-to-output arc (out_data[0] at ss) was compared and
-agreed within 5 ps with the flat delay taken without the OCV derates. The
-abstract has not been read by a chip router, and metal density was not
+The check of the models and the check of the abstract are each seen to fail
+on a bad input in every hand-off run: a model with one setup arc moved by
+50 ps and one hold arc removed, and an abstract with lane0_clk moved 100 um
+inside the block. The functional constraints were also read by OpenSTA alone,
+with the netlist and the ss parasitics and without any script of this
+repository, and gave the same worst slacks within 1 ps. Metal density was not
 checked.
+
+7.4 Timing models against flat timing
+-------------------------------------
+
+Each timing model is compared arc by arc with flat timing of the final
+netlist at its own corner, with that corner's parasitics and the functional
+constraints that the model was written from. Both sides are measured in
+OpenSTA by the same script. The model is read as a single cell in a wrapper,
+under the clocks, loads and derates of those constraints, as a chip reads
+it. Every bit of a bus is an arc of its own, and each corner has 759
+arcs (213 setup, 202 hold, and 172 late and 172 early clock-to-output). No input has a driving cell, so every arc is compared at zero slew on
+the data and clock pins, and every output at the 10 fF load of the
+constraints. scan_en and scan_mode have no arcs, because the constraints hold
+them constant. The check fails on an arc that only one side has, and on any
+difference over 10 ps or 0.25% of the figure, whichever is larger. The
+largest differences of the hand-off run are given in the following table, in
+ps of the model over flat timing.
+
+==============  ==========  ==========  ===================  ===================
+Corner          Setup       Hold        Clock to output,     Clock to output,
+                                        late                 early
+==============  ==========  ==========  ===================  ===================
+ss_100C_1v60    3.8         2.7         11.5 (of 6.60 ns)    -4.7
+tt_025C_1v80    1.3         1.1         5.3                  -2.4
+ff_n40C_1v95    1.0         0.8         2.1                  -1.7
+==============  ==========  ==========  ===================  ===================
+
+The paths from the reset pins that end at a pin without a clock (34 in all)
+cannot be held by an arc of the model, and are listed by the check without
+counting as faults. The chip times them by the 6 ns bound of section 3.
+
+The differences come from reading the model's tables between their points and
+from small differences in delay calculation between the two timers, which
+grow with path length. The limit is a tenth of the smallest setup uncertainty
+at the boundary (0.28 ns on core_clk) and a fifth of the hold uncertainty
+(50 ps). On the longest arcs, up to 7.2 ns at ss, the relative part allows
+18 ps, a twentieth of the 5% derate that the chip applies to them. A model
+within the limit therefore moves no boundary slack by more than the margins
+that the chip already keeps for timing errors. The comparison is made at one
+slew and load point, and the clock-pin arcs (clock tree path, pulse width,
+minimum period) and shift mode are not compared.
+
+7.5 Abstract in a test top
+--------------------------
+
+The abstract is routed in a test top of 3,450.46 x 2,435.76 um, in which the
+block is a fixed macro 203.32 um in from every die edge. That distance is 13
+times 15.64 um, a whole number of the track pitches of li1 to met4, so the
+block's pins stay on the top's tracks. Each of the 201 signal pins is joined
+to a port of the same shape on the nearest die edge, and every net is routed
+on met1 to met4 by the router's global and detailed steps. VDD and VSS are
+joined to special nets, which signal routing leaves alone, and the test top
+has no power grid. The check passes when every net has a wire that reaches
+both its pins, the number of routed nets equals the number of signal pins,
+and neither the router's report nor a DRC check after routing lists a
+violation. On the abstract of run 23 all 201 nets routed with 40,880 um of wire and no
+violation, in about a second. The GDS pin shapes,
+the supply connection and routing over the block are not covered.
+
+7.6 Timed netlist simulation
+----------------------------
+
+The final netlist is simulated in four states with the delays of the layout,
+written as SDF from the final database at ss and at ff with each corner's
+extracted parasitics and propagated clocks, and annotated with the SDF's
+maximum values. The testbench's skew case (12 lane cycles of inter-lane skew)
+and lane_reset case run at both corners. A timing violation makes the flop
+unknown, except at the 41 first-stage flops of the synchronizers (32 of them
+on the Gray pointer buses), whose setup and hold checks on D are removed
+from the SDF because they sample their inputs asynchronously, and at the two
+stages of
+every reset synchronizer, whose recovery and removal checks are removed
+because they take the reset pins' asynchronous release. The SRAM model is
+behavioural, so its read delay is set to each macro's clock-to-output delay
+from the typical timing view, and its wires and checks are annotated from
+the SDF, with its checks reporting only. The wires into the block's output
+pins are not annotated.
+
+Both cases pass at both corners, the skew case with 12 lane cycles absorbed,
+and no timing check fails after the resets are released. The spread and
+delay of each Gray bus in simulation are the largest over every pointer
+change of the run, measured at the first-stage D pins from the launching
+clock pin, and are given in the following table in ns beside those of the
+static report.
+
+==============  ===============  ===============  ===============  ===============
+Bus             Spread, ss       Delay, ss        Spread, ff       Delay, ff
+                sim / report     sim / report     sim / report     sim / report
+==============  ===============  ===============  ===============  ===============
+lane0 write     0.077 / 0.059    0.944 / 0.986    0.050 / 0.022    0.322 / 0.307
+lane0 read      0.118 / 0.083    0.894 / 0.939    0.020 / 0.020    0.268 / 0.282
+lane1 write     0.133 / 0.120    1.005 / 1.055    0.048 / 0.039    0.322 / 0.326
+lane1 read      0.135 / 0.097    0.921 / 0.967    0.044 / 0.029    0.293 / 0.293
+lane2 write     0.156 / 0.134    0.980 / 1.027    0.068 / 0.038    0.330 / 0.313
+lane2 read      0.196 / 0.146    0.874 / 0.918    0.066 / 0.047    0.270 / 0.279
+lane3 write     0.289 / 0.275    1.139 / 1.196    0.076 / 0.080    0.342 / 0.359
+lane3 read      0.097 / 0.055    0.864 / 0.907    0.030 / 0.019    0.274 / 0.280
+==============  ===============  ===============  ===============  ===============
+
+The simulated spread is up to 0.05 ns above the report's, because the
+simulation takes every pointer change with its own slew and the report the
+worst path of each bit. At ff some simulated delays lie up to 20 ps above
+the report's, because the report takes each bit's delay from its
+worst-slack path, which can be the shorter edge. Every bus is within its
+limits at both corners in both.
 
 8 Notes for integration
 =======================
@@ -348,8 +499,10 @@ The integrator must allow for the following.
   timing at ss and ff and the minimum periods in the models are therefore
   estimates. Every port is registered, and the models have no combinational
   arc, so no boundary arc passes through a macro.
-- The models hold nominal delays. The chip applies its own OCV derates to
-  them, as the block applied 5% (section 3).
+- The setup and hold arcs of the models contain the block's derates of 0.95
+  and 1.05 on its own paths, and the clock-to-output arcs hold nominal
+  delays. The chip must derate the clock-to-output arcs by 0.95 early and
+  1.05 late, and must not derate the setup and hold arcs again.
 - The models describe the functional mode. scan_en and scan_mode have no
   arcs, and the scan ports have setup, hold and clock-to-output arcs against
   their chain clocks. Shift mode at the chip should be timed flat with the
@@ -372,3 +525,59 @@ The integrator must allow for the following.
   reset (peebles_hist interface, section 7).
 - The GDS has the pin shapes on the pin datatype and drawn in metal, and its
   top cell is peebles_hist.
+
+9 Reset sequence
+================
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a two-flop synchronizer of its own clock, so the pins may be driven
+in any order and at any time. The sequence of the following table brings the
+block up from power-on, with every clock running before its reset is
+released (peebles_hist interface, section 7).
+
+====  ==============================  ===================================================
+Step  Pins                            Effect
+====  ==============================  ===================================================
+1     all resets low, clocks running  every domain held, ring_out_valid low, no output
+2     rst_ring_n high                 the ring domain runs after two ring_clk cycles and
+                                      passes ring bytes on
+3     rst_core_n high                 after two core_clk cycles the core clears the eight
+                                      histogram memories (512 cycles) and asks the ring
+                                      for its configuration
+4     configuration written and       the core takes the committed set through the
+      committed over the ring         handshake
+5     rst_laneK_n high, any order     each lane aligns on its own stream and joins at the
+                                      first accepted marker window
+6     first accepted window           frame 0 opens once the clear and the configuration
+                                      are done
+====  ==============================  ===================================================
+
+A lane reset alone, in mid-traffic, drops that lane out of the frame and it
+joins again at a later window while the other lanes and the frame go on. A
+core reset alone empties every elastic buffer and restarts from step 3, and
+the ring sends its committed set again without a new write. A ring reset
+alone returns the shadow registers to their reset values and leaves the
+core's configuration in place. In shift mode, scan_mode bypasses every reset
+synchronizer, and the reset pins are held released.
+
+10 What was not checked
+=======================
+
+The following items were not checked, or were checked only in part.
+
+- SRAM timing, power and IR drop rest on the macro's typical-only view and
+  on 5 mW per macro. An estimate with the macro's arcs scaled by the
+  standard cells' own ss-to-tt delay ratio is given in the run record of the
+  worst paths.
+- Metal density was not checked.
+- The decap capacitance is estimated from the drawn gate area, not
+  extracted.
+- The timing models are compared with flat timing at one slew and load
+  point, and not in shift mode or on their clock-pin arcs.
+- The abstract was routed in a test top without a power grid, and no route
+  crossed the block.
+- The timed netlist simulation covers two cases of the testbench, with the
+  lane clocks in a fixed ratio to the core clock, and a behavioural SRAM.
+- Dynamic IR drop was not analysed. The IR-drop share of the block and the
+  chip (section 4.2) needs the chip's agreement.
+

@@ -300,36 +300,37 @@ update registers and of the clock buffers and inverters of drive 8 and 16.
 The second pass fills every other free stretch. Macro halos and hard
 blockages stay free of decap cells, and fill cells close the stretches of
 one and two sites. The capacitance of each cell is estimated from its drawn
-gate area at 8.3 fF/um2 (55.7 fF for decap_12). The figures of run 18 are
+gate area at 8.3 fF/um2 (55.7 fF for decap_12). The figures of run 23 are
 given in the following table.
 
 ==========================================  ========  ================
 Placed                                      Cells     Capacitance (pF)
 ==========================================  ========  ================
-Beside the filter                           14,110    415
-Beside the bank update logic                8,059     253
-Beside the larger clock drivers             5,336     181
-Rest of the free rows                       170,197   7,238
-Total                                       197,702   8,087
+Beside the filter                           14,751    433
+Beside the bank update logic                8,182     258
+Beside the larger clock drivers             3,891     131
+Rest of the free rows                       172,094   7,314
+Total                                       198,918   8,135
 ==========================================  ========  ================
 
 By region of the floorplan, the same decap cells are distributed as the
-following table shows. The bank rows are the rows across each column below,
-between and above its four macros.
+following table shows. The rows across a column are those below, between
+and above its four macros, and the other rows are mainly those of the east
+strip outside the output registers' fence.
 
 ==========================================  ================  ================
 Region                                      Cells             Capacitance (pF)
 ==========================================  ================  ================
-Lane bands 0 to 3, each                     10,268 to 10,337  450 to 454
-Channel west of the 1064 nm column          5,761             206
-Channel between the columns                 13,837            559
-Channel east of the 532 nm column           9,197             398
-Rows across the 1064 nm column              11,583            458
-Rows across the 532 nm column               12,363            498
-Filter column                               37,039            1,390
-Search logic below the waveform pair        48,720            1,981
-Output strip                                13,292            596
-Other rows                                  4,699             194
+Lane bands 0 to 3, each                     10,243 to 10,326  450 to 453
+Channel west of the 1064 nm column          5,761             204
+Channel between the columns                 13,867            558
+Channel east of the 532 nm column           9,202             401
+Rows across the 1064 nm column              11,633            461
+Rows across the 532 nm column               12,494            503
+Filter column                               37,424            1,406
+Search logic below the waveform pair        49,381            2,006
+Output registers' fence                     4,293             193
+Other rows                                  13,712            599
 ==========================================  ================  ================
 
 6.6 Spare cells
@@ -339,21 +340,40 @@ Spare gate groups allow a logic change by metal masks alone. Each group holds
 two inv_2, two nand2_2, two nor2_2, one mux2_2, one buf_4, one sdfrtp_1 (a
 scan flop with asynchronous reset) and two conb_1 tie cells, one tying the
 gates' inputs low and one tying the mux, buffer and flop inputs low and the
-flop's reset high. The outputs are left open. The spare flop is clocked by its
-region's clock (laneK_clk in lane band K, core_clk elsewhere), so that a
-change can use it without a new clock wire, and it is on no scan chain.
+flop's reset high. The outputs are left open, and the spare flop is on no
+scan chain.
 
-The groups are created after global placement and legalized with the rest.
-A script finds the regions from the macros and the lane fences and puts
-groups on a grid of 400 um in each region, at least one per region and two
-in every lane band and in every row across a column. Groups in a lane band
-join that band's fence. The gates and tie cells are marked dont_touch, so
-that repair leaves them alone. The flops are not marked, because the clock
-tree builder must take them as sinks. Run 18 has 64 groups (704 cells): 6 in
-each of the three bank channels, the filter column, the search region and
-the output strip, and 2 in each lane band and in each of the ten rows across
-the columns. Half of the logic cells lie within 137 um of a group, 99% within
-342 um and all within 519 um.
+A script finds the regions from the macros and from the lane and output
+fences, and lays a grid of 400 um over each region, with at least one point
+per region. Each group is created after global placement at the register of
+the region's clock nearest its grid point, and is legalized with the rest, so
+that it lies among the logic that it may serve. Groups in a fence join its
+group. The gates and tie cells are marked dont_touch, so that repair leaves
+them alone. The spare flop's clock pin stays open through the tree builder,
+and once the trees stand it joins the clock net of the register that its
+group was placed at, gated or not. A spare flop joined to the clock port
+before the tree builder was balanced as a sink of its own and lengthened the
+core tree by up to 0.8 ns (Decap and spare cells under the frozen outline,
+a run record).
+
+Run 23 has 52 groups (572 cells), as the following table shows. The four
+rows at the ends of the columns hold no register and get no group. Half of
+the logic cells lie within 129 um of a group, 99% within 531 um and all
+within 886 um. The structure check of the sign-off command names none of the
+spare cells, so none is listed under its exceptions.
+
+==========================================  ======
+Region                                      Groups
+==========================================  ======
+Lane bands, each                            2
+Channel west of the 1064 nm column          6
+Channel between the columns                 6
+Channel east of the 532 nm column           6
+Rows between the macros of a column, each   2
+Filter column                               6
+Search logic below the waveform pair        6
+Output registers' fence                     2
+==========================================  ======
 
 7 Clock trees
 =============

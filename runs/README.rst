@@ -17,34 +17,51 @@ overflow is counted against the full routing capacity. Global routing runs
 with reduced capacities, and the number of gcells that its congestion report
 lists over those is given in brackets. Area is cell and macro area, with utilization of the core.
 
-===  ==========================  ========  =======  ======  ======  =====  =======  ===  ===============
-Run  Change                      Cells     Stage    WNS     TNS     Hold   Over-    DRC  Area (um2)
-                                 (synth.)                                  flow
-===  ==========================  ========  =======  ======  ======  =====  =======  ===  ===============
-1    Placement handed over       39,744    place    -0.197  -0.269  n/a    (861)    n/a  3,467,001 (57%)
-2    Tree probe with repair,     earlier   cts      0.350   0       0.100  n/a      n/a  3,492,646 (57%)
+===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
+Run  Change                      Cells     Stage    WNS     TNS     Hold    Over-    DRC  Area (um2)
+                                 (synth.)                                   flow
+===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
+1    Placement handed over       39,744    place    -0.197  -0.269  n/a     (861)    n/a  3,467,001 (57%)
+2    Tree probe with repair,     earlier   cts      0.350   0       0.100   n/a      n/a  3,492,646 (57%)
      scan ports free
-3    Leaf clusters (3 variants)  39,382    cts      n/a     n/a     n/a    n/a      n/a  n/a
-4    First route                 39,112    route    0.441   0       0.094  0        0    3,492,021 (57%)
-                                                                           (811)
-5    Run 4 without trunk rule    39,112    route    0.448   0       0.092  0        0    3,493,302 (57%)
-6    Run 4 with the clock ECO    39,112    eco      0.542   0       0.084  0        0    3,491,687 (57%)
-7    Sign-off of run 4           39,112    signoff  0.622   0       0.108  0        1    3,492,021 (57%)
-8    New RTL, reset chains kept  40,693    route    -0.530  -2.960  0.084  0        0    3,523,444 (57%)
-9    Reset chains rebuilt,       39,796    eco      0.145   0       0.079  0        0    3,503,600 (57%)
-     and2_0 barred                                                         (1,555)
-10   Sign-off of run 9           39,796    signoff  0.196   0       0.069  0        0    3,503,600 (57%)
-11   RTL mid-change (netlist A)  39,499    eco      -1.245  -14.11  0.100  0        0    3,499,438 (57%)
-                                                                           (1,984)
-12   RTL mid-change (netlist B)  39,534    eco      -0.546  -0.893  0.084  0        0    3,502,774 (57%)
-13   RTL timing changes landed   40,608    eco      0.250   0       0.101  0        0    3,501,410 (57%)
-                                                                           (562)
-14   Sign-off of run 13          40,608    signoff  0.253   0       0.105  0        0    3,501,410 (57%)
-15   Reset port nets kept        40,608    eco      0.341   0       0.106  0        0    3,510,774 (57%)
-                                                                           (630)
-16   Sign-off of run 15          40,608    signoff  0.345   0       0.108  0        0    3,510,774 (57%)
-17   Clean checkout, CI landed   40,608    signoff  0.345   0       0.108  0        0    3,510,774 (57%)
-===  ==========================  ========  =======  ======  ======  =====  =======  ===  ===============
+3    Leaf clusters (3 variants)  39,382    cts      n/a     n/a     n/a     n/a      n/a  n/a
+4    First route                 39,112    route    0.441   0       0.094   0        0    3,492,021 (57%)
+                                                                            (811)
+5    Run 4 without trunk rule    39,112    route    0.448   0       0.092   0        0    3,493,302 (57%)
+6    Run 4 with the clock ECO    39,112    eco      0.542   0       0.084   0        0    3,491,687 (57%)
+7    Sign-off of run 4           39,112    signoff  0.622   0       0.108   0        1    3,492,021 (57%)
+8    New RTL, reset chains kept  40,693    route    -0.530  -2.960  0.084   0        0    3,523,444 (57%)
+9    Reset chains rebuilt,       39,796    eco      0.145   0       0.079   0        0    3,503,600 (57%)
+     and2_0 barred                                                          (1,555)
+10   Sign-off of run 9           39,796    signoff  0.196   0       0.069   0        0    3,503,600 (57%)
+11   RTL mid-change (netlist A)  39,499    eco      -1.245  -14.11  0.100   0        0    3,499,438 (57%)
+                                                                            (1,984)
+12   RTL mid-change (netlist B)  39,534    eco      -0.546  -0.893  0.084   0        0    3,502,774 (57%)
+13   RTL timing changes landed   40,608    eco      0.250   0       0.101   0        0    3,501,410 (57%)
+                                                                            (562)
+14   Sign-off of run 13          40,608    signoff  0.253   0       0.105   0        0    3,501,410 (57%)
+15   Reset port nets kept        40,608    eco      0.341   0       0.106   0        0    3,510,774 (57%)
+                                                                            (630)
+16   Sign-off of run 15          40,608    signoff  0.345   0       0.108   0        0    3,510,774 (57%)
+17   Clean checkout, CI landed   40,608    signoff  0.345   0       0.108   0        0    3,510,774 (57%)
+18   Spare and decap cells       40,608    signoff  0.602   0       -0.009  0        0    3,509,623 (57%)
+                                                                            (558)
+19   Cut resistances set         40,608    signoff  0.484   0       0.086   0        0    3,512,555 (57%)
+                                                                            (921)
+20   Hold repair after the ECO   40,608    eco      0.085   0       0.115   0        0    3,526,428 (58%)
+                                                                            (720)
+21   Sign-off of run 20          40,608    signoff  0.106   0       0.113   0        0    3,526,428 (58%)
+22   Spare flops on leaf nets    40,608    eco      0.320   0       0.140   0        0    3,511,635 (57%)
+                                                                            (493)
+23   Clean checkout, sign-off    40,608    signoff  0.387   0       0.135   0        0    3,511,635 (57%)
+24   Hand-off of run 23          40,608    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+25   Hand-off, synchronizer      40,608    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+     checks taken off
+26   Release run of run 23       40,608    release  0.387   0       0.135   0        0    3,511,635 (57%)
+===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
+
+From run 18 on, the area leaves out the decap and fill cells (about
+198,000 decap cells, 2.3 mm2), so that it compares with the earlier runs.
 
 The records of the runs that decided something are the following.
 
@@ -60,6 +77,12 @@ Second full sign-off run                       10     checks after the command j
 Reset bypass paths on two interim netlists     11-13  no routing-stage change kept; RTL fix closed the paths
 Sign-off of the frozen RTL                     14-16  reset port nets kept; SIGNOFF PASS
 Sign-off rebuilt from a clean checkout         17     the layout rebuilds identically; SIGNOFF PASS
+Decap and spare cells, frozen outline          18-22  cut resistances set, hold repair after the ECO,
+                                                      spare flops joined to leaf nets
+Sign-off under the frozen outline              23     SIGNOFF PASS from a clean checkout, recorded
+Worst paths and the typical-only SRAM          23     no class negative, with the SRAM scaled to ss
+Hand-off views of release 1.0                  24-25  synchronizer first stages untimed in simulation
+Release 1.0                                    26     release run of the sign-off command
 =============================================  =====  ======================================================
 
 2 Pictures
