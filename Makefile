@@ -174,7 +174,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 PLACE_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
-               flow/regions.tcl flow/spare_cells.tcl $(SDC_FILES)
+               flow/regions.tcl flow/spare_cells.tcl flow/spare_ports.tcl $(SDC_FILES)
 PLACE_VALUES = $(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
                $(PLACE_DENSITY) $(ROUTING_LAYER_ADJUSTMENTS) $(DONT_USE_CELLS) $(SCAN_CHAINS) \
                $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS) $(SPARE_PITCH) $(CHANNEL_WIDTHS)

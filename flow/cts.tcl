@@ -19,6 +19,13 @@ source flow/clock_nets.tcl
 # Clock trees
 # ---------------------------------------------------------------------------
 
+# Spare flops stay out of the trees' balance (spare_clocks.tcl).
+foreach inst [$block getInsts] {
+    if {[string match spare_*_sdfrtp_1 [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+    }
+}
+
 # The trunk rule below is given by net, so the tree builder adds none.
 estimate_parasitics -placement
 clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr none

@@ -49,6 +49,9 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay max -format end -group_path_count 200 > $place_dir/place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $place_dir/place_electrical.rpt
 
+# Spare flops on their clock ports, once the placement is final
+source flow/spare_ports.tcl
+
 write_db $place_dir/place.odb
 write_verilog $place_dir/place.v
 
