@@ -58,6 +58,8 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 25   Hand-off, synchronizer      40,608    handoff  n/a     n/a     n/a     n/a      n/a  n/a
      checks taken off
 26   Release run of run 23       40,608    release  0.387   0       0.135   0        0    3,511,635 (57%)
+27   Release commit rebuilt      40,608    signoff  0.387   0       0.135   0        0    3,511,635 (57%)
+     from a clean checkout
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -82,7 +84,8 @@ Decap and spare cells, frozen outline          18-22  cut resistances set, hold 
 Sign-off under the frozen outline              23     SIGNOFF PASS from a clean checkout, recorded
 Worst paths and the typical-only SRAM          23     no class negative, with the SRAM scaled to ss
 Hand-off views of release 1.0                  24-25  synchronizer first stages untimed in simulation
-Release 1.0                                    26     release run of the sign-off command
+Release 1.0                                    26-27  release run of the sign-off command; the release
+                                                      commit rebuilds run 23 on a new build machine
 =============================================  =====  ======================================================
 
 2 Pictures
