@@ -237,3 +237,55 @@ test_worst_paths: $(SRAM_LIB)
 	$(call expect_failure,sram_scaling_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	    worst_paths WORST_RUNS= WORST_SRAM_RUNS=func WORST_TYPICAL_LIB_FILES=$(CHECKS_DIR)/no_such.lib \
 	    CHECKS_DIR=$(CHECKS_DIR)/sram_scaling_bad,sram_scaling_func: did not run)
+
+# ---------------------------------------------------------------------------
+# Flow timing against sign-off
+# ---------------------------------------------------------------------------
+
+# One path of the final layout is timed under the set-up of release 1.0,
+# under the router's extraction with the kit's cut resistances, with the
+# sign-off's net loads on the router's wires, and under flow/eco_timing.tcl.
+# Each is compared with the sign-off command's own report of that path, so a
+# finished sign-off run must list it.
+TRACE_DIR       ?= $(BUILD_DIR)/timing_trace
+TRACE_DB        ?= $(ECO_DIR)/eco.odb
+TRACE_DEF       ?= $(ECO_DIR)/final.def
+TRACE_FROM      ?= u_filter.booth[103]$$_DFF_P_/CLK
+TRACE_TO        ?= u_filter.g_output[3].cut_bits[72]$$_DFF_P_/D
+TRACE_SIGNOFF   ?= $(SIGNOFF_DIR)/timing/func/ss_100C_1v60/setup.rpt
+TRACE_TOLERANCE ?= 0.002
+
+# Parasitics as the sign-off command extracts them, one corner a session
+$(TRACE_DIR)/ss.spef: TRACE_RULES = $(RCX_MAX_RULES)
+$(TRACE_DIR)/ff.spef: TRACE_RULES = $(RCX_MIN_RULES)
+$(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef: $(TRACE_DEF) flow/eco_extract.tcl $(SRAM_LEF)
+	@mkdir -p $(@D)
+	$(call run_logged,$(@:.spef=_extract.log),env EXTRACT_DEF=$< EXTRACT_CORNER=$(basename $(@F)) \
+	    EXTRACT_RULES=$(TRACE_RULES) EXTRACT_SPEF=$@ $(OPENROAD) -exit -no_splash -threads 1 flow/eco_extract.tcl)
+
+# $(call trace_session,NAME,SETUP,SPEF) times the path in one session and
+# adds its failure to status.
+define trace_session
+TRACE_SETUP=$(2) TRACE_SPEF=$(3) TRACE_DB=$(TRACE_DB) TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
+	    TRACE_REPORT=$(TRACE_DIR)/$(1).rpt ECO_SPEF_SS=$(TRACE_DIR)/ss.spef ECO_SPEF_FF=$(TRACE_DIR)/ff.spef \
+	    $(RUN_PNR) flow/timing_trace.tcl > $(TRACE_DIR)/$(1).log 2>&1 || \
+	    { tail -n 5 $(TRACE_DIR)/$(1).log ; echo "timing_trace $(1): did not run" ; status=1 ; }
+endef
+
+.PHONY: timing_trace
+
+timing_trace: $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef $(SRAM_LIB)
+	@status=0 ; \
+	$(call trace_session,release,release,$(ECO_DIR)/ss.spef) ; \
+	$(call trace_session,router,router,$(TRACE_DIR)/router_ss.spef) ; \
+	{ $(PYTHON) flow/spef_loads.py $(ECO_DIR)/ss.spef $(TRACE_DIR)/ss.spef && \
+	  $(PYTHON) flow/spef_loads.py $(ECO_DIR)/ff.spef $(TRACE_DIR)/ff.spef && \
+	  $(PYTHON) flow/spef_loads.py $(TRACE_DIR)/router_ss.spef $(TRACE_DIR)/ss.spef \
+	      --scaled $(TRACE_DIR)/scaled_ss.spef ; } > $(TRACE_DIR)/spef_loads.rpt || status=1 ; \
+	$(call trace_session,scaled,release,$(TRACE_DIR)/scaled_ss.spef) ; \
+	$(call trace_session,eco,eco,) ; \
+	$(PYTHON) flow/compare_paths.py --from '$(TRACE_FROM)' --to '$(TRACE_TO)' --agree eco $(TRACE_TOLERANCE) \
+	    --output $(TRACE_DIR)/compare.rpt release=$(TRACE_DIR)/release.rpt router=$(TRACE_DIR)/router.rpt \
+	    scaled=$(TRACE_DIR)/scaled.rpt eco=$(TRACE_DIR)/eco.rpt signoff=$(TRACE_SIGNOFF) > /dev/null || status=1 ; \
+	tail -n 1 $(TRACE_DIR)/compare.rpt ; \
+	exit $$status
