@@ -58,6 +58,18 @@ export ROUTE_CHECK_TCL
 EQUIVALENCE_JOB := $(TOOLS_DIR)/equivalence_job.py
 RUN_EQUIVALENCE  = $(EQUIVALENCE) --config
 
+# $(call compare_netlists,FOLDER,GOLDEN,CANDIDATE,LIBS,CLOCKS) compares two
+# netlists register by register in FOLDER, with their inputs one level
+# below, and lists in cones.txt the points that differ and the registers
+# that only one netlist has. A difference is the expected outcome.
+define compare_netlists
+cd $$(realpath $(1)) && $(EQUIVALENCE) $(2) $(3) --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) --paired \
+    $(foreach clock,$(5),--clock $(clock)) --const scan_en=0 --report report.json --threads $(THREADS) \
+    --wall 900 > compare.log 2>&1 ; status=$$? ; \
+    grep -e "points that differ" -e "registers without partner" compare.log > cones.txt ; \
+    cat cones.txt ; [ -s cones.txt ] && { [ $$status -eq 1 ] || [ $$status -eq 2 ] ; }
+endef
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
