@@ -14,6 +14,11 @@ as raw bins, filtered, searched for the water surface and the seabed, and
 followed by one result record. This document states what is seen at the ports
 and through the registers, fully enough to verify the block from it.
 
+This document describes releases 1.0 and 1.1. Release 1.1 adds the
+events-lost bit to the result record (section 6.5) and reads 0x92 in IDENT.
+Every other behaviour is the same in both, and text that holds for one
+release only says so.
+
 Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
 that begins with rising edge *c*, and a signal "in cycle *c*" is sampled by the
 receiver at rising edge *c* + 1.
@@ -309,7 +314,8 @@ by the frame that this release opens.
 -----------------
 
 The record is four words, in cycles 64 + 4096/P + 640 to 64 + 4096/P + 643.
-Its fields are given in the following table. Unlisted bits are 0.
+Its fields are given in the following table. Unlisted bits are 0, and bit
+39 is 0 in release 1.0.
 
 =======  =======  ==========================================================
 Word     Bits     Field
@@ -320,6 +326,7 @@ Word     Bits     Field
 0        [36]     surface valid
 0        [37]     seabed valid
 0        [38]     track valid, after the update
+0        [39]     events lost in the frame (release 1.1, section 6.5)
 0        [63:48]  COSINE of the frame
 1        [15:0]   noise_1064
 1        [31:16]  noise_532
@@ -333,6 +340,36 @@ Word     Bits     Field
 3        [47:24]  track velocity v after the update
 3        [58:48]  low end of the search window after clipping
 =======  =======  ==========================================================
+
+6.5 Events lost
+---------------
+
+In release 1.1, word 0 bit 39 of a frame's record is 1 when at least one
+event of the frame was lost, to a full queue into the banks (section 4.2) or
+to an elastic buffer overflow (section 2.4), on any lane, and 0 otherwise.
+The bit sees the same losses as the DROPS counters, and a loss sets it also
+when DROPS stands at 255.
+
+A loss belongs to a frame by the cycle in which it is counted. Cycles are
+those of the frame schedule (section 5), with cycle 0 the release cycle of
+the window that closes the frame.
+
+- A queue loss is counted three cycles after the lost event left the deskew.
+- An elastic buffer loss is counted one cycle after the entry that carries
+  its loss flag, the next entry written on its lane, moves from the elastic
+  buffer into the lane's deskew FIFO.
+- A loss counted in cycle 2 or earlier belongs to the closing frame, and one
+  counted in cycle 3 or later belongs to the frame that the release opens.
+
+No event leaves the deskew in the release cycle, so a queue loss always
+belongs to the frame of the lost event. An elastic buffer loss is counted
+before the lost entry would have left the deskew. Entries behind a held
+marker keep moving into the deskew FIFO while the window is open, so an
+entry lost shortly after the closing marker on its lane can belong to the
+closing frame. A loss counted in cycle 2 or earlier of the release that opens
+frame 0, or before it, belongs to no frame. A release that the frame control
+ignores (section 5) is no frame boundary. A core reset clears the bit of
+every frame, as it loses those frames.
 
 7 Resets
 ========
@@ -435,7 +472,7 @@ address).
 =========  ===============  ====  =====  =======  ============================================
 Address    Name             Bits  Kind   Reset    Function
 =========  ===============  ====  =====  =======  ============================================
-0x00       IDENT            8     RO     0x91     block identification
+0x00       IDENT            8     RO     0x92     block identification (0x91 in release 1.0)
 0x01       CONTROL          1     WO     0        bit 0: commit
 0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set
 0x10-11    GATE_START       16    RW     0        range gate start, in bins
@@ -486,4 +523,14 @@ Commit in the middle of a frame                    used from the next opening ma
 Set reaching the core in a release cycle           used from the following opening marker
 Ring read of a two-byte status value               bytes may come from two status copies
 Ring reset during a transfer                       the core takes the whole set or none of it
+Loss counted in cycle 0, 1 or 2 of a release       (1.1) belongs to the closing frame
+Loss counted in cycle 3 of a release or later      (1.1) belongs to the frame that the release opens
+Loss before frame 0, or counted by cycle 2 of      (1.1) belongs to no frame, DROPS still counts it
+the release that opens frame 0
+Losses on several lanes or of both kinds in one    (1.1) one bit, set once; DROPS counts each
+cycle
+Loss during a lane reset                           (1.1) as any loss, by the cycle in which it is
+                                                   counted
+Loss while DROPS stands at 255                     (1.1) still sets the bit
+Release ignored as too early (FRAME_ERRORS)        (1.1) no boundary, losses stay with the open frame
 =================================================  =============================================
