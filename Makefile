@@ -379,3 +379,4 @@ include tb/timed_sim.mk
 include formal/model.mk
 include ci.mk
 include handoff.mk
+include eco1.mk
