@@ -268,8 +268,8 @@ module loss_boundary_tb;
     foreach (boundary[k])
       plan_release(boundary[k]);
     plan_loss(200, 4'b0001, 4'b0000, "before frame 0");
-    plan_loss(500, 4'b0000, 4'b1000, "before frame 0");
-    plan_loss(boundary[0] - 2, 4'b0100, 4'b0010, "before frame 0");
+    plan_loss(500, 4'b0000, 4'b1000, "before frame 0, queue");
+    plan_loss(boundary[0] - 2, 4'b0100, 4'b0010, "before frame 0, both kinds");
     plan_loss(boundary[0], 4'b0000, 4'b0001, "cycle 0 of frame 0's opening");
     plan_loss(boundary[0] + 1, 4'b0010, 4'b0000, "cycle 1 of frame 0's opening");
     plan_loss(boundary[0] + 2, 4'b1000, 4'b0100, "cycle 2 of frame 0's opening");
@@ -485,6 +485,19 @@ module loss_boundary_tb;
     int expected_lost;
     plan();
     expect_frames();
+    foreach (losses[i]) begin
+      int e;
+      int frame;
+      if (i > 0 && losses[i].label == losses[i - 1].label)
+        continue;
+      e = epoch_of(losses[i].counted - 1);
+      frame = frame_of(e, losses[i].counted);
+      if (frame < 0)
+        $display("loss counted in cycle %0d, %s: no frame", losses[i].counted, losses[i].label);
+      else
+        $display("loss counted in cycle %0d, %s: frame %0d after core reset %0d",
+                 losses[i].counted, losses[i].label, frame, e);
+    end
     wait (cycle >= run_end);
 
     expected_records = 0;
