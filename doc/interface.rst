@@ -350,14 +350,15 @@ to an elastic buffer overflow (section 2.4), on any lane, and 0 otherwise.
 The bit sees the same losses as the DROPS counters, and a loss sets it also
 when DROPS stands at 255.
 
-A loss belongs to a frame by the cycle in which it is counted. Cycles are
-those of the frame schedule (section 5), with cycle 0 the release cycle of
-the window that closes the frame.
+A loss belongs to a frame by the cycle in which it is counted, which is the
+cycle at whose end DROPS takes it. Cycles are those of the frame schedule
+(section 5), with cycle 0 the release cycle of the window that closes the
+frame.
 
 - A queue loss is counted three cycles after the lost event left the deskew.
-- An elastic buffer loss is counted one cycle after the entry that carries
-  its loss flag, the next entry written on its lane, moves from the elastic
-  buffer into the lane's deskew FIFO.
+- An elastic buffer loss is counted in the cycle after the one in which the
+  entry that carries its loss flag, the next entry written on its lane, is
+  read from the elastic buffer into the lane's deskew FIFO.
 - A loss counted in cycle 2 or earlier belongs to the closing frame, and one
   counted in cycle 3 or later belongs to the frame that the release opens.
 

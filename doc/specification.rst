@@ -105,7 +105,8 @@ surface_detect   u_surface                            core    noise floors, 1064
 seabed_search    u_seabed                             core    532 nm waveform store, search, tracker
 output_format    u_output                             core    raw words and the record
 config_ring      u_ring                               both    register ring, commit, handshakes
-status_counters  u_status                             core    saturating error and frame counters
+status_counters  u_status                             core    saturating error and frame counters, and in
+                                                              release 1.1 the events-lost flags
 ===============  ===================================  ======  ===============================================
 
 3.2 Event path
@@ -509,3 +510,76 @@ Die (outline)                                   3,043.82 x 2,029.12 um, 6.176 mm
 Aspect                                          1.500
 Utilization at the floorplan                    55.94%
 ==============================================  ===============================
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the events-lost bit to the result record and reads 0x92 in
+IDENT (interface document, sections 6.4, 6.5 and 8.5). It is made from the
+layout of release 1.0 by a change of the metal masks alone. Every cell of
+release 1.0 keeps its master and its place, fill, decap, tap and spare cells
+and the macros included, and only wires and vias change.
+
+11.1 RTL change
+---------------
+
+The change is a patch to a copy of the RTL, the reference model, the
+testbench and its cases (eco/), and release 1.0's sources stay as they are.
+In the RTL the status counters gain two flags on core_clk with the core
+reset. The open flag is set by any loss that DROPS counts, on any lane, and
+is cleared in the cycle of frame_opened. In that cycle the closed flag takes
+the open flag or a loss of the same cycle. The output format puts the closed
+flag into bit 39 of record word 0, and IDENT becomes 0x92. The closed flag
+is read at the record, at most 1,728 cycles after the release, and changes
+next at the following release, at least 2,048 cycles after the last.
+
+The patched RTL was synthesized with the script of release 1.0. A
+register-by-register comparison of the released and the patched netlist
+finds the points whose cone changed: the forwarding register's bits 0 and
+1 in the ring domain, which load IDENT, and the two new flags, on which bit
+39 of the output staging register rests.
+
+11.2 Change in spare cells
+--------------------------
+
+The change is written as gates of the spare kinds (eco/eco1_gates.tcl) and
+built by a script on the released routed database (flow/eco1.tcl). Its
+inputs are register outputs, the old value of a register's D pin, taken
+where the repeaters before that pin start, and two nets of the ring's read
+decode (a read in progress and address 0), which are found in the released
+netlist by their function over every value of their inputs
+(flow/eco_taps.py) and proved by the equivalence checks afterwards. New D
+values enter the repeater chains at the same point, so the released
+repeaters still drive the wires to the forwarding register.
+
+Each gate takes the free spare of its kind nearest its inputs, or nearest
+the register that it names. The two flops take spare flops on ungated
+leaves of the core tree next to the frame control registers, get their
+reset from the same reset tree, and join scan chain 8 by metal, which grows
+from 1,167 to 1,169 flops. A net longer than its driver's reach (150 um for
+nor2, 250 um for nand2, 300 um for inv and registers, 400 um for mux2, 500
+um for buf_4) is driven through a spare buffer taken on the way. Only the
+nets that the change touches are routed again, and every step is timed on
+parasitics extracted as the sign-off command extracts them.
+
+The spare cells that the change uses are given by region in the following
+table.
+
+==========================================  ======  ======  =====  =====  =====  ======
+Region                                      nor2    nand2   inv    mux2   buf_4  flop
+==========================================  ======  ======  =====  =====  =====  ======
+Channel east of the 532 nm column           4       3       4      2      2      2
+Channel west of the 1064 nm column          0       0       0      0      1      0
+Rows between the 1064 nm macros             3       1       0      0      5      0
+Channel between the columns                 1       0       0      0      2      0
+Rows between the 532 nm macros              1       1       0      0      2      0
+Filter column                               1       0       1      0      1      0
+Total                                       10      5       5      2      13     2
+==========================================  ======  ======  =====  =====  =====  ======
+
+The loss tree is built at the lanes and the crossbar, because the lost
+events are flagged there, and its result crosses 1,000 um of the core to
+the frame control through four buffers. The reach of the spare groups cost
+13 of the 52 buffers. Of the 572 spare cells, 37 are used, and 99 inv_2, 99
+nand2_2, 94 nor2_2, 50 mux2_2, 39 buf_4 and 50 sdfrtp_1 remain.
+

@@ -39,6 +39,38 @@ foreach line [split [string trim [read $stream]] \n] {
 close $stream
 close $summary
 
+# ---------------------------------------------------------------------------
+# Nets of the change
+# ---------------------------------------------------------------------------
+
+# Every net that the change routed again, with its routed length, driver,
+# the driver's spare group and the worst setup slack through it
+set nets_report [open $eco_dir/eco1_nets_$mode.rpt w]
+puts $nets_report [format "%-34s %9s %-40s %-22s %9s" Net "Length" Driver "Spare group" "Setup ss"]
+set stream [open $eco_dir/touched_nets.txt]
+foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    set length 0.0
+    if {[$net getWire] ne "NULL"} {
+        set length [expr {double([[$net getWire] getLength]) / [$block getDefUnits]}]
+    }
+    set driver "-"
+    set group "-"
+    set slack "-"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set driver "[$inst getName]/[[$iterm getMTerm] getName]"
+            regexp {^spare_(.+_[0-9][0-9])_} [$inst getName] -> group
+            set value [get_property [get_pins $driver] slack_max]
+            set slack [expr {$value eq "INF" ? "-" : [format %.3f $value]}]
+        }
+    }
+    puts $nets_report [format "%-34s %9.1f %-40s %-22s %9s" $name $length $driver $group $slack]
+}
+close $stream
+close $nets_report
+
 foreach corner {ss ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 \
         -fields {slew capacitance fanout} > $eco_dir/setup_${mode}_$corner.rpt
