@@ -583,3 +583,52 @@ the frame control through four buffers. The reach of the spare groups cost
 13 of the 52 buffers. Of the 572 spare cells, 37 are used, and 99 inv_2, 99
 nand2_2, 94 nor2_2, 50 mux2_2, 39 buf_4 and 50 sdfrtp_1 remain.
 
+
+11.3 Verification of the change
+-------------------------------
+
+The patch also changes the reference model, which sets bit 39 of a frame
+when a loss in it is certain and stops the case generator where a frame
+might or might not lose, and it regenerates the three cases whose expected
+output changes. The twelve runs of the testbench stay as in release 1.0.
+The new top-level cases are given in the following table.
+
+==================================================  ============  ======
+Case                                                Run           Bit 39
+==================================================  ============  ======
+Queue overflow alone (frame 2)                      saturation    1
+Queue loss while DROPS stands at 255 (frame 4)      saturation    1
+Clean frame right after a lossy frame (frame 5)     saturation    0
+Elastic buffer overflow alone, lane 1 (frames 5-6)  marker_loss   1
+Clean frame right after a lossy frame (frame 7)     marker_loss   0
+Every other frame of every run                      all           0
+IDENT read back over the ring, four reads           ring          0x92
+==================================================  ============  ======
+
+Which event is lost depends on the crossing latency, so the cases keep
+every loss at least 295 cycles from a release at every latency that the
+model allows. The boundary cycles of interface section 6.5 cannot be hit
+from the pins, and a unit testbench (eco/tb/loss_boundary_tb.sv, ``make
+eco1_unit``) drives the frame control, the status counters and the output
+format of the patched copy directly. It places losses counted in cycles 0
+to 4 of a release and well inside a frame, before frame 0 and at its
+opening, around an ignored early release, on all lanes and of both kinds in
+one cycle, with DROPS at 255, and around three core resets, and checks 26
+records and the closed flag in every cycle. ``make eco1_mutants`` plants 13
+single faults in the patched lines and runs the unit testbench and the
+affected top-level runs, and every fault is caught. A fault that edits only
+a comment is reported as a survivor, which shows that the check can fail.
+
+The equivalence and RTL checks of the sign-off command compare the changed
+layout's netlist with the patched RTL's synthesized netlist and with the
+patched RTL, and its gate-level runs repeat every testbench run on both
+netlists. The following gaps remain.
+
+- No top-level case has a loss during a lane reset, and elastic buffer
+  losses are driven on lane 1 only.
+- The reset of each flag cannot be seen at the pins, because frame 0's
+  opening loads both flags before any record reads them. These faults, and
+  a closed flag that ignores a loss of its own cycle or lane 3's queue
+  losses, are caught by the unit testbench only, which the sign-off
+  command's mutant check does not run.
+- The unit testbench ties the other record inputs, config_taken and busy.
