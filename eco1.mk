@@ -276,10 +276,14 @@ eco1_flow_checks: $(ECO1_LAYOUT_DIR)/ss.spef $(ECO1_LAYOUT_DIR)/ff.spef
 
 # The views and their checks are those of release 1.0, made from the changed
 # layout.
+# spare_cells_used.txt names the spare cells that the change took, beside
+# spare_cells.txt, which lists every spare instance.
 eco1_handoff: eco1
 	$(MAKE) --no-print-directory -o $(ECO1_DB) -o $(ECO1_GDS) handoff HANDOFF_DIR=$(ECO1_DIR)/handoff \
 	    FINAL_DB=$(ECO1_DB) ECO_DIR=$(ECO1_LAYOUT_DIR) GDS_DIR=$(ECO1_GDS_DIR) PLACE_DIR=$(ECO1_LAYOUT_DIR) \
 	    TIMED_DIR=$(ECO1_DIR)/timed_sim
+	{ echo "# Spare cells used by release 1.1" ; echo "# Function, instance, x and y of the centre in um" ; \
+	  cat $(ECO1_LAYOUT_DIR)/eco1_elements.txt ; } > $(ECO1_DIR)/handoff/spare_cells_used.txt
 
 # ---------------------------------------------------------------------------
 # Picture of the changed nets

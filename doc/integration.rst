@@ -14,7 +14,8 @@ the layout of run 23, after the clock tree and hold ECO on the routed design,
 which passed the sign-off command (SIGNOFF PASS).
 Its function and port protocols are given in the interface document
 (peebles_hist interface), and its structure in the specification
-(peebles_hist specification).
+(peebles_hist specification). These notes describe release 1.0, and section
+11 gives what release 1.1 changes.
 
 1 Outline and pins
 ==================
@@ -580,4 +581,31 @@ The following items were not checked, or were checked only in part.
   lane clocks in a fixed ratio to the core clock, and a behavioural SRAM.
 - Dynamic IR drop was not analysed. The IR-drop share of the block and the
   chip (section 4.2) needs the chip's agreement.
+
+11 Release 1.1
+==============
+
+Release 1.1 is release 1.0 changed by the metal masks alone (specification,
+section 11). Every cell keeps its master and its place, so the outline, the
+pins, the power grid, the decap cells and the clock trees are those of
+release 1.0, and sections 1 to 4 hold for both releases. What the chip sees
+differently is given in the following table.
+
+=============================  ==========================================  ==========================================
+Item                           Release 1.0                                 Release 1.1
+=============================  ==========================================  ==========================================
+Record word 0 bit 39           0                                           1 when the frame lost an event (interface,
+                                                                           section 6.5)
+IDENT (register 0x00)          0x91                                        0x92
+Scan chain 8 (core_clk)        1,167 flops                                 1,169 flops, the two flops of the change
+Spare cells left               52 groups, 572 cells                        535 cells: 99 inv_2, 99 nand2_2, 94 nor2_2,
+                                                                           50 mux2_2, 39 buf_4, 50 sdfrtp_1, 104 conb_1
+=============================  ==========================================  ==========================================
+
+The two spare flops that the change uses now hold the events-lost flags.
+They are on the core tree as before, with their reset on the core reset
+tree and their scan input on chain 8. In the release 1.1 hand-off (``make eco1_handoff``),
+``spare_cells.txt`` lists every spare instance as before,
+``spare_cells_used.txt`` names the 37 that the change took, and
+``scan_chains.txt`` gives the chains with the two flops.
 
