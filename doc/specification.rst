@@ -632,3 +632,11 @@ netlists. The following gaps remain.
   losses, are caught by the unit testbench only, which the sign-off
   command's mutant check does not run.
 - The unit testbench ties the other record inputs, config_taken and busy.
+- The sign-off command's mutant check on the patched copy (run 30) drew a
+  different set from release 1.0's and caught 28 of 30 and 20 of 20 in
+  control logic. Beside the ring's status acknowledge of section 9.1, a
+  mutant that leaves the aligner's boundary register ``shift`` without its
+  reset survives. The register is loaded in the same edge that sets
+  ``locked``, and every use of the aligned word waits for ``aligned_valid``,
+  which needs ``locked``, so its value before the first comma reaches no
+  state and no test at the pins can see it.
