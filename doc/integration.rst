@@ -581,6 +581,13 @@ The following items were not checked, or were checked only in part.
   lane clocks in a fixed ratio to the core clock, and a behavioural SRAM.
 - Dynamic IR drop was not analysed. The IR-drop share of the block and the
   chip (section 4.2) needs the chip's agreement.
+- The SPEF files of the hand-off, of both releases, are written with the
+  place-and-route tool's own extraction, which gives the median net about
+  20% more capacitance than the sign-off command's extraction from the same
+  rules (runs/flow_signoff_timing.rst). The timing models are made from
+  these files, so their arcs carry the longer delays of that extraction.
+  On the filter path that the record traced, the clock latency alone
+  differed by 0.19 ns. Other arcs were not compared with sign-off.
 
 11 Release 1.1
 ==============
