@@ -60,10 +60,21 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 26   Release run of run 23       40,608    release  0.387   0       0.135   0        0    3,511,635 (57%)
 27   Release commit rebuilt      40,608    signoff  0.387   0       0.135   0        0    3,511,635 (57%)
      from a clean checkout
+28   Release 1.0 rebuilt on a    40,608    signoff  0.387   0       0.135   0        0    3,511,635 (57%)
+     replaced build machine
+29   ECO of release 1.1, layout  40,261    signoff  0.233   0       0.135   0        0    3,511,635 (57%)
+     and timing checks only
+30   Release 1.1 from a clean    40,261    signoff  0.233   0       0.135   0        0    3,511,635 (57%)
+     checkout, recorded
+31   Release run of run 30       40,261    release  0.233   0       0.135   0        0    3,511,635 (57%)
+32   Hand-off of release 1.1     40,261    handoff  n/a     n/a     n/a     n/a      n/a  n/a
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
 198,000 decap cells, 2.3 mm2), so that it compares with the earlier runs.
+From run 29 on, the synthesized cells are those of the patched RTL of
+release 1.1 (files.synth of its sign-off), and the layout keeps every cell
+of run 23.
 
 The records of the runs that decided something are the following.
 
@@ -86,6 +97,9 @@ Worst paths and the typical-only SRAM          23     no class negative, with th
 Hand-off views of release 1.0                  24-25  synchronizer first stages untimed in simulation
 Release 1.0                                    26-27  release run of the sign-off command; the release
                                                       commit rebuilds run 23 on a new build machine
+Flow timing against the sign-off command       28     the ECO is timed on the sign-off extraction
+Release 1.1 by a metal-only ECO                29-32  the change in 37 spare cells, taps by function,
+                                                      buffers by driver reach; SIGNOFF PASS
 =============================================  =====  ======================================================
 
 2 Pictures

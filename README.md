@@ -37,7 +37,7 @@ The table gives each target against its figure from run 23.
 | Events lost | 0 | 0 | bench test=workload |
 | Event latency | at most 10 cycles | 7 | bench test=latency |
 | First output word | fixed, at most 1,200 cycles | 68 after the release, 104 to 106 from the pins | bench, every run |
-| Cells | planned 82,000 (sign-off bound 1.5 times) | 40,608 after synthesis; 53,063 placed logic cells | synthesis at ss; run 23 |
+| Cells | about 85,000 estimated by the requirements; 82,000 in the sign-off limits, twice the frozen count, with netlists of up to 1.5 times that accepted | 40,608 after synthesis; 53,063 placed logic cells | synthesis at ss; run 23 |
 | Decap cells | in the free rows | 198,918 cells, about 8.1 nF (estimate) | run 23 |
 | Spare cells | every standard-cell region | 52 groups, 572 cells | run 23 |
 | Queue and buffer overflow | DROPS counted, saturating at 255 | DROPS 51 to 52 per lane, then 255 | bench test=saturation, test=marker_loss |
@@ -61,6 +61,35 @@ The integration notes (doc/integration.rst) give the chip team the outline,
 pins, clocks, port budgets, power hookup, decap and spare cells, scan chains,
 reset sequence and what was not checked.
 
+## Release 1.1
+
+Release 1.1 adds the events-lost bit to the result record (word 0 bit 39,
+interface document section 6.5) and reads 0x92 in IDENT. It is release 1.0's
+layout changed by the metal masks alone: a patch in eco/ changes a copy of
+the RTL, the model and the bench, and a script on the released routed
+database builds the change from 37 of the 572 spare cells and routes again
+only the nets that it touches (specification, section 11). Release 1.0's
+sources and scripts are unchanged, and `make signoff` still rebuilds it.
+
+| Item | Release 1.1 |
+|---|---|
+| Commit | built from a clean checkout of commit faed597 (run 30); its figures recorded in commit 2cb03d5 |
+| Sign-off | `make eco1_signoff` from a clean checkout, run 30: SIGNOFF PASS, with the project's own checks passing |
+| Release run | `signoff run signoff/peebles_hist_eco1.toml --release`, run 31: SIGNOFF PASS, 31 passed, record 20 of 20 (runs/eco1_release_1_1.rst) |
+| Frozen layout | 0 cells added, removed, moved or resized; base layers, placement, pins, outline and clock trees unchanged; 181 nets rerouted (84 touched by the change) |
+| Setup at ss | +0.233 ns func (a path of the change), +0.384 ns shift |
+| Hold at ff | +0.135 ns func, +0.142 ns shift |
+| Spare cells used | 10 nor2_2, 5 nand2_2, 5 inv_2, 2 mux2_2, 13 buf_4, 2 sdfrtp_1; 535 left |
+| Hand-off | `make eco1_handoff`, run 32: GDS, LEF, Liberty at ss, tt and ff (759 arcs a corner, worst 11.2 ps from flat timing), netlist, SPEF at three corners, both modes' SDC; every view check passes, and the timed netlist simulation passes at ss and ff |
+| Clocks and Gray buses | core 4.09 / 0.53 ns insertion / skew at ss, 1.48 / 0.20 ns at ff; lanes at most 2.04 / 0.18 ns at ss; Gray buses at most 1.17 ns delay and 0.28 ns spread at ss, read on the sign-off extraction (run 30) |
+| What changed | record word 0 bit 39 and IDENT; scan chain 8 has 1,169 flops; setup (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns); the bench, power (147.6 mW), IR drop (0.43%), outline, pins and cells of the table above are those of release 1.0 |
+
+The flow now times the ECO on parasitics extracted as the sign-off command
+extracts them. The router's own extraction, which the release 1.0 flow
+used, gives the median net about 20% more capacitance, which made the flow
+read the filter path 0.165 ns worse than sign-off
+(runs/flow_signoff_timing.rst).
+
 ## Repository
 
 | Folder | Contents |
@@ -71,6 +100,7 @@ reset sequence and what was not checked.
 | model/ | Python reference model and its checks |
 | tests/ | case generator, generated cases, own checks and their bad inputs |
 | formal/ | Murphi models of the update pipeline and the frame protocol |
+| eco/ | release 1.1: patches to a copy of the RTL, model, bench and cases, the change in spare-cell kinds, its taps, unit bench and mutants |
 | constraints/ | timing constraints of the functional and scan shift modes |
 | flow/ | layout stages (Tcl in OpenROAD commands, Python for floorplan, pins and scan) |
 | tools/ | tool command lines, synthesis script and tool versions (see tools/) |
@@ -87,11 +117,14 @@ project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off of the function (lock, design, bench, coverage, mutants), the flow at full size through routing with its gate, early sign-off, equivalence of the final netlist, floorplan check, the own checks on bad inputs and the deskew unit bench |
+| `make ci` | the test command: model checks, sign-off of the function (lock, design, bench, coverage, mutants), the flow at full size through routing with its gate, early sign-off, equivalence of the final netlist, floorplan check, the own checks on bad inputs and the deskew unit bench; for release 1.1 the function sign-off of the patched copy (lock, design, bench), the ECO through routing with the flow's gate, and its unit bench |
 | `make bench` | the twelve testbench runs |
 | `make gds` | synthesis, floorplan, placement with spare cells, clock trees, routing, clock and hold ECO with decap fill, and GDS |
 | `make signoff` | the whole sign-off and the own checks (clock trees, Gray buses, four-state reset, scan shift, floorplan, worst paths by class) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, both modes' SDC, the Gray-bus, clock and spare-cell reports, with their checks and the timed netlist simulation |
+| `make eco1` | release 1.1: the patched copy, its synthesis, the changed cones, the ECO on the released layout with its timing, and GDS |
+| `make eco1_signoff` | the sign-off of release 1.1 and the own checks on its layout, the unit bench of the change and the mutants of its lines |
+| `make eco1_handoff` | the hand-off views of release 1.1 and their checks |
 | `make model` | the Murphi models (outside CI) |
 
-CI runs `.ci/run`, which installs pytest and calls `make ci`.
+CI runs `.ci/run`, which installs pytest and rsync and calls `make ci`.
