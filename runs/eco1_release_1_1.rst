@@ -268,7 +268,9 @@ views passed, as the following lines show.
     timed_sim ss skew, lane_reset: BENCH PASS
     timed_sim ff skew, lane_reset: BENCH PASS
 
-The worst difference of a model from flat timing was 11.2 ps, on the late
+The views were made again after commit ceb66a0, whose hand-off also writes
+``spare_cells_used.txt`` (the 37 spare cells of the change), and every
+check passed again. The worst difference of a model from flat timing was 11.2 ps, on the late
 clock-to-output arc of out_data[0] at ss, within 0.25% of its 6.6 ns. The
 timed simulation uses the cases of release 1.0, whose output release 1.1
 leaves unchanged.

@@ -69,7 +69,8 @@ layout changed by the metal masks alone: a patch in eco/ changes a copy of
 the RTL, the model and the bench, and a script on the released routed
 database builds the change from 37 of the 572 spare cells and routes again
 only the nets that it touches (specification, section 11). Release 1.0's
-sources and scripts are unchanged, and `make signoff` still rebuilds it.
+sources and scripts are unchanged, and `make signoff` still rebuilds it
+(run 28, SIGNOFF PASS with the recorded figures).
 
 | Item | Release 1.1 |
 |---|---|
@@ -82,7 +83,7 @@ sources and scripts are unchanged, and `make signoff` still rebuilds it.
 | Spare cells used | 10 nor2_2, 5 nand2_2, 5 inv_2, 2 mux2_2, 13 buf_4, 2 sdfrtp_1; 535 left |
 | Hand-off | `make eco1_handoff`, run 32: GDS, LEF, Liberty at ss, tt and ff (759 arcs a corner, worst 11.2 ps from flat timing), netlist, SPEF at three corners, both modes' SDC; every view check passes, and the timed netlist simulation passes at ss and ff |
 | Clocks and Gray buses | core 4.09 / 0.53 ns insertion / skew at ss, 1.48 / 0.20 ns at ff; lanes at most 2.04 / 0.18 ns at ss; Gray buses at most 1.17 ns delay and 0.28 ns spread at ss, read on the sign-off extraction (run 30) |
-| What changed | record word 0 bit 39 and IDENT; scan chain 8 has 1,169 flops; setup (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns); the bench, power (147.6 mW), IR drop (0.43%), outline, pins and cells of the table above are those of release 1.0 |
+| What changed | record word 0 bit 39 and IDENT; scan chain 8 has 1,169 flops; setup (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns); the bench figures, power (147.6 mW), IR drop (0.43%), outline, pins and placed cells of the table above are those of release 1.0; the patched RTL synthesizes to 40,261 cells, which the sign-off's size check reads |
 
 The flow now times the ECO on parasitics extracted as the sign-off command
 extracts them. The router's own extraction, which the release 1.0 flow
