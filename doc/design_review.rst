@@ -8,10 +8,13 @@ Design review findings
 
 The plan was reviewed against the requirements alone, before any design work,
 by working concrete cases through it. A second review of the plan added five
-cases (R2-1 to R2-5). Each finding below gives the failing case, its severity,
-the change made to the design, and the test or run that covers it. Bench runs
-are named as ``test=NAME`` of the top-level testbench. A cover marked *open*
-has not run yet.
+cases (R2-1 to R2-5). The review of release 1.1 after its sign-off added four
+(R3-1 to R3-4), and the review of the plan of release 2.0, against the
+requirements, the rest of the plan and the kit's Liberty of the macro and the
+clock gate cell, added four more (R4-1 to R4-4). Each finding below gives the
+failing case, its severity, the change made to the design, and the test or
+run that covers it. Bench runs are named as ``test=NAME`` of the top-level
+testbench. A cover marked *open* has not run yet.
 
 1 Findings
 ==========
@@ -62,4 +65,49 @@ R2-4   A mid-frame commit bins a frame under one set and processes  serious   Ev
        it under another (noise window against the old gate).                  opening marker; the cosine at the closing one.
 R2-5   A pending commit copies shadow registers that later writes   serious   The commit copies the shadow set into a pending   test=ring
        have already changed.                                                  buffer at the commit write.
+R3-1   The hand-off SPEF files and timing models of releases 1.0    serious   From release 2.0 on, the flow's timing after      Hand-off of release 2.0, its SPEF files compared
+       and 1.1 come from the router's own extraction, which gives             routing, repair, hold ECO and slack check, and    with the sign-off command's parasitics of the
+       the median net about 20% more capacitance than the                     the hand-off views, use the sign-off command's    same layout (open)
+       sign-off command's. Every arc of the models carries the                extraction.
+       longer delays, early arcs included (0.19 ns of clock
+       latency on the traced filter path).
+R3-2   No top-level case has a loss during a lane reset, and        minor     The unlocked cases are extended with a loss       Extended unlocked cases (open)
+       elastic buffer losses are driven on lane 1 only, so the                during a lane reset and with elastic buffer
+       bit is not checked at the pins for these losses.                       losses on lanes 0, 2 and 3.
+R3-3   The reset of each events-lost flag cannot be seen at the     minor     The unit testbench drives the RTL and runs in     ``make bench-loss`` in CI, passing on the RTL of
+       pins. Its faults, and a closed flag that ignores a loss of             CI.                                               release 2.0
+       its own cycle or lane 3's queue losses, were caught only by
+       the unit testbench, which ran neither in CI nor in the
+       sign-off command's mutant check.
+R3-4   The router's resistor network gives each clock path about    minor     None in release 1.x. From release 2.0 on, the     Flow timing of release 2.0's layout compared with
+       18 ps less latency than the sign-off extraction, and the               flow no longer times on the router's              the sign-off command's, clock latency included
+       cause within the router's extraction was not traced.                   extraction.                                       (open)
+R4-1   The plan took the macros' 110 mW of release 1.0 as           serious   The estimate is rebased on the Liberty and the    ``signoff run --only power`` on release 1.0's
+       clock-pin power and estimated 36 mW after gating. The                  corrected duties for the measured window, and     layout (147.61 mW, macros 109.98 mW); power of
+       Liberty gives 2.986 mW a port and 59.71 mW for the 20                  the goal is power_mw at most 105 on release       release 2.0's sign-off with its shares and the
+       ports, and the other 50 mW are the fixed 5 mW per SRAM. At             1.0's workload run and window (specification,     measured duty of every port (open)
+       P = 4 each closed-set macro is scanned for 512 of 2,560                section 12.3).
+       cycles and the waveform pair is written for 512, so gating
+       gives about 102 mW for the block in a frame of steady
+       workload, and the plan's first goal of 100 mW is not met
+       by gating alone.
+R4-2   A clock gate adds 0.35 to 0.43 ns at ss, more than the       minor     The tree balances the macro pins with the         Clock report of release 2.0's layout, insertion
+       0.31 ns between release 1.0's core insertion delay                     registers, and each gate's clock pin is reached   and skew at ss and ff with every macro pin and
+       (4.19 ns) and the 4.5 ns limit, if the tree balances the               earlier by its own delay.                         gate (open)
+       gates' clock pins with the registers.
+R4-3   The plan gave the clock-gating check the din0 path's 2.7 ns  minor     Stated as such. The write enable keeps about      Clock-gating checks in release 2.0's sign-off
+       of margin, but the check is tighter than the chip-select               4.7 ns of slack at ss (estimate).                 timing, both modes (open)
+       setup by the gate's lead and its own setup of 0.3 to
+       0.5 ns.
+R4-4   A core reset edge that falls inside a gate's setup window    minor     None, because the initial clear after every core  test=core_reset, passing on the RTL of release
+       can corrupt one access.                                                reset rewrites all eight bank macros and the      2.0; on its netlists in sign-off (open)
+                                                                              waveform pair is written before it is read in
+                                                                              every frame.
 =====  ===========================================================  ========  ================================================  ===================================================
+
+The review of release 2.0 found no fault in the access timing of a gated
+port (read data launched at the falling edge and held while the gate is
+closed, the write at the falling edge, back-to-back accesses, the initial
+clear, the readout with its clear two cycles behind, the swap after the
+drain), in scan shift and capture with SCE on scan_en, or in a gate enable
+that is unknown after reset.

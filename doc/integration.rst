@@ -14,8 +14,8 @@ the layout of run 23, after the clock tree and hold ECO on the routed design,
 which passed the sign-off command (SIGNOFF PASS).
 Its function and port protocols are given in the interface document
 (peebles_hist interface), and its structure in the specification
-(peebles_hist specification). These notes describe release 1.0, and section
-11 gives what release 1.1 changes.
+(peebles_hist specification). These notes describe release 1.0, section 11
+gives what release 1.1 changes and section 12 what release 2.0 changes.
 
 1 Outline and pins
 ==================
@@ -587,7 +587,9 @@ The following items were not checked, or were checked only in part.
   rules (runs/flow_signoff_timing.rst). The timing models are made from
   these files, so their arcs carry the longer delays of that extraction.
   On the filter path that the record traced, the clock latency alone
-  differed by 0.19 ns. Other arcs were not compared with sign-off.
+  differed by 0.19 ns. Other arcs were not compared with sign-off. Release
+  2.0 writes these views from the sign-off command's extraction (section
+  12.4).
 
 11 Release 1.1
 ==============
@@ -616,3 +618,85 @@ tree and their scan input on chain 8. In the release 1.1 hand-off (``make eco1_h
 ``spare_cells_used.txt`` names the 37 that the change took, and
 ``scan_chains.txt`` gives the chains with the two flops.
 
+12 Release 2.0
+==============
+
+Release 2.0 is a new layout of the block with the function of release 1.1
+and a clock gate on every SRAM port (specification, section 12). It keeps
+the outline, the pins and their order, the met5 straps and their feed points,
+and the scan ports and chains by domain, so it takes the place of release
+1.x in the chip's floorplan without a change there. What the chip sees
+differently is given in the following table.
+
+=============================  ==========================================  ==========================================
+Item                           Release 1.1                                 Release 2.0
+=============================  ==========================================  ==========================================
+IDENT (register 0x00)          0x92                                        0xA0
+Record word 0 bit 39           events lost, made in spare cells            events lost, the same function in the RTL
+SRAM port clocks               on the core tree, every cycle               each through its own clock gate, only in
+                                                                           the cycles that select the port
+Layout                         release 1.0's cells, metal change           new placement, clock trees and routing
+Hand-off SPEF and models       router's own extraction                     sign-off command's extraction
+=============================  ==========================================  ==========================================
+
+The insertion delays, skews and mean arrivals of section 2, the Gray-bus
+figures of section 6, the scan chain lengths and the spare cells come from
+the new layout. They are not yet available for release 2.0, and sections 2
+to 7 give those of release 1.0 until then. The port budgets of section 3 and
+the notes of section 8 stand unchanged.
+
+12.1 Power and IR drop
+----------------------
+
+In release 1.0 the clock pins of the ten macros took 59.71 mW of the
+block's 147.6 mW, because the macro's Liberty charges every edge of both port
+clocks whether the port is selected or not. Release 2.0 clocks each port only
+in the cycles that select it. The figures are given in the following table.
+
+=====================================  ===========  ======================================
+Item                                   Release 1.0  Release 2.0
+=====================================  ===========  ======================================
+Power, sustained workload at tt        147.6 mW     not yet measured (goal at most 105 mW,
+                                                    estimate about 100.4 mW)
+Static IR drop, VDD and VSS            0.43%        not yet measured
+Share taken by the block, per rail     0.5%         0.5%
+=====================================  ===========  ======================================
+
+The power and the drop rest on the SRAM's typical-only model and on 5 mW per
+macro, and are estimates. The shares of section 4.2 stand, and the chip's
+grid must still hold its drop within 2.0% per rail.
+
+12.2 Gated SRAM clocks
+----------------------
+
+Each SRAM port is clocked through its own latch-based clock gate
+(sky130_fd_sc_hd__sdlclkp_1), placed beside the macro's clock pin and enabled
+by the signal that drives the port's chip select. The core tree balances the
+macro pins, not the gates, with the registers, so the macro pins see the
+clock as in release 1.x. The gates are inside the block and add no arc at
+its boundary.
+
+The gates take scan_en as their test enable. In shift mode scan_en holds
+every gate open, so every SRAM port is clocked on every shift cycle, with
+its chip select following the shifting flops. The macros' contents are
+therefore not kept across a scan load, as in release 1.x. scan_en must be
+held at 0 in functional mode, as before.
+
+12.3 Reset
+----------
+
+The reset sequence of section 9 holds unchanged. A core reset closes every
+SRAM clock gate but those of port 0 of the eight bank macros, which it opens,
+and the initial clear after the release rewrites every word of these macros
+(specification, section 12.4).
+
+12.4 Hand-off views
+-------------------
+
+The hand-off views are the files of section 7.1, written from release 2.0's
+final database and checked as in section 7.3. The SPEF files and the timing
+models come from the extraction that the sign-off command uses (OpenROAD's,
+with the kit's cut resistances), on which the flow also times, repairs and
+fixes hold after routing, so the views carry the delays that sign-off
+checked. In releases 1.0 and 1.1 they came from the router's own extraction
+(section 10). The checks of the views have not run on release 2.0.

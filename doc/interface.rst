@@ -14,10 +14,20 @@ as raw bins, filtered, searched for the water surface and the seabed, and
 followed by one result record. This document states what is seen at the ports
 and through the registers, fully enough to verify the block from it.
 
-This document describes releases 1.0 and 1.1. Release 1.1 adds the
-events-lost bit to the result record (section 6.5) and reads 0x92 in IDENT.
-Every other behaviour is the same in both, and text that holds for one
-release only says so.
+This document describes releases 1.0, 1.1 and 2.0, which differ as the
+following table shows. Every other behaviour is the same in all three, and
+text that holds for some releases only says so.
+
+=======  ======================================================================
+Release  Change seen at the ports and through the registers
+=======  ======================================================================
+1.0      first release, IDENT reads 0x91 and record word 0 bit 39 is 0
+1.1      events-lost bit in record word 0 bit 39 (section 6.5), IDENT reads 0x92
+2.0      IDENT reads 0xA0, and bit 39 is as in release 1.1. The pins, the port
+         protocols and the cycle of every output word are those of release
+         1.1. The SRAM ports are clock-gated inside the block, and no access
+         moves by a cycle.
+=======  ======================================================================
 
 Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
 that begins with rising edge *c*, and a signal "in cycle *c*" is sampled by the
@@ -326,7 +336,7 @@ Word     Bits     Field
 0        [36]     surface valid
 0        [37]     seabed valid
 0        [38]     track valid, after the update
-0        [39]     events lost in the frame (release 1.1, section 6.5)
+0        [39]     events lost in the frame (from release 1.1, section 6.5)
 0        [63:48]  COSINE of the frame
 1        [15:0]   noise_1064
 1        [31:16]  noise_532
@@ -344,7 +354,7 @@ Word     Bits     Field
 6.5 Events lost
 ---------------
 
-In release 1.1, word 0 bit 39 of a frame's record is 1 when at least one
+From release 1.1 on, word 0 bit 39 of a frame's record is 1 when at least one
 event of the frame was lost, to a full queue into the banks (section 4.2) or
 to an elastic buffer overflow (section 2.4), on any lane, and 0 otherwise.
 The bit sees the same losses as the DROPS counters, and a loss sets it also
@@ -473,7 +483,7 @@ address).
 =========  ===============  ====  =====  =======  ============================================
 Address    Name             Bits  Kind   Reset    Function
 =========  ===============  ====  =====  =======  ============================================
-0x00       IDENT            8     RO     0x92     block identification (0x91 in release 1.0)
+0x00       IDENT            8     RO     0xA0     block identification (0x91 in release 1.0, 0x92 in 1.1)
 0x01       CONTROL          1     WO     0        bit 0: commit
 0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set
 0x10-11    GATE_START       16    RW     0        range gate start, in bins
@@ -505,7 +515,7 @@ Reserved bits of RW registers read 0.
 =====================
 
 The outcome wherever two requests can meet on one address or resource is given
-in the following table.
+in the following table. Rows marked (1.1) hold from release 1.1 on.
 
 =================================================  =============================================
 Case                                               Outcome

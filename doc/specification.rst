@@ -31,6 +31,23 @@ What is seen at the ports and through the registers is specified in the
 interface document (peebles_hist interface). This document gives the
 structure, the clocking, the floorplan and the budgets behind it.
 
+The block has had three releases, as the following table shows.
+
+=======  ============================================  ====================================================
+Release  Made by                                       Change
+=======  ============================================  ====================================================
+1.0      full layout, signed off in run 23             first release, IDENT 0x91
+1.1      change of the metal masks of release 1.0,     events-lost bit in record word 0 bit 39, IDENT 0x92
+         signed off in run 30                          (section 11)
+2.0      full layout with the outline, pins, met5      events-lost bit in the RTL, clock gating of every
+         straps and scan ports of release 1.x          SRAM port, hand-off views from the sign-off
+                                                       extraction, IDENT 0xA0 (section 12)
+=======  ============================================  ====================================================
+
+Sections 2 to 10 hold for all three releases except where section 11 or 12
+says otherwise. Releases 1.0 and 1.1 are rebuilt from commit 2b0cbb4 by
+``make signoff`` and ``make eco1_signoff`` (runs 23 to 32).
+
 2 Clocks, modes and resets
 ==========================
 
@@ -105,8 +122,8 @@ surface_detect   u_surface                            core    noise floors, 1064
 seabed_search    u_seabed                             core    532 nm waveform store, search, tracker
 output_format    u_output                             core    raw words and the record
 config_ring      u_ring                               both    register ring, commit, handshakes
-status_counters  u_status                             core    saturating error and frame counters, and in
-                                                              release 1.1 the events-lost flags
+status_counters  u_status                             core    saturating error and frame counters, and from
+                                                              release 1.1 on the events-lost flags
 ===============  ===================================  ======  ===============================================
 
 3.2 Event path
@@ -389,6 +406,11 @@ the lane inputs are timed from laneK_clk at the pin, the lane tree's insertion
 delay appears as hold margin taken from the input, and it is covered by delay
 cells on the inputs.
 
+From release 2.0 on, each of the 20 macro clock pins is driven by its own
+clock gate placed beside it. The tree balances the macro pins, not the gates,
+with the registers, so each gate's clock pin is reached earlier by the gate's
+own delay (section 12.5).
+
 8 Budgets
 =========
 
@@ -518,7 +540,9 @@ Release 1.1 adds the events-lost bit to the result record and reads 0x92 in
 IDENT (interface document, sections 6.4, 6.5 and 8.5). It is made from the
 layout of release 1.0 by a change of the metal masks alone. Every cell of
 release 1.0 keeps its master and its place, fill, decap, tap and spare cells
-and the macros included, and only wires and vias change.
+and the macros included, and only wires and vias change. The patch, scripts
+and targets named in this section are those of the release commit. Release
+2.0 carries the same function in its RTL (section 12).
 
 11.1 RTL change
 ---------------
@@ -630,7 +654,8 @@ netlists. The following gaps remain.
   opening loads both flags before any record reads them. These faults, and
   a closed flag that ignores a loss of its own cycle or lane 3's queue
   losses, are caught by the unit testbench only, which the sign-off
-  command's mutant check does not run.
+  command's mutant check does not run. From release 2.0 on it runs in CI
+  (section 12.8).
 - The unit testbench ties the other record inputs, config_taken and busy.
 - The sign-off command's mutant check on the patched copy (run 30) drew a
   different set from release 1.0's and caught 28 of 30 and 20 of 20 in
@@ -640,3 +665,244 @@ netlists. The following gaps remain.
   ``locked``, and every use of the aligned word waits for ``aligned_valid``,
   which needs ``locked``, so its value before the first comma reaches no
   state and no test at the pins can see it.
+
+12 Release 2.0
+==============
+
+Release 2.0 is a full-layer revision of release 1.x. It keeps the outline
+(3,043.82 x 2,029.12 um), the pins and their order, the met5 straps and feed
+points, and the scan ports and chains by domain, so it replaces release 1.x
+in the chip without a change there. Its RTL carries the events-lost bit of
+release 1.1, with the two flags in status_counters and bit 39 of record word
+0 in output_format as section 11.1 describes them, and IDENT reads 0xA0. Its
+new function is a clock gate on every SRAM port, which cuts the block's
+power at the workload.
+
+12.1 Power of release 1.0
+-------------------------
+
+Release 1.0's sign-off power was measured again on its layout with
+``signoff run --only power`` (22 December 2026, layout of commit 2b0cbb4),
+on the workload run at tt. The window is the whole run, 169.3 us. The shares
+are given in the following table.
+
+=====================================  ========
+Share                                  mW
+=====================================  ========
+Block (power_mw)                       147.61
+Macros                                 109.98
+Macros, clock pins                     59.71
+Macros, fixed 5 mW per SRAM            50.00
+Macros, pin switching and leakage      0.27
+Clock network                          13.87
+Sequential cells                       17.85
+Combinational cells                    5.92
+=====================================  ========
+
+By type the run gives 82.40 mW of internal, 15.03 mW of switching and 0.18 mW
+of leakage power, and the fixed 50 mW comes on top. The macro's Liberty
+charges 13.81 pJ on every rise and every fall of clk0 and of clk1, whatever
+csb0 and csb1 are. A port therefore takes 27.62 pJ in every cycle in which
+it is clocked, or 2.986 mW when it is clocked in every cycle of the bench's
+9.25 ns core clock, busy or idle. Each macro takes 5.971 mW of internal
+power, all of it at its two clock pins, and this share is the only one that
+gating can recover.
+
+12.2 Gated ports
+----------------
+
+Each sram_512x32 wrapper clocks its two ports through two clock_gate
+wrappers (sky130_fd_sc_hd__sdlclkp_1, with SCE on scan_en). clk0 is enabled
+by write_enable, which also drives csb0, and clk1 by read_enable, which
+drives csb1. These are the signals that release 1.x already used as chip
+selects, so no access moves by a cycle, and the gating changes neither the
+SRAM model nor the testbench nor any expected output. The enables are given
+in the following table.
+
+==================  =============================================  ==========================================
+Macros              Port 0 enable (clk0, csb0)                     Port 1 enable (clk1, csb1)
+==================  =============================================  ==========================================
+8 bank macros       update write, scan clear or initial clear      update read or scan read, a register
+                    (write_to, clear_to or clear_all)              (read_enable)
+2 waveform macros   filter group write, a register (wave_write)    sweep read, a register (sweep_read)
+==================  =============================================  ==========================================
+
+An enabled cycle gives its port one rising and one falling edge. The macro
+samples its inputs at the rising edge, writes port 0 at the falling edge and
+launches the port-1 data at the falling edge, all within the enabled cycle.
+The port-1 data then holds while the gate stays closed, so the read register
+still captures it at the next rising edge. With the clock ungated, the
+macro's model drove dout1 unknown after every rising edge, and with the port
+gated dout1 holds.
+
+12.3 Port duty and power estimate
+---------------------------------
+
+The clock-pin power of release 2.0 is the number of enabled port cycles in
+the window times 27.62 pJ, divided by the window. The estimate is made for
+the window that release 1.0's figure was measured on, the whole workload run
+of 169.3 us, which is 18,303 cycles of the bench's 9.25 ns core clock. The
+run starts with a core reset held for 120 ns and the initial clear, holds
+six frames of 2,560 cycles (23.68 us), and ends after the sixth frame's
+record. Each frame carries 2,956 events at full rate on all four lanes,
+17,736 in all, every one inside the range gate and of a mapped tag. The
+ports are enabled as follows.
+
+- An update reads its word on port 1 and writes it on port 0 of its bank
+  macro. The four macros of the active set take at most 2,956 reads and
+  2,956 writes in a frame, on average 739 on each port or 0.289 of the
+  frame. Merged updates and reads that forwarding skips lower these counts.
+- At P = 4 the scan reads each macro of the closed set on port 1 for 512
+  cycles, two macros at a time, and clears it on port 0 two cycles behind.
+  Each of these eight ports is enabled for 0.2 of the frame.
+- The waveform pair is written for 512 cycles (four filtered bins a cycle,
+  one word per macro) and swept for 512, which is 0.2 of the frame on each of
+  its four ports.
+- Port 0 of the eight bank macros is also enabled through the core reset and
+  the 512 cycles of the initial clear (section 12.4), about 527 cycles in
+  this run.
+
+Each bank macro is in the active set in three of the six frames and in the
+closed set in the other three. The enabled cycles of each kind of port are
+given in the following table, for a frame and for the window. The bank
+figures are averages over the eight macros and upper bounds.
+
+================  =====  ======================  ===========  ============  ================
+Port              Ports  Enabled in a frame,     Enabled in   Duty in the   Measured duty
+                         active / closed set     the window   window        in the window
+================  =====  ======================  ===========  ============  ================
+Bank, port 1      8      739 / 512               3,753        0.205         not yet measured
+Bank, port 0      8      739 / 512               4,280        0.234         not yet measured
+Waveform, port 0  2      512                     3,072        0.168         not yet measured
+Waveform, port 1  2      512                     3,072        0.168         not yet measured
+All ports         20     12,056 (4.71 ports)     76,552       4.18 ports    not yet measured
+================  =====  ======================  ===========  ============  ================
+
+The 20 ports are thus clocked as 4.18 fully clocked ports against 20 in
+release 1.0. In a frame of steady workload they are 4.71. The window gives
+less because it holds about 2,940 cycles beyond the six frames' 15,360, in
+which only the reset and the initial clear add enabled cycles. The estimate
+for release 2.0 is given in the following table beside release 1.0's
+figures.
+
+==========================  ===========  ===========  ================
+Share (mW)                  Release 1.0  Release 2.0  Release 2.0
+                            measured     estimate     measured
+==========================  ===========  ===========  ================
+Block (power_mw)            147.61       100.4        not yet measured
+Macros                      109.98       62.8         not yet measured
+Macros, clock pins          59.71        12.5         not yet measured
+Clock network               13.87        13.9         not yet measured
+Sequential cells            17.85        17.8         not yet measured
+Combinational cells         5.92         5.9          not yet measured
+==========================  ===========  ===========  ================
+
+The estimate keeps release 1.0's logic and clock shares, although the logic
+differs slightly (section 12.8), and adds about 0.06 mW for the 20 gates,
+whose clock pins take about 0.027 pJ a cycle in the typical library. The
+read data of a closed port now holds, which changes the switching activity
+of the read paths in the power run, and the estimate leaves that out. In a
+frame of steady workload the clock pins take 14.1 mW and the block about
+102.0 mW. The figures rest on the macro's typical-only model and on the fixed
+5 mW per SRAM, and are estimates. The goal of release 2.0 is power_mw at most
+105 in the project's sign-off configuration, on the same workload run and
+window.
+
+12.4 Reset, initial clear and scan shift
+----------------------------------------
+
+A core reset clears the bank macros' read_enable and the waveform pair's
+wave_write and sweep_read asynchronously. Their gates close when the clock
+next goes low and their latches open, and stay closed through the reset. The
+same reset sets clear_all, which enables port 0 of the eight bank macros.
+These ports are clocked in every cycle of the reset and write zero at address
+0, because clear_address resets to 0 and the write data is 0 outside an
+update. After the release the initial clear enables them for 512 cycles and
+rewrites every word of the eight bank macros, and no port 1 is enabled until
+the clear has ended.
+
+The reset is asserted asynchronously, so a reset edge that falls inside a
+gate's setup window can corrupt the access of that cycle. Nothing is done
+against it, because the initial clear rewrites all eight bank macros after
+every core reset and the waveform pair is written before it is read in every
+frame. The release is synchronous, so the first enables after it are timed.
+
+In scan shift scan_en holds every gate open. Every port is then clocked in
+every shift cycle while csb0 and csb1 follow the enables that the shifting
+flops drive, so the macros are read and written at whatever addresses and
+data the chains hold. Their contents are not kept across a scan load, as in
+release 1.x, whose ports were clocked in every cycle. In capture scan_en is
+low and each gate follows its enable.
+
+12.5 Clock tree
+---------------
+
+Each gate is placed beside its macro's clock pin, so that the gated net is
+short. The project's clock report lists every macro clock pin with its
+latency, its gate's latency and the distance between them, and fails a gate
+placed more than 40 um from its pin. A gate adds 0.35 to 0.43 ns at ss.
+Release 1.0's core tree reached its latest sink at 4.19 ns at ss, 0.31 ns
+inside the limit of 4.5 ns. A tree that balanced the gates' clock pins with
+the registers would therefore place the latest macro pins beyond the limit,
+and would skew the macros against the bank update registers by the gate's
+delay. The tree balances the macro pins with the registers instead, as in
+release 1.x, and each gate's clock pin is reached earlier by the gate's own
+delay. The macros lie at least 0.4 mm nearer the root than the south-corner
+sinks that set the insertion delay, so their branches have room for that
+lead. The budgets of section 8 keep their terms, because the macro pins see
+the clock as before.
+
+The core tree's figures are given in the following table, with those of
+release 1.0 from its hand-off (integration notes, section 2.1).
+
+==========================================  ===========  ================  =======
+Figure (ns)                                 Release 1.0  Release 2.0       Limit
+==========================================  ===========  ================  =======
+Core insertion delay, ss                    4.191        not yet measured  4.5
+Core skew, ss                               0.482        not yet measured  0.6
+Core skew, ff                               0.181        not yet measured  0.6
+Lead of each gate's clock pin, ss           no gates     not yet measured
+==========================================  ===========  ================  =======
+
+12.6 Clock-gating check
+-----------------------
+
+Each gate's enable is timed for setup and hold at the gate's clock pin,
+against the latch's own setup of 0.3 to 0.5 ns at ss. That pin is reached
+earlier than the macro pin by the gate's delay, so the check is tighter than
+the chip select's setup at the macro by that lead and the latch's setup, and
+hold at the gate gains the lead. The bank update's write enable, a register
+through one OR and about 1.1 mm of wire, is estimated at about 4.7 ns of
+slack at ss. The other enables come straight from registers. The sign-off
+timing checks every gate in both modes. The worst clock-gating slack of
+release 2.0 is not yet measured at ss or at ff.
+
+12.7 Layout flow
+----------------
+
+The flow's timing after routing, its repair, its hold ECO and the slack
+check that CI applies read parasitics extracted as the sign-off command
+extracts them, with OpenROAD's extraction and the kit's cut resistances (run
+record Flow timing against the sign-off command). The hand-off SPEF files
+and timing models are written from the same extraction. In releases 1.0 and
+1.1 they came from the router's own extraction, which gives the median net
+about 20% more capacitance.
+
+12.8 Verification
+-----------------
+
+The testbench, the SRAM model and the nine cases that release 1.x left
+unchanged are locked, so the workload that gives the power figure and the
+checks that judge the function stay those of release 1.x. The reference
+model sets bit 39 and reads 0xA0 in IDENT, and the three cases whose
+expected output changes with them (ring, saturation and marker_loss) are
+generated again from it. All twelve runs of ``make bench`` pass on the RTL
+of release 2.0, with every SRAM port gated. The unit testbench of the
+events-lost bit (tests/loss_boundary_tb.sv, ``make bench-loss``) now drives
+the RTL itself, runs in CI and passes. Synthesis gives 40,344 cells against
+40,608 for release 1.0, among them 20 more clock gate cells.
+
+No layout of release 2.0 has been signed off yet. The figures that its
+sign-off will give are marked as not yet measured in the tables of this
+section, and the covers of its review that have not run are marked open in
+the design review findings.
