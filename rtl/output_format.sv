@@ -30,6 +30,7 @@ module output_format
   input  logic [23:0] track_velocity,
   input  logic        track_valid,
   input  logic [10:0] window_low,
+  input  logic        frame_lost,
 
   output logic        out_valid,
   output logic [63:0] out_data
@@ -41,7 +42,7 @@ module output_format
 
   logic [3:0][63:0] record;
 
-  assign record[0] = {process_config.cosine, 9'd0, track_valid, seabed_valid, surface_valid,
+  assign record[0] = {process_config.cosine, 8'd0, frame_lost, track_valid, seabed_valid, surface_valid,
                       frame_lanes, process_config.gate_start, frame_number};
   assign record[1] = {surface_peak, 5'd0, surface_bin, noise_532, noise_1064};
   assign record[2] = {vertical_depth, slant_depth, seabed_peak, 5'd0, seabed_bin};

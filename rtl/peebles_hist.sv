@@ -543,6 +543,7 @@ module peebles_hist
     .track_velocity (track_velocity),
     .track_valid    (track_valid),
     .window_low     (window_low),
+    .frame_lost     (frame_lost),
     .out_valid      (out_valid),
     .out_data       (out_data)
   );
@@ -552,6 +553,7 @@ module peebles_hist
   // ==========================================================================
 
   status_t status;
+  logic    frame_lost;
 
   config_ring u_ring (
     .ring_clock         (ring_clk),
@@ -581,7 +583,8 @@ module peebles_hist
     .aligned       (aligned),
     .frame_opened  (frame_opened),
     .frame_error   (frame_error),
-    .status        (status)
+    .status        (status),
+    .frame_lost    (frame_lost)
   );
 
 endmodule

@@ -17,7 +17,8 @@ module status_counters
   input  logic        frame_opened,
   input  logic        frame_error,
 
-  output status_t     status
+  output status_t     status,
+  output logic        frame_lost
 );
 
   logic [3:0][8:0] drop_sum;
@@ -54,6 +55,26 @@ module status_counters
         end
       end
       status.lane_aligned <= aligned;
+    end
+  end
+
+  // Losses of the open and the closed frame
+  logic loss;
+  logic open_lost;
+
+  assign loss = |{buffer_lost, queue_drop};
+
+  // A queue loss comes three cycles after its event left the deskew, so
+  // the closed frame takes losses up to the cycle of frame_opened.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      open_lost  <= 1'b0;
+      frame_lost <= 1'b0;
+    end else begin
+      open_lost <= !frame_opened & (open_lost | loss);
+      if (frame_opened) begin
+        frame_lost <= open_lost | loss;
+      end
     end
   end
 
