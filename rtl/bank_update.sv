@@ -265,6 +265,7 @@ module bank_update #(
 
   sram_512x32 u_set0 (
     .clock         (clock),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
@@ -276,6 +277,7 @@ module bank_update #(
 
   sram_512x32 u_set1 (
     .clock         (clock),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),

@@ -188,6 +188,7 @@ module seabed_search
 
   sram_512x32 u_wave0 (
     .clock         (clock),
+    .scan_en       (scan_en),
     .write_enable  (wave_write[0]),
     .write_address (wave_address),
     .write_data    (wave_data[0]),
@@ -199,6 +200,7 @@ module seabed_search
 
   sram_512x32 u_wave1 (
     .clock         (clock),
+    .scan_en       (scan_en),
     .write_enable  (wave_write[1]),
     .write_address (wave_address),
     .write_data    (wave_data[1]),

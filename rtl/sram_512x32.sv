@@ -4,6 +4,7 @@
 
 module sram_512x32 (
   input  logic        clock,
+  input  logic        scan_en,
 
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -15,18 +16,40 @@ module sram_512x32 (
   output logic [31:0] read_data
 );
 
+  // Port clocks
+  // The macro draws its clock-pin energy on every edge, selected or not, so
+  // each port is clocked only in the cycles that select it. The enables
+  // also drive the chip selects and settle before the same rising edge.
+  logic write_clock;
+  logic read_clock;
+
+  clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .scan_en     (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .scan_en     (scan_en),
+    .gated_clock (read_clock)
+  );
+
   // Port 0 is used for writes only, so web0 is tied low and dout0 is left
   // open. Port 1 drives read_data after the falling edge of the cycle that
-  // follows the address, and the caller registers it at the next rising edge.
+  // follows the address, and holds it while its clock is stopped, so the
+  // caller registers it at the next rising edge.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clock),
+    .clk0   (write_clock),
     .csb0   (~write_enable),
     .web0   (1'b0),
     .wmask0 (write_mask),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (),
-    .clk1   (clock),
+    .clk1   (read_clock),
     .csb1   (~read_enable),
     .addr1  (read_address),
     .dout1  (read_data)
