@@ -46,13 +46,16 @@ CLOCK_LIMITS ?= core_clk  0.6 4.5 \
                 lane2_clk 0.5 3.5 \
                 lane3_clk 0.5 3.5
 
+# Largest distance in um from a macro clock pin to its clock gate
+CLOCK_GATE_DISTANCE ?= 40
+
 report_clocks: $(SRAM_LIB)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0 ; \
 	for corner in $(CHECK_CORNERS) ; do \
 	    rm -f $(CHECKS_DIR)/clocks_$$corner.rpt ; \
 	    CHECK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" \
-	    CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_REPORT=$(CHECKS_DIR)/clocks_$$corner.rpt \
+	    CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_GATE_DISTANCE=$(CLOCK_GATE_DISTANCE) CLOCK_REPORT=$(CHECKS_DIR)/clocks_$$corner.rpt \
 	        $(RUN_PNR) flow/report_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1 ; \
 	    grep -q "^report_clocks $$corner: pass$$" $(CHECKS_DIR)/clocks_$$corner.rpt 2>/dev/null || status=1 ; \
 	    grep "^report_clocks $$corner:" $(CHECKS_DIR)/clocks_$$corner.log || \
@@ -64,7 +67,8 @@ test_report_clocks: $(SRAM_LIB)
 	$(call expect_failure,report_clocks_tight,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	    report_clocks CHECK_CASE=tests/cases/report_clocks_tight.mk CHECKS_DIR=$(CHECKS_DIR)/report_clocks_tight,core_clk skew .* over 0.050 ns)
 	@grep -q "lane0_clk insertion delay .* over 0.100 ns" $(CHECKS_DIR)/report_clocks_tight/clocks_ss.rpt
-	@echo "report_clocks_tight: skew and insertion limits both enforced"
+	@grep -q "clk0 is .* um from its gate, over 1.0 um" $(CHECKS_DIR)/report_clocks_tight/clocks_ss.rpt
+	@echo "report_clocks_tight: skew, insertion and gate distance limits enforced"
 
 # ---------------------------------------------------------------------------
 # Gray pointer buses

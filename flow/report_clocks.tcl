@@ -81,6 +81,57 @@ foreach name [dict keys $clocks] {
 }
 
 # ---------------------------------------------------------------------------
+# Macro clock pins and their gates
+# ---------------------------------------------------------------------------
+
+# Each macro port is clocked through its own gate. The gate's clock pin is
+# found by walking back from the macro pin through buffers and inverters.
+set gate_rows {}
+set gate_misses {}
+foreach macro [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"] {
+    foreach port {clk0 clk1} {
+        set pin [get_pins [get_full_name $macro]/$port]
+        set gate_pin ""
+        set net [get_nets -of_objects $pin]
+        for {set depth 0} {$depth < 8 && $gate_pin eq ""} {incr depth} {
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_property $driver instance]
+            set master [get_property $cell ref_name]
+            if {[string match *sdlclkp* $master]} {
+                set gate_pin [get_pins [get_full_name $cell]/CLK]
+            } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+                set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+            } else {
+                break
+            }
+        }
+        set macro_latency [sink_latency $pin max]
+        if {$gate_pin eq ""} {
+            lappend gate_misses "[get_full_name $pin] has no clock gate"
+            lappend gate_rows [list [get_full_name $pin] [format %.3f $macro_latency] - - -]
+            continue
+        }
+        set gate_latency [sink_latency $gate_pin max]
+        # A gate is placed beside its pin, so that the gated net is short.
+        set block [ord::get_db_block]
+        set gate_box [[$block findInst [get_full_name [get_property $gate_pin instance]]] getBBox]
+        set pin_box [[[$block findInst [get_full_name $macro]] findITerm $port] getBBox]
+        set distance [expr {(abs([$gate_box xCenter] - [$pin_box xCenter]) \
+                             + abs([$gate_box yCenter] - [$pin_box yCenter])) / 1000.0}]
+        lappend gate_rows [list [get_full_name $pin] [format %.3f $macro_latency] \
+            [format %.3f $gate_latency] [format %.3f [expr {$macro_latency - $gate_latency}]] \
+            [format %.1f $distance]]
+        if {$distance > $::env(CLOCK_GATE_DISTANCE)} {
+            lappend gate_misses [format "%s is %.1f um from its gate, over %.1f um" \
+                [get_full_name $pin] $distance $::env(CLOCK_GATE_DISTANCE)]
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Limits
 # ---------------------------------------------------------------------------
 
@@ -144,6 +195,8 @@ foreach name [lsort [dict keys $clocks]] {
         $insertion_limit $skew_limit $result]
 }
 
+set failures [concat $failures $gate_misses]
+
 foreach name [dict keys $limits] {
     if {![dict exists $clocks $name]} {
         lappend failures "$name is not a clock of the design"
@@ -176,6 +229,16 @@ puts $stream ""
 puts $stream "Earliest and latest sinks (nominal)"
 puts $stream ""
 puts $stream [join $extremes \n]
+puts $stream ""
+puts $stream "Macro clock pins and their gates, with nominal latencies in ns and the"
+puts $stream "Manhattan distance from the gate to the pin"
+puts $stream ""
+set format "  %-36s %8s %8s %8s %9s"
+puts $stream [format $format "Macro pin" Pin Gate "Gate to" "Distance"]
+puts $stream [format $format "" latency latency pin "(um)"]
+foreach row $gate_rows {
+    puts $stream [format $format {*}$row]
+}
 puts $stream ""
 foreach failure $failures {
     puts $stream "FAIL $failure"

@@ -7,3 +7,5 @@ CLOCK_LIMITS := core_clk  0.05 4.5 \
                 lane1_clk 0.5  3.5 \
                 lane2_clk 0.5  3.5 \
                 lane3_clk 0.5  3.5
+
+CLOCK_GATE_DISTANCE := 1
