@@ -267,6 +267,17 @@ sources.VSS = [
 ]
 
 # ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Release 2.0 gates every SRAM port's clock by its enable. The figure rests on
+# the SRAM's typical-only model and the 5 mW that the limits add to each
+# macro, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max    = 105
+
+# ---------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ---------------------------------------------------------------------------
 
