@@ -58,7 +58,7 @@ class AmbiguousCase(Exception):
 # Registers
 # ============================================================================
 
-IDENT_VALUE = 0x91
+IDENT_VALUE = 0xA0
 
 # name: (address, bytes, bits, reset value)
 REGISTERS = {
@@ -326,11 +326,12 @@ def raw_words(hist_1064, hist_532):
     return words
 
 
-def record_words(frame_number, config, cosine, aligned_mask, result):
+def record_words(frame_number, config, cosine, aligned_mask, result, lost=False):
     word0 = (frame_number & 0xFFFF) | (config.gate_start << 16) | (aligned_mask << 32)
     word0 |= int(result.surface_valid) << 36
     word0 |= int(result.seabed_valid) << 37
     word0 |= int(result.tracker.valid) << 38
+    word0 |= int(lost) << 39
     word0 |= cosine << 48
     word1 = result.noise_1064 | (result.noise_532 << 16) | (result.surface_bin << 32)
     word1 |= result.surface_peak << 48
@@ -875,6 +876,8 @@ class Frame:
         self.histograms = [[0] * BINS, [0] * BINS]
         self.lossable = [[0] * BINS, [0] * BINS]
         self.lossy = False
+        self.lost = False
+        self.lost_unknown = False
         self.events = None
 
 
@@ -897,6 +900,7 @@ class FrameInfo:
     serial: int = 0
     bounded: bool = False
     events: int = 0
+    lost: bool = False
 
 
 @dataclasses.dataclass
@@ -923,6 +927,19 @@ HELD_MARGIN = 6
 # A status copy must come this long after the last entry of a loss span,
 # so that every drop of the span has been counted.
 SPAN_SETTLE_CYCLES = 64
+
+# A loss counted up to this cycle of a release belongs to the closing frame.
+LOSS_CLOSING_CYCLES = 2
+
+# An elastic buffer loss is counted when the entry that carries its flag
+# enters the deskew FIFO, which the model places only between the arrival
+# of the span's first entry and the departure of the first entry after the
+# span. The margin widens that window toward earlier cycles, to cover the
+# move of an entry into a FIFO that is not full.
+BUFFER_LOSS_MARGIN = 8
+
+# A queue span certainly loses an event once its estimate reaches this.
+QUEUE_LOSS_CERTAIN = 2 * QUEUE_DEPTH
 
 
 class Core:
@@ -956,6 +973,7 @@ class Core:
         self.span_kept = [0] * count
         self.span_counted = [None] * count
         self.span_full = [0] * count
+        self.span_frames = [set() for _ in range(count)]
 
     def _span_of(self, lane, word):
         for index, span in enumerate(self.spans):
@@ -1044,6 +1062,8 @@ class Core:
         self.buffer_high = [0] * LANES
         self.lossy_frames = []
         self.spans_done = []
+        self.last_boundary = None
+        self.buffer_waiting = [None] * LANES
 
     # ------------------------------------------------------------------------
     # Drops
@@ -1080,14 +1100,72 @@ class Core:
             if kept:
                 first, last = self.span_counted[index]
                 cycles = last - first + 1
-                self.queue_estimate[span.lane] += kept - cycles / 4 - (QUEUE_DEPTH + 1)
+                estimate = kept - cycles / 4 - (QUEUE_DEPTH + 1)
+                self.queue_estimate[span.lane] += estimate
                 self.queue_high[span.lane] += max(0, kept - cycles // 6)
+                self._queue_loss(index, estimate, kept - cycles // 6)
         else:
             self.buffer_low[span.lane] += self.span_full[index]
             self.buffer_high[span.lane] += self.span_entries[index]
+            self.buffer_waiting[span.lane] = index
         self.spans_done.append(index)
 
+    # ------------------------------------------------------------------------
+    # Events lost per frame
+    # ------------------------------------------------------------------------
+
+    @staticmethod
+    def _mark_lost(frame, certain):
+        if frame is None:
+            return
+        if certain:
+            frame.lost = True
+        else:
+            frame.lost_unknown = True
+
+    def _queue_loss(self, index, estimate, high):
+        """A queue loss is counted with its event, so it belongs to the frame of its events."""
+        if high <= 0:
+            return
+        frames = self.span_frames[index]
+        if len(frames) > 1:
+            span = self.spans[index]
+            raise AmbiguousCase("queue loss span of lane %d from word %d spans two frames"
+                                % (span.lane, span.first_word))
+        for frame in frames:
+            self._mark_lost(frame, estimate >= QUEUE_LOSS_CERTAIN)
+
+    def _buffer_window_start(self, index):
+        return self.span_arrived[index] - BUFFER_LOSS_MARGIN
+
+    def _buffer_loss(self, lane):
+        """Place the losses of a buffer span once the first entry after it leaves the deskew."""
+        index = self.buffer_waiting[lane]
+        self.buffer_waiting[lane] = None
+        if self.last_boundary is not None and \
+                self._buffer_window_start(index) <= self.last_boundary + LOSS_CLOSING_CYCLES:
+            span = self.spans[index]
+            raise AmbiguousCase("buffer losses of lane %d from word %d may fall on either side of the "
+                                "release in cycle %d" % (lane, span.first_word, self.last_boundary))
+        self._mark_lost(self.frame, self.span_full[index] > 0)
+
+    def _boundary(self, cycle):
+        """A release that opens a frame. No loss span may still be open across it."""
+        for index, span in enumerate(self.spans):
+            done = self.span_done[index] is not None
+            if span.kind == LOSS_BUFFER:
+                arrived = self.span_arrived[index] is not None
+                still_open = arrived and (not done or self.buffer_waiting[span.lane] == index)
+            else:
+                still_open = not done and self.frame in self.span_frames[index]
+            if still_open:
+                raise AmbiguousCase("%s loss span of lane %d from word %d is open at the release in cycle %d"
+                                    % (span.kind, span.lane, span.first_word, cycle))
+        self.last_boundary = cycle
+
     def _take(self, lane):
+        if self.buffer_waiting[lane] is not None:
+            self._buffer_loss(lane)
         item = self.fifo[lane].popleft()
         if item[3] is not None:
             self._span_taken(item[3])
@@ -1142,12 +1220,14 @@ class Core:
         mask = sum(1 << k for k in range(LANES) if self.aligned[k])
         if self.frame is None:
             if cycle >= self.clear_done and self.config is not None:
+                self._boundary(cycle)
                 self._open(cycle, mask)
             return
         if cycle - self.frame.opened < minimum_frame(self.p):
             self.frame_errors = _saturate(self.frame_errors + 1, 255)
             self.early.append(cycle)
             return
+        self._boundary(cycle)
         self._close(cycle, released)
         self._open(cycle, mask)
 
@@ -1164,6 +1244,8 @@ class Core:
                          self.tracker)
         if frame.lossy:
             self._check_lossy_frame(frame, cosine, result)
+        if frame.lost_unknown and not frame.lost:
+            raise AmbiguousCase("whether frame %d lost events depends on the latency" % frame.number)
         self.tracker = result.tracker
         words = raw_words(frame.histograms[0], frame.histograms[1])
         for n, value in enumerate(words):
@@ -1171,7 +1253,7 @@ class Core:
             bounded = any(frame.lossable[wavelength][base:base + 4])
             self.pending_words.append(OutputWord(cycle + raw_word_cycle(self.p, n), value,
                                                  frame.number, n, bounded))
-        record = record_words(frame.number, frame.config, cosine, frame.aligned_mask, result)
+        record = record_words(frame.number, frame.config, cosine, frame.aligned_mask, result, frame.lost)
         for n, value in enumerate(record):
             self.pending_words.append(OutputWord(cycle + record_cycle(self.p) + n, value,
                                                  frame.number, len(words) + n))
@@ -1179,7 +1261,7 @@ class Core:
         marker_ps, marker_key = min(released)
         frame.events = sum(frame.histograms[0]) + sum(frame.histograms[1])
         self.frames.append(FrameInfo(frame.number, cycle, marker_ps, marker_key, result,
-                                     frame.serial, frame.lossy, frame.events))
+                                     frame.serial, frame.lossy, frame.events, frame.lost))
         self.counted += frame.events
 
     def _check_lossy_frame(self, frame, cosine, result):
@@ -1252,6 +1334,7 @@ class Core:
             self.frame.lossy = True
             self.lossy_frames.append(self.frame)
         self.span_kept[span] += 1
+        self.span_frames[span].add(self.frame)
         first = self.span_counted[span][0] if self.span_counted[span] else self.cycle
         self.span_counted[span] = (first, self.cycle)
 
@@ -1653,9 +1736,9 @@ def main(argv=None):
     if arguments.frames:
         for info in outcome.core.frames:
             r = info.result
-            print("frame %d release %d surface %d/%d seabed %d/%d slant %d depth %d track %s"
+            print("frame %d release %d surface %d/%d seabed %d/%d slant %d depth %d lost %d track %s"
                   % (info.number, info.release, r.surface_bin, r.surface_peak, r.seabed_bin,
-                     r.seabed_peak, r.slant, r.depth, r.tracker))
+                     r.seabed_peak, r.slant, r.depth, info.lost, r.tracker))
 
     expected_path = os.path.join(arguments.case, "expected_out.hex")
     if os.path.exists(expected_path) and not arguments.p:

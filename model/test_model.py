@@ -404,6 +404,83 @@ def test_status_copy_inside_a_span_is_ambiguous():
         raise AssertionError("a status copy during a loss span was accepted")
 
 
+def record_word0(words, frame):
+    return next(w.value for w in words if w.frame == frame and w.index == 1024)
+
+
+def buffer_flood_entries(markers_at, flood_first):
+    """Twenty false markers on lane 1 and events behind them that overflow its elastic buffer."""
+    entries = markers(*[markers_at] * 4)
+    held = [Entry(KIND_MARKER, flood_first + n) for n in range(20)]
+    entries[1] = sorted(entries[1] + held, key=lambda e: e.word)
+    events_first = flood_first + 20
+    entries = with_events(entries, 1, [(events_first + 2 * n, 512 + n % 64 | (1 << 16)) for n in range(130)])
+    entries = with_events(entries, 0, [(markers_at[0] + 800 + 2 * n, 1900) for n in range(20)])
+    spans = [model.LossSpan(1, events_first, events_first + 260, model.LOSS_BUFFER)]
+    return entries, spans
+
+
+def test_queue_loss_marks_its_frame_only():
+    entries, spans = queue_burst_entries()
+    for lane in range(model.LANES):
+        entries[lane] = sorted(entries[lane] + [Entry(KIND_MARKER, 4600)], key=lambda e: e.word)
+    _, result = run_core(entries, run_cycles=11000, spans=spans)
+    assert [info.lost for info in result.frames] == [True, False]
+    assert record_word0(result.words, 0) >> 39 & 1 == 1
+    assert record_word0(result.words, 1) >> 39 & 1 == 0
+
+
+def test_buffer_loss_marks_its_frame():
+    entries, spans = buffer_flood_entries([700, 3300], 900)
+    _, result = run_core(entries, run_cycles=9000, spans=spans)
+    assert record_word0(result.words, 0) >> 39 & 1 == 1
+
+
+def test_loss_before_frame_zero_marks_no_frame():
+    """Lane 1 overflows while the core still waits for its first set."""
+    entries, spans = buffer_flood_entries([1500, 2900, 4300], 100)
+    test_stimulus = stimulus(4, 11000)
+    test_stimulus.loss_spans = tuple(spans)
+    deliveries = [(24000000, model.Config.defaults())]
+    core = model.Core(test_stimulus, model.corners(5)[0], entries, deliveries)
+    result = core.run()
+    assert core.span_full[0] > 0
+    assert [info.lost for info in result.frames] == [False, False]
+
+
+def test_buffer_span_cut_by_a_lane_reset():
+    """Lane 1's reset falls while its markers are held and its buffer overflows."""
+    entries, spans = buffer_flood_entries([700, 3300], 900)
+    entries = with_events(entries, 1, [(1400 + 2 * n, 1900) for n in range(4)])
+    release = 102000
+    lane = model.Clock(model.LANE_PERIOD_PS, 8000)
+    resets = ([(0, pin, 0) for pin in model.RESET_PINS] + [(release, pin, 1) for pin in model.RESET_PINS]
+              + [(lane.edge(1030) + 4000, "rst_lane1_n", 0), (lane.edge(1200) + 4000, "rst_lane1_n", 1)])
+    test_stimulus = stimulus(4, 9000, resets=resets)
+    test_stimulus.loss_spans = tuple(spans)
+    deliveries = [(2000000, model.Config.defaults())]
+    core = model.Core(test_stimulus, model.corners(5)[0], entries, deliveries)
+    result = core.run()
+    assert 0 < core.span_full[0] and core.span_entries[0] < 130
+    assert 0 < core.marker_rejects[1] < 20
+    assert [info.lost for info in result.frames] == [True]
+    _, snapshot = result.status_copies[0]
+    drops = snapshot["drops"][1]
+    assert isinstance(drops, model.Bound) and drops.low == core.span_full[0]
+    assert drops.high == core.span_entries[0]
+
+
+def test_buffer_loss_open_at_a_release_is_ambiguous():
+    entries, spans = buffer_flood_entries([700, 2000, 3400], 1800)
+    entries[1] = [entry for entry in entries[1] if entry.word != 2000]
+    try:
+        run_core(entries, run_cycles=9000, spans=spans)
+    except model.AmbiguousCase as error:
+        assert "release" in str(error)
+    else:
+        raise AssertionError("buffer losses across a release were placed in one frame")
+
+
 # ============================================================================
 # Register ring
 # ============================================================================
@@ -423,7 +500,7 @@ def packets(*triples):
 
 def test_ring_passes_and_serves():
     result = ring_run(packets((0x83, 0x10, 0x55), (0xC0, 0x12, 0x66), (0x00, 0x00, 0x00)))
-    assert [byte for _, byte in result.out] == [0x82, 0x10, 0x55, 0xC0, 0x12, 0x66, 0x40, 0x00, 0x91]
+    assert [byte for _, byte in result.out] == [0x82, 0x10, 0x55, 0xC0, 0x12, 0x66, 0x40, 0x00, 0xA0]
     assert [edge for edge, _ in result.out][:3] == [21, 22, 23]
 
 

@@ -761,12 +761,15 @@ def case_swap():
 
 
 def case_marker_loss():
-    """Corrupted and false markers, code and disparity errors on every lane, elastic buffer overflow."""
+    """Corrupted and false markers, code and disparity errors, elastic buffer overflow on every lane and in lane resets."""
     case = Case("marker_loss")
     g = random.Random(15)
     starts = frame_starts(start(case, full_settings()), 5)
     starts.append(starts[-1] + FRAME_UNIT_LANE * 54)
     starts.append(starts[-1] + FRAME_UNIT_LANE * 181)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * FRAME)
+    for units in (54, 54, 54, FRAME):
+        starts.append(starts[-1] + FRAME_UNIT_LANE * units)
     corrupted = {1: 2, 2: 0, 3: 1, 4: 3}
     for n, index in enumerate(starts):
         lost = corrupted.get(n)
@@ -821,18 +824,49 @@ def case_marker_loss():
     # Rows of false markers on lane 1 overflow its elastic buffer, two in
     # frame 5 and fourteen in frame 6, which saturate DROPS and
     # MARKER_REJECTS. They follow the status copy taken at the record of
-    # the frame before, 999 lane words after the opening marker.
+    # the frame before, 999 lane words after the opening marker. Frame 7
+    # loses no event.
     for opening, rows in ((starts[5], 2), (starts[6], 14)):
         index = opening + 1060
         for _ in range(rows):
             index = buffer_flood(case, 1, index, gate)
+
+    # One row on each other lane in frame 8. Lane 2's row comes before the
+    # status copy of frame 7 and is read with it, the rows of lanes 0 and 3
+    # are read with the copy of frame 8.
+    buffer_flood(case, 2, starts[8] + 60, gate)
+    index = buffer_flood(case, 0, starts[8] + 1060, gate)
+    buffer_flood(case, 3, index, gate)
+
+    # In frame 9 lane 3's reset falls while the deskew holds its row and its
+    # buffer overflows, so the flagged entries that the buffer still holds
+    # are read and counted in the reset. How many of lane 3's markers are
+    # rejected before the reset is seen depends on the latency, so its
+    # MARKER_REJECTS is not read again.
+    flood = starts[9] + 1060
+    buffer_flood(case, 3, flood, gate)
+    fall = case.lane_time(3, flood + HELD_MARKERS + 110)
+    rise = case.lane_time(3, flood + HELD_MARKERS + FLOOD_EVENT_WORDS + 40)
+    case.pulse("rst_lane3_n", fall, rise - fall)
+    after_reset = [a for a in STATUS_READS if a != model.ADDRESS_MARKER_REJECTS + 3]
+
+    # In frame 10 lane 0 overflows its buffer while lane 2 is in reset and
+    # left out of the windows. Frame 11 loses no event.
+    flood = starts[10] + 1060
+    buffer_flood(case, 0, flood, gate)
+    lane_reset(case, 2, flood + 30, 4000000, g)
 
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1], Returns(g, gate, 400 + 4 * n, 350))
     read_status(case, status_readable(case, starts[3]))
     read_status(case, status_readable(case, starts[5]))
     read_status(case, status_readable(case, starts[6]))
-    end_with_status(case, starts[7])
+    read_status(case, status_readable(case, starts[7]))
+    read_status(case, status_readable(case, starts[8]))
+    read_status(case, status_readable(case, starts[9]))
+    read_status(case, status_readable(case, starts[10]), after_reset)
+    read_status(case, status_readable(case, starts[11]), after_reset)
+    end_with_status(case, starts[12], after_reset)
     return case
 
 
@@ -1138,6 +1172,8 @@ def case_saturation():
     starts = [first, first + long_frame, first + long_frame + FRAME_UNIT_LANE * FRAME]
     starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
     starts.append(starts[-1] + FRAME_UNIT_LANE * 185)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
+    starts.append(starts[-1] + FRAME_UNIT_LANE * FRAME)
     for index in starts:
         place_markers(case, index)
 
@@ -1177,22 +1213,24 @@ def case_saturation():
     # Queue overflow. A burst of 1,500 cycles in frame 2 is small enough
     # that the DROPS read after its record, together with the bins, accounts
     # for every event sent. A burst of 9,500 cycles in frame 3 saturates
-    # DROPS on every lane. Both start after the status copy taken 1,728
-    # cycles after the frame's opening marker.
+    # DROPS on every lane, and one of 1,000 cycles in frame 4 loses events
+    # while DROPS stands at 255. Each starts after the status copy taken
+    # 1,728 cycles after the frame's opening marker. Frame 5 loses no event.
     c3 = full_settings()
     case.ring.at(case.ring_index(case.lane_time(0, starts[2] - 600)))
     case.ring.configure(c3)
     case.ring.commit()
-    bursts = [(starts[2], 1500), (starts[3], 9500)]
+    bursts = [(starts[2], 1500), (starts[3], 9500), (starts[4], 1000)]
     for opening, cycles in bursts:
         burst_first = opening + words_for_cycles(1850)
         queue_burst(case, burst_first, burst_first + words_for_cycles(cycles), c3["GATE_START"])
-    for n in (2, 3):
+    for n in (2, 3, 4, 5):
         fill(case, starts[n], starts[n + 1], Returns(g, c3["GATE_START"], 700 + 5 * n, 300))
 
     read_status(case, status_readable(case, starts[2]))
     read_status(case, status_readable(case, starts[3]))
-    end_with_status(case, starts[4])
+    read_status(case, status_readable(case, starts[4]))
+    end_with_status(case, starts[6])
     return case
 
 
