@@ -137,3 +137,55 @@ bench-deskew-bad:
 	    { echo "deskew-bad: the bench passed the bad deskew, see $(DESKEW_DIR)_bad/run.log" ; exit 1 ; }
 	@grep -m 4 'BENCH FAIL' $(DESKEW_DIR)_bad/run.log | sed 's/^/deskew-bad: /'
 	@echo "deskew-bad: fails as expected on the bad deskew"
+
+# ---------------------------------------------------------------------------
+# Unit testbench of the events-lost bit
+# ---------------------------------------------------------------------------
+
+# The pins cannot place a loss in a given cycle of a frame boundary, so
+# frame control, the status counters and the output format are driven
+# directly. LOSS_STATUS names the status counters to build, so that
+# bench-loss-bad can run the same target on a faulty copy.
+LOSS_TOP    := loss_boundary_tb
+LOSS_DIR    ?= $(BENCH_DIR)/loss
+LOSS_STATUS ?= rtl/status_counters.sv
+LOSS_RTL     = rtl/peebles_pkg.sv rtl/clock_gate.sv rtl/frame_control.sv $(LOSS_STATUS) rtl/output_format.sv
+LOSS_BAD    := $(wildcard tests/cases/loss_boundary_bad/*.sed)
+
+.PHONY: bench-loss bench-loss-bad
+
+bench-loss:
+	@mkdir -p $(LOSS_DIR)
+	@verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(LOSS_TOP) -o $(LOSS_TOP) --Mdir $(LOSS_DIR)/obj \
+	    $(BENCH_CELLS) $(LOSS_RTL) tests/$(LOSS_TOP).sv \
+	    > $(LOSS_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(LOSS_DIR)/build.log ; exit 1 ; }
+	@$(LOSS_DIR)/obj/$(LOSS_TOP) +verilator+seed+1 > $(LOSS_DIR)/run.log 2>&1 ; \
+	    status=$$? ; \
+	    last=$$(grep -v -e '^- ' -e '^ *$$' $(LOSS_DIR)/run.log | tail -n 1) ; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || \
+	       grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(LOSS_DIR)/run.log ; then \
+	        grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(LOSS_DIR)/run.log | sed 's/^/loss: /' ; \
+	        echo "loss: FAIL, see $(LOSS_DIR)/run.log" ; exit 1 ; \
+	    fi
+	@grep '^checked' $(LOSS_DIR)/run.log | sed 's/^/loss: /'
+	@echo "loss: PASS"
+
+# Each sed script in tests/cases/loss_boundary_bad/ makes one faulty copy
+# of the status counters, and bench-loss must fail on every one of them.
+bench-loss-bad:
+	@if [ -z "$(LOSS_BAD)" ] ; then echo "loss-bad: no sed scripts in tests/cases/loss_boundary_bad" ; exit 1 ; fi
+	@for script in $(LOSS_BAD) ; do \
+	    name=$$(basename $$script .sed) ; \
+	    folder=$(BENCH_DIR)/loss_bad/$$name ; \
+	    rm -rf $$folder && mkdir -p $$folder ; \
+	    sed -f $$script rtl/status_counters.sv > $$folder/status_counters.sv ; \
+	    if cmp -s $$folder/status_counters.sv rtl/status_counters.sv ; then \
+	        echo "loss-bad: $$script changes nothing" ; exit 1 ; fi ; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-loss \
+	           LOSS_DIR=$$folder LOSS_STATUS=$$folder/status_counters.sv > $$folder/make.log 2>&1 ; then \
+	        echo "loss-bad: the bench passed $$name, see $$folder/run.log" ; exit 1 ; fi ; \
+	    if ! grep -q 'BENCH FAIL' $$folder/run.log 2>/dev/null ; then \
+	        cat $$folder/make.log ; echo "loss-bad: $$name failed without a BENCH FAIL" ; exit 1 ; fi ; \
+	    grep -m 3 'BENCH FAIL' $$folder/run.log | sed "s/^/loss-bad: $$name: /" ; \
+	done
+	@echo "loss-bad: fails as expected on every faulty copy"
