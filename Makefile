@@ -379,4 +379,3 @@ include tb/timed_sim.mk
 include formal/model.mk
 include ci.mk
 include handoff.mk
-include eco1.mk

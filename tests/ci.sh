@@ -69,14 +69,6 @@ timeout --kill-after=60 "$step_limit" \
         --out "$log_dir/signoff_function" > "$log_dir/signoff_function.log" 2>&1 &
 function_pid=$!
 
-# Release 1.1: the function sign-off of the patched copy, beside the flow
-echo "=== signoff_eco1_function, started beside the flow"
-eco1_function_start=$SECONDS
-timeout --kill-after=60 "$step_limit" bash -c "make eco1_source && \
-    signoff run signoff/peebles_hist_eco1.toml -j 2 --only lock,design,bench --out $log_dir/signoff_eco1_function" \
-    > "$log_dir/signoff_eco1_function.log" 2>&1 &
-eco1_function_pid=$!
-
 step model_tests python3 -m pytest -q model
 
 step flow make eco
@@ -89,20 +81,11 @@ layout_step equivalence      make equivalence_final
 layout_step floorplan_check  make check_floorplan
 layout_step checks_fail_once make test_check_floorplan test_checks test_check_flow test_worst_paths \
                              test_timed_sim
-step bench_checks make bench-deskew bench-deskew-bad bench-bad
-
-# Release 1.1: the ECO on the routed layout, its timing on the sign-off
-# extraction and the flow's gate on it, and the unit bench of the change
-layout_step eco1_layout      make eco1_timing eco1_flow_checks
-step eco1_unit make eco1_unit
+step bench_checks make bench-deskew bench-deskew-bad bench-bad bench-loss bench-loss-bad
 
 echo "=== signoff_function"
 wait "$function_pid"
 record signoff_function $? $((SECONDS - function_start))
-
-echo "=== signoff_eco1_function"
-wait "$eco1_function_pid"
-record signoff_eco1_function $? $((SECONDS - eco1_function_start))
 
 echo
 echo "CI took $SECONDS s"
