@@ -52,6 +52,16 @@ ROUTE_CHECK_TCL := $(TOOLS_DIR)/route_check.tcl
 export ROUTE_CHECK_TCL
 
 # ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# Parasitics of the routed layout come from OpenROAD's extraction, as the
+# sign-off command extracts them, in one session a corner. The place-and-route
+# tool's own extraction reads about 20% more capacitance on a typical net.
+RUN_EXTRACT = $(OPENROAD) -exit -no_splash -threads 1
+export RUN_EXTRACT
+
+# ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 
