@@ -227,11 +227,15 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 # Routing
 # ---------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl flow/corners.tcl $(SDC_FILES) $(SRAM_LIB)
+# The routed layout is extracted by flow/eco_extract.tcl, as sign-off
+# extracts it, from the DEF that the stage writes.
+ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl flow/corners.tcl flow/signoff_parasitics.tcl \
+               flow/eco_extract.tcl $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF)
 ROUTE_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(ROUTING_LAYER_ADJUSTMENTS) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) \
                $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN) \
-               $(FILL_CELLS) $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES)
+               $(FILL_CELLS) $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) \
+               $(RUN_EXTRACT)
 
 route: $(ROUTE_DIR)/route.odb
 
@@ -247,11 +251,12 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(ROUTE_CHECK_TCL) $(SDC_FILES) $(SRAM_LIB) \
-             flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl flow/spare_report.tcl
+             flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl flow/spare_report.tcl \
+             flow/signoff_parasitics.tcl flow/eco_extract.tcl $(SRAM_LEF)
 ECO_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CLOCK_REPAIR_ARGS) \
              $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(FILL_CELLS) \
              $(DECAP_CELLS) $(DECAP_WINDOW) $(CHANNEL_WIDTHS) $(ECO_HOLD_MARGIN) \
-             $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES)
+             $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) $(RUN_EXTRACT)
 
 eco: $(ECO_DIR)/eco.odb
 

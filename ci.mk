@@ -14,8 +14,10 @@ ci:
 FLOW_CHECKS_DIR := $(BUILD_DIR)/flow_checks
 FLOW_MODES      := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
-# Both modes are read at once. A mode whose session stops early leaves a log
-# without its closing line, which check_flow.py rejects.
+# Both modes are read at once, each with the ECO stage's parasitics, which
+# flow/eco_extract.tcl extracts as the sign-off command does. A mode whose
+# session stops early leaves a log without its closing line, which
+# check_flow.py rejects.
 flow_checks: $(ECO_DIR)/eco.odb $(SRAM_LIB) $(SRAM_LEF)
 	@rm -rf $(FLOW_CHECKS_DIR) && mkdir -p $(FLOW_CHECKS_DIR)
 	@status=0 ; pids= ; \

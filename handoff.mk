@@ -13,7 +13,8 @@ STA            ?= sta
 # ---------------------------------------------------------------------------
 
 # Each corner pairs its cell library with the extraction rules of the same
-# RC extreme, as the flow does at the slow and fast corners.
+# RC extreme, as the flow and the sign-off command do at the slow and fast
+# corners.
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 CORNER_LIBS_ss_100C_1v60  = $(SLOW_LIB_FILES)
@@ -40,8 +41,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAN
                  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_REPORTS) \
                  $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/spare_cells.txt
 
-HANDOFF_RCX_RULES = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(CORNER_RULES_$(corner)))
-export HANDOFF_DIR HANDOFF_RCX_RULES HANDOFF_SPEF_SS HANDOFF_SPEF_FF FINAL_DB
+export HANDOFF_DIR HANDOFF_SPEF_SS HANDOFF_SPEF_FF FINAL_DB
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -52,13 +52,24 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(GDS_DIR)/$(DESIGN).gds
 	cp $< $@
 
 # ---------------------------------------------------------------------------
-# Abstract, netlist, parasitics and spare cells
+# Abstract, netlist and spare cells
 # ---------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/spare_cells.txt &: \
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/spare_cells.txt &: \
         $(FINAL_DB) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(call run_logged,$(HANDOFF_CHECKS)/handoff.log,$(RUN_PNR) flow/handoff.tcl)
+
+# ---------------------------------------------------------------------------
+# Parasitics by corner
+# ---------------------------------------------------------------------------
+
+# The final DEF is extracted as the sign-off command extracts it, in one
+# session a corner.
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) flow/eco_extract.tcl $(SRAM_LEF)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call run_logged,$(HANDOFF_CHECKS)/extract_$*.log,env EXTRACT_DEF=$(ECO_DIR)/final.def EXTRACT_CORNER=$* \
+	    EXTRACT_RULES=$(CORNER_RULES_$*) EXTRACT_SPEF=$@ $(RUN_EXTRACT) flow/eco_extract.tcl)
 
 # ---------------------------------------------------------------------------
 # Constraints of each mode
@@ -82,7 +93,7 @@ $(HANDOFF_CHECKS)/model.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 # Each corner is written in a session of its own, because with several
 # corners loaded every model takes the slow corner's clock-to-output.
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_CHECKS)/model.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FINAL_DB) \
-                                flow/timing_model.tcl $(SRAM_LIB)
+                                flow/timing_model.tcl flow/signoff_parasitics.tcl $(SRAM_LIB)
 	$(call run_logged,$(HANDOFF_CHECKS)/model_$*.log,env MODEL_CORNER=$* MODEL_LIB_FILES=$(CORNER_LIBS_$*) \
 	    MODEL_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef MODEL_SDC=$< MODEL_LIB=$@ $(RUN_PNR) flow/timing_model.tcl)
 

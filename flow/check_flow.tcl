@@ -16,8 +16,13 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 puts "check_flow: constraints read"
 
-read_spef -corner ss $::env(CHECK_SPEF_SS)
-read_spef -corner ff $::env(CHECK_SPEF_FF)
+# Only parasitics extracted as the sign-off command extracts them are timed,
+# because the router's own extraction reads about 20% more capacitance.
+source flow/signoff_parasitics.tcl
+foreach {corner variable} {ss CHECK_SPEF_SS ff CHECK_SPEF_FF} {
+    require_signoff_spef $::env($variable)
+    read_spef -corner $corner $::env($variable)
+}
 
 check_setup -verbose -unconstrained_endpoints
 

@@ -11,6 +11,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(RC_TCL)
+source flow/signoff_parasitics.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -62,20 +63,13 @@ set drc_count [count_lines $eco_dir/eco_drc.rpt {^\s*violation type}]
 set antenna_count [check_antennas -report_file $eco_dir/antennas.rpt]
 
 write_db  $eco_dir/eco.odb
-write_def $eco_dir/final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $eco_dir/final.v
 
 # ---------------------------------------------------------------------------
 # Extraction and timing
 # ---------------------------------------------------------------------------
 
-# Slow corner with maximum RC, fast corner with minimum RC
-extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
-write_spef $eco_dir/ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
-write_spef $eco_dir/ff.spef
-read_spef -corner ss $eco_dir/ss.spef
-read_spef -corner ff $eco_dir/ff.spef
+read_signoff_parasitics $eco_dir/final.def $eco_dir/ss.spef $eco_dir/ff.spef
 
 foreach corner {ss ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
@@ -95,7 +89,7 @@ report_design_area > $eco_dir/area.rpt
 # ---------------------------------------------------------------------------
 
 set summary [open $eco_dir/eco_summary.rpt w]
-puts $summary "ECO of $::env(DESIGN): clock trees and hold on extracted parasitics"
+puts $summary "ECO of $::env(DESIGN): clock trees and hold on parasitics extracted as for sign-off"
 puts $summary ""
 puts $summary [format "  %-22s %9s %9s" "" Before After]
 lassign $before setup_ss hold_ss setup_ff hold_ff

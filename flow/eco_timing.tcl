@@ -39,9 +39,10 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 # The router's own extraction reads about 20% more capacitance on a typical
-# net than the sign-off extraction from the same rules, so the flow's SPEF
-# files are never read here. A missing file stops the session, because the
-# nets would otherwise keep their estimates.
+# net than the sign-off extraction from the same rules, so only files of
+# flow/eco_extract.tcl are read here, such as those of the routing and ECO
+# stages. A missing file stops the session, because the nets would otherwise
+# keep their estimates.
 foreach {corner variable} {ss ECO_SPEF_SS ff ECO_SPEF_FF} {
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
         error "eco_timing: $variable names no SPEF file"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# handoff.tcl : abstract, netlist and parasitics of the final layout
+# handoff.tcl : abstract, netlist and spare cells of the final layout
 # ===========================================================================
 
 set handoff_dir $::env(HANDOFF_DIR)
@@ -21,15 +21,6 @@ write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 # ---------------------------------------------------------------------------
 
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $handoff_dir/$design.v
-
-# ---------------------------------------------------------------------------
-# Parasitics by corner
-# ---------------------------------------------------------------------------
-
-foreach {corner rules} $::env(HANDOFF_RCX_RULES) {
-    extract_parasitics -ext_model_file $rules
-    write_spef $handoff_dir/${design}_$corner.spef
-}
 
 # ---------------------------------------------------------------------------
 # Spare cells

@@ -2,18 +2,14 @@
 # hold_eco.tcl : hold repair on extracted wires after the clock ECO
 # ===========================================================================
 
-# Needs the routed design without fill and both corners' libraries. Only
-# new and resized cells move, and only their nets are routed again.
+# Needs the routed design without fill, both corners' libraries and
+# flow/signoff_parasitics.tcl. Only new and resized cells move, and only
+# their nets are routed again.
 
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
 
-extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
-write_spef $eco_dir/hold_eco_ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
-write_spef $eco_dir/hold_eco_ff.spef
-read_spef -corner ss $eco_dir/hold_eco_ss.spef
-read_spef -corner ff $eco_dir/hold_eco_ff.spef
+read_signoff_parasitics $eco_dir/hold_eco.def $eco_dir/hold_eco_ss.spef $eco_dir/hold_eco_ff.spef
 
 set hold_before [worst_slack -min]
 set hold_cells 0

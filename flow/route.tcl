@@ -11,6 +11,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(RC_TCL)
+source flow/signoff_parasitics.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -86,20 +87,13 @@ check_placement
 set antenna_count [check_antennas -report_file $route_dir/antennas.rpt]
 
 write_db  $route_dir/route.odb
-write_def $route_dir/route.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $route_dir/route.v
 
 # ---------------------------------------------------------------------------
 # Extraction and timing
 # ---------------------------------------------------------------------------
 
-# Slow corner with maximum RC, fast corner with minimum RC
-extract_parasitics -ext_model_file $::env(RCX_MAX_RULES)
-write_spef $route_dir/ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
-write_spef $route_dir/ff.spef
-read_spef -corner ss $route_dir/ss.spef
-read_spef -corner ff $route_dir/ff.spef
+read_signoff_parasitics $route_dir/route.def $route_dir/ss.spef $route_dir/ff.spef
 
 foreach corner {ss ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \

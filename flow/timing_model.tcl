@@ -15,6 +15,10 @@ foreach library [concat $::env(MODEL_LIB_FILES) $::env(SRAM_LIB)] {
 }
 
 read_db $::env(FINAL_DB)
+
+# Parasitics of the sign-off extraction, at this corner only
+source flow/signoff_parasitics.tcl
+require_signoff_spef $::env(MODEL_SPEF)
 read_spef $::env(MODEL_SPEF)
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
