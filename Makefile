@@ -6,6 +6,8 @@ DESIGN    := peebles_hist
 BUILD_DIR ?= build/$(DESIGN)
 THREADS   ?= 4
 PYTHON    ?= python3
+# Python with the KLayout module, for the picture marks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD  ?= openroad
 
 include tools/tools.mk
@@ -73,9 +75,9 @@ export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH MACRO_PLACE_HALO
 export PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY
 export ROUTING_LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_BAND_HEIGHT
-export CTS_TRUNK_CLOCKS CTS_TRUNK_WIDTH CTS_TRUNK_SPACING
+export CTS_TRUNK_CLOCKS CTS_TRUNK_WIDTH CTS_TRUNK_SPACING TRUNK_LENGTH_FACTOR
 export SPARE_PITCH CHANNEL_WIDTHS DECAP_CELLS DECAP_WINDOW CUT_RESISTANCES ECO_HOLD_MARGIN
-export CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS PHYSICAL_CELLS
+export RESET_REPAIR_BOUND CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS PHYSICAL_CELLS
 export RCX_MAX_RULES RCX_MIN_RULES KLAYOUT_TECH CELL_GDS SRAM_GDS
 
 # ---------------------------------------------------------------------------
@@ -209,10 +211,10 @@ $(CTS_PROBE_DIR)/cts_probe.rpt: $(CTS_PROBE_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 CTS_INPUTS = $(PLACE_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/spare_clocks.tcl \
-             $(SDC_FILES) $(SRAM_LIB)
+             flow/reset_nets.tcl $(SDC_FILES) $(SRAM_LIB)
 CTS_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CTS_ARGS) \
              $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) $(SETUP_SLACK_MARGIN) \
-             $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS)
+             $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS) $(RESET_REPAIR_BOUND)
 
 cts: $(CTS_DIR)/cts.odb
 
@@ -235,7 +237,7 @@ ROUTE_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) \
                $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN) \
                $(FILL_CELLS) $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) \
-               $(RUN_EXTRACT)
+               $(RUN_EXTRACT) $(RESET_REPAIR_BOUND) $(TRUNK_LENGTH_FACTOR)
 
 route: $(ROUTE_DIR)/route.odb
 
@@ -299,11 +301,18 @@ $(ECO_DIR)/routed.png: $(ECO_DIR)/eco.odb flow/picture_routed.tcl
 	$(call run_logged,$(ECO_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def \
 	    PICTURE_FILE=$@ $(OPENROAD) -exit -no_splash flow/picture_routed.tcl)
 
-pictures: $(PLACE_DIR)/placed.png $(ECO_DIR)/routed.png
+# Clock wiring over the die, with the 20 SRAM port clock gates marked
+$(ECO_DIR)/clock_gates.png: $(ECO_DIR)/eco.odb flow/picture_gates.tcl flow/mark_gates.py
+	$(call run_logged,$(ECO_DIR)/picture_gates.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def \
+	    PICTURE_FILE=$(ECO_DIR)/clock_wiring.png PICTURE_WIDTH=1200 $(OPENROAD) -exit -no_splash flow/picture_gates.tcl)
+	$(KLAYOUT_PYTHON) flow/mark_gates.py --def $(ECO_DIR)/final.def --picture $(ECO_DIR)/clock_wiring.png --output $@
+
+pictures: $(PLACE_DIR)/placed.png $(ECO_DIR)/routed.png $(ECO_DIR)/clock_gates.png
 	@mkdir -p runs
 	cp $(PLACE_DIR)/placed.png runs/placed.png
 	cp $(PLACE_DIR)/placed_congestion.png runs/placed_congestion.png
 	cp $(ECO_DIR)/routed.png runs/routed.png
+	cp $(ECO_DIR)/clock_gates.png runs/clock_gates.png
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check of the placed design

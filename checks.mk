@@ -265,7 +265,7 @@ $(TRACE_DIR)/ff.spef: TRACE_RULES = $(RCX_MIN_RULES)
 $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef: $(TRACE_DEF) flow/eco_extract.tcl $(SRAM_LEF)
 	@mkdir -p $(@D)
 	$(call run_logged,$(@:.spef=_extract.log),env EXTRACT_DEF=$< EXTRACT_CORNER=$(basename $(@F)) \
-	    EXTRACT_RULES=$(TRACE_RULES) EXTRACT_SPEF=$@ $(OPENROAD) -exit -no_splash -threads 1 flow/eco_extract.tcl)
+	    EXTRACT_RULES=$(TRACE_RULES) EXTRACT_SPEF=$@ $(RUN_EXTRACT) flow/eco_extract.tcl)
 
 # $(call trace_session,NAME,SETUP,SPEF) times the path in one session and
 # adds its failure to status.

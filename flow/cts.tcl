@@ -75,6 +75,11 @@ set_propagated_clock [all_clocks]
 # the reset bypass of shift mode are repaired along with the functional ones.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# The reset pins reach the far lane bands through about 3 mm of buffered
+# wire, which placement estimates read short. Repair works to a tighter
+# bound than the constraints' 6 ns, so that the routed chains keep it.
+set_max_delay $::env(RESET_REPAIR_BOUND) -ignore_clock_latency -from [get_ports rst_*]
+
 # Reset nets
 # Placement buffered the reset nets for slew alone, because the functional
 # mode times no path through the reset bypass of shift mode, and each repair
@@ -82,25 +87,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # first cell that is not a buffer, so that repair builds each net for its
 # 6 ns bound. The buffers on the port nets stay, because every port must
 # meet a buffer.
-set reset_buffers {}
-foreach port [get_ports rst_*] {
-    set port_net [[$block findBTerm [get_full_name $port]] getNet]
-    set queue [list $port_net]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {$net ne $port_net} {
-                lappend reset_buffers [$inst getName]
-            }
-            lappend queue [[$inst getFirstOutput] getNet]
-        }
-    }
-}
+source flow/reset_nets.tcl
+set reset_buffers [dict get [reset_trees $block] buffers]
 # An empty list would take out every buffer of the design.
 if {[llength $reset_buffers] > 0} {
     remove_buffers {*}$reset_buffers

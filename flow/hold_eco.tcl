@@ -1,5 +1,5 @@
 # ===========================================================================
-# hold_eco.tcl : hold repair on extracted wires after the clock ECO
+# hold_eco.tcl : slew, load and hold repair on extracted wires
 # ===========================================================================
 
 # Needs the routed design without fill, both corners' libraries and
@@ -12,8 +12,9 @@ set margin $::env(ECO_HOLD_MARGIN)
 read_signoff_parasitics $eco_dir/hold_eco.def $eco_dir/hold_eco_ss.spef $eco_dir/hold_eco_ff.spef
 
 set hold_before [worst_slack -min]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_cells 0
-if {$hold_before < $margin} {
+if {$hold_before < $margin || $electrical_before > 0} {
     # Cells as they stand, held in place
     array set master_of {}
     set held {}
@@ -25,7 +26,12 @@ if {$hold_before < $margin} {
         }
     }
 
+    # Slew and load misses on the extracted wires are mended first, since
+    # the repair before routing saw only estimates.
     global_route -start_incremental
+    if {$electrical_before > 0} {
+        repair_design -slew_margin 5 -cap_margin 5 {*}$::env(REPAIR_DESIGN_ARGS)
+    }
     repair_timing -hold -hold_margin $margin
     detailed_placement
     foreach inst $held {
@@ -57,4 +63,5 @@ if {$hold_before < $margin} {
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
-puts [format "hold_eco: worst hold %.3f ns before, %d cells added or resized" $hold_before $hold_cells]
+puts [format "hold_eco: worst hold %.3f ns and %d slew or load misses before, %d cells added or resized" \
+    $hold_before $electrical_before $hold_cells]

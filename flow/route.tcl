@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Reset chains are repaired to a tighter bound, as in the clock tree stage.
+set_max_delay $::env(RESET_REPAIR_BOUND) -ignore_clock_latency -from [get_ports rst_*]
 source $::env(RC_TCL)
 source flow/signoff_parasitics.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
@@ -35,6 +37,31 @@ proc count_lines {file pattern} {
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Trunk lengths
+# A trunk net that detours round a crowded macro channel arrives late, which
+# the tree built on placement estimates cannot foresee. Each trunk net is
+# held to a length near its pins' span, so that it is routed first and gives
+# way last.
+set trunk_bounds 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set_net_routing -max_length [expr {$::env(TRUNK_LENGTH_FACTOR) * $span + 50.0}] [get_nets [$net getName]]
+    incr trunk_bounds
+}
+puts "route: $trunk_bounds trunk nets held to $::env(TRUNK_LENGTH_FACTOR) times their span plus 50 um"
+
 global_route -congestion_report_file $route_dir/congestion.rpt
 
 # Repair on global routes
@@ -62,6 +89,10 @@ foreach corner {ss ff} {
 
 global_route -start_incremental
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# Antenna repair puts repeaters at the far ends of long nets, which can
+# leave the driver a slew over its limit.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -93,6 +124,9 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $route_dir/route.v
 # Extraction and timing
 # ---------------------------------------------------------------------------
 
+# Reports judge the constraints' own reset bound.
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 read_signoff_parasitics $route_dir/route.def $route_dir/ss.spef $route_dir/ff.spef
 
 foreach corner {ss ff} {

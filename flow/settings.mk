@@ -127,6 +127,9 @@ CTS_TRUNK_CLOCKS          = core_clk
 CTS_TRUNK_WIDTH           = 0.6
 CTS_TRUNK_SPACING         = 0.6
 
+# Longest route of a trunk net, as a multiple of its pins' span, plus 50 um
+TRUNK_LENGTH_FACTOR       = 1.3
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
@@ -135,6 +138,10 @@ CTS_TRUNK_SPACING         = 0.6
 # wires, hold keeps room for the difference between estimate and extraction.
 SETUP_SLACK_MARGIN        = 0.1
 HOLD_SLACK_MARGIN         = 0.12
+
+# Bound in ns from the reset pins to which the clock tree and routing stages
+# repair, against the 6 ns of the constraints
+RESET_REPAIR_BOUND        = 5.4
 
 # Hold margin of the repair on extracted wires after the clock ECO, in ns
 ECO_HOLD_MARGIN           = 0.1
