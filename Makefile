@@ -355,7 +355,8 @@ SIGNOFF_CHECKS = report_clocks \
                  "reset_xcheck_netlist RESET_XCHECK_NETLIST=$(ECO_DIR)/final.v" \
                  "scan_shift SCAN_NETLIST=$(ECO_DIR)/final.v" \
                  "check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/final.def" \
-                 worst_paths
+                 worst_paths \
+                 port_duty
 
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The checks take the databases as they stand, so that they

@@ -293,3 +293,16 @@ timing_trace: $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef $(SRAM_LIB)
 	    scaled=$(TRACE_DIR)/scaled.rpt eco=$(TRACE_DIR)/eco.rpt signoff=$(TRACE_SIGNOFF) > /dev/null || status=1 ; \
 	tail -n 1 $(TRACE_DIR)/compare.rpt ; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# SRAM port duty on the power workload
+# ---------------------------------------------------------------------------
+
+# Read from the activity of the sign-off power run, so it needs a whole
+# sign-off run in SIGNOFF_DIR first.
+.PHONY: port_duty
+
+port_duty:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) flow/port_duty.py --activity $(SIGNOFF_DIR)/activity/activity.tcl > $(CHECKS_DIR)/port_duty.rpt
+	@cat $(CHECKS_DIR)/port_duty.rpt
