@@ -356,7 +356,8 @@ SIGNOFF_CHECKS = report_clocks \
                  "scan_shift SCAN_NETLIST=$(ECO_DIR)/final.v" \
                  "check_floorplan FLOORPLAN_DEF=$(ECO_DIR)/final.def" \
                  worst_paths \
-                 port_duty
+                 port_duty \
+                 gate_checks
 
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The checks take the databases as they stand, so that they

@@ -306,3 +306,19 @@ port_duty:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) flow/port_duty.py --activity $(SIGNOFF_DIR)/activity/activity.tcl > $(CHECKS_DIR)/port_duty.rpt
 	@cat $(CHECKS_DIR)/port_duty.rpt
+
+# ---------------------------------------------------------------------------
+# Clock-gating slack of the SRAM port gates
+# ---------------------------------------------------------------------------
+
+.PHONY: gate_checks
+
+gate_checks: $(SRAM_LIB)
+	@mkdir -p $(CHECKS_DIR)
+	@for entry in $(FLOW_MODES) ; do \
+	    mode=$${entry%%:*} ; \
+	    GATE_DB=$(ECO_DIR)/eco.odb GATE_SDC=$${entry#*:} GATE_SPEF_SS=$(ECO_DIR)/ss.spef GATE_SPEF_FF=$(ECO_DIR)/ff.spef \
+	    GATE_REPORT=$(CHECKS_DIR)/gate_checks_$$mode.rpt $(RUN_PNR) flow/report_gate_checks.tcl \
+	        > $(CHECKS_DIR)/gate_checks_$$mode.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/gate_checks_$$mode.log ; exit 1 ; } ; \
+	    echo "$$mode:" ; tail -n 4 $(CHECKS_DIR)/gate_checks_$$mode.rpt ; \
+	done
