@@ -68,13 +68,31 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
      checkout, recorded
 31   Release run of run 30       40,261    release  0.233   0       0.135   0        0    3,511,635 (57%)
 32   Hand-off of release 1.1     40,261    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+33   Power of release 1.0's      40,608    power    n/a     n/a     n/a     n/a      n/a  n/a
+     layout
+34   Release 2.0, first layout   40,344    signoff  -0.090  -0.090  0.108   0        0    3,506,197 (57%)
+                                                                            (2,004)
+35   Flow on the sign-off        40,344    eco      -0.090  -0.090  0.107   0        0    n/a
+     extraction
+36   Reset chains to 5.4 ns,     40,344    slack    0.046   0       0.087   0        0    3,507,999 (57%)
+     slew after antennas                                                    (1,859)
+37   Slew repair on extracted    40,344    slack    0.041   0       0.124   0        0    3,507,999 (57%)
+     wires                                                                  (1,859)
+38   Trunk nets held to their    40,344    eco      0.039   0       0.105   0        0    3,508,055 (57%)
+     span                                                                   (1,921)
+39   Release 2.0 from a clean    40,344    signoff  0.040   0       0.106   0        0    3,508,055 (57%)
+     checkout, recorded                                                     (1,921)
+40   Release run of run 39       40,344    release  0.040   0       0.106   0        0    3,508,055 (57%)
+41   Hand-off of release 2.0     40,344    handoff  n/a     n/a     n/a     n/a      n/a  n/a
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
 198,000 decap cells, 2.3 mm2), so that it compares with the earlier runs.
 From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
-of run 23.
+of run 23. From run 33 on, the synthesized cells are those of release
+2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
+it ran and the flow's, on the sign-off extraction, for run 38.
 
 The records of the runs that decided something are the following.
 
@@ -100,6 +118,9 @@ Release 1.0                                    26-27  release run of the sign-of
 Flow timing against the sign-off command       28     the ECO is timed on the sign-off extraction
 Release 1.1 by a metal-only ECO                29-32  the change in 37 spare cells, taps by function,
                                                       buffers by driver reach; SIGNOFF PASS
+Release 2.0 with gated SRAM port clocks        33-41  reset chains repaired to 5.4 ns, slew repair after
+                                                      antennas and on extracted wires, trunk nets held
+                                                      to their span; SIGNOFF PASS at 101.6 mW
 =============================================  =====  ======================================================
 
 2 Pictures
@@ -108,7 +129,9 @@ Release 1.1 by a metal-only ECO                29-32  the change in 37 spare cel
 ``placed.png`` shows the cell density of the placed design and
 ``placed_congestion.png`` its estimated congestion. ``routed.png`` shows the
 routed design with the macros, cells and signal wires, without fill and the
-power grid. ``make pictures`` draws all three again.
+power grid. ``clock_gates.png`` shows the clock wiring over the die with the
+20 SRAM port clock gates of release 2.0 marked. ``make pictures`` draws all
+four again. From release 2.0 on, the pictures are of its layout (run 39).
 
 3 Run times
 ===========
