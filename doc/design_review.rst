@@ -65,43 +65,43 @@ R2-4   A mid-frame commit bins a frame under one set and processes  serious   Ev
        it under another (noise window against the old gate).                  opening marker; the cosine at the closing one.
 R2-5   A pending commit copies shadow registers that later writes   serious   The commit copies the shadow set into a pending   test=ring
        have already changed.                                                  buffer at the commit write.
-R3-1   The hand-off SPEF files and timing models of releases 1.0    serious   From release 2.0 on, the flow's timing after      Hand-off of release 2.0, its SPEF files compared
-       and 1.1 come from the router's own extraction, which gives             routing, repair, hold ECO and slack check, and    with the sign-off command's parasitics of the
-       the median net about 20% more capacitance than the                     the hand-off views, use the sign-off command's    same layout (open)
+R3-1   The hand-off SPEF files and timing models of releases 1.0    serious   From release 2.0 on, the flow's timing after      Run 41: the hand-off SPEF files equal the sign-off
+       and 1.1 come from the router's own extraction, which gives             routing, repair, hold ECO and slack check, and    command's extraction of the same layout in every
+       the median net about 20% more capacitance than the                     the hand-off views, use the sign-off command's    net's capacitance and resistance at all corners
        sign-off command's. Every arc of the models carries the                extraction.
        longer delays, early arcs included (0.19 ns of clock
        latency on the traced filter path).
-R3-2   No top-level case has a loss during a lane reset, and        minor     The unlocked cases are extended with a loss       Extended unlocked cases (open)
-       elastic buffer losses are driven on lane 1 only, so the                during a lane reset and with elastic buffer
-       bit is not checked at the pins for these losses.                       losses on lanes 0, 2 and 3.
+R3-2   No top-level case has a loss during a lane reset, and        minor     The unlocked cases are extended with a loss       test=marker_loss, frames 8 to 11 (buffer losses on
+       elastic buffer losses are driven on lane 1 only, so the                during a lane reset and with elastic buffer       lanes 0, 2 and 3, a loss during lane 3's reset and
+       bit is not checked at the pins for these losses.                       losses on lanes 0, 2 and 3.                       one while lane 2 is in reset)
 R3-3   The reset of each events-lost flag cannot be seen at the     minor     The unit testbench drives the RTL and runs in     ``make bench-loss`` in CI, passing on the RTL of
        pins. Its faults, and a closed flag that ignores a loss of             CI.                                               release 2.0
        its own cycle or lane 3's queue losses, were caught only by
        the unit testbench, which ran neither in CI nor in the
        sign-off command's mutant check.
-R3-4   The router's resistor network gives each clock path about    minor     None in release 1.x. From release 2.0 on, the     Flow timing of release 2.0's layout compared with
-       18 ps less latency than the sign-off extraction, and the               flow no longer times on the router's              the sign-off command's, clock latency included
-       cause within the router's extraction was not traced.                   extraction.                                       (open)
-R4-1   The plan took the macros' 110 mW of release 1.0 as           serious   The estimate is rebased on the Liberty and the    ``signoff run --only power`` on release 1.0's
-       clock-pin power and estimated 36 mW after gating. The                  corrected duties for the measured window, and     layout (147.61 mW, macros 109.98 mW); power of
-       Liberty gives 2.986 mW a port and 59.71 mW for the 20                  the goal is power_mw at most 105 on release       release 2.0's sign-off with its shares and the
-       ports, and the other 50 mW are the fixed 5 mW per SRAM. At             1.0's workload run and window (specification,     measured duty of every port (open)
+R3-4   The router's resistor network gives each clock path about    minor     None in release 1.x. From release 2.0 on, the     Run 35: the router's extraction, scaled to the
+       18 ps less latency than the sign-off extraction, and the               flow no longer times on the router's              sign-off capacitance, still reads the core tree
+       cause within the router's extraction was not traced.                   extraction.                                       23 to 34 ps early; the flow no longer uses it
+R4-1   The plan took the macros' 110 mW of release 1.0 as           serious   The estimate is rebased on the Liberty and the    Run 33 (147.61 mW, macros 109.98 mW); run 39:
+       clock-pin power and estimated 36 mW after gating. The                  corrected duties for the measured window, and     101.61 mW, macros 62.50 mW, 4.10 fully clocked
+       Liberty gives 2.986 mW a port and 59.71 mW for the 20                  the goal is power_mw at most 105 on release       ports measured against 4.18 estimated
+       ports, and the other 50 mW are the fixed 5 mW per SRAM. At             1.0's workload run and window (specification,
        P = 4 each closed-set macro is scanned for 512 of 2,560                section 12.3).
        cycles and the waveform pair is written for 512, so gating
        gives about 102 mW for the block in a frame of steady
        workload, and the plan's first goal of 100 mW is not met
        by gating alone.
-R4-2   A clock gate adds 0.35 to 0.43 ns at ss, more than the       minor     The tree balances the macro pins with the         Clock report of release 2.0's layout, insertion
-       0.31 ns between release 1.0's core insertion delay                     registers, and each gate's clock pin is reached   and skew at ss and ff with every macro pin and
-       (4.19 ns) and the 4.5 ns limit, if the tree balances the               earlier by its own delay.                         gate (open)
+R4-2   A clock gate adds 0.35 to 0.43 ns at ss, more than the       minor     The tree balances the macro pins with the         Clock report of run 39: core insertion 4.139 ns,
+       0.31 ns between release 1.0's core insertion delay                     registers, and each gate's clock pin is reached   skew 0.364 ns at ss (0.132 ns at ff), macro pins
+       (4.19 ns) and the 4.5 ns limit, if the tree balances the               earlier by its own delay.                         included; gates 0.34 to 0.37 ns ahead
        gates' clock pins with the registers.
-R4-3   The plan gave the clock-gating check the din0 path's 2.7 ns  minor     Stated as such. The write enable keeps about      Clock-gating checks in release 2.0's sign-off
-       of margin, but the check is tighter than the chip-select               4.7 ns of slack at ss (estimate).                 timing, both modes (open)
-       setup by the gate's lead and its own setup of 0.3 to
+R4-3   The plan gave the clock-gating check the din0 path's 2.7 ns  minor     Stated as such. The write enable keeps about      Run 39's sign-off timing, both modes;
+       of margin, but the check is tighter than the chip-select               4.7 ns of slack at ss (estimate).                 ``make gate_checks``: worst 2.411 ns setup at ss,
+       setup by the gate's lead and its own setup of 0.3 to                                                                     0.324 ns hold at ff
        0.5 ns.
 R4-4   A core reset edge that falls inside a gate's setup window    minor     None, because the initial clear after every core  test=core_reset, passing on the RTL of release
-       can corrupt one access.                                                reset rewrites all eight bank macros and the      2.0; on its netlists in sign-off (open)
-                                                                              waveform pair is written before it is read in
+       can corrupt one access.                                                reset rewrites all eight bank macros and the      2.0 and on its synthesized and final netlists
+                                                                              waveform pair is written before it is read in     (run 39)
                                                                               every frame.
 =====  ===========================================================  ========  ================================================  ===================================================
 

@@ -639,11 +639,27 @@ Layout                         release 1.0's cells, metal change           new p
 Hand-off SPEF and models       router's own extraction                     sign-off command's extraction
 =============================  ==========================================  ==========================================
 
-The insertion delays, skews and mean arrivals of section 2, the Gray-bus
-figures of section 6, the scan chain lengths and the spare cells come from
-the new layout. They are not yet available for release 2.0, and sections 2
-to 7 give those of release 1.0 until then. The port budgets of section 3 and
-the notes of section 8 stand unchanged.
+Sections 2 to 7 give the figures of release 1.0. Those of release 2.0
+(run 39 and its hand-off, run 41) are given in the following table. The
+port budgets of section 3 and the notes of section 8 stand unchanged.
+
+=======================================  ========================  ==============================
+Figure                                   Release 1.0               Release 2.0
+=======================================  ========================  ==============================
+Core insertion delay / skew, ss          4.19 / 0.48 ns            4.14 / 0.36 ns
+Core insertion delay / skew, ff          1.47 / 0.18 ns            1.53 / 0.13 ns
+Lane insertion delay / skew, ss, worst   2.08 / 0.18 ns            1.90 / 0.24 ns
+Gray buses, delay / spread, ss, worst    1.20 / 0.28 ns            1.02 / 0.16 ns
+Setup slack at ss, func / shift          +0.482 / +0.387 ns        +0.437 / +0.040 ns
+Hold slack at ff, func / shift           +0.135 / +0.142 ns        +0.106 / +0.106 ns
+Scan chain lengths (flops)               section 5                 317 on each lane chain, 1,216
+                                                                   on the ring chain, 1,163 to
+                                                                   1,168 on the core chains
+Spare cells                              52 groups, 572 cells      52 groups, 572 cells
+=======================================  ========================  ==============================
+
+The shift-mode setup slack of release 2.0 is set by the reset bypass from
+rst_lane3_n to lane 3's running synchronizer, and leaves 0.040 ns.
 
 12.1 Power and IR drop
 ----------------------
@@ -656,9 +672,8 @@ in the cycles that select it. The figures are given in the following table.
 =====================================  ===========  ======================================
 Item                                   Release 1.0  Release 2.0
 =====================================  ===========  ======================================
-Power, sustained workload at tt        147.6 mW     not yet measured (goal at most 105 mW,
-                                                    estimate about 100.4 mW)
-Static IR drop, VDD and VSS            0.43%        not yet measured
+Power, sustained workload at tt        147.6 mW     101.6 mW (goal at most 105 mW)
+Static IR drop, VDD and VSS            0.43%        0.30%
 Share taken by the block, per rail     0.5%         0.5%
 =====================================  ===========  ======================================
 
@@ -699,4 +714,5 @@ models come from the extraction that the sign-off command uses (OpenROAD's,
 with the kit's cut resistances), on which the flow also times, repairs and
 fixes hold after routing, so the views carry the delays that sign-off
 checked. In releases 1.0 and 1.1 they came from the router's own extraction
-(section 10). The checks of the views have not run on release 2.0.
+(section 10). The checks of the views passed on release 2.0 (run 41), and
+its SPEF files equal the sign-off command's extraction of the same layout.

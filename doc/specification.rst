@@ -470,10 +470,13 @@ these 206 drops and the 4,106 events in the frame's bins account for all
 Elastic-buffer overflow is driven in the marker_loss case by rows of 20 false
 markers that hold lane 1 while its events arrive. DROPS of lane 1 reads 36
 after two rows and 255 after sixteen, when MARKER_REJECTS of lane 1 is also
-255, and the other lanes' DROPS stay at 0. Which events are lost depends on
-the crossing latency, so the bins that lost events can reach are checked as
-upper bounds from the reference model, the drop counts against bounds, and
-the records exactly.
+255, and the other lanes' DROPS stay at 0. From release 2.0 the case goes on
+for four more frames: a row of false markers on each of lanes 0, 2 and 3, a
+row on lane 3 whose lane reset falls while its buffer overflows, a row on
+lane 0 while lane 2 is in reset, and a clean frame. Which events are lost
+depends on the crossing latency, so the bins that lost events can reach are
+checked as upper bounds from the reference model, the drop counts against
+bounds, and the records exactly.
 
 A lane reset first seen in the decision cycle of a window is reached in the
 lane_reset case. Lane 3's reset is swept over 40 windows, one core cycle at a
@@ -633,7 +636,8 @@ Which event is lost depends on the crossing latency, so the cases keep
 every loss at least 295 cycles from a release at every latency that the
 model allows. The boundary cycles of interface section 6.5 cannot be hit
 from the pins, and a unit testbench (eco/tb/loss_boundary_tb.sv, ``make
-eco1_unit``) drives the frame control, the status counters and the output
+eco1_unit``, from release 2.0 tests/loss_boundary_tb.sv and ``make
+bench-loss``) drives the frame control, the status counters and the output
 format of the patched copy directly. It places losses counted in cycles 0
 to 4 of a release and well inside a frame, before frame 0 and at its
 opening, around an ignored early release, on all lanes and of both kinds in
@@ -649,7 +653,8 @@ patched RTL, and its gate-level runs repeat every testbench run on both
 netlists. The following gaps remain.
 
 - No top-level case has a loss during a lane reset, and elastic buffer
-  losses are driven on lane 1 only.
+  losses are driven on lane 1 only. Release 2.0 closes both in the
+  marker_loss case (section 9.1).
 - The reset of each flag cannot be seen at the pins, because frame 0's
   opening loads both flags before any record reads them. These faults, and
   a closed flag that ignores a loss of its own cycle or lane 3's queue
@@ -771,11 +776,11 @@ figures are averages over the eight macros and upper bounds.
 Port              Ports  Enabled in a frame,     Enabled in   Duty in the   Measured duty
                          active / closed set     the window   window        in the window
 ================  =====  ======================  ===========  ============  ================
-Bank, port 1      8      739 / 512               3,753        0.205         not yet measured
-Bank, port 0      8      739 / 512               4,280        0.234         not yet measured
-Waveform, port 0  2      512                     3,072        0.168         not yet measured
-Waveform, port 1  2      512                     3,072        0.168         not yet measured
-All ports         20     12,056 (4.71 ports)     76,552       4.18 ports    not yet measured
+Bank, port 1      8      739 / 512               3,753        0.205         0.199
+Bank, port 0      8      739 / 512               4,280        0.234         0.230
+Waveform, port 0  2      512                     3,072        0.168         0.168
+Waveform, port 1  2      512                     3,072        0.168         0.168
+All ports         20     12,056 (4.71 ports)     76,552       4.18 ports    4.10 ports
 ================  =====  ======================  ===========  ============  ================
 
 The 20 ports are thus clocked as 4.18 fully clocked ports against 20 in
@@ -783,18 +788,20 @@ release 1.0. In a frame of steady workload they are 4.71. The window gives
 less because it holds about 2,940 cycles beyond the six frames' 15,360, in
 which only the reset and the initial clear add enabled cycles. The estimate
 for release 2.0 is given in the following table beside release 1.0's
-figures.
+figures and the measured ones of release 2.0 (run 39). The measured duties
+come from the power run's activity (``make port_duty``), and the measured
+clock-pin share is the duty times 27.62 pJ a cycle.
 
 ==========================  ===========  ===========  ================
 Share (mW)                  Release 1.0  Release 2.0  Release 2.0
                             measured     estimate     measured
 ==========================  ===========  ===========  ================
-Block (power_mw)            147.61       100.4        not yet measured
-Macros                      109.98       62.8         not yet measured
-Macros, clock pins          59.71        12.5         not yet measured
-Clock network               13.87        13.9         not yet measured
-Sequential cells            17.85        17.8         not yet measured
-Combinational cells         5.92         5.9          not yet measured
+Block (power_mw)            147.61       100.4        101.61
+Macros                      109.98       62.8         62.50
+Macros, clock pins          59.71        12.5         12.24
+Clock network               13.87        13.9         14.81
+Sequential cells            17.85        17.8         17.84
+Combinational cells         5.92         5.9          6.46
 ==========================  ===========  ===========  ================
 
 The estimate keeps release 1.0's logic and clock shares, although the logic
@@ -852,16 +859,19 @@ sinks that set the insertion delay, so their branches have room for that
 lead. The budgets of section 8 keep their terms, because the macro pins see
 the clock as before.
 
-The core tree's figures are given in the following table, with those of
-release 1.0 from its hand-off (integration notes, section 2.1).
+The tree builder gave this lead without a setting of the project's. The
+gates stand 13.4 to 18.9 um from their pins. The core tree's figures are
+given in the following table, with those of release 1.0 from its hand-off
+(integration notes, section 2.1) and those of release 2.0 from the
+project's clock report on run 39's final layout.
 
 ==========================================  ===========  ================  =======
 Figure (ns)                                 Release 1.0  Release 2.0       Limit
 ==========================================  ===========  ================  =======
-Core insertion delay, ss                    4.191        not yet measured  4.5
-Core skew, ss                               0.482        not yet measured  0.6
-Core skew, ff                               0.181        not yet measured  0.6
-Lead of each gate's clock pin, ss           no gates     not yet measured
+Core insertion delay, ss                    4.191        4.139             4.5
+Core skew, ss                               0.482        0.364             0.6
+Core skew, ff                               0.181        0.132             0.6
+Lead of each gate's clock pin, ss           no gates     0.343 to 0.372
 ==========================================  ===========  ================  =======
 
 12.6 Clock-gating check
@@ -874,8 +884,14 @@ the chip select's setup at the macro by that lead and the latch's setup, and
 hold at the gate gains the lead. The bank update's write enable, a register
 through one OR and about 1.1 mm of wire, is estimated at about 4.7 ns of
 slack at ss. The other enables come straight from registers. The sign-off
-timing checks every gate in both modes. The worst clock-gating slack of
-release 2.0 is not yet measured at ss or at ff.
+timing checks every gate in both modes. On run 39's layout the worst
+clock-gating slack at the 20 gates (``make gate_checks``) is 2.411 ns for
+setup at ss and 0.324 ns for hold at ff in the functional mode, and 33.2 ns
+for setup in shift, where the period is 40 ns. The write enable has less
+slack than estimated because write_to also selects the address and data of
+its macro's port 0, so its net runs through eight buffers and inverters and
+two gates (5.5 ns of cells to the gate's enable), and the gate's clock pin
+is reached 0.72 ns before the launching register's.
 
 12.7 Layout flow
 ----------------
@@ -902,7 +918,12 @@ events-lost bit (tests/loss_boundary_tb.sv, ``make bench-loss``) now drives
 the RTL itself, runs in CI and passes. Synthesis gives 40,344 cells against
 40,608 for release 1.0, among them 20 more clock gate cells.
 
-No layout of release 2.0 has been signed off yet. The figures that its
-sign-off will give are marked as not yet measured in the tables of this
-section, and the covers of its review that have not run are marked open in
-the design review findings.
+Release 2.0's layout passed the whole sign-off from a clean checkout (run
+39) with 100% of lines and 98.6% of branches covered, 29 of 30 mutants and
+20 of 20 in control logic caught, and every testbench run passing on the
+synthesized and final netlists. The survivor is the ring's status copy of
+section 9.1. No survivor lies on the gating lines: a gate enable stuck at 1
+and a chip select that is low while its clock is stopped change only the
+idle pins of a macro, and the sign-off command sets such mutants aside. The
+hand-off views passed their checks, and the timed netlist simulation of the
+skew and lane_reset runs passed at ss and ff (run 41).

@@ -33,7 +33,7 @@ Run  What                                                                Outcome
                                                                          skew 0.364 ns at ss
 39   ``make signoff`` from a clean checkout of commit 9f1dd9e, with      SIGNOFF PASS, 29 passed, figures recorded;
      ``--record``                                                        every own check passes
-40   Release run of the sign-off command on the layout of run 39         see section 7
+40   Release run of the sign-off command on the layout of run 39         SIGNOFF PASS, 30 passed, record 20 of 20
 41   ``make handoff`` on the layout of run 39                            every view check passes, timed netlist
                                                                          simulation passes at ss and ff
 ===  ==================================================================  ==============================================
@@ -220,6 +220,16 @@ Run 39 ended as follows.
     PASS  goals        7 of 7 items passed, 0 s
     figures: ... power_mw=101.61 period_ns=9.259 setup_slack_ns=0.039502 hold_slack_ns=0.10576 ...
     SIGNOFF PASS peebles_hist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Run 40 (``signoff run signoff/peebles_hist.toml --release``) took 23
+minutes on the same build folder and ended as follows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1365 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS peebles_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Coverage was 100% of lines and 98.6% of branches, and the mutants 29 of 30
 and 20 of 20 in control logic, with the survivor in the ring's status copy

@@ -8,44 +8,72 @@ and each closed frame is sent out on the east edge as raw histograms followed
 by one result record with the water surface, the seabed and the tracked depth.
 Two more SRAMs hold the filtered 532 nm waveform for the seabed search.
 
-![routed layout](runs/routed.png)
+![routed layout of release 2.0](runs/routed.png)
 
-Release 1.0 of the block is the layout of run 23 in the table of runs under
-runs/, built from a clean checkout of commit 8d80b18 and rebuilt unchanged
-from the release commit 17ed247. It passed the whole sign-off (SIGNOFF PASS,
-29 checks passed, 4 not applicable) and the release run of the sign-off
-command (SIGNOFF PASS, 30 passed), and the project's own checks passed on
-the same layout (runs/release_1_0.rst). The layout carries decap cells in its free
-rows and spare gate groups for changes by metal masks alone. SRAM timing,
-power and IR drop rest on the macro's typical-only model and are estimates.
-The table gives each target against its figure from run 23.
+Release 2.0 is the current release: the function of release 1.1 in the RTL
+and a clock gate on every SRAM port, which cuts the block's power on the
+sustained workload from 147.6 mW to 101.6 mW. It is the layout of run 39 in
+the table of runs under runs/, built from a clean checkout of commit
+9f1dd9e, and it passed the whole sign-off (SIGNOFF PASS, 29 checks passed)
+with the project's own checks, and the release run of the sign-off command
+(run 40). It keeps the outline, pins, supply straps and scan ports of
+release 1.x and replaces it in the chip unchanged. SRAM timing, power and
+IR drop rest on the macro's typical-only model and are estimates. The
+following table gives each target against its figure in release 1.0 (run
+23) and release 2.0 (run 39, hand-off run 41).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.482 ns func, +0.387 ns shift | sign-off, run 23 |
-| Hold at ss and ff | slack >= 0 | +0.135 ns func, +0.142 ns shift (ff) | sign-off, run 23 |
-| Core clock skew / insertion | 0.6 / 4.5 ns | 0.48 / 4.19 ns ss, 0.18 / 1.47 ns ff | report_clocks, run 23 |
-| Lane clock skew / insertion | 0.5 / 3.5 ns | at most 0.18 / 2.08 ns ss | report_clocks, run 23 |
-| Gray buses, spread / delay | 1.5 / 6 ns | at most 0.28 / 1.20 ns ss | report_gray_buses, run 23 |
-| Gray buses in timed netlist simulation | 1.5 / 6 ns | at most 0.29 / 1.14 ns ss, 0.08 / 0.34 ns ff | timed_sim, hand-off run 25 |
-| Deskew | 12 lane cycles | 12, on RTL, both netlists and the timed netlist at ss and ff | bench test=skew, gate-level runs, timed_sim |
-| Outline | at most 6,180,000 um2, 1.5:1 | 3,043.82 x 2,029.12 um, 6,176,276 um2 | sign-off goal, run 23 |
-| Utilization | 56% | 55.94% at the floorplan, 57.4% routed (without decap and fill) | floorplan; sign-off |
-| Pins, macros, layers | as the specification | pass | check_floorplan, run 23 |
-| Static IR drop | 2.5% per rail | 0.43% (5 mW per SRAM) | sign-off, run 23 |
-| Events per 1,000 core cycles | at least 1,150 | 1,154.9 | bench test=workload |
-| Events lost | 0 | 0 | bench test=workload |
-| Event latency | at most 10 cycles | 7 | bench test=latency |
-| First output word | fixed, at most 1,200 cycles | 68 after the release, 104 to 106 from the pins | bench, every run |
-| Cells | about 85,000 estimated by the requirements; 82,000 in the sign-off limits, twice the frozen count, with netlists of up to 1.5 times that accepted | 40,608 after synthesis; 53,063 placed logic cells | synthesis at ss; run 23 |
-| Decap cells | in the free rows | 198,918 cells, about 8.1 nF (estimate) | run 23 |
-| Spare cells | every standard-cell region | 52 groups, 572 cells | run 23 |
-| Queue and buffer overflow | DROPS counted, saturating at 255 | DROPS 51 to 52 per lane, then 255 | bench test=saturation, test=marker_loss |
+| Target | Limit | Release 1.0 | Release 2.0 | Source |
+|---|---|---|---|---|
+| Setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.482 ns func, +0.387 ns shift | +0.437 ns func, +0.040 ns shift | sign-off |
+| Hold at ss and ff | slack >= 0 | +0.135 ns func, +0.142 ns shift (ff) | +0.106 ns func and shift (ff) | sign-off |
+| Core clock skew / insertion, macro pins included | 0.6 / 4.5 ns | 0.48 / 4.19 ns ss, 0.18 / 1.47 ns ff | 0.36 / 4.14 ns ss, 0.13 / 1.53 ns ff | report_clocks |
+| Lane clock skew / insertion | 0.5 / 3.5 ns | at most 0.18 / 2.08 ns ss | at most 0.24 / 1.90 ns ss | report_clocks |
+| Gray buses, spread / delay | 1.5 / 6 ns | at most 0.28 / 1.20 ns ss | at most 0.16 / 1.02 ns ss | report_gray_buses |
+| Gray buses in timed netlist simulation | 1.5 / 6 ns | at most 0.29 / 1.14 ns ss, 0.08 / 0.34 ns ff | at most 0.20 / 0.99 ns ss, 0.09 / 0.34 ns ff | timed_sim, hand-off |
+| Deskew | 12 lane cycles | 12, on RTL, both netlists and the timed netlist at ss and ff | 12, the same | bench test=skew, gate-level runs, timed_sim |
+| Outline | at most 6,180,000 um2, 1.5:1 | 3,043.82 x 2,029.12 um, 6,176,276 um2 | the same | sign-off goal |
+| Utilization | 56% | 55.94% at the floorplan, 57.4% routed (without decap and fill) | 56% at the floorplan, 57.41% routed | floorplan; check_floorplan |
+| Pins, macros, layers | as the specification | pass | pass | check_floorplan |
+| Static IR drop | 2.5% per rail | 0.43% (5 mW per SRAM) | 0.30% (5 mW per SRAM) | sign-off |
+| Power on the sustained workload (release 2.0 goal) | at most 105 mW | 147.6 mW (run 33) | 101.6 mW | sign-off power, estimate |
+| Events per 1,000 core cycles | at least 1,150 | 1,154.9 | 1,154.9 | bench test=workload |
+| Events lost | 0 | 0 | 0 | bench test=workload |
+| Event latency | at most 10 cycles | 7 | 7 | bench test=latency |
+| First output word | fixed, at most 1,200 cycles | 68 after the release, 104 to 106 from the pins | the same | bench, every run |
+| Cells | about 85,000 estimated by the requirements; 82,000 in the sign-off limits | 40,608 after synthesis; 53,063 placed logic cells | 40,344 after synthesis; 53,126 placed logic cells | synthesis at ss; sign-off |
+| Decap cells | in the free rows | 198,918 cells, about 8.1 nF (estimate) | 199,051 cells, about 8.1 nF (estimate) | ECO stage |
+| Spare cells | every standard-cell region | 52 groups, 572 cells | 52 groups, 572 cells | ECO stage |
+| Queue and buffer overflow | DROPS counted, saturating at 255 | DROPS 51 to 52 per lane, then 255 | the same, and buffer overflow on every lane | bench test=saturation, test=marker_loss |
 
 The design needs about half the cells of the requirements' estimate because
 its matched filter came out at 15,000 cells against a planned 40,000
 (specification, section 6.1). The outline is the one that 56% gives for that
 area, and the limits hold it as the frozen outline.
+
+## Release 2.0
+
+Release 2.0 gates the clock of each SRAM port through its own clock gate,
+enabled by the signal that drives the port's chip select, so that a port
+draws its clock-pin energy only in the cycles that select it
+(specification, section 12). It also carries release 1.1's events-lost bit
+(record word 0 bit 39) in the RTL and reads 0xA0 in IDENT.
+
+| Item | Release 2.0 |
+|---|---|
+| Commit | built from a clean checkout of commit 9f1dd9e (run 39); figures recorded in runs/signoff.csv with that run |
+| Sign-off | `make signoff`, run 39: SIGNOFF PASS, 29 passed, with the project's own checks passing |
+| Release run | `signoff run signoff/peebles_hist.toml --release`, run 40: SIGNOFF PASS, 30 passed, record 20 of 20 (runs/release_2_0.rst) |
+| Hand-off views | `make handoff`, run 41: every view check passes, timed netlist simulation passes at ss and ff |
+| Power | 101.6 mW against 147.6 mW in release 1.0: macros 62.5 mW (clock pins 12.5, fixed 50), clock network 14.8, sequential 17.8, combinational 6.5 |
+| SRAM port duty | bank ports 0.230 (write) and 0.199 (read), waveform ports 0.168; 4.10 fully clocked ports of 20 |
+| Clock gates | 20, each 13 to 19 um from its macro pin and reached 0.34 to 0.37 ns ahead of it; worst clock-gating slack +2.41 ns setup (ss), +0.32 ns hold (ff) |
+| What changed | RTL (bit 39, IDENT, gated SRAM ports); flow times, repairs and writes the hand-off SPEF and models on the sign-off extraction; reset chains repaired to 5.4 ns; slew repair after antenna repair and on extracted wires; trunk nets held to their span |
+| Open | SRAM timing, power and IR drop on the typical-only model (estimates); metal density unchecked; the shift-mode reset bypass from rst_lane3_n has only 0.040 ns of setup slack |
+
+Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose files equal the
+locked bench files of this release (`make signoff` and `make eco1_signoff`
+there, figures of runs 23 to 32). Their sections below describe them as
+they were released.
 
 ## Release 1.0
 
@@ -68,9 +96,10 @@ interface document section 6.5) and reads 0x92 in IDENT. It is release 1.0's
 layout changed by the metal masks alone: a patch in eco/ changes a copy of
 the RTL, the model and the bench, and a script on the released routed
 database builds the change from 37 of the 572 spare cells and routes again
-only the nets that it touches (specification, section 11). Release 1.0's
-sources and scripts are unchanged, and `make signoff` still rebuilds it
-(run 28, SIGNOFF PASS with the recorded figures).
+only the nets that it touches (specification, section 11). At its release
+commit, release 1.0's sources and scripts were unchanged, and `make signoff`
+there still rebuilt it (run 28, SIGNOFF PASS with the recorded figures).
+From release 2.0 on, eco/ and the ECO targets are no longer on main.
 
 | Item | Release 1.1 |
 |---|---|
@@ -101,7 +130,6 @@ read the filter path 0.165 ns worse than sign-off
 | model/ | Python reference model and its checks |
 | tests/ | case generator, generated cases, own checks and their bad inputs |
 | formal/ | Murphi models of the update pipeline and the frame protocol |
-| eco/ | release 1.1: patches to a copy of the RTL, model, bench and cases, the change in spare-cell kinds, its taps, unit bench and mutants |
 | constraints/ | timing constraints of the functional and scan shift modes |
 | flow/ | layout stages (Tcl in OpenROAD commands, Python for floorplan, pins and scan) |
 | tools/ | tool command lines, synthesis script and tool versions (see tools/) |
@@ -118,14 +146,12 @@ project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off of the function (lock, design, bench, coverage, mutants), the flow at full size through routing with its gate, early sign-off, equivalence of the final netlist, floorplan check, the own checks on bad inputs and the deskew unit bench; for release 1.1 the function sign-off of the patched copy (lock, design, bench), the ECO through routing with the flow's gate, and its unit bench |
+| `make ci` | the test command: model checks, sign-off of the function (lock, design, bench, coverage, mutants), the flow at full size through routing with its gate, early sign-off, equivalence of the final netlist, floorplan check, the own checks on bad inputs, and the unit benches of the deskew and of the events-lost bit with their faulty copies |
 | `make bench` | the twelve testbench runs |
 | `make gds` | synthesis, floorplan, placement with spare cells, clock trees, routing, clock and hold ECO with decap fill, and GDS |
-| `make signoff` | the whole sign-off and the own checks (clock trees, Gray buses, four-state reset, scan shift, floorplan, worst paths by class) |
+| `make signoff` | the whole sign-off and the own checks (clock trees with the SRAM port gates, Gray buses, four-state reset, scan shift, floorplan, worst paths by class) and reports (SRAM port duty, clock-gating slack) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, both modes' SDC, the Gray-bus, clock and spare-cell reports, with their checks and the timed netlist simulation |
-| `make eco1` | release 1.1: the patched copy, its synthesis, the changed cones, the ECO on the released layout with its timing, and GDS |
-| `make eco1_signoff` | the sign-off of release 1.1 and the own checks on its layout, the unit bench of the change and the mutants of its lines |
-| `make eco1_handoff` | the hand-off views of release 1.1 and their checks |
+| `make pictures` | the placed, congestion, routed and clock-gate pictures under runs/ |
 | `make model` | the Murphi models (outside CI) |
 
-CI runs `.ci/run`, which installs pytest and rsync and calls `make ci`.
+CI runs `.ci/run`, which installs pytest and calls `make ci`.
