@@ -904,6 +904,16 @@ and timing models are written from the same extraction. In releases 1.0 and
 1.1 they came from the router's own extraction, which gives the median net
 about 20% more capacitance.
 
+Three flow settings were added for release 2.0. The reset pins reach the
+far lane bands through about 3 mm of buffered wire, which placement
+estimates read short, so the clock tree and routing stages repair them to
+5.4 ns, 0.6 ns inside their 6 ns bound, and report against the bound
+itself. Each net of the core clock's trunk is held to 1.3 times its pins'
+span plus 50 um, so that the router takes the trunk first and does not lead
+it round a crowded macro channel. Slew and load are repaired after antenna
+repair and again on the extracted wires ahead of the hold ECO. Run record
+Release 2.0 with gated SRAM port clocks gives the failures behind each.
+
 12.8 Verification
 -----------------
 
