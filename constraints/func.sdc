@@ -6,7 +6,14 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name core_clk  -period  9.259 [get_ports core_clk]
+# The layout is built at the 125 MHz grade. Sign-off times it at each grade,
+# through CORE_PERIOD in the environment (9.259 for 108 MHz).
+set core_period 8.0
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
+create_clock -name core_clk  -period $core_period [get_ports core_clk]
 create_clock -name lane0_clk -period 16.0   [get_ports lane0_clk]
 create_clock -name lane1_clk -period 16.0   [get_ports lane1_clk]
 create_clock -name lane2_clk -period 16.0   [get_ports lane2_clk]
