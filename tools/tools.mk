@@ -40,6 +40,16 @@ CTS_ARGS           = -max_skew $(CTS_MAX_SKEW)
 REPAIR_DESIGN_ARGS = -case_ports
 export CTS_ARGS REPAIR_DESIGN_ARGS
 
+# Per-net routing rules (layer ranges, length bounds) are the tool's own
+# commands, wrapped in procs that the flow's scripts call.
+NET_RULES_TCL := $(TOOLS_DIR)/net_rules.tcl
+export NET_RULES_TCL
+
+# Hold repair pads only the ends that miss the margin. Without the option
+# every run of it also pads ends that narrowly meet the margin.
+HOLD_REPAIR_ARGS = -hold_missed_only
+export HOLD_REPAIR_ARGS
+
 # The ECO on the routed design balances the trees again with the tool's own
 # command, on extracted wires, to the same skew bound as the tree builder.
 CLOCK_ECO_TCL     := $(TOOLS_DIR)/clock_eco.tcl
