@@ -119,19 +119,21 @@ module bank_update #(
   // read, and the one two ahead (now in last) at the edge of the read, so
   // both are forwarded. The nearer one wins. Each select is kept once per
   // half word, so that it drives only that half's 16 bits ahead of the add.
+  // The read word comes from the macro of the update's set, and that set
+  // choice is folded into the memory select, one per macro.
 
-  logic        match_modify;
-  logic        match_last;
-  logic [1:0]  pick_memory;
-  logic [1:0]  pick_last;
-  logic [1:0]  pick_previous;
-  logic [1:0]  write_to;
-  logic        last_valid;
-  logic        last_set;
-  logic [8:0]  last_address;
-  logic [31:0] last_word;
-  logic [31:0] previous_word;
-  logic [31:0] fetched_word;
+  logic            match_modify;
+  logic            match_last;
+  logic            pick_fetched;
+  logic [1:0][1:0] pick_memory;
+  logic [1:0]      pick_last;
+  logic [1:0]      pick_previous;
+  logic [1:0]      write_to;
+  logic            last_valid;
+  logic            last_set;
+  logic [8:0]      last_address;
+  logic [31:0]     last_word;
+  logic [31:0]     previous_word;
 
   assign match_modify = modify_valid
                       & (modify.set == compare.set)
@@ -140,48 +142,83 @@ module bank_update #(
                       & (last_set == compare.set)
                       & (last_address == compare.address);
 
+  assign pick_fetched = compare_valid & ~match_modify & ~match_last;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pick_memory   <= 2'b00;
+      pick_memory   <= '0;
       pick_last     <= 2'b00;
       pick_previous <= 2'b00;
       write_to      <= 2'b00;
     end else begin
-      pick_memory   <= {2{compare_valid & ~match_modify & ~match_last}};
-      pick_last     <= {2{compare_valid & match_modify}};
-      pick_previous <= {2{compare_valid & ~match_modify & match_last}};
-      write_to[0]   <= compare_valid & ~compare.set;
-      write_to[1]   <= compare_valid & compare.set;
+      pick_memory[0] <= {2{pick_fetched & ~compare.set}};
+      pick_memory[1] <= {2{pick_fetched & compare.set}};
+      pick_last      <= {2{compare_valid & match_modify}};
+      pick_previous  <= {2{compare_valid & ~match_modify & match_last}};
+      write_to[0]    <= compare_valid & ~compare.set;
+      write_to[1]    <= compare_valid & compare.set;
     end
-  end
-
-  // read register
-  always_ff @(posedge clock) begin
-    fetched_word <= compare.set ? read_data[1] : read_data[0];
   end
 
   // --------------------------------------------------------------------------
   // Saturating add
   // --------------------------------------------------------------------------
 
-  logic [31:0] operand;
-  logic [16:0] sum_low;
-  logic [16:0] sum_high;
-  logic [31:0] new_word;
+  // Each half is a 16-bit Sklansky prefix adder, and its carry out forces
+  // the half to 0xFFFF. The increment has three bits, so most of the
+  // network reduces to the AND of the operand's upper bits.
+  localparam int LEVELS = 4;
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      operand[16*half +: 16] = ({16{pick_memory[half]}} & fetched_word[16*half +: 16])
-                             | ({16{pick_last[half]}} & last_word[16*half +: 16])
-                             | ({16{pick_previous[half]}} & previous_word[16*half +: 16]);
+  logic [1:0][15:0]           operand;
+  logic [1:0][15:0]           increment;
+  logic [1:0][15:0]           bit_generate;
+  logic [1:0][15:0]           bit_propagate;
+  logic [1:0][LEVELS:0][15:0] group_generate;
+  logic [1:0][LEVELS:0][15:0] group_propagate;
+  logic [1:0][16:0]           carry;
+  logic [1:0][15:0]           sum;
+  logic [31:0]                new_word;
+
+  assign increment[0] = 16'(modify.increment_low);
+  assign increment[1] = 16'(modify.increment_high);
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+
+    // operand select
+    assign operand[half] = ({16{pick_memory[0][half]}} & read_data[0][16*half +: 16])
+                         | ({16{pick_memory[1][half]}} & read_data[1][16*half +: 16])
+                         | ({16{pick_last[half]}} & last_word[16*half +: 16])
+                         | ({16{pick_previous[half]}} & previous_word[16*half +: 16]);
+
+    // bit terms
+    assign bit_generate[half]       = operand[half] & increment[half];
+    assign bit_propagate[half]      = operand[half] ^ increment[half];
+    assign group_generate[half][0]  = bit_generate[half];
+    assign group_propagate[half][0] = bit_propagate[half];
+
+    // prefix levels
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar position = 0; position < 16; position++) begin : g_bit
+        if ((position >> level) % 2 == 1) begin : g_merge
+          localparam int BELOW = ((position >> level) << level) - 1;
+
+          assign group_generate[half][level+1][position]  = group_generate[half][level][position]
+                                                          | (group_propagate[half][level][position]
+                                                             & group_generate[half][level][BELOW]);
+          assign group_propagate[half][level+1][position] = group_propagate[half][level][position]
+                                                          & group_propagate[half][level][BELOW];
+        end else begin : g_pass
+          assign group_generate[half][level+1][position]  = group_generate[half][level][position];
+          assign group_propagate[half][level+1][position] = group_propagate[half][level][position];
+        end
+      end
     end
+
+    // sum and saturation
+    assign carry[half]             = {group_generate[half][LEVELS], 1'b0};
+    assign sum[half]               = bit_propagate[half] ^ carry[half][15:0];
+    assign new_word[16*half +: 16] = sum[half] | {16{carry[half][16]}};
   end
-
-  assign sum_low  = {1'b0, operand[15:0]} + 17'(modify.increment_low);
-  assign sum_high = {1'b0, operand[31:16]} + 17'(modify.increment_high);
-
-  assign new_word[15:0]  = sum_low[15:0] | {16{sum_low[16]}};
-  assign new_word[31:16] = sum_high[15:0] | {16{sum_high[16]}};
 
   // written words of the last two cycles
   always_ff @(posedge clock or negedge reset_n) begin
@@ -207,7 +244,6 @@ module bank_update #(
   logic [2:0]      sweep_set;
   logic [2:0][8:0] sweep_address;
   logic [1:0]      clear_to;
-  logic            scan_word_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -222,16 +258,9 @@ module bank_update #(
     sweep_address <= {sweep_address[1:0], scan_address};
   end
 
-  clock_gate u_scan_word_gate (
-    .clock       (clock),
-    .enable      (sweep_valid[1]),
-    .scan_en     (scan_en),
-    .gated_clock (scan_word_clock)
-  );
-
-  always_ff @(posedge scan_word_clock) begin
-    scan_word <= sweep_set[1] ? read_data[1] : read_data[0];
-  end
+  // The scanned word is taken from the read registers in the cycle after
+  // the capture, and is used only in that cycle (scan_valid).
+  assign scan_word = sweep_set[2] ? read_data[1] : read_data[0];
 
   // The clear of an address follows its read by two cycles.
   assign clear_to[0] = sweep_valid[2] & ~sweep_set[2];
@@ -265,6 +294,7 @@ module bank_update #(
 
   sram_512x32 u_set0 (
     .clock         (clock),
+    .reset_n       (reset_n),
     .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
@@ -277,6 +307,7 @@ module bank_update #(
 
   sram_512x32 u_set1 (
     .clock         (clock),
+    .reset_n       (reset_n),
     .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),

@@ -40,7 +40,7 @@ module config_ring
     gains:          {16{8'd16}}
   };
 
-  localparam logic [7:0] IDENT = 8'hA0;
+  localparam logic [7:0] IDENT = 8'hB0;
 
   logic [1:0]  position;
   logic        header_cycle;

@@ -24,7 +24,11 @@ module lane_deskew
   output logic [3:0]                  buffer_lost
 );
 
-  localparam logic [4:0] WINDOW_LAST = 5'd23;
+  // 28 cycles hold 12 lane cycles of skew and the pointer synchronizers'
+  // spread at 125 MHz as well as at 108 MHz. A lane holding its marker
+  // meanwhile takes at most 16.2 lane words at 108 MHz and 14 at 125 MHz,
+  // which fill 9 and 8 of its 16 entries.
+  localparam logic [4:0] WINDOW_LAST = 5'd27;
 
   function automatic logic [2:0] count_lanes(input logic [3:0] lanes);
     count_lanes = 3'(lanes[0]) + 3'(lanes[1]) + 3'(lanes[2]) + 3'(lanes[3]);

@@ -37,10 +37,12 @@ module matched_filter
   localparam int SLOTS       = (TAPS - 1 + 2 * P - 1) / P;
   localparam int WORD_GROUPS = 4 / P;
 
-  // Three greedy adder levels go ahead of the pipeline register and the
-  // Dadda levels after it. Four ahead left the first stage 1.5 ns longer
-  // than the second at the slow corner.
-  localparam int CUT         = 3;
+  // Two greedy adder levels go ahead of the first pipeline register, which
+  // leaves that stage room for the Booth selection and the fanout of the
+  // digits. Four more go ahead of the second register and the Dadda levels
+  // after it.
+  localparam int FIRST_CUT   = 2;
+  localparam int CUT         = 6;
 
   typedef logic [WIDTH-1:0][7:0] heights_t;
   typedef logic [WIDTH:0][10:0]  offsets_t;
@@ -375,10 +377,10 @@ module matched_filter
   // Stage flags
   // ========================================================================
 
-  logic [4:1] stage_valid;
-  logic [4:1] stage_first;
-  logic [4:1] stage_last;
-  logic [4:1] stage_wavelength;
+  logic [5:1] stage_valid;
+  logic [5:1] stage_first;
+  logic [5:1] stage_last;
+  logic [5:1] stage_wavelength;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -387,41 +389,49 @@ module matched_filter
       stage_last       <= '0;
       stage_wavelength <= '0;
     end else begin
-      stage_valid      <= {stage_valid[3:1], slot_valid[0]};
-      stage_first      <= {stage_first[3:1], slot_first[0]};
-      stage_last       <= {stage_last[3:1], slot_last[0]};
-      stage_wavelength <= {stage_wavelength[3:1], slot_wavelength[0]};
+      stage_valid      <= {stage_valid[4:1], slot_valid[0]};
+      stage_first      <= {stage_first[4:1], slot_first[0]};
+      stage_last       <= {stage_last[4:1], slot_last[0]};
+      stage_wavelength <= {stage_wavelength[4:1], slot_wavelength[0]};
     end
 
+  logic first_cut_clock;
   logic cut_clock;
   logic sum_clock;
   logic total_clock;
   logic output_clock;
 
-  clock_gate u_cut_gate (
+  clock_gate u_first_cut_gate (
     .clock       (clock),
     .enable      (slot_valid[0]),
+    .scan_en     (scan_en),
+    .gated_clock (first_cut_clock)
+  );
+
+  clock_gate u_cut_gate (
+    .clock       (clock),
+    .enable      (stage_valid[1]),
     .scan_en     (scan_en),
     .gated_clock (cut_clock)
   );
 
   clock_gate u_sum_gate (
     .clock       (clock),
-    .enable      (stage_valid[1]),
+    .enable      (stage_valid[2]),
     .scan_en     (scan_en),
     .gated_clock (sum_clock)
   );
 
   clock_gate u_total_gate (
     .clock       (clock),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .scan_en     (scan_en),
     .gated_clock (total_clock)
   );
 
   clock_gate u_output_gate (
     .clock       (clock),
-    .enable      (stage_valid[3]),
+    .enable      (stage_valid[4]),
     .scan_en     (scan_en),
     .gated_clock (output_clock)
   );
@@ -433,7 +443,7 @@ module matched_filter
   for (genvar lane = 0; lane < P; lane++) begin : g_output
 
     // ----------------------------------------------------------------------
-    // Booth rows and compression to the cut
+    // Booth rows and compression to the cuts
     // ----------------------------------------------------------------------
 
     logic [TAPS-1:0][DIGITS-1:0][ROW_BITS-1:0] rows;
@@ -452,6 +462,7 @@ module matched_filter
       localparam offsets_t TO      = offsets_of(CURRENT);
 
       logic [int'(TO[WIDTH])-1:0] bits;
+      logic [int'(TO[WIDTH])-1:0] result;
 
       if (level == 0) begin : g_products
         for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
@@ -476,9 +487,9 @@ module matched_filter
             logic a;
             logic b;
             logic c;
-            assign a = g_wallace[level-1].bits[int'(FROM[column]) + 3 * adder];
-            assign b = g_wallace[level-1].bits[int'(FROM[column]) + 3 * adder + 1];
-            assign c = g_wallace[level-1].bits[int'(FROM[column]) + 3 * adder + 2];
+            assign a = g_wallace[level-1].result[int'(FROM[column]) + 3 * adder];
+            assign b = g_wallace[level-1].result[int'(FROM[column]) + 3 * adder + 1];
+            assign c = g_wallace[level-1].result[int'(FROM[column]) + 3 * adder + 2];
             assign bits[int'(TO[column]) + adder] = a ^ b ^ c;
             if (column + 1 < WIDTH) begin : g_carry
               assign bits[CARRY_AT + adder] = (a & b) | (a & c) | (b & c);
@@ -487,9 +498,16 @@ module matched_filter
 
           for (genvar rest = 0; rest < REST; rest++) begin : g_rest
             assign bits[int'(TO[column]) + TRIPLES + rest] =
-              g_wallace[level-1].bits[int'(FROM[column]) + 3 * TRIPLES + rest];
+              g_wallace[level-1].result[int'(FROM[column]) + 3 * TRIPLES + rest];
           end
         end
+      end
+
+      if (level == FIRST_CUT) begin : g_first_cut
+        always_ff @(posedge first_cut_clock)
+          result <= bits;
+      end else begin : g_through
+        assign result = bits;
       end
     end
 
@@ -614,16 +632,16 @@ module matched_filter
   logic [GROUP_BITS-1:0] filtered_group;
 
   always_ff @(posedge output_clock)
-    if (stage_first[3])
+    if (stage_first[4])
       filtered_group <= '0;
     else
       filtered_group <= filtered_group + GROUP_BITS'(1);
 
   assign filtered_bin_base = 11'(filtered_group) << $clog2(P);
 
-  assign filtered_valid      = stage_valid[4];
-  assign filtered_first      = stage_first[4];
-  assign filtered_last       = stage_last[4];
-  assign filtered_wavelength = stage_wavelength[4];
+  assign filtered_valid      = stage_valid[5];
+  assign filtered_first      = stage_first[5];
+  assign filtered_last       = stage_last[5];
+  assign filtered_wavelength = stage_wavelength[5];
 
 endmodule

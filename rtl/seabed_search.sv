@@ -188,6 +188,7 @@ module seabed_search
 
   sram_512x32 u_wave0 (
     .clock         (clock),
+    .reset_n       (reset_n),
     .scan_en       (scan_en),
     .write_enable  (wave_write[0]),
     .write_address (wave_address),
@@ -200,6 +201,7 @@ module seabed_search
 
   sram_512x32 u_wave1 (
     .clock         (clock),
+    .reset_n       (reset_n),
     .scan_en       (scan_en),
     .write_enable  (wave_write[1]),
     .write_address (wave_address),
@@ -265,8 +267,8 @@ module seabed_search
   logic [3:0][15:0] gained;
   logic [3:0]       gained_in_window;
 
-  always_ff @(posedge sweep_clock)
-    waveform <= {read_data[1], read_data[0]};
+  // The read registers sit in the macro wrappers
+  assign waveform = {read_data[1], read_data[0]};
 
   // (f * GAIN) >> 4 = f * GAIN[7:4] + ((f * GAIN[3:0]) >> 4)
   always_ff @(posedge sweep_clock)
