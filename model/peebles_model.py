@@ -24,7 +24,7 @@ TAPS = 12
 GAIN_SEGMENTS = 16
 LANES = 4
 BIN_MAX = 0xFFFF
-WINDOW_CYCLES = 24
+WINDOW_CYCLES = 28
 DESKEW_DEPTH = 16
 ELASTIC_DEPTH = 8
 QUEUE_DEPTH = 8
@@ -58,7 +58,7 @@ class AmbiguousCase(Exception):
 # Registers
 # ============================================================================
 
-IDENT_VALUE = 0xA0
+IDENT_VALUE = 0xB0
 
 # name: (address, bytes, bits, reset value)
 REGISTERS = {
@@ -924,6 +924,12 @@ def _saturate(value, limit):
 HELD_ENTRIES = DESKEW_DEPTH + ELASTIC_DEPTH + 1
 HELD_MARGIN = 6
 
+# The place that a decision frees reaches the lane's write side through the
+# read pointer's synchronizer. A run of lost entries ends only when an entry
+# is written into it, so a decision counts only if the span still writes an
+# entry this many lane cycles after it.
+BUFFER_FREE_LANE_CYCLES = 4
+
 # A status copy must come this long after the last entry of a loss span,
 # so that every drop of the span has been counted.
 SPAN_SETTLE_CYCLES = 64
@@ -974,6 +980,12 @@ class Core:
         self.span_counted = [None] * count
         self.span_full = [0] * count
         self.span_frames = [set() for _ in range(count)]
+        self.span_last_write = [0] * count
+        for lane_arrivals in self.arrivals:
+            for _, _, pin, span in lane_arrivals:
+                if span is not None:
+                    written = pin + self.corner.lane_write_ps
+                    self.span_last_write[span] = max(self.span_last_write[span], written)
 
     def _span_of(self, lane, word):
         for index, span in enumerate(self.spans):
@@ -1007,7 +1019,7 @@ class Core:
                 continue
             if any(fall <= written < end for fall, end in write_half):
                 continue
-            arrival = written + self.corner.crossing_ps + self.corner.lane_extra[lane] * CORE_PERIOD_PS
+            arrival = written + self.corner.crossing_ps + self.corner.lane_extra[lane] * self.clock.period
             lost = False
             for fall, running in self.core_runs:
                 if written < fall <= arrival:
@@ -1299,12 +1311,14 @@ class Core:
         for k in holding:
             if len(self.fifo[k]) >= HELD_ENTRIES + HELD_MARGIN:
                 span = self.fifo[k][-1][3]
-                if span is not None and self.spans[span].kind == LOSS_BUFFER:
+                freed = self.clock.edge(cycle) + BUFFER_FREE_LANE_CYCLES * self.stimulus.lane_clocks[k].period
+                if span is not None and self.spans[span].kind == LOSS_BUFFER \
+                        and self.span_last_write[span] > freed:
                     self.span_full[span] += 1
             arrival, entry, pin, _ = self._take(k)
             self.head_since[k] = None
             released.append((pin, (k, entry.offset,
-                                   (pin - self.clock.phase) % CORE_PERIOD_PS)))
+                                   (pin - self.clock.phase) % self.clock.period)))
             if not accepted:
                 self.marker_rejects[k] = _saturate(self.marker_rejects[k] + 1, 255)
         self.windows.append((self.window_start, cycle, accepted, tuple(holding), tuple(active)))

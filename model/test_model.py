@@ -286,13 +286,13 @@ def test_half_of_the_lanes_is_not_enough():
     assert core.aligned == [True] * 4
 
 
-def test_window_is_24_cycles():
-    _, result = run_core(markers([700], [700 + 13], [], []))
-    assert [holding for _, _, _, holding, _ in result.windows] == [(0, 1)]
+def test_window_is_28_cycles():
     _, result = run_core(markers([700], [700 + 15], [], []))
+    assert [holding for _, _, _, holding, _ in result.windows] == [(0, 1)]
+    _, result = run_core(markers([700], [700 + 16], [], []))
     assert [holding for _, _, _, holding, _ in result.windows] == [(0,), (1,)]
     start, decision, _, _, _ = result.windows[0]
-    assert decision == start + 24
+    assert decision == start + 28
 
 
 def test_frames_follow_lane_order_at_swap():
@@ -389,6 +389,23 @@ def test_buffer_span_counts_decisions_of_a_full_buffer():
     drops = snapshot["drops"][1]
     assert isinstance(drops, model.Bound) and 10 <= drops.low <= 20 and drops.high == 130
     assert snapshot["balance"] is None
+
+
+def test_buffer_span_counts_no_decision_after_its_last_write():
+    """A decision after the span's last write frees a place that no entry fills."""
+    entries = markers(*[[700, 3300]] * 4)
+    entries[1] = sorted(entries[1] + [Entry(KIND_MARKER, 900 + n) for n in range(20)], key=lambda e: e.word)
+    entries = with_events(entries, 1, [(920 + 2 * n, 512 + n % 64 | (1 << 16)) for n in range(60)])
+    entries = with_events(entries, 0, [(1500 + 2 * n, 1900) for n in range(20)])
+    spans = [model.LossSpan(1, 920, 1040, model.LOSS_BUFFER)]
+    core, result = run_core(entries, run_cycles=9000, spans=spans)
+    last_write = core.stimulus.lane_clocks[1].edge(920 + 2 * 59) + core.corner.lane_write_ps
+    free = model.BUFFER_FREE_LANE_CYCLES * model.LANE_PERIOD_PS
+    before = sum(1 for _, decision, _, holding, _ in result.windows
+                 if holding == (1,) and core.clock.edge(decision) + free < last_write)
+    drops = result.status_copies[0][1]["drops"][1]
+    assert core.marker_rejects[1] == 20 and before < 20
+    assert isinstance(drops, model.Bound) and before - 3 <= drops.low <= before and drops.high == 60
 
 
 def test_status_copy_inside_a_span_is_ambiguous():
@@ -500,7 +517,7 @@ def packets(*triples):
 
 def test_ring_passes_and_serves():
     result = ring_run(packets((0x83, 0x10, 0x55), (0xC0, 0x12, 0x66), (0x00, 0x00, 0x00)))
-    assert [byte for _, byte in result.out] == [0x82, 0x10, 0x55, 0xC0, 0x12, 0x66, 0x40, 0x00, 0xA0]
+    assert [byte for _, byte in result.out] == [0x82, 0x10, 0x55, 0xC0, 0x12, 0x66, 0x40, 0x00, 0xB0]
     assert [edge for edge, _ in result.out][:3] == [21, 22, 23]
 
 
@@ -530,3 +547,41 @@ def test_latency_case_at_two_bins_per_cycle():
     cycles = [w.cycle - release for w in outcome.core.words]
     assert cycles[:1024] == [68 + 2 * n for n in range(1024)]
     assert cycles[1024:] == [model.record_cycle(2) + n for n in range(4)]
+
+
+# ============================================================================
+# Cases at 8.0 ns
+# ============================================================================
+
+CASES_125 = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases_125")
+
+
+def misaligned_records(outcome):
+    return sum(1 for frame in outcome.frames if (outcome.words[frame[1] + 1024] >> 32) & 0xF != 0xF)
+
+
+def test_skew_sweep_needs_28_cycles(monkeypatch):
+    """A 27-cycle window passes the re-timed skew case but loses a lane in the sweep."""
+    sweep, _ = model.read_case(os.path.join(CASES_125, "skew_sweep"))
+    skew, _ = model.read_case(os.path.join(CASES_125, "skew"))
+    assert misaligned_records(model.run_corner(sweep, model.corners(sweep.lane_extra_max)[0])) == 0
+    monkeypatch.setattr(model, "WINDOW_CYCLES", 27)
+    assert all(misaligned_records(model.run_corner(skew, corner)) == 0
+               for corner in model.corners(skew.lane_extra_max)[5:10])
+    assert any(misaligned_records(model.run_corner(sweep, corner)) > 0
+               for corner in model.corners(sweep.lane_extra_max)[5:10])
+    monkeypatch.setattr(model, "WINDOW_CYCLES", 24)
+    assert misaligned_records(model.run_corner(sweep, model.corners(sweep.lane_extra_max)[0])) == 15
+
+
+def test_short_frame_limit_holds_2048_cycles(monkeypatch):
+    """Frames of exactly 2,048 cycles close, windows at 2,046 cycles are ignored."""
+    folder = os.path.join(CASES_125, "short_frame_limit")
+    case_stimulus, _ = model.read_case(folder)
+    words, _, _ = model.read_expected(folder)
+    corner = model.corners(case_stimulus.lane_extra_max)[0]
+    outcome = model.run_corner(case_stimulus, corner)
+    assert outcome.words == words and len(outcome.core.early_windows) == 3
+    for length in (2046, 2049, 2048 * 9250 // 8000):
+        monkeypatch.setattr(model, "minimum_frame", lambda p, length=length: length)
+        assert model.run_corner(case_stimulus, corner).words != words
