@@ -75,35 +75,59 @@ set_propagated_clock [all_clocks]
 # the reset bypass of shift mode are repaired along with the functional ones.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
-# The reset pins reach the far lane bands through about 3 mm of buffered
-# wire, which placement estimates read short. Repair works to a tighter
-# bound than the constraints' 6 ns, so that the routed chains keep it.
+# The reset trunks stand from placement and are kept from repair, which
+# buffers and sizes only their leaves. It works to a tighter bound than the
+# constraints' 6 ns, so that the routed paths keep a margin.
 set_max_delay $::env(RESET_REPAIR_BOUND) -ignore_clock_latency -from [get_ports rst_*]
-
-# Reset nets
-# Placement buffered the reset nets for slew alone, because the functional
-# mode times no path through the reset bypass of shift mode, and each repair
-# added buffers beside the last ones. Those chains are taken out, down to the
-# first cell that is not a buffer, so that repair builds each net for its
-# 6 ns bound. The buffers on the port nets stay, because every port must
-# meet a buffer.
-source flow/reset_nets.tcl
-set reset_buffers [dict get [reset_trees $block] buffers]
-# An empty list would take out every buffer of the design.
-if {[llength $reset_buffers] > 0} {
-    remove_buffers {*}$reset_buffers
-}
-# Repair may drop a port buffer once the chain behind it is gone, so the
-# port nets are kept as they are.
-set_dont_touch [get_nets -of_objects [get_ports rst_*]]
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
 
-# The lane inputs count from laneK_clk at its pin, so hold repair puts delay
-# cells behind each lane port to cover the lane tree's insertion delay.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold at the port buffers
+# The lane inputs count from laneK_clk at its pin and the output ports from
+# the tree's mean arrival, so both need delay to cover the tree at ff. Each
+# port buffer takes the first of HOLD_PORT_CELLS that meets the hold margin
+# at ff with HOLD_PORT_SETUP_MARGIN of setup left at ss, and is then kept.
+# Left to itself, the repair chains two or three cells behind each lane
+# input, and puts a delay cell of 1.58 ns at ss on an output that has the
+# setup slack for it.
+proc size_port_buffer {port} {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        set side -from
+    } else {
+        set buffer [[[$bterm getNet] getFirstOutput] getInst]
+        set side -to
+    }
+    set kept [$buffer getMaster]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes ff $side $port] 0] slack]
+    foreach cell $::env(HOLD_PORT_CELLS) {
+        if {$hold >= $::env(HOLD_SLACK_MARGIN)} {
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss $side $port] 0] slack]
+        if {$setup < $::env(HOLD_PORT_SETUP_MARGIN)} {
+            break
+        }
+        set kept [$buffer getMaster]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -scenes ff $side $port] 0] slack]
+    }
+    $buffer swapMaster $kept
+    set_dont_touch [get_cells [$buffer getName]]
+    return [$kept getName]
+}
+
+set port_buffer_cells [dict create]
+foreach port [get_ports {lane*_rxd* out_*}] {
+    dict lappend port_buffer_cells [size_port_buffer $port] [get_full_name $port]
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -146,7 +170,10 @@ foreach corner {ss ff} {
 }
 puts $summary [format "  Total negative, ss      %7.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary "  Trunk nets              [llength $trunk_nets]"
-puts $summary "  Reset buffers rebuilt   [llength $reset_buffers]"
+puts $summary "  Reset trunk nets kept   [llength [get_nets -quiet rst_*_trunk_*]]"
+dict for {cell ports} $port_buffer_cells {
+    puts $summary [format "  Port buffers %-34s %3d" $cell [llength $ports]]
+}
 puts $summary "  Lane tree cells outside their band  $band_misses"
 set area [open $cts_dir/cts_area.rpt]
 puts $summary "  [string trim [read $area]]"

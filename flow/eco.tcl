@@ -84,6 +84,19 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.rpt
 report_design_area > $eco_dir/area.rpt
 
+# Reset paths
+# With scan_mode free, each pin's worst path is that of either mode.
+set reset_paths {}
+foreach port [lsort [get_ports rst_*]] {
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -from $port] 0]
+    lappend reset_paths [list [get_full_name $port] [get_property $path slack] [get_property $path arrival] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+# Hold buffers by class
+set ::env(HOLD_CLASS_REPORT) $eco_dir/hold_classes.rpt
+source flow/hold_classes.tcl
+
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
@@ -104,8 +117,15 @@ puts $summary [format "  Hold TNS ss, ff        %9.3f %9.3f ns" \
 puts $summary "  Router DRC violations  $drc_count"
 puts $summary "  Antenna violations     $antenna_count"
 puts $summary "  Hold ECO cells         $hold_cells"
+puts $summary "  Hold buffers           $total, by class in hold_classes.rpt"
 puts $summary "  Decap cells            $total_count, [format %.1f [expr {$total_capacitance / 1000.0}]] pF"
 set stream [open $eco_dir/area.rpt]
 puts $summary "  [string trim [read $stream]]"
 close $stream
+puts $summary ""
+puts $summary "  Reset paths at ss      Slack   Arrival (ns)"
+foreach reset $reset_paths {
+    lassign $reset port slack arrival endpoint
+    puts $summary [format "    %-18s %7.3f %9.3f   %s" $port $slack $arrival $endpoint]
+}
 close $summary

@@ -32,7 +32,14 @@ if {$hold_before < $margin || $electrical_before > 0} {
     if {$electrical_before > 0} {
         repair_design -slew_margin 5 -cap_margin 5 {*}$::env(REPAIR_DESIGN_ARGS)
     }
-    repair_timing -hold -hold_margin $margin
+
+    # Hold repair runs only where an end misses the margin, because every
+    # call also pads the ends that meet it narrowly (1,965 buffers on release
+    # 2.0, after a slew repair of one net).
+    set hold_repaired [worst_slack -min]
+    if {$hold_repaired < $margin} {
+        repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
+    }
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED

@@ -5,6 +5,7 @@
 set place_dir $::env(PLACE_DIR)
 
 source flow/libraries.tcl
+source $::env(NET_RULES_TCL)
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
@@ -20,11 +21,20 @@ source flow/scan_stitch.tcl
 # Spare gate groups, after the chains so that no spare flop joins one
 source flow/spare_cells.tcl
 
-# Port buffers and electrical repair
+# Port buffers
+estimate_parasitics -placement
+buffer_ports
+
+# Reset trunks
+# They are built ahead of the electrical repair, which then buffers only
+# their leaves.
+set ::env(RESET_TRUNK_REPORT) $place_dir/reset_trunks.rpt
+source flow/reset_trunks.tcl
+
+# Electrical repair
 # REPAIR_DESIGN_ARGS carries the options that have the nets of scan_en and
 # scan_mode buffered too, which the functional mode holds by case analysis.
 estimate_parasitics -placement
-buffer_ports
 repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Legalization
@@ -75,6 +85,7 @@ puts $summary "Placement of $::env(DESIGN)"
 puts $summary "  Worst setup slack  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 puts $summary "  Total negative     [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
 puts $summary "  Congested gcells   $crowded"
+puts $summary "  Reset trunk nets   [llength $trunk_nets]"
 set area [open $place_dir/place_area.rpt]
 puts $summary "  [string trim [read $area]]"
 close $area

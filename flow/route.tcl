@@ -5,6 +5,7 @@
 set route_dir $::env(ROUTE_DIR)
 
 source flow/corners.tcl
+source $::env(NET_RULES_TCL)
 read_db $::env(CTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -57,10 +58,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    set_net_routing -max_length [expr {$::env(TRUNK_LENGTH_FACTOR) * $span + 50.0}] [get_nets [$net getName]]
+    bound_net_length [get_nets [$net getName]] [expr {$::env(TRUNK_LENGTH_FACTOR) * $span + 50.0}]
     incr trunk_bounds
 }
 puts "route: $trunk_bounds trunk nets held to $::env(TRUNK_LENGTH_FACTOR) times their span plus 50 um"
+
+# Reset trunks on their layers
+hold_net_layers [get_nets rst_*_trunk_*] $::env(RESET_TRUNK_LAYERS)
 
 global_route -congestion_report_file $route_dir/congestion.rpt
 
@@ -69,7 +73,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 

@@ -112,6 +112,17 @@ PLACE_DENSITY             = 0.50
 # would inflate cells by them.
 ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
+# Reset trunks from each reset port and bypass multiplexer. A buf_16 every
+# 1,000 um of met3 and met4 keeps the slew at its far end near 0.32 ns at
+# ss, for 0.48 ns per mm. Loads are gathered in tiles (um) under leaf
+# buffers, the larger one for more than 8 loads.
+RESET_TRUNK_CELL          = sky130_fd_sc_hd__buf_16
+RESET_TRUNK_PITCH         = 1000
+RESET_TRUNK_LAYERS        = met3-met4
+RESET_LEAF_CELLS          = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+RESET_LEAF_TILE           = 200
+RESET_LEAF_LOADS          = 24
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -140,11 +151,20 @@ SETUP_SLACK_MARGIN        = 0.1
 HOLD_SLACK_MARGIN         = 0.12
 
 # Bound in ns from the reset pins to which the clock tree and routing stages
-# repair, against the 6 ns of the constraints
-RESET_REPAIR_BOUND        = 5.4
+# repair the leaves of the reset trunks, which keeps 1 ns of the 6 ns of
+# the constraints
+RESET_REPAIR_BOUND        = 5.0
 
-# Hold margin of the repair on extracted wires after the clock ECO, in ns
-ECO_HOLD_MARGIN           = 0.1
+# Cells for the port buffers of the lane inputs and output ports, by delay
+# at ff, of which the clock tree stage takes the first that meets hold
+# there, as long as setup at ss keeps the margin in ns
+HOLD_PORT_CELLS           = sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd3_1
+HOLD_PORT_SETUP_MARGIN    = 0.4
+
+# Hold margin of the repair on extracted wires after the clock ECO, in ns.
+# That repair reads the sign-off extraction, so the margin only covers the
+# wires of its own changes and the fill after it.
+ECO_HOLD_MARGIN           = 0.05
 
 # ---------------------------------------------------------------------------
 # Routing
