@@ -13,7 +13,7 @@ OPENROAD  ?= openroad
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts_probe cts route eco gds signoff early_def equivalence pictures \
+.PHONY: all synth floorplan place cts_probe cts route eco gds signoff signoff_checks early_def equivalence pictures endpoints \
         check_floorplan test_check_floorplan clean_flow FORCE
 
 all: gds
@@ -77,6 +77,8 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY
 export ROUTING_LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_BAND_HEIGHT
 export CTS_TRUNK_CLOCKS CTS_TRUNK_WIDTH CTS_TRUNK_SPACING TRUNK_LENGTH_FACTOR
 export SPARE_PITCH CHANNEL_WIDTHS DECAP_CELLS DECAP_WINDOW CUT_RESISTANCES ECO_HOLD_MARGIN
+export RESET_TRUNK_CELL RESET_TRUNK_PITCH RESET_TRUNK_LAYERS RESET_LEAF_CELLS RESET_LEAF_TILE RESET_LEAF_LOADS
+export HOLD_PORT_CELLS HOLD_PORT_SETUP_MARGIN
 export RESET_REPAIR_BOUND CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS PHYSICAL_CELLS
 export RCX_MAX_RULES RCX_MIN_RULES KLAYOUT_TECH CELL_GDS SRAM_GDS
 
@@ -176,10 +178,13 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 PLACE_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
-               flow/regions.tcl flow/spare_cells.tcl flow/spare_ports.tcl $(SDC_FILES)
+               flow/regions.tcl flow/spare_cells.tcl flow/spare_ports.tcl flow/reset_trunks.tcl \
+               flow/reset_nets.tcl $(NET_RULES_TCL) $(SDC_FILES)
 PLACE_VALUES = $(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
                $(PLACE_DENSITY) $(ROUTING_LAYER_ADJUSTMENTS) $(DONT_USE_CELLS) $(SCAN_CHAINS) \
-               $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS) $(SPARE_PITCH) $(CHANNEL_WIDTHS)
+               $(SCAN_BAND_HEIGHT) $(REPAIR_DESIGN_ARGS) $(SPARE_PITCH) $(CHANNEL_WIDTHS) \
+               $(RESET_TRUNK_CELL) $(RESET_TRUNK_PITCH) $(RESET_TRUNK_LAYERS) $(RESET_LEAF_CELLS) \
+               $(RESET_LEAF_TILE) $(RESET_LEAF_LOADS)
 
 place: $(PLACE_DIR)/place.odb
 
@@ -211,10 +216,11 @@ $(CTS_PROBE_DIR)/cts_probe.rpt: $(CTS_PROBE_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 
 CTS_INPUTS = $(PLACE_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/spare_clocks.tcl \
-             flow/reset_nets.tcl $(SDC_FILES) $(SRAM_LIB)
+             $(SDC_FILES) $(SRAM_LIB)
 CTS_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CTS_ARGS) \
              $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) $(SETUP_SLACK_MARGIN) \
-             $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS) $(RESET_REPAIR_BOUND)
+             $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(PHYSICAL_CELLS) $(RESET_REPAIR_BOUND) \
+             $(HOLD_PORT_CELLS) $(HOLD_PORT_SETUP_MARGIN) $(HOLD_REPAIR_ARGS)
 
 cts: $(CTS_DIR)/cts.odb
 
@@ -232,12 +238,12 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 # The routed layout is extracted by flow/eco_extract.tcl, as sign-off
 # extracts it, from the DEF that the stage writes.
 ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl flow/corners.tcl flow/signoff_parasitics.tcl \
-               flow/eco_extract.tcl $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF)
+               flow/eco_extract.tcl $(NET_RULES_TCL) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF)
 ROUTE_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(ROUTING_LAYER_ADJUSTMENTS) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) \
                $(HOLD_SLACK_MARGIN) $(REPAIR_DESIGN_ARGS) $(DIODE_CELL) $(ANTENNA_RATIO_MARGIN) \
                $(FILL_CELLS) $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) \
-               $(RUN_EXTRACT) $(RESET_REPAIR_BOUND) $(TRUNK_LENGTH_FACTOR)
+               $(RUN_EXTRACT) $(RESET_REPAIR_BOUND) $(TRUNK_LENGTH_FACTOR) $(RESET_TRUNK_LAYERS) $(HOLD_REPAIR_ARGS)
 
 route: $(ROUTE_DIR)/route.odb
 
@@ -254,11 +260,11 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 
 ECO_INPUTS = $(ROUTE_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(CLOCK_ECO_TCL) $(ROUTE_CHECK_TCL) $(SDC_FILES) $(SRAM_LIB) \
              flow/regions.tcl flow/decap_fill.tcl flow/hold_eco.tcl flow/spare_report.tcl \
-             flow/signoff_parasitics.tcl flow/eco_extract.tcl $(SRAM_LEF)
+             flow/signoff_parasitics.tcl flow/eco_extract.tcl flow/hold_classes.tcl $(SRAM_LEF)
 ECO_VALUES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RC_TCL) $(DONT_USE_CELLS) $(CLOCK_REPAIR_ARGS) \
              $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(FILL_CELLS) \
              $(DECAP_CELLS) $(DECAP_WINDOW) $(CHANNEL_WIDTHS) $(ECO_HOLD_MARGIN) \
-             $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) $(RUN_EXTRACT)
+             $(PHYSICAL_CELLS) $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(CUT_RESISTANCES) $(RUN_EXTRACT) $(HOLD_REPAIR_ARGS)
 
 eco: $(ECO_DIR)/eco.odb
 
@@ -338,9 +344,33 @@ test_check_floorplan:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_CORES  ?= $(THREADS)
-SIGNOFF_FLAGS  ?=
+# The layout is built at the 125 MHz grade and signed off at both grades,
+# each by its own configuration, which sets the core period of the
+# functional constraints. GRADE picks the grade of the own checks.
+GRADES          := 125 108
+GRADE           ?= 125
+CORE_PERIOD_125 := 8.0
+CORE_PERIOD_108 := 9.259
+
+SIGNOFF_CONFIG_125 := signoff/$(DESIGN)_125.toml
+SIGNOFF_CONFIG_108 := signoff/$(DESIGN).toml
+SIGNOFF_DIR_125    := $(BUILD_DIR)/signoff_125
+SIGNOFF_DIR_108    := $(SIGNOFF_DIR)
+SIGNOFF_CORES      ?= $(THREADS)
+SIGNOFF_FLAGS      ?=
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the grades $(GRADES))
+endif
+GRADE_PERIOD := $(CORE_PERIOD_$(GRADE))
+
+# The checks set CORE_PERIOD from the grade, so a period given to make must
+# be the grade's.
+ifeq ($(origin CORE_PERIOD),command line)
+ifneq ($(CORE_PERIOD),$(GRADE_PERIOD))
+$(error CORE_PERIOD=$(CORE_PERIOD) is not the period of GRADE=$(GRADE); give the grade instead)
+endif
+endif
 
 # The project's own checks on the signed-off layout: the trees on the clock
 # tree database and again on the final one with its parasitics at each
@@ -362,15 +392,46 @@ SIGNOFF_CHECKS = report_clocks \
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. The checks take the databases as they stand, so that they
 # judge the layout that the command judged even if a source changed since.
-signoff: $(GDS_DIR)/$(DESIGN).gds $(CTS_DIR)/cts.odb $(SRAM_LEF)
+signoff_checks:
 	@status=0 ; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1 ; \
 	for check in $(SIGNOFF_CHECKS) ; do \
-	    echo "make $$check" ; \
+	    echo "make $$check GRADE=$(GRADE)" ; \
 	    $(MAKE) --no-print-directory -o $(FINAL_DB) -o $(CTS_DIR)/cts.odb $$check || \
-	        { status=1 ; echo "FAIL $$check" ; } ; \
+	        { status=1 ; echo "FAIL $$check GRADE=$(GRADE)" ; } ; \
 	done ; \
 	exit $$status
+
+# The runs go one after the other, each on SIGNOFF_CORES. SIGNOFF_FLAGS
+# (--release, --record) goes to both.
+signoff: $(GDS_DIR)/$(DESIGN).gds $(CTS_DIR)/cts.odb $(SRAM_LEF)
+	@status=0 ; \
+	$(foreach grade,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(grade)) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_DIR_$(grade)) $(SIGNOFF_FLAGS) || status=1 ; ) \
+	for grade in $(GRADES) ; do \
+	    $(MAKE) --no-print-directory -o $(FINAL_DB) -o $(CTS_DIR)/cts.odb signoff_checks GRADE=$$grade || \
+	        status=1 ; \
+	done ; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Core endpoints near the period at placement
+# ---------------------------------------------------------------------------
+
+# The 8.0 ns list takes endpoints under the 0.4 ns placed margin, the 108 MHz
+# list those under 1.66 ns, which is the 1.26 ns that 8.0 ns takes away plus
+# the same margin.
+ENDPOINT_DB ?= $(PLACE_DIR)/place.odb
+ENDPOINT_DIR ?= $(PLACE_DIR)
+ENDPOINT_BOUND_125 ?= 0.4
+ENDPOINT_BOUND_108 ?= 1.66
+
+endpoints: $(SRAM_LIB) $(SRAM_LEF)
+	CORE_PERIOD=8.0 ENDPOINT_SLACK_BOUND=$(ENDPOINT_BOUND_125) ENDPOINT_DB=$(ENDPOINT_DB) \
+	    ENDPOINT_REPORT=$(ENDPOINT_DIR)/endpoints_125.rpt $(RUN_PNR) flow/placed_endpoints.tcl
+	CORE_PERIOD=9.259 ENDPOINT_SLACK_BOUND=$(ENDPOINT_BOUND_108) ENDPOINT_DB=$(ENDPOINT_DB) \
+	    ENDPOINT_REPORT=$(ENDPOINT_DIR)/endpoints_108.rpt $(RUN_PNR) flow/placed_endpoints.tcl
+	@sed -n '1,/^Total/p' $(ENDPOINT_DIR)/endpoints_125.rpt
+	@sed -n '1,/^Total/p' $(ENDPOINT_DIR)/endpoints_108.rpt
 
 # ---------------------------------------------------------------------------
 # Housekeeping

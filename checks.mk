@@ -8,14 +8,17 @@ ifneq ($(CHECK_CASE),)
 include $(CHECK_CASE)
 endif
 
-CHECKS_DIR    ?= $(BUILD_DIR)/checks
+# Each speed grade has its own folder, and the checks time the functional
+# constraints at the grade's core period.
+CHECKS_DIR    ?= $(BUILD_DIR)/checks_$(GRADE)
 CHECK_CORNERS ?= ss ff
 CELL_MODELS   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL    := $(CHECKS_DIR)/$(SRAM_MASTER).v
 
 .PHONY: checks report_clocks report_gray_buses reset_xcheck reset_xcheck_netlist scan_shift \
-        test_checks test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift
+        test_checks test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift \
+        test_port_duty
 
 checks: report_clocks report_gray_buses reset_xcheck scan_shift
 
@@ -54,7 +57,7 @@ report_clocks: $(SRAM_LIB)
 	@status=0 ; \
 	for corner in $(CHECK_CORNERS) ; do \
 	    rm -f $(CHECKS_DIR)/clocks_$$corner.rpt ; \
-	    CHECK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" \
+	    CHECK_CORNER=$$corner CORE_PERIOD=$(GRADE_PERIOD) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" \
 	    CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_GATE_DISTANCE=$(CLOCK_GATE_DISTANCE) CLOCK_REPORT=$(CHECKS_DIR)/clocks_$$corner.rpt \
 	        $(RUN_PNR) flow/report_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1 ; \
 	    grep -q "^report_clocks $$corner: pass$$" $(CHECKS_DIR)/clocks_$$corner.rpt 2>/dev/null || status=1 ; \
@@ -89,7 +92,8 @@ report_gray_buses: $(SRAM_LIB) $(GRAY_DB)
 	@status=0 ; \
 	for corner in $(CHECK_CORNERS) ; do \
 	    rm -f $(CHECKS_DIR)/gray_buses_$$corner.rpt ; \
-	    CHECK_CORNER=$$corner GRAY_DB=$(GRAY_DB) GRAY_SPEF="$(GRAY_SPEF)" GRAY_CLOCKS=$(GRAY_CLOCKS) \
+	    CHECK_CORNER=$$corner CORE_PERIOD=$(GRADE_PERIOD) GRAY_DB=$(GRAY_DB) GRAY_SPEF="$(GRAY_SPEF)" \
+	    GRAY_CLOCKS=$(GRAY_CLOCKS) \
 	    GRAY_LANES="$(GRAY_LANES)" GRAY_WIDTH=$(GRAY_WIDTH) GRAY_DELAY_LIMIT=$(GRAY_DELAY_LIMIT) \
 	    GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) GRAY_REPORT=$(CHECKS_DIR)/gray_buses_$$corner.rpt \
 	        $(RUN_PNR) flow/report_gray_buses.tcl > $(CHECKS_DIR)/gray_buses_$$corner.log 2>&1 || status=1 ; \
@@ -122,7 +126,8 @@ RESET_XCHECK_NETLIST ?= $(SYNTH_DIR)/synth.v
 define reset_xcheck
 	@mkdir -p $(CHECKS_DIR)
 	@$(RUN_SIMULATION) -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) \
-	    $(2) tests/reset_xcheck_tb.sv +case=$(RESET_XCHECK_CASE) > $(CHECKS_DIR)/$(1).log 2>&1 ; \
+	    $(2) tests/reset_xcheck_tb.sv +case=$(RESET_XCHECK_CASE) +core_period_ns=$(GRADE_PERIOD) \
+	    > $(CHECKS_DIR)/$(1).log 2>&1 ; \
 	    status=$$? ; \
 	    grep -e '^UNKNOWN' -e '^reset_xcheck:' -e '^RESET XCHECK' $(CHECKS_DIR)/$(1).log ; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RESET XCHECK PASS$$' $(CHECKS_DIR)/$(1).log ; then \
@@ -177,7 +182,7 @@ test_scan_shift: $(SRAM_MODEL)
 	    SCAN_NETLIST=tests/cases/scan_shift_broken/netlist.v SCAN_TOP=scan_small \
 	    SCAN_HOLD="scan_en=1 scan_mode=1 rst_n=1" CHECKS_DIR=$(CHECKS_DIR)/scan_shift_broken,chain 0: 3 flops. 2 shift cycles. [1-9][0-9]* of 64 bits wrong)
 
-test_checks: test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift
+test_checks: test_report_clocks test_report_gray_buses test_reset_xcheck test_scan_shift test_port_duty
 
 # ---------------------------------------------------------------------------
 # Worst paths by class
@@ -199,12 +204,14 @@ WORST_OUTPUT_PORTS   ?= out_*
 # macro's arcs and checks scaled by the standard cells' own ss-to-tt ratio.
 WORST_SRAM_RUNS         ?= func shift
 WORST_RATIO_PATHS       ?= 10
+WORST_SRAM_MARGIN       ?= 0.4
 WORST_TYPICAL_LIB_FILES ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-WORST_ENV = WORST_DB=$(WORST_DB) WORST_BANK_CELLS="$(WORST_BANK_CELLS)" \
+WORST_ENV = CORE_PERIOD=$(GRADE_PERIOD) WORST_DB=$(WORST_DB) WORST_BANK_CELLS="$(WORST_BANK_CELLS)" \
             WORST_FILTER_CELLS="$(WORST_FILTER_CELLS)" WORST_CROSSBAR_CELLS="$(WORST_CROSSBAR_CELLS)" \
             WORST_LANE_PORTS="$(WORST_LANE_PORTS)" WORST_OUTPUT_PORTS="$(WORST_OUTPUT_PORTS)" \
-            WORST_RATIO_PATHS=$(WORST_RATIO_PATHS) TYPICAL_LIB_FILES="$(WORST_TYPICAL_LIB_FILES)"
+            WORST_RATIO_PATHS=$(WORST_RATIO_PATHS) WORST_SRAM_MARGIN=$(WORST_SRAM_MARGIN) \
+            TYPICAL_LIB_FILES="$(WORST_TYPICAL_LIB_FILES)"
 
 # $(call worst_session,SCRIPT,NAME,MODE,CORNER,SPEF) runs one session and
 # adds its failure to status.
@@ -233,7 +240,7 @@ worst_paths: $(SRAM_LIB)
 	exit $$status
 
 # A class pattern that matches nothing must fail the run, and so must the
-# SRAM estimate without its typical library.
+# SRAM estimate without its typical library or under a margin beyond reach.
 test_worst_paths: $(SRAM_LIB)
 	$(call expect_failure,worst_paths_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	    worst_paths WORST_RUNS=func:ss WORST_SRAM_RUNS= WORST_FILTER_CELLS=u_fir* \
@@ -241,6 +248,9 @@ test_worst_paths: $(SRAM_LIB)
 	$(call expect_failure,sram_scaling_bad,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	    worst_paths WORST_RUNS= WORST_SRAM_RUNS=func WORST_TYPICAL_LIB_FILES=$(CHECKS_DIR)/no_such.lib \
 	    CHECKS_DIR=$(CHECKS_DIR)/sram_scaling_bad,sram_scaling_func: did not run)
+	$(call expect_failure,sram_scaling_margin,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    worst_paths WORST_RUNS= WORST_SRAM_RUNS=func WORST_SRAM_MARGIN=100 \
+	    CHECKS_DIR=$(CHECKS_DIR)/sram_scaling_margin,read data: scaled slack .* under the 100.000 ns margin)
 
 # ---------------------------------------------------------------------------
 # Flow timing against sign-off
@@ -251,12 +261,12 @@ test_worst_paths: $(SRAM_LIB)
 # sign-off's net loads on the router's wires, and under flow/eco_timing.tcl.
 # Each is compared with the sign-off command's own report of that path, so a
 # finished sign-off run must list it.
-TRACE_DIR       ?= $(BUILD_DIR)/timing_trace
+TRACE_DIR       ?= $(BUILD_DIR)/timing_trace_$(GRADE)
 TRACE_DB        ?= $(ECO_DIR)/eco.odb
 TRACE_DEF       ?= $(ECO_DIR)/final.def
 TRACE_FROM      ?= u_filter.booth[103]$$_DFF_P_/CLK
 TRACE_TO        ?= u_filter.g_output[3].cut_bits[72]$$_DFF_P_/D
-TRACE_SIGNOFF   ?= $(SIGNOFF_DIR)/timing/func/ss_100C_1v60/setup.rpt
+TRACE_SIGNOFF   ?= $(SIGNOFF_DIR_$(GRADE))/timing/func/ss_100C_1v60/setup.rpt
 TRACE_TOLERANCE ?= 0.002
 
 # Parasitics as the sign-off command extracts them, one corner a session
@@ -270,7 +280,8 @@ $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef: $(TRACE_DEF) flow/eco_extract.tcl $(S
 # $(call trace_session,NAME,SETUP,SPEF) times the path in one session and
 # adds its failure to status.
 define trace_session
-TRACE_SETUP=$(2) TRACE_SPEF=$(3) TRACE_DB=$(TRACE_DB) TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
+CORE_PERIOD=$(GRADE_PERIOD) TRACE_SETUP=$(2) TRACE_SPEF=$(3) TRACE_DB=$(TRACE_DB) \
+	    TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
 	    TRACE_REPORT=$(TRACE_DIR)/$(1).rpt ECO_SPEF_SS=$(TRACE_DIR)/ss.spef ECO_SPEF_FF=$(TRACE_DIR)/ff.spef \
 	    $(RUN_PNR) flow/timing_trace.tcl > $(TRACE_DIR)/$(1).log 2>&1 || \
 	    { tail -n 5 $(TRACE_DIR)/$(1).log ; echo "timing_trace $(1): did not run" ; status=1 ; }
@@ -298,14 +309,33 @@ timing_trace: $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef $(SRAM_LIB)
 # SRAM port duty on the power workload
 # ---------------------------------------------------------------------------
 
-# Read from the activity of the sign-off power run, so it needs a whole
-# sign-off run in SIGNOFF_DIR first.
+# Read from the activity of the grade's sign-off power run, so it needs a
+# whole sign-off run of that grade first.
 .PHONY: port_duty
+
+PORT_ACTIVITY ?= $(SIGNOFF_DIR_$(GRADE))/activity/activity.tcl
 
 port_duty:
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) flow/port_duty.py --activity $(SIGNOFF_DIR)/activity/activity.tcl > $(CHECKS_DIR)/port_duty.rpt
+	$(PYTHON) flow/port_duty.py --activity $(PORT_ACTIVITY) --period-ns $(GRADE_PERIOD) \
+	    > $(CHECKS_DIR)/port_duty.rpt
 	@cat $(CHECKS_DIR)/port_duty.rpt
+
+# The check must refuse an activity file without the core clock, and one
+# whose core clock runs at the other grade's period.
+PORT_OTHER_GRADE = $(firstword $(filter-out $(GRADE),$(GRADES)))
+
+test_port_duty:
+	@mkdir -p $(CHECKS_DIR)/port_duty_bad
+	@echo 'set "::so::activity(ring_clk)" {5e+07 0.5}' > $(CHECKS_DIR)/port_duty_bad/no_core.tcl
+	$(call expect_failure,port_duty_no_core,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    port_duty PORT_ACTIVITY=$(CHECKS_DIR)/port_duty_bad/no_core.tcl \
+	    CHECKS_DIR=$(CHECKS_DIR)/port_duty_bad,no activity of core_clk)
+	@awk 'BEGIN { printf "set \"::so::activity(core_clk)\" {%g 0.5}\n", 2e9 / $(CORE_PERIOD_$(PORT_OTHER_GRADE)) }' \
+	    > $(CHECKS_DIR)/port_duty_bad/other_grade.tcl
+	$(call expect_failure,port_duty_other_grade,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    port_duty PORT_ACTIVITY=$(CHECKS_DIR)/port_duty_bad/other_grade.tcl \
+	    CHECKS_DIR=$(CHECKS_DIR)/port_duty_bad,not at the grade)
 
 # ---------------------------------------------------------------------------
 # Clock-gating slack of the SRAM port gates
@@ -317,7 +347,8 @@ gate_checks: $(SRAM_LIB)
 	@mkdir -p $(CHECKS_DIR)
 	@for entry in $(FLOW_MODES) ; do \
 	    mode=$${entry%%:*} ; \
-	    GATE_DB=$(ECO_DIR)/eco.odb GATE_SDC=$${entry#*:} GATE_SPEF_SS=$(ECO_DIR)/ss.spef GATE_SPEF_FF=$(ECO_DIR)/ff.spef \
+	    CORE_PERIOD=$(GRADE_PERIOD) GATE_DB=$(ECO_DIR)/eco.odb GATE_SDC=$${entry#*:} \
+	    GATE_SPEF_SS=$(ECO_DIR)/ss.spef GATE_SPEF_FF=$(ECO_DIR)/ff.spef \
 	    GATE_REPORT=$(CHECKS_DIR)/gate_checks_$$mode.rpt $(RUN_PNR) flow/report_gate_checks.tcl \
 	        > $(CHECKS_DIR)/gate_checks_$$mode.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/gate_checks_$$mode.log ; exit 1 ; } ; \
 	    echo "$$mode:" ; tail -n 4 $(CHECKS_DIR)/gate_checks_$$mode.rpt ; \

@@ -25,9 +25,15 @@ CORNER_RULES_ss_100C_1v60 = $(RCX_MAX_RULES)
 CORNER_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 CORNER_RULES_ff_n40C_1v95 = $(RCX_MIN_RULES)
 
+# The functional constraints are handed off at the core period of every
+# grade. The timing models, the reports and the timed simulation are of the
+# grade that the layout is built at.
+HANDOFF_GRADE     := 125
+HANDOFF_SDC_NAMES := $(foreach grade,$(GRADES),func_$(grade)) shift
+
 HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_SDCS   := $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+HANDOFF_SDCS   := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_DIR)/$(DESIGN)_$(name).sdc)
 
 # The project's own checks name the slow and fast corners ss and ff.
 HANDOFF_SPEF_SS := $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.spef
@@ -76,10 +82,19 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) flow/eco_extract.tcl $(SRAM_LEF)
 # ---------------------------------------------------------------------------
 
 # The slacks under the source constraints are kept for the check below.
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(SDC_FILES) $(FINAL_DB) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) \
-                                flow/handoff_sdc.tcl flow/corners.tcl $(SRAM_LIB)
-	$(call run_logged,$(HANDOFF_CHECKS)/sdc_$*.log,env HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
-	    HANDOFF_FIGURES=$(HANDOFF_CHECKS)/sdc_$*.figures $(RUN_PNR) flow/handoff_sdc.tcl)
+HANDOFF_SDC_INPUTS = $(SDC_FILES) $(FINAL_DB) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) flow/handoff_sdc.tcl \
+                     flow/corners.tcl $(SRAM_LIB)
+
+$(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call run_logged,$(HANDOFF_CHECKS)/sdc_func_$*.log,env CORE_PERIOD=$(CORE_PERIOD_$*) \
+	    HANDOFF_MODE_SDC=$(FUNC_SDC) HANDOFF_SDC=$@ HANDOFF_FIGURES=$(HANDOFF_CHECKS)/sdc_func_$*.figures \
+	    $(RUN_PNR) flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call run_logged,$(HANDOFF_CHECKS)/sdc_shift.log,env HANDOFF_MODE_SDC=$(SHIFT_SDC) HANDOFF_SDC=$@ \
+	    HANDOFF_FIGURES=$(HANDOFF_CHECKS)/sdc_shift.figures $(RUN_PNR) flow/handoff_sdc.tcl)
 
 # ---------------------------------------------------------------------------
 # Timing models
@@ -87,7 +102,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(SDC_FILES) $(FINAL_DB) $(HAN
 
 # The model would otherwise count the driving cell of the clock port into
 # every arc.
-$(HANDOFF_CHECKS)/model.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+$(HANDOFF_CHECKS)/model.sdc: $(HANDOFF_DIR)/$(DESIGN)_func_$(HANDOFF_GRADE).sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Each corner is written in a session of its own, because with several
@@ -224,14 +239,15 @@ $(HANDOFF_DIR)/scan_chains.txt: $(FINAL_DB)
 # The Gray-bus report names its file of paths, which goes with it.
 $(HANDOFF_DIR)/gray_buses_%.rpt: $(FINAL_DB) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) flow/report_gray_buses.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(FINAL_DB) report_gray_buses \
-	    CHECK_CORNERS=$* GRAY_DB=$(FINAL_DB) GRAY_CLOCKS=propagated GRAY_SPEF=$(CHECK_SPEF_$*) \
-	    CHECKS_DIR=$(HANDOFF_CHECKS)
+	    GRADE=$(HANDOFF_GRADE) CHECK_CORNERS=$* GRAY_DB=$(FINAL_DB) GRAY_CLOCKS=propagated \
+	    GRAY_SPEF=$(CHECK_SPEF_$*) CHECKS_DIR=$(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS)/gray_buses_$*_paths.rpt $(HANDOFF_DIR)/gray_buses_$*_paths.rpt
 	cp $(HANDOFF_CHECKS)/gray_buses_$*.rpt $@
 
 $(HANDOFF_DIR)/clocks_%.rpt: $(FINAL_DB) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) flow/report_clocks.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(FINAL_DB) report_clocks \
-	    CHECK_CORNERS=$* CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(CHECK_SPEF_$*) CHECKS_DIR=$(HANDOFF_CHECKS)
+	    GRADE=$(HANDOFF_GRADE) CHECK_CORNERS=$* CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(CHECK_SPEF_$*) \
+	    CHECKS_DIR=$(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS)/clocks_$*.rpt $@
 
 # ---------------------------------------------------------------------------
@@ -239,14 +255,16 @@ $(HANDOFF_DIR)/clocks_%.rpt: $(FINAL_DB) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) f
 # ---------------------------------------------------------------------------
 
 # Names in the constraints that match nothing are counted between the marks
-# that the check prints around reading them.
+# that the check prints around reading them. The check reads each file
+# without CORE_PERIOD, which a hand-off file must not need.
 UNMATCHED_NAMES := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
 handoff: $(HANDOFF_VIEWS) check_liberty abstract_route
 	$(PYTHON) flow/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(ECO_DIR)/final.def
-	@for mode in func shift ; do \
+	@for mode in $(HANDOFF_SDC_NAMES) ; do \
 	    log=$(HANDOFF_CHECKS)/check_sdc_$$mode.log ; \
-	    env HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc HANDOFF_FIGURES=$(HANDOFF_CHECKS)/check_sdc_$$mode.figures \
+	    env -u CORE_PERIOD HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
+	        HANDOFF_FIGURES=$(HANDOFF_CHECKS)/check_sdc_$$mode.figures \
 	        $(RUN_PNR) flow/check_sdc.tcl > $$log 2>&1 || { tail -n 20 $$log ; echo "check_sdc $$mode: failed" ; exit 1 ; } ; \
 	    grep -q "^check_sdc: done" $$log || { echo "check_sdc $$mode: did not run to its end" ; exit 1 ; } ; \
 	    unmatched=$$(sed -n '/^check_sdc: reading/,/^check_sdc: constraints read/p' $$log | grep -c -E '$(UNMATCHED_NAMES)') ; \
@@ -259,6 +277,6 @@ handoff: $(HANDOFF_VIEWS) check_liberty abstract_route
 	    echo "check_sdc $$mode: pass, no unmatched names, slacks as under the source constraints" ; \
 	done
 	$(MAKE) --no-print-directory -o $(FINAL_DB) test_check_liberty test_abstract_route
-	$(MAKE) --no-print-directory -o $(FINAL_DB) timed_sim
+	$(MAKE) --no-print-directory -o $(FINAL_DB) timed_sim GRADE=$(HANDOFF_GRADE)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) gray_buses_*_paths.rpt > $(DESIGN).sha256
 	@ls -l $(HANDOFF_VIEWS)

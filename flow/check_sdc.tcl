@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 check_setup -verbose -unconstrained_endpoints
 
 set stream [open $::env(HANDOFF_FIGURES) w]
+puts $stream [format "period core_clk %.4f" [get_property [get_clocks core_clk] period]]
 foreach corner {ss ff} {
     puts $stream [format "setup %s %.4f %.4f" $corner [worst_slack -max -corner $corner] \
         [total_negative_slack -max -corner $corner]]

@@ -67,12 +67,44 @@ proc at_mean_arrival {clock} {
     return [split [string trim $text \n] \n]
 }
 
+# A value that the source constraints take from the environment, such as
+# the core period of a speed grade, is written into every line that uses it
+# as the figure that this session read. Its block goes, with the comment
+# above it, which speaks of the environment.
+proc fixed_value {lines index} {
+    if {![regexp {^set (\w+) (\S+)$} [lindex $lines $index] all name default]
+        || ![regexp {^if \{\[info exists ::env\((\w+)\)\]\} \{$} [lindex $lines $index+1] all variable]
+        || [string trim [lindex $lines $index+2]] ne "set $name \$::env($variable)"
+        || [lindex $lines $index+3] ne "\}"} {
+        return {}
+    }
+    return [list $name [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]]
+}
+
+set fixed_values {}
+
 # Lines of an SDC with every project SDC that it sources put in its place,
 # without that file's banner
 proc inlined_lines {lines references} {
     set result {}
-    foreach line $lines {
-        if {[regexp {^source\s+\S+/sdc\.tcl\s*$} $line]} {
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        dict for {name value} $::fixed_values {
+            regsub -all "\\\$$name\\M" $line $value line
+        }
+        set fixed [fixed_value $lines $index]
+        if {[llength $fixed] > 0} {
+            dict set ::fixed_values {*}$fixed
+            while {[string match "#*" [lindex $result end]] && ![string match "# ---*" [lindex $result end]]} {
+                set result [lrange $result 0 end-1]
+            }
+            incr index 3
+            if {[lindex $result end] eq "" && [lindex $lines $index+1] eq ""} {
+                incr index
+            }
+        } elseif {[string match {*::env(*} $line]} {
+            error "handoff_sdc: no rule to fix '$line'"
+        } elseif {[regexp {^source\s+\S+/sdc\.tcl\s*$} $line]} {
             lappend result {*}[reference_block $references]
         } elseif {[regexp {^source\s+(\S+\.sdc)\s*$} $line all included]} {
             set included_lines [file_lines $included]
@@ -102,6 +134,7 @@ close $stream
 # ---------------------------------------------------------------------------
 
 set stream [open $::env(HANDOFF_FIGURES) w]
+puts $stream [format "period core_clk %.4f" [get_property [get_clocks core_clk] period]]
 foreach corner {ss ff} {
     puts $stream [format "setup %s %.4f %.4f" $corner [worst_slack -max -corner $corner] \
         [total_negative_slack -max -corner $corner]]

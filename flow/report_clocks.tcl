@@ -23,6 +23,13 @@ read_db $::env(CLOCK_DB)
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# The grade sets the core period through CORE_PERIOD, which the functional
+# constraints read.
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
+
 source $::env(RC_TCL)
 if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
@@ -214,6 +221,7 @@ puts $stream ""
 puts $stream "  Database     $::env(CLOCK_DB)"
 puts $stream "  Libraries    [file tail [lindex [dict get $corner_libraries $corner] 0]]"
 puts $stream "  Parasitics   $parasitics"
+puts $stream [format "  Core clock   %.3f ns" $core_period]
 puts $stream ""
 puts $stream "Latencies in ns from the rising edge at the clock port to every register and"
 puts $stream "macro clock pin. Insertion delay and skew are nominal. The derated skew"

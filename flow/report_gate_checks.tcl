@@ -10,6 +10,13 @@ read_db $::env(GATE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(GATE_SDC)
 set_propagated_clock [all_clocks]
+
+# The grade sets the core period of the functional constraints through
+# CORE_PERIOD.
+set core_period [get_property [get_clocks core_clk] period]
+if {$::env(GATE_SDC) eq $::env(FUNC_SDC) && abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "report_gate_checks: core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
 read_spef -corner ss $::env(GATE_SPEF_SS)
 read_spef -corner ff $::env(GATE_SPEF_FF)
 
@@ -25,6 +32,8 @@ if {[llength $names] != 20} {
 }
 
 set stream [open $::env(GATE_REPORT) w]
+puts $stream [format "Constraints %s, core clock %.3f ns" $::env(GATE_SDC) $core_period]
+puts $stream ""
 puts $stream [format "%-46s %8s %8s %8s %8s" "Gate enable" "Setup ss" "Hold ss" "Setup ff" "Hold ff"]
 set worst [dict create]
 foreach name [lsort $names] {

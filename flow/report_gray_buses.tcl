@@ -24,6 +24,14 @@ foreach library [concat [dict get $corner_libraries $corner] $::env(SRAM_LIB)] {
 
 read_db $::env(GRAY_DB)
 read_sdc $::env(FUNC_SDC)
+
+# The grade sets the core period through CORE_PERIOD, which the functional
+# constraints read.
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
+
 # Before the trees are built the clocks stay ideal, because a propagated clock
 # on an unbuffered port net would slow every launch by its slew.
 if {$::env(GRAY_CLOCKS) eq "propagated"} {
@@ -209,6 +217,7 @@ puts $stream "  Database     $::env(GRAY_DB)"
 puts $stream "  Libraries    [file tail [lindex [dict get $corner_libraries $corner] 0]]"
 puts $stream "  Parasitics   $parasitics"
 puts $stream "  Clocks       $::env(GRAY_CLOCKS)"
+puts $stream [format "  Core clock   %.3f ns" $core_period]
 puts $stream [format "  Limits       delay %.3f ns, spread %.3f ns" $delay_limit $spread_limit]
 puts $stream ""
 puts $stream "Delay in ns from the launching clock pin to the capturing D pin, with the"

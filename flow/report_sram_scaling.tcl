@@ -5,6 +5,7 @@
 set mode $::env(WORST_MODE)
 set report_file $::env(WORST_REPORT)
 set path_count $::env(WORST_RATIO_PATHS)
+set margin $::env(WORST_SRAM_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Design at ss, with a typical corner for the cell ratio
@@ -34,6 +35,13 @@ set ::clock_tree_built 1
 set sdc_files [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 read_sdc [dict get $sdc_files $mode]
 set_propagated_clock [all_clocks]
+
+# The grade sets the core period through CORE_PERIOD, which the functional
+# constraints read.
+set core_period [get_property [get_clocks core_clk] period]
+if {$mode eq "func" && abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
 
 set failures {}
 set sram_cells [get_lib_cells */$::env(SRAM_MASTER)]
@@ -302,7 +310,12 @@ foreach {class side objects} $classes {
     set scaled [report_number $text $slack_pattern]
     set figures [dict get $typical $class]
     set change [expr {$scaled eq "" ? "-" : [format %.4f [expr {$scaled - [dict get $figures slack]}]]}]
-    lappend rows [list $class [dict get $figures slack] $scaled $change \
+    set result pass
+    if {$scaled eq "" || $scaled < $margin} {
+        lappend failures [format "%s: scaled slack %s ns, under the %.3f ns margin" $class $scaled $margin]
+        set result fail
+    }
+    lappend rows [list $class [dict get $figures slack] $scaled $change $result \
         [report_number $text {^Startpoint: (\S+)}] [lindex [data_pins $text] end 0]]
 }
 
@@ -320,6 +333,8 @@ puts $stream "  Libraries    [file tail [lindex $::env(SLOW_LIB_FILES) 0]] again
     [file tail [lindex $::env(TYPICAL_LIB_FILES) 0]]"
 puts $stream "  Macro view   [file tail $::env(SRAM_LIB)]"
 puts $stream "  Constraints  [dict get $sdc_files $mode], propagated clocks"
+puts $stream [format "  Core clock   %.3f ns" $core_period]
+puts $stream [format "  Margin       %.3f ns of scaled slack on every class" $margin]
 puts $stream ""
 puts $stream "The ratio is the summed standard-cell delay of the same paths at ss and at"
 puts $stream "tt, each path held to its pins and edges, over the $path_count worst endpoints"
@@ -340,8 +355,8 @@ puts $stream ""
 puts $stream "Setup slack in ns of the worst path of each class, with the typical view and"
 puts $stream "with the scaled macro. The path named is the worst with the scaled macro."
 puts $stream ""
-set format "  %-24s %9s %9s %9s  %-44s %s"
-puts $stream [format $format Class Typical Scaled Change Startpoint Endpoint]
+set format "  %-24s %9s %9s %9s %6s  %-44s %s"
+puts $stream [format $format Class Typical Scaled Change Result Startpoint Endpoint]
 foreach row $rows {
     puts $stream [format $format {*}$row]
 }

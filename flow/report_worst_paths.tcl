@@ -31,6 +31,13 @@ set sdc_files [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 read_sdc [dict get $sdc_files $mode]
 set_propagated_clock [all_clocks]
 
+# The grade sets the core period through CORE_PERIOD, which the functional
+# constraints read.
+set core_period [get_property [get_clocks core_clk] period]
+if {$mode eq "func" && abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
+
 set failures {}
 
 # ---------------------------------------------------------------------------
@@ -411,6 +418,7 @@ puts $stream "  Database     $::env(WORST_DB)"
 puts $stream "  Parasitics   $::env(WORST_SPEF)"
 puts $stream "  Libraries    [file tail [lindex [dict get $corner_libraries $corner] 0]], [file tail $::env(SRAM_LIB)]"
 puts $stream "  Constraints  [dict get $sdc_files $mode], propagated clocks"
+puts $stream [format "  Core clock   %.3f ns" $core_period]
 puts $stream "  Checks       [expr {$min_max eq "max" ? "setup" : "hold"}]"
 puts $stream ""
 puts $stream "Slack and terms in ns. Skew is the launch less the capture clock latency"

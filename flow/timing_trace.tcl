@@ -42,6 +42,13 @@ if {$setup eq "eco"} {
 # Report
 # ---------------------------------------------------------------------------
 
+# The grade sets the core period through CORE_PERIOD, which the functional
+# constraints read.
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $::env(CORE_PERIOD)) > 0.0005} {
+    error "core_clk has a period of $core_period ns, not the grade's $::env(CORE_PERIOD) ns"
+}
+
 # Only the ECO set-up defines corners by name.
 set corner_args [expr {$setup eq "eco" ? {-corner ss} : {}}]
 set_cmd_units -capacitance fF
@@ -49,6 +56,7 @@ set_cmd_units -capacitance fF
 # Cut resistances and worst slacks
 set stream [open $report_file w]
 puts $stream "Timing set-up $setup"
+puts $stream [format "Core clock %.3f ns" $core_period]
 puts $stream ""
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} {

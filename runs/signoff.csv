@@ -17,21 +17,3 @@ peebles_hist,setup_slack_ns,0.039502
 peebles_hist,synth_cells,40344
 peebles_hist,timed_endpoints,47482
 peebles_hist,wire_length_um,3.78894e+06
-peebles_hist_eco1,bench_deskew_lane_cycles,12
-peebles_hist_eco1,bench_event_latency_cycles,7
-peebles_hist_eco1,bench_events_lost,0
-peebles_hist_eco1,bench_events_per_kcycle,1154.9
-peebles_hist_eco1,bench_first_word_cycles,106
-peebles_hist_eco1,cell_area_um2,615111
-peebles_hist_eco1,core_area_um2,6.12273e+06
-peebles_hist_eco1,die_area_um2,6.17628e+06
-peebles_hist_eco1,excepted_endpoints,6942
-peebles_hist_eco1,exceptions,28
-peebles_hist_eco1,hold_slack_ns,0.135326
-peebles_hist_eco1,max_delays_ns,6
-peebles_hist_eco1,period_ns,9.259
-peebles_hist_eco1,power_mw,147.621
-peebles_hist_eco1,setup_slack_ns,0.232642
-peebles_hist_eco1,synth_cells,40261
-peebles_hist_eco1,timed_endpoints,47436
-peebles_hist_eco1,wire_length_um,3.70027e+06

@@ -12,10 +12,8 @@ module reset_xcheck_tb;
   localparam int    RING_MAX       = 1 << 15;
   localparam int    REPORTS_MAX    = 10;
   localparam int    ARM_EDGES      = 3;
-  localparam real   CORE_PERIOD    = 9.259;
   localparam real   LANE_PERIOD    = 16.0;
   localparam real   RING_PERIOD    = 40.0;
-  localparam real   CORE_PHASE     = 4.625;
   localparam real   RING_PHASE     = 20.0;
   localparam real   LANE_PHASE [4] = '{3.0, 5.5, 8.0, 10.5};
 
@@ -71,13 +69,24 @@ module reset_xcheck_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // The core period is that of the speed grade under test, and the core
+  // clock first rises half a period in.
+  real   core_period;
+  string period_text;
+
   initial begin
-    #(CORE_PHASE);
+    if (!$value$plusargs("core_period_ns=%s", period_text)) begin
+      $display("RESET XCHECK FAIL");
+      $fatal(1, "no +core_period_ns given");
+    end
+    core_period = period_text.atoreal();
+    $display("reset_xcheck: core period %0.3f ns", core_period);
+    #(core_period / 2);
     forever begin
       core_clk = 1'b1;
-      #(CORE_PERIOD / 2);
+      #(core_period / 2);
       core_clk = 1'b0;
-      #(CORE_PERIOD / 2);
+      #(core_period / 2);
     end
   end
 
