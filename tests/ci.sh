@@ -70,6 +70,7 @@ timeout --kill-after=60 "$step_limit" \
 function_pid=$!
 
 step model_tests python3 -m pytest -q model
+step cases_125 bash -c "python3 tests/check_cases_125.py && python3 tests/check_cases_125.py --self-test"
 
 step flow make eco
 flow_status=$last_status
@@ -77,6 +78,8 @@ flow_status=$last_status
 layout_step flow_checks      make flow_checks
 layout_step signoff_early    bash -c "make early_def && signoff run signoff/peebles_hist.toml -j $THREADS \
                              --early $build_dir/place/placed.def --out $log_dir/signoff_early"
+layout_step signoff_early_125 bash -c "make early_def && signoff run signoff/peebles_hist_125.toml -j $THREADS \
+                             --early $build_dir/place/placed.def --out $log_dir/signoff_early_125"
 layout_step equivalence      make equivalence_final
 layout_step floorplan_check  make check_floorplan
 layout_step checks_fail_once make test_check_floorplan test_checks test_check_flow test_worst_paths \
@@ -86,6 +89,11 @@ step bench_checks make bench-deskew bench-deskew-bad bench-bad bench-loss bench-
 echo "=== signoff_function"
 wait "$function_pid"
 record signoff_function $? $((SECONDS - function_start))
+
+# The 125 MHz grade runs the same RTL on the re-timed cases, once the
+# machine is free of the first function run.
+step signoff_function_125 signoff run signoff/peebles_hist_125.toml -j 6 --only lock,design,bench \
+    --out "$log_dir/signoff_function_125"
 
 echo
 echo "CI took $SECONDS s"
