@@ -257,7 +257,7 @@ proc build_trunk {prefix driver loads is_port} {
         } else {
             set count [llength [dict get $node loads]]
             set master [expr {$count > 8 ? $::large_leaf_master : $::small_leaf_master}]
-            set inst [odb::dbInst_create $block $master ${prefix}_leaf_$index]
+            set inst [odb::dbInst_create $block $master ${prefix}_leaf_buffer_$index]
             set net [odb::dbNet_create $block ${prefix}_leaf_$index]
             foreach load [dict get $node loads] {
                 $load connect $net
