@@ -256,8 +256,8 @@ test_worst_paths: $(SRAM_LIB)
 # Flow timing against sign-off
 # ---------------------------------------------------------------------------
 
-# One path of the final layout is timed under the set-up of release 1.0,
-# under the router's extraction with the kit's cut resistances, with the
+# One path of the final layout is timed as the flow times it, on the SPEF
+# that it writes, under the router's extraction with the kit's cut resistances, with the
 # sign-off's net loads on the router's wires, and under flow/eco_timing.tcl.
 # Each is compared with the sign-off command's own report of that path, so a
 # finished sign-off run must list it.
@@ -291,16 +291,16 @@ endef
 
 timing_trace: $(TRACE_DIR)/ss.spef $(TRACE_DIR)/ff.spef $(SRAM_LIB)
 	@status=0 ; \
-	$(call trace_session,release,release,$(ECO_DIR)/ss.spef) ; \
+	$(call trace_session,flow,flow,$(ECO_DIR)/ss.spef) ; \
 	$(call trace_session,router,router,$(TRACE_DIR)/router_ss.spef) ; \
 	{ $(PYTHON) flow/spef_loads.py $(ECO_DIR)/ss.spef $(TRACE_DIR)/ss.spef && \
 	  $(PYTHON) flow/spef_loads.py $(ECO_DIR)/ff.spef $(TRACE_DIR)/ff.spef && \
 	  $(PYTHON) flow/spef_loads.py $(TRACE_DIR)/router_ss.spef $(TRACE_DIR)/ss.spef \
 	      --scaled $(TRACE_DIR)/scaled_ss.spef ; } > $(TRACE_DIR)/spef_loads.rpt || status=1 ; \
-	$(call trace_session,scaled,release,$(TRACE_DIR)/scaled_ss.spef) ; \
+	$(call trace_session,scaled,flow,$(TRACE_DIR)/scaled_ss.spef) ; \
 	$(call trace_session,eco,eco,) ; \
 	$(PYTHON) flow/compare_paths.py --from '$(TRACE_FROM)' --to '$(TRACE_TO)' --agree eco $(TRACE_TOLERANCE) \
-	    --output $(TRACE_DIR)/compare.rpt release=$(TRACE_DIR)/release.rpt router=$(TRACE_DIR)/router.rpt \
+	    --output $(TRACE_DIR)/compare.rpt flow=$(TRACE_DIR)/flow.rpt router=$(TRACE_DIR)/router.rpt \
 	    scaled=$(TRACE_DIR)/scaled.rpt eco=$(TRACE_DIR)/eco.rpt signoff=$(TRACE_SIGNOFF) > /dev/null || status=1 ; \
 	tail -n 1 $(TRACE_DIR)/compare.rpt ; \
 	exit $$status

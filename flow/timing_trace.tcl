@@ -9,8 +9,9 @@ set report_file $::env(TRACE_REPORT)
 # Timing set-up
 # ---------------------------------------------------------------------------
 
-# release: as the ECO stage and the worst-path reports of release 1.0 time
-# the layout, with the slow corner alone. router: the same, with the
+# flow: as the ECO stage and the worst-path reports time the layout, with
+# the slow corner alone, on the SPEF that the flow writes, which is the
+# sign-off extraction since release 2.0. router: the same, with the
 # router's own extraction redone on the kit's cut resistances. eco: the
 # sign-off set-up of flow/eco_timing.tcl.
 if {$setup eq "eco"} {
