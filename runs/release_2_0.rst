@@ -240,6 +240,30 @@ the final one, Gray buses at ss and ff, the four-state reset simulation
 (57.41% utilization, 10 macros, 203 pins, 10,707 scan flops) and the worst
 paths by class.
 
+The worst paths by class of run 39 (``make worst_paths``, the flow's timer
+on the final database with the ss extraction, functional mode at 9.259 ns)
+are given in the following table, with the SRAM classes also timed with the
+macro scaled to ss (the project's estimate of the typical-only view). In
+shift mode the worst path of all was the reset bypass from rst_lane3_n to
+u_lane3.u_running_sync.capture, at +0.0409 ns.
+
+=====================  ===========  ===========  ===================================================
+Class                  Slack (ns)   Scaled (ns)  Endpoint
+=====================  ===========  ===========  ===================================================
+bank update            +0.8309      +0.7358      u_bank_1064_0.u_set0.u_macro/din0[28]
+SRAM read data         +1.4286      +0.9849      u_bank_1064_0.scan_word[0]
+filter adder tree      +0.4360                   u_filter.g_output[3].cut_bits[130]
+crossbar and steering  +0.6910                   u_crossbar.queue[80]
+lane inputs            +6.6035                   u_lane0.u_align.rxd_captured[17]
+output ports           +1.4039                   out_data[14]
+Gray pointer buses     +4.2017                   u_lane0.u_buffer.u_write_gray_sync.capture[3]
+other crossings        +1.9719                   u_lane0.u_running_sync.capture
+reset pins             +1.3039                   from rst_lane3_n
+=====================  ===========  ===========  ===================================================
+
+The write address and enables kept +2.2030 ns (+2.1080 ns scaled), and the
+read address and enable +5.7501 ns (+5.6551 ns scaled).
+
 8 Hand-off
 ==========
 
