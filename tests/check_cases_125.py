@@ -13,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 LOCKED_FOLDER = os.path.join(HERE, "cases")
 RETIMED_FOLDER = os.path.join(HERE, "cases_125")
 
-RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset",
+RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset", "ring",
            "config_change", "short_frame", "align"]
 
 STIMULUS_FILES = ["lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex", "resets.txt", "ring_in.hex", "losses.txt"]
@@ -117,7 +117,7 @@ def check(names, locked_root, retimed_root, quiet=False):
 
 
 def case_names(locked_root, retimed_root):
-    """The ten re-timed cases and every other folder that has a namesake in tests/cases/."""
+    """The re-timed cases and every other folder that has a namesake in tests/cases/."""
     present = sorted(entry for entry in os.listdir(retimed_root)
                      if os.path.isdir(os.path.join(retimed_root, entry)))
     others = [name for name in present if name not in RETIMED and os.path.isdir(os.path.join(locked_root, name))]

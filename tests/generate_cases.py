@@ -1318,8 +1318,10 @@ CASES = {
 # ============================================================================
 
 # Built as at 108 MHz and run with an 8.0 ns core_clk, so that the stimulus
-# files equal those of tests/cases/
-RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset",
+# files equal those of tests/cases/. The saturation case is left out because
+# its first queue burst drains faster at 8.0 ns, and whether it loses events
+# then depends on the latency.
+RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset", "ring",
            "config_change", "short_frame", "align"]
 
 # 2,048 core cycles at 8.0 ns
