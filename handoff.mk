@@ -165,7 +165,7 @@ check_liberty: $(FLAT_ARCS) $(MODEL_ARCS) $(ARCS_WRAPPERS)
 
 # The check must fail on a model with the rising setup of one pin moved by
 # 50 ps and the hold arc of another pin removed. The shift adds to the
-# difference that the pin has already, of a few ps.
+# difference that the pin has already, of a few ps either way.
 DOCTORED_DIR := $(HANDOFF_CHECKS)/doctored
 DOCTORED_LIB := $(DOCTORED_DIR)/$(DESIGN)_ss_100C_1v60.lib
 
@@ -181,7 +181,7 @@ test_check_liberty: $(HANDOFF_CHECKS)/flat_ss_100C_1v60.arcs $(HANDOFF_CHECKS)/w
 	        > $(DOCTORED_DIR)/compare.rpt ; then \
 	    cat $(DOCTORED_DIR)/compare.rpt ; echo "check_liberty passed a doctored model" ; exit 1 ; fi
 	@grep "^check_liberty: FAIL" $(DOCTORED_DIR)/compare.rpt
-	@grep -q "FAIL doctored: setup lane1_rxd\[3\] rise against lane1_clk rise: .* off by 5[0-2]\.[0-9] ps" \
+	@grep -q "FAIL doctored: setup lane1_rxd\[3\] rise against lane1_clk rise: .* off by \(4[5-9]\|5[0-5]\)\.[0-9] ps" \
 	    $(DOCTORED_DIR)/compare.rpt
 	@grep -q "FAIL doctored: hold ring_in_data\[2\] rise against ring_clk rise: missing from the model" \
 	    $(DOCTORED_DIR)/compare.rpt
