@@ -11,10 +11,12 @@ by working concrete cases through it. A second review of the plan added five
 cases (R2-1 to R2-5). The review of release 1.1 after its sign-off added four
 (R3-1 to R3-4), and the review of the plan of release 2.0, against the
 requirements, the rest of the plan and the kit's Liberty of the macro and the
-clock gate cell, added four more (R4-1 to R4-4). Each finding below gives the
-failing case, its severity, the change made to the design, and the test or
-run that covers it. Bench runs are named as ``test=NAME`` of the top-level
-testbench. A cover marked *open* has not run yet.
+clock gate cell, added four more (R4-1 to R4-4). The review of the plan of
+release 3.0, against the requirements, the whole plan and the run records of
+the worst paths by class and of release 2.0, added five (R5-1 to R5-5). Each
+finding below gives the failing case, its severity, the change made to the
+design, and the test or run that covers it. Bench runs are named as
+``test=NAME`` of the top-level testbench.
 
 1 Findings
 ==========
@@ -95,14 +97,47 @@ R4-2   A clock gate adds 0.35 to 0.43 ns at ss, more than the       minor     Th
        0.31 ns between release 1.0's core insertion delay                     registers, and each gate's clock pin is reached   skew 0.364 ns at ss (0.132 ns at ff), macro pins
        (4.19 ns) and the 4.5 ns limit, if the tree balances the               earlier by its own delay.                         included; gates 0.34 to 0.37 ns ahead
        gates' clock pins with the registers.
-R4-3   The plan gave the clock-gating check the din0 path's 2.7 ns  minor     Stated as such. The write enable keeps about      Run 39's sign-off timing, both modes;
-       of margin, but the check is tighter than the chip-select               4.7 ns of slack at ss (estimate).                 ``make gate_checks``: worst 2.411 ns setup at ss,
-       setup by the gate's lead and its own setup of 0.3 to                                                                     0.324 ns hold at ff
-       0.5 ns.
+R4-3   The plan gave the clock-gating check the din0 path's 2.7 ns  minor     Stated as such. The write enable was estimated    Run 39's sign-off timing, both modes;
+       of margin, but the check is tighter than the chip-select               at about 4.7 ns of slack at ss. Run 39 measured   ``make gate_checks``: worst 2.411 ns setup at ss,
+       setup by the gate's lead and its own setup of 0.3 to                   2.411 ns, because write_to also selects port 0's  0.324 ns hold at ff
+       0.5 ns.                                                                address and data, so its net runs through eight
+                                                                              buffers and inverters.
 R4-4   A core reset edge that falls inside a gate's setup window    minor     None, because the initial clear after every core  test=core_reset, passing on the RTL of release
        can corrupt one access.                                                reset rewrites all eight bank macros and the      2.0 and on its synthesized and final netlists
                                                                               waveform pair is written before it is read in     (run 39)
                                                                               every frame.
+R5-1   At 8.0 ns the 24-cycle marker window is 192 ns, exactly 12   serious   The window is 28 core cycles at both grades (27   test=skew and test=skew_sweep pass at 8.0 ns on the
+       lane cycles. With 12 lane cycles of skew the last lane's               needed at 8.0 ns). A lane holding its marker      RTL and on the synthesized and final netlists, and
+       marker reaches the core 24 or 25 cycles after the first, by            fills 9 of its 16 deskew entries at 108 MHz and   FIGURE deskew_lane_cycles reads 12 at both grades
+       the clock phase and the pointer synchronizers. At 25 it                8 at 125 MHz. The nine locked cases are           (run 48). The timed netlist simulation at 8.0 ns
+       misses the window, so the lane is marked out of alignment              unchanged with it.                                passes at ss and ff in the skew, skew_sweep and
+       and its events of that frame are dropped. The lane clocks                                                                lane_reset cases, with deskew 12 lane cycles (run
+       drift against the core, so this repeats on a share of                                                                    50).
+       frames.
+R5-2   At 8.0 ns the SRAM read data has 4.0 ns from the falling     serious   Each SRAM wrapper registers dout1 beside the      Run 48 at 8.0 ns: SRAM read data +1.946 ns on the
+       edge. The typical view leaves 0.55 ns, but the macro scaled            macro, through a clock gate of its own enabled    typical view and +1.537 ns with the macro scaled to
+       to ss leaves about 0.14 ns, less the slower output slew                one cycle after the read. The update folds the    ss; every SRAM class keeps at least +0.577 ns
+       that the scaling leaves out. Sign-off reads the typical                set choice into its one-hot select, and the       scaled (run record of release 3.0, section 3).
+       view, so a slow part's corrupted counts and raw words would            readout's set select moves into the next cycle.
+       pass unseen.                                                           No access or output word moves. The scaled
+                                                                              estimate must keep at least 0.4 ns on every SRAM
+                                                                              class at 8.0 ns.
+R5-3   Endpoints chosen under 1.3 ns of slack at 108 MHz end with   minor     Every core endpoint under 1.66 ns at 108 MHz is   Placed slack at 8.0 ns: 236 ends under 0.4 ns in
+       0.04 to 0.4 ns at 8.0 ns, inside the 0.4 ns placed margin,             fixed in the RTL. The output ports get their      run 42, 6 in run 48, worst +0.152 ns. Run 48 at 8.0
+       and the output ports (1.524 ns) end at 0.265 ns.                       margin from port buffers that the clock tree      ns: output ports +1.269 ns, worst functional path
+                                                                              stage sizes for hold at ff, keeping 0.4 ns of     +0.491 ns at sign-off (run record of release 3.0,
+                                                                              setup at ss, in place of the 1.58 ns delay cell.  sections 2 and 3).
+R5-4   The extra filter register moves the result record one cycle  minor     The record keeps cycle 1,728. The filtered        The nine locked cases pass at 108 MHz and their
+       later. The east neighbor books a fixed slot, and a locked              waveform comes one cycle later, and the tracker   copies at 8.0 ns (run 48), with record word k at
+       case that binds the record's cycle would fail at 108 MHz.              still ends at cycle 1,711, ahead of record_start  1,660 + k cycles after raw word 0; the interface
+                                                                              at 1,726 (specification, section 13.4). The       document's frame schedule (section 5) keeps cycle
+                                                                              locked testbench expects record word k at         1,728.
+                                                                              1,660 + k cycles after raw word 0, so the record
+                                                                              could not move.
+R5-5   Re-timed to 8.0 ns, some locked cases stop testing their     minor     Extra cases at 8.0 ns test each rule counted in   test=short_frame_limit and test=skew_sweep pass at
+       rule. A frame of about 1,770 to 2,047 cycles at 108 MHz is             core cycles that a re-timed case loses.           8.0 ns (run 48). Each fails on a copy without its
+       short there but normal at 125 MHz, and the skew case's                                                                   rule: a 108 MHz frame length, or a 24-cycle window
+       margin to the window moves.                                                                                              (tests/cases/README.rst).
 =====  ===========================================================  ========  ================================================  ===================================================
 
 The review of release 2.0 found no fault in the access timing of a gated
@@ -111,3 +146,22 @@ closed, the write at the falling edge, back-to-back accesses, the initial
 clear, the readout with its clear two cycles behind, the swap after the
 drain), in scan shift and capture with SCE on scan_en, or in a gate enable
 that is unknown after reset.
+
+The review of release 3.0 found no fault in the bank update at 8.0 ns with a
+parallel-prefix adder (about 4.6 ns of the 7.45 ns left), the clock-gating
+checks at the SRAM gates (about 1.15 ns of slack), the throughput goal (997.8
+against 994 events per 1,000 cycles), the event latency (8 of 10 cycles with
+the range gate's compare registered, as the plan proposed), the power (about
+107 mW against 110 mW) or the reset trunks. Nor did it find one in the
+crossing bounds, the Gray buses, the shift mode or hold, which do not depend
+on the core period. For R5-1 the reference model was run with a 28-cycle
+window on the nine locked cases, and every file of them came out unchanged.
+
+The RTL of release 3.0 does not register the range gate's compare. It
+computes the gate's 11-bit subtraction and its borrow by a four-level
+Sklansky prefix in the same cycle, and the event path stays at 7 cycles, for
+two reasons. The locked testbench requires an event latency of exactly 7
+cycles, and its latency case fails on any other value. One more stage ahead
+of the queues would also move the count of a queue loss from 3 to 4 cycles
+after the deskew, so a loss could fall into the frame after its own event's,
+against the interface document (section 6.5).

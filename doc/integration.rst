@@ -14,8 +14,9 @@ the layout of run 23, after the clock tree and hold ECO on the routed design,
 which passed the sign-off command (SIGNOFF PASS).
 Its function and port protocols are given in the interface document
 (peebles_hist interface), and its structure in the specification
-(peebles_hist specification). These notes describe release 1.0, section 11
-gives what release 1.1 changes and section 12 what release 2.0 changes.
+(peebles_hist specification). These notes describe release 1.0. Section 11
+gives what release 1.1 changes, section 12 what release 2.0 changes and
+section 13 what release 3.0 changes.
 
 1 Outline and pins
 ==================
@@ -716,3 +717,105 @@ fixes hold after routing, so the views carry the delays that sign-off
 checked. In releases 1.0 and 1.1 they came from the router's own extraction
 (section 10). The checks of the views passed on release 2.0 (run 41), and
 its SPEF files equal the sign-off command's extraction of the same layout.
+
+13 Release 3.0
+==============
+
+Release 3.0 is a new layout of the block with the function of release 2.0,
+built at a core clock of 125 MHz (8.0 ns) and signed off at 125 MHz and at
+108 MHz (specification, section 13). The chip may run core_clk at either
+frequency. At 125 MHz the 1,024-cycle scan of a frame takes 8.2 us instead
+of 9.5 us, and the minimum frame length of 2,048 cycles is 16.4 us instead
+of 19.0 us. The release keeps the outline, the pins and their order, the
+macro placement, the met5 straps and their feed points, the scan ports and
+chains by domain, the lane and ring clocks, the shift mode, the port budgets
+of section 3, the 6 ns crossing bound and the clock limits. It therefore
+takes the place of release 2.0 in the chip's floorplan without a change
+there. What the chip sees differently is given in the following table.
+
+=============================  ==========================================  ==========================================
+Item                           Release 2.0                                 Release 3.0
+=============================  ==========================================  ==========================================
+IDENT (register 0x00)          0xA0                                        0xB0
+core_clk                       108 MHz (9.259 ns)                          125 MHz (8.0 ns) or 108 MHz (9.259 ns)
+Functional constraints         one file, core_clk at 9.259 ns              one file for each grade
+Marker window                  24 core cycles                              28 core cycles, 12 lane cycles of skew
+                                                                           absorbed at either grade
+Reset distribution             buffer chains on the lower metal layers,    repeater trunks on met3 and met4, each
+                               repaired to 5.4 ns                          reset path at least 1 ns inside its bound
+=============================  ==========================================  ==========================================
+
+13.1 Constraints for each grade
+-------------------------------
+
+The hand-off holds three constraint files. ``peebles_hist_func_125.sdc``
+times the functional mode with core_clk at 8.0 ns, and
+``peebles_hist_func_108.sdc`` with core_clk at 9.259 ns. They are otherwise
+the same. ``peebles_hist_shift.sdc`` holds the shift mode, which does not
+depend on the grade. Each functional file is written with its core period
+fixed, so it reads without the environment of the project's own constraints.
+The chip must time the block with the file of the grade at which it runs
+core_clk. The timing models, the clock and Gray-bus reports and the timed
+netlist simulation of the hand-off are made at the 125 MHz grade, the period at
+which the layout was built.
+
+13.2 Frame timing
+-----------------
+
+The frame schedule of release 2.0 stands (interface, section 5). The first
+output word of a frame comes 68 cycles after the release that closes the
+frame, and record word 0 stays at cycle 1,728 at P = 4, so the east neighbor
+keeps the record's slot. The filter's extra pipeline stage fits inside the
+schedule, and events still reach their bank write 7 cycles after the
+deskew.
+
+The release comes 28 core cycles after the first closing marker reaches the
+head of its deskew FIFO, four cycles later than in release 2.0. Counted from
+the closing marker's entry into the core, the first word therefore comes
+four cycles later. The testbench measured 110 core cycles at 108 MHz on the
+RTL of commit 1b5d6ba, and 108 in its skew and align cases, against 106 and
+104 for release 2.0. Its cases at 8.0 ns gave 109 to 111 cycles. The figure
+is fixed within each case and well under the limit of 1,200 cycles.
+
+13.3 Power and IR drop
+----------------------
+
+The gated SRAM ports draw power in proportion to the events, and the clock
+network and the registers in proportion to the core clock, so the block
+takes more power at 125 MHz. The figures are given in the following table.
+
+=====================================  ===========  ==================  ==================
+Item                                   Release 2.0  Release 3.0,        Release 3.0,
+                                                    108 MHz             125 MHz
+=====================================  ===========  ==================  ==================
+Power, sustained workload at tt        101.6 mW     101.53 mW           104.48 mW
+Goal                                   105 mW       105 mW              110 mW
+Static IR drop, VDD and VSS            0.30%        0.28%               0.30%
+Share taken by the block, per rail     0.5%         0.5%                0.5%
+=====================================  ===========  ==================  ==================
+
+The power and the drop rest on the SRAM's typical-only model and on 5 mW per
+macro, and are estimates. The shares of section 4.2 stand, and the chip's
+grid must still hold its drop within 2.0% per rail.
+
+13.4 Figures of the layout
+--------------------------
+
+The figures of release 3.0's final layout are given in the following table
+beside those of release 2.0. The port budgets of section 3 and the notes of
+section 8 stand unchanged.
+
+=======================================  ========================  ==============================================
+Figure                                   Release 2.0               Release 3.0
+=======================================  ========================  ==============================================
+Core insertion delay / skew, ss          4.14 / 0.36 ns            3.770 / 0.380 ns
+Core insertion delay / skew, ff          1.53 / 0.13 ns            1.403 / 0.189 ns
+Lane insertion delay / skew, ss, worst   1.90 / 0.24 ns            1.990 / 0.130 ns
+Gray buses, delay / spread, ss, worst    1.02 / 0.16 ns            1.414 / 0.528 ns
+Setup slack at ss, func                  +0.437 ns at 108 MHz      +0.491 ns at 125 MHz,
+                                                                   +1.750 ns at 108 MHz
+Setup slack at ss, shift                 +0.040 ns                 +1.664 ns
+Hold slack at ff, both modes             +0.106 ns                 +0.105 ns at 125 MHz,
+                                                                   +0.105 ns at 108 MHz
+Reset paths, worst slack, func / shift   +0.040 ns in shift        +3.220 / +1.662 ns
+=======================================  ========================  ==============================================

@@ -14,9 +14,9 @@ as raw bins, filtered, searched for the water surface and the seabed, and
 followed by one result record. This document states what is seen at the ports
 and through the registers, fully enough to verify the block from it.
 
-This document describes releases 1.0, 1.1 and 2.0, which differ as the
-following table shows. Every other behaviour is the same in all three, and
-text that holds for some releases only says so.
+This document describes releases 1.0, 1.1, 2.0 and 3.0, which differ as
+the following table shows. Every other behaviour is the same in all four,
+and text that holds for some releases only says so.
 
 =======  ======================================================================
 Release  Change seen at the ports and through the registers
@@ -27,6 +27,11 @@ Release  Change seen at the ports and through the registers
          protocols and the cycle of every output word are those of release
          1.1. The SRAM ports are clock-gated inside the block, and no access
          moves by a cycle.
+3.0      IDENT reads 0xB0. core_clk runs at 108 MHz or 125 MHz. The marker
+         window is 28 core cycles (section 3.1), so each window is decided
+         four cycles later after it opens. The pins, the port protocols,
+         the event latency and the frame schedule, with the cycle of every
+         output word and of the result record, are those of release 2.0.
 =======  ======================================================================
 
 Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
@@ -42,7 +47,7 @@ register.
 ==================  =====  ====  ==========  ==================================================
 Port                Dir    Bits  Clock       Function
 ==================  =====  ====  ==========  ==================================================
-core_clk            in     1                 core clock, 108 MHz
+core_clk            in     1                 core clock, 108 MHz, or 125 MHz from release 3.0
 ring_clk            in     1                 register ring clock, 25 MHz
 lane0_clk..3        in     1                 recovered lane clocks, 62.5 MHz
 lane0_rxd..3        in     20    laneK_clk   lane words, two 8b/10b symbols per cycle
@@ -151,30 +156,33 @@ cycle the deskew takes the head entry of every lane, as follows.
 
 A marker window opens in the first cycle in which a marker stands at the head
 of any lane (aligned or not) while no window is open. It covers that cycle
-*t0* and the next 23, and is decided in cycle *t0* + 24. A marker that reaches
-a head in cycle *t0* + 24 or later belongs to the next window. At the
-decision, let *A* be the set of aligned lanes and *M* the set of lanes holding
-a marker.
+*t0* and the next *W* - 1 cycles, and is decided in cycle *t0* + *W*. The
+window length *W* is 24 cycles up to release 2.0 and 28 cycles from release
+3.0 on. A marker that reaches a head in cycle *t0* + *W* or later belongs to
+the next window. At the decision, let *A* be the set of aligned lanes and *M*
+the set of lanes holding a marker.
 
 - The window is accepted if *A* is empty and *M* is not, or if more than half
   of the lanes in *A* are in *M* (1 of 1, 2 of 2, 2 of 3, 3 of 4).
-- If it is accepted, every held marker is released in cycle *t0* + 24, the
+- If it is accepted, every held marker is released in cycle *t0* + *W*, the
   release cycle, which is cycle 0 of the frame schedule (section 5). Every lane
   in *M* becomes aligned. Every lane in *A* but not in *M* becomes unaligned and
   adds one to its MISALIGN counter.
-- If it is rejected, every held marker is discarded in cycle *t0* + 24 and adds
-  one to its lane's MARKER_REJECTS counter. No lane changes state.
+- If it is rejected, every held marker is discarded in cycle *t0* + *W* and
+  adds one to its lane's MARKER_REJECTS counter. No lane changes state.
 
 No event leaves the deskew in the decision cycle. Entries behind a released
-or discarded marker leave the deskew from cycle *t0* + 25 on, one per lane per
-cycle. So a lane joins or rejoins only with a
+or discarded marker leave the deskew from cycle *t0* + *W* + 1 on, one per lane
+per cycle. So a lane joins or rejoins only with a
 marker inside an accepted window, a leading or lagging lane joins the window
 that the others open, and one false or late marker costs only its own lane.
 With no lane aligned, the first marker of any lane opens a window. The window
-absorbs 24 core cycles (12.9 laneK_clk cycles at the nominal clocks) between
-the first and the last marker of a frame reaching the deskew. Skew between
-lanes is measured as the time between the markers' last bits at the pins, and
-the block absorbs 12 laneK_clk cycles (192 ns) of it.
+absorbs *W* core cycles between the first and the last marker of a frame
+reaching the deskew. Those are 13.9 laneK_clk cycles at 108 MHz up to release
+2.0, and from release 3.0 on 16.2 laneK_clk cycles at 108 MHz and 14.0 at
+125 MHz. Skew between lanes is measured as the time between the markers' last
+bits at the pins, and the block absorbs 12 laneK_clk cycles (192 ns) of it at
+either core clock.
 
 3.2 Lane reset seen from the core
 ---------------------------------
@@ -234,7 +242,9 @@ The raw words are one every 4/P cycles, with no gap between the two
 wavelengths. out_valid is low in every other cycle. Every bin of the closed
 set is cleared as it is scanned, so the set is all zero when it opens again.
 The first output word of a frame is at cycle 68, against the limit of 1,200
-cycles.
+cycles. The schedule is the same in every release. Release 3.0 has one more
+pipeline stage in its filter, and record word 0 stays at cycle 1,728 at
+P = 4.
 
 The minimum frame length is 4096/P + 1024 cycles (2,048 at P = 4), counted
 from release cycle to release cycle. An accepted window whose release comes
@@ -483,7 +493,8 @@ address).
 =========  ===============  ====  =====  =======  ============================================
 Address    Name             Bits  Kind   Reset    Function
 =========  ===============  ====  =====  =======  ============================================
-0x00       IDENT            8     RO     0xA0     block identification (0x91 in release 1.0, 0x92 in 1.1)
+0x00       IDENT            8     RO     0xB0     block identification (0x91 in release 1.0, 0x92 in 1.1,
+                                                    0xA0 in 2.0)
 0x01       CONTROL          1     WO     0        bit 0: commit
 0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set
 0x10-11    GATE_START       16    RW     0        range gate start, in bins

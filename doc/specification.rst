@@ -31,7 +31,7 @@ What is seen at the ports and through the registers is specified in the
 interface document (peebles_hist interface). This document gives the
 structure, the clocking, the floorplan and the budgets behind it.
 
-The block has had three releases, as the following table shows.
+The releases of the block are given in the following table.
 
 =======  ============================================  ====================================================
 Release  Made by                                       Change
@@ -42,9 +42,12 @@ Release  Made by                                       Change
 2.0      full layout with the outline, pins, met5      events-lost bit in the RTL, clock gating of every
          straps and scan ports of release 1.x          SRAM port, hand-off views from the sign-off
                                                        extraction, IDENT 0xA0 (section 12)
+3.0      full layout built at 8.0 ns with the          125 MHz speed grade beside 108 MHz, marker window
+         outline, pins, met5 straps and scan ports     of 28 cycles, reset trunks, IDENT 0xB0
+         of release 2.0, signed off at both grades     (section 13)
 =======  ============================================  ====================================================
 
-Sections 2 to 10 hold for all three releases except where section 11 or 12
+Sections 2 to 10 hold for every release except where section 11, 12 or 13
 says otherwise. Releases 1.0 and 1.1 are rebuilt from commit 2b0cbb4 by
 ``make signoff`` and ``make eco1_signoff`` (runs 23 to 32).
 
@@ -409,7 +412,9 @@ cells on the inputs.
 From release 2.0 on, each of the 20 macro clock pins is driven by its own
 clock gate placed beside it. The tree balances the macro pins, not the gates,
 with the registers, so each gate's clock pin is reached earlier by the gate's
-own delay (section 12.5).
+own delay (section 12.5). From release 3.0 on, each SRAM wrapper also clocks
+its read data register through a third gate, so the ten macros have 30 gates
+(section 13.5.2).
 
 8 Budgets
 =========
@@ -937,3 +942,460 @@ and a chip select that is low while its clock is stopped change only the
 idle pins of a macro, and the sign-off command sets such mutants aside. The
 hand-off views passed their checks, and the timed netlist simulation of the
 skew and lane_reset runs passed at ss and ff (run 41).
+
+13 Release 3.0
+==============
+
+Release 3.0 is a full-layer revision of release 2.0 whose core clock closes
+at 125 MHz (8.0 ns) as well as at 108 MHz. With the chip's PLL at
+125 MHz the 1,024-cycle scan of a frame takes 8.2 us instead of 9.5 us. One RTL
+and one layout, built at 8.0 ns, are signed off at both speed grades, and
+IDENT reads 0xB0. Release 2.0 stays buildable from its commit 9f1dd9e.
+
+Nothing else changes for the chip. Release 3.0 keeps the following from
+release 2.0:
+
+- the function of release 2.0
+- the outline, the pins and their order, and the macro placement and
+  orientation
+- the met5 straps and their feed points
+- the scan ports, the chains by domain and the shift mode at 25 MHz
+- the lane and ring clocks, and the setup and hold uncertainties
+- the port budgets (lane inputs 6.4 ns, out_* 4.2 ns, ring_* 20 ns)
+- the 6 ns bound of every crossing
+- the skew and insertion limits (core 0.6 and 4.5 ns, lanes 0.5 and 3.5 ns)
+- the event latency of 7 cycles and the cycle of every output word, the
+  result record included
+
+Inside the block the marker window and the filter each take more core cycles
+(sections 13.3 and 13.4). The rest of this section gives the budgets at
+8.0 ns, the repairs that the shorter period calls for, and the reset
+distribution and hold repair that replace those of release 2.0.
+
+13.1 Clocks
+-----------
+
+The core clock has one functional period for each speed grade, and the other
+clocks are those of release 2.0, as the following table shows.
+
+===============  ===========  ============  ============  ===========  ===================
+Clock            Pin edge     Function,     Function,     Shift        Setup uncertainty
+                              125 MHz       108 MHz
+===============  ===========  ============  ============  ===========  ===================
+core_clk         north        8.0 ns        9.259 ns      40 ns        0.28 ns
+lane0_clk..3     west         16.0 ns       16.0 ns       40 ns        0.48 ns
+ring_clk         north        40 ns         40 ns         40 ns        1.2 ns
+===============  ===========  ============  ============  ===========  ===================
+
+Hold uncertainty stays 50 ps on every clock. The SRAM macro's minimum period
+is 1.956 ns and its minimum pulse width 0.978 ns. At 8.0 ns each phase of the
+core clock is 4.0 ns, and the port gates pass the high phase to the macro
+unchanged.
+
+13.2 Sign-off at two grades
+---------------------------
+
+The layout is built and repaired at 8.0 ns and is signed off by two
+configurations, which run the same checks on it. They differ as the
+following table shows.
+
+==========================  ==================================  ==================================
+Item                        peebles_hist                        peebles_hist_125
+==========================  ==================================  ==================================
+Core period in func         9.259 ns (108 MHz)                  8.0 ns (125 MHz)
+Limits                      locked limits of the 108 MHz grade  locked limits of the 125 MHz grade
+Bench cases                 the locked cases (tests/cases/)     the locked cases re-timed to
+                                                                8.0 ns (tests/cases_125/), with
+                                                                short_frame_limit and skew_sweep
+Events per 1,000 cycles     at least 1,150                      at least 994
+Power goal                  at most 105 mW                      at most 110 mW
+==========================  ==================================  ==================================
+
+The 125 MHz limits equal the 108 MHz limits except for the core period in
+func and the throughput goal, which is the locked 1,150 scaled by 108/125.
+The functional constraints take the core period from CORE_PERIOD in their
+environment, and use 8.0 ns when it is not set. Each configuration sets it in
+the variables of its functional mode, so each times the layout at its own
+period, and the flow, which does not set it, builds at 8.0 ns. The shift
+constraints do not depend on it. ``make signoff`` runs both configurations
+and the project's own checks at each grade's period.
+
+The cases at 8.0 ns are the locked cases with the core period and its phase
+changed and nothing else. Their lane streams, frames, resets, ring inputs and
+losses equal those of the locked cases, which tests/check_cases_125.py
+checks, and their expected outputs are generated again by the reference
+model. A rule that is counted in core cycles can drop out of a case when it
+is re-timed. A frame a little shorter than 2,048 cycles at 108 MHz is ignored
+there, but lasts more than 2,048 cycles at 125 MHz and is normal, and the
+skew case's markers meet the window at another phase of the core clock. Two
+cases at 8.0 ns test these rules again. short_frame_limit closes windows
+just short of the minimum frame length at 8.0 ns, between frames of exactly
+that length. skew_sweep repeats the skew case with a lane period that moves
+the markers across a lane cycle against core_clk from frame to frame.
+
+13.3 Marker window and deskew sizes
+-----------------------------------
+
+The marker window is counted in core cycles. The 12 lane cycles of skew that
+the deskew absorbs are 192 ns, which is 20.7 core cycles at 108 MHz and
+exactly 24 at 125 MHz. Release 2.0's window of 24 cycles therefore leaves
+nothing at 8.0 ns for the 2 to 3 cycles of spread that the pointer
+synchronizers add, and a lane 12 lane cycles behind would miss the window on
+some frames. The window needs ceil(192 / 8.0) + 3 = 27 core cycles at
+125 MHz, and is 28 at both grades.
+
+A lane that holds its marker for the whole window receives at most
+28 x 62.5 / 108 = 16.2 lane words at 108 MHz and 28 x 62.5 / 125 = 14.0 at
+125 MHz. That is at most 8 events and the marker at 108 MHz and 7 events and
+the marker at 125 MHz, so 9 and 8 of the 16 entries of its deskew FIFO. The
+elastic buffer of 8 entries is unchanged, because the pointer round trip is
+shorter at the faster core clock.
+
+The reference model with the 28-cycle window gives every file of the nine
+locked cases unchanged at the bench's 9.25 ns core clock, so the cases stay
+locked. The frame schedule counts from the release cycle, so the scan start
+R = 64 and the first output word at cycle 68 do not move. Counted from the
+closing marker's entry into the core, as the testbench counts it, the first
+output word comes four cycles later than in release 2.0, because the release
+comes four cycles later in the window. The testbench measured it on the RTL
+of commit 1b5d6ba at 110 core cycles at 108 MHz, and at 108 in the skew and
+align cases, against 106 and 104 for release 2.0. The cases at 8.0 ns gave
+109 to 111 cycles. The figure is fixed within each case and stays well
+under the limit of 1,200 cycles.
+
+13.4 Throughput, event path and record
+--------------------------------------
+
+The four lanes at full rate bring the same events per second at both grades.
+Release 2.0's sustained workload measured 1,154.9 events per 1,000 core
+cycles at 108 MHz, which is about 998 per 1,000 core cycles at 125 MHz, or
+0.998 events per core cycle. The goal at 125 MHz is at least 994 per 1,000
+core cycles, the locked 1,150 scaled by 108/125, with no event lost. Each
+bank then sees about 0.50 updates per cycle against its capacity of one.
+Event latency (at most 10 core cycles), the first output word (at most 1,200
+core cycles) and the deskew (12 lane cycles) keep their limits in cycles.
+
+The steering path from the range gate's compare to steer_valid had 0.37 ns
+of setup slack at 108 MHz. The plan registered the compare, which would have
+made the event path 8 cycles long. Release 3.0 keeps the 7 cycles of section
+3.2 instead. The 11-bit subtraction of the range gate and its borrow are
+computed by a four-level Sklansky prefix in event_steer, in the same cycle as
+before. The extra cycle was not taken for two reasons. The locked testbench
+requires an event latency of exactly 7 cycles, and its latency case fails on
+any other value. A further stage ahead of the queues would also count a queue
+loss four cycles after the deskew instead of three, so the loss of an event
+that left the deskew in the cycle before a release would be counted in cycle
+3 and fall into the next frame. That breaks the rule that a queue loss
+belongs to the frame of its own event (interface document, section 6.5). The
+drain bound of section 4 stays at cycle 37.
+
+Every stage of section 3.2 keeps its cycle. In cycle d+7 the read word now
+comes from the register beside its macro (section 13.5.2), and the set
+choice is part of the one-hot select (section 13.5.1).
+
+The filter's adder tree had 0.32 ns of setup slack at 108 MHz and takes one
+more pipeline register. Its two registers follow the second and the sixth
+adder level, where release 2.0 had one after the third, so the filtered
+waveform comes one cycle later. The schedule behind the result record still
+has room, as the following table shows for release 3.0 at P = 4. Cycles
+count from the release cycle, as in the frame schedule.
+
+=========================================  =======
+Step                                       Cycle
+=========================================  =======
+Last filtered 532 nm group                 1,098
+noise_532 loaded                           1,103
+Seabed search starts (search_start)        1,152
+Last step of the tracker                   1,711
+Record started (record_start)              1,726
+Record word 0                              1,728
+=========================================  =======
+
+Record word 0 therefore stays at cycle 1,728 at P = 4, as in every earlier
+release, and the slot that the east neighbor books does not move. It could
+not have moved, because the locked testbench expects record word k at
+1,660 + k cycles after raw word 0 in every frame.
+
+13.5 Budgets at 8.0 ns
+----------------------
+
+The paths that 8.0 ns cannot take as they stand are those with less than
+1.26 ns of setup slack at 108 MHz. Every core endpoint under 1.66 ns at
+108 MHz (the 1.26 ns and a placed margin of 0.4 ns, 5% of the period) is
+listed at the first placement at 8.0 ns (``make endpoints``) and fixed in
+the RTL before the clock tree, until the worst placed slack at ss is at
+least -0.4 ns. The endpoints still under 0.4 ns after that are listed in the
+run record of release 3.0 and met at the tree and routing stages. The known ones come from the worst paths of release 1.0 (run record
+Worst paths by class and the typical-only SRAM, section 2), as the following
+table shows. Slacks are the flow's figures at ss.
+
+=====================  ===========  ===========  =============================================
+Class                  Slack at     Same path    Change in release 3.0
+                       9.259 ns     at 8.0 ns
+=====================  ===========  ===========  =============================================
+Bank update            1.083        -0.176       parallel-prefix add, set in one-hot select
+SRAM read data         1.177        0.547        dout1 registered beside each macro
+Filter adder tree      0.320        -0.939       one more pipeline register
+Crossbar and steering  0.365        -0.894       range gate borrow by a prefix, same cycle
+Output ports           1.524        0.265        port buffers sized for hold at ff
+=====================  ===========  ===========  =============================================
+
+The read data starts at the falling edge, so it loses only the half-period
+difference of 0.63 ns. The Gray buses, the other crossings, the reset pins
+and the lane inputs are bounded in ns and do not depend on the core period.
+
+13.5.1 Bank update
+^^^^^^^^^^^^^^^^^^
+
+The requirements fix the bank update to one cycle, so it must close at
+8.0 ns without a register. The time left for its cells and wires, clock to
+output included, is given in the following table, with the setup time and
+the skew of release 1.0's worst update path.
+
+================================================  =======
+Term                                              ns
+================================================  =======
+Core period                                       8.000
+Setup uncertainty                                 -0.280
+din0 setup, derated                               -0.103
+Skew to clk0 after the CRPR credit                -0.163
+Left for cells and wires                          7.454
+Placed margin                                     -0.400
+Left for cells and wires at placement             7.054
+================================================  =======
+
+Release 1.0's worst update path takes 7.63 ns of cells and wires, of which
+the 16-bit saturating add takes 4.49 ns as a ripple of full adders. Each
+16-bit half of the add is now a Sklansky parallel-prefix adder, written as
+generate loops and estimated at about 1.5 ns at ss, whose carry out forces
+the half to 0xFFFF. The update stays one cycle. The memory select of the
+one-hot operand select is kept per macro and per half (pick_memory[set][half]),
+so the choice of the set is folded into it and the two read registers of
+the pair feed the operand select directly. The merge and the forwarding
+logic are those of release 2.0. The path is then estimated at about
+7.63 - 4.49 + 1.5 = 4.6 ns, 2.4 ns inside the 7.05 ns left at placement.
+
+13.5.2 SRAM read data
+^^^^^^^^^^^^^^^^^^^^^
+
+The port-1 read data is launched at the falling edge and has 4.0 ns at
+8.0 ns, against 4.63 ns at 108 MHz. On the typical view with its 10% derate
+the worst read path keeps 0.55 ns. With the macro scaled to ss as in the
+project's estimate of the typical-only view (run record Worst paths by class
+and the typical-only SRAM, section 5), it keeps about 0.14 ns, and less with
+the slower output transition that the scaling leaves out. Sign-off reads the
+typical view, so it would not see a slow part's corrupted counts and raw
+words.
+
+Each sram_512x32 wrapper therefore registers dout1 beside the macro's pins
+(read_data) at the rising edge after the read, so that only the macro and a
+short wire share the half cycle. The register is clocked through a clock
+gate of its own (u_capture_gate, an sdlclkp with SCE on scan_en like the
+port gates). Its enable read_done is read_enable one cycle later, so the
+register holds the last word read. The wrapper takes the core reset as
+reset_n for read_done.
+
+The set select and its rebuffering, about 2.0 ns at ss, move into the next
+cycle. For the update the set choice is folded into the one-hot select
+(section 13.5.1). For the readout the set multiplexer of the two read
+registers (scan_word) is used in the cycle after the capture, in which the
+readout register's word was used before, and that register and its gate are
+removed. The waveform pair is read through the same wrapper, and the
+waveform register of the seabed search becomes a wire. No access and no
+output word moves by a cycle. Each of the ten macros thus has three clock
+gates (write port, read port and read capture), 30 at the SRAMs against 20
+in release 2.0.
+
+The scaled estimate must keep at least 0.4 ns on every SRAM class at
+8.0 ns, and the worst-path report fails if it does not. The estimate of each
+class from release 1.0's figures is given in the following table.
+
+==========================  ============  ==========  ====================================  ==========
+Class                       Scaled slack  Same path   Change in release 3.0                 Estimate
+                            at 9.259 ns   at 8.0 ns                                         at 8.0 ns
+==========================  ============  ==========  ====================================  ==========
+Read data                   0.770         0.140       capture beside the pins, 2.0 ns of    about 2.1
+                                                      select and buffers to the next cycle
+Write data                  0.988         -0.271      parallel-prefix add, 3.0 ns shorter   about 2.7
+Write address, enables      2.282         1.023       none                                  1.02
+Read address, enable        5.186         3.927       none                                  3.93
+==========================  ============  ==========  ====================================  ==========
+
+13.5.3 Output ports
+^^^^^^^^^^^^^^^^^^^
+
+The out_* ports keep the 4.2 ns output delay. Their worst path had 1.524 ns
+at 108 MHz and would keep 0.265 ns at 8.0 ns, under the placed margin. Of its
+3.01 ns of cells, 1.58 ns is one delay cell that the hold repair put in for
+the hold check at ff. In release 3.0 the clock tree stage sizes the output
+port buffers for hold at ff instead (section 13.7), and takes no cell that
+leaves less than 0.4 ns of setup at ss. The fix may take at most 1.44 ns at
+ss.
+
+13.5.4 Clock-gating checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The setup checks at the 20 SRAM port gates lose the full 1.26 ns. Release
+2.0 measured 2.411 ns at 9.259 ns on run 39's layout, so the checks keep
+about 1.15 ns at 8.0 ns. Hold at the gates does not depend on the period.
+The ten capture gates are enabled by read_done, a register in the same
+wrapper, and the sign-off timing checks them with every other gate. The
+project's report of the clock-gating slack (``make gate_checks``) covers the
+20 port gates only.
+
+13.6 Reset distribution
+-----------------------
+
+In release 2.0 the six reset pins reached the far corners through chains of
+small buffers on the lower metal layers, 24 buffers and about 6 ns for 3 mm,
+and the reset bypass from rst_lane3_n in shift mode kept only 0.040 ns of its
+6 ns bound. The clock tree and routing stages repaired those chains to
+5.4 ns (section 12.7). Release 3.0 replaces them with designed trunks and
+repairs the leaves of the trunks to a tighter bound.
+
+A script in the placement stage finds the reset nets by query, from each
+reset port buffer and from each bypass multiplexer whose output reaches an
+asynchronous set or reset pin, and rebuilds each net as follows.
+
+- The net is driven into a trunk of buf_16 repeaters on met3 and met4. A
+  repeater is placed wherever the wire that one driver sees would pass
+  1,000 um, which gives 0.48 ns per mm at ss with a slew near 0.32 ns.
+- The loads are grouped in tiles of 200 um, at most 24 under one leaf
+  buffer at their centroid. A leaf of more than 8 loads is a buf_8, and
+  other leaves are buf_4 cells.
+- A bypass multiplexer of at least 24 loads that lies more than 500 um from
+  their centroid is moved there, together with the synchronizer ahead of it.
+- The trunk cells and nets, the port buffers and the bypass multiplexers are
+  kept from later repair.
+
+The clock tree and routing stages then repair only the leaves, to a bound of
+5.0 ns from the reset pins (RESET_REPAIR_BOUND, 5.4 ns in release 2.0),
+which keeps 1 ns of the constraints' 6 ns. Every reset path must keep at
+least 1 ns of its 6 ns bound in both modes. On release 3.0's layout the
+trunks hold 47 repeaters, and the worst reset path keeps
++3.220 ns of the bound in func and +1.662 ns in
+shift.
+
+13.7 Hold repair
+----------------
+
+Release 2.0's hold ECO added 1,965 buffers at a margin of 0.1 ns. The
+routing stage handed over about 0.099 ns of hold slack at ff, just under
+that margin, so the ECO's hold repair ran on every layout. Once it runs, the
+repair also pads every end that meets its margin only narrowly. Release 3.0
+removes these buffers at their cause, as follows.
+
+- The clock tree stage sizes the port buffers of the lane inputs and of the
+  output ports for hold at ff. Each takes the first cell of
+  HOLD_PORT_CELLS (clkdlybuf4s25_1, then dlygate4sd3_1) that meets the hold
+  margin, as long as setup at ss keeps 0.4 ns, and is then kept.
+- Hold repair pads only the ends that miss its margin.
+- The ECO's hold margin is 0.05 ns instead of 0.1 ns, because that repair
+  reads the sign-off extraction and needs to cover only the wires of its own
+  changes and the fill after it.
+- The ECO repairs hold only if an end still misses the margin after its
+  slew repair.
+
+The hold buffers are counted by the class of the endpoints that they serve.
+The counts on release 3.0's layout are given in the following table.
+
+======================  ===================
+Class                   Hold buffers
+======================  ===================
+Scan paths              360
+Lane inputs             87
+Output ports            20
+Crossings               0
+SRAM inputs             0
+Core logic              390
+Total                   857
+======================  ===================
+
+13.8 Power
+----------
+
+The gated SRAM ports are clocked on accesses, which follow the events per
+second and not the core clock, so the macros take the same 62.5 mW at both
+grades, the fixed 50 mW included. The clock network and the sequential cells
+scale by 125/108. The estimate keeps the combinational share of release 2.0
+and leaves out the registers that release 3.0 adds, which raise the logic a
+little at both grades. It is given in the following table beside release
+2.0's measured shares and release 3.0's measured figures.
+
+=====================  ===========  ===========  ===========  ======================  ======================
+Share (mW)             Release 2.0  Release 3.0  Release 3.0  Release 3.0             Release 3.0
+                       measured,    estimate,    estimate,    measured, 108 MHz       measured, 125 MHz
+                       108 MHz      108 MHz      125 MHz
+=====================  ===========  ===========  ===========  ======================  ======================
+Macros                 62.50        62.5         62.5         62.48                   62.54
+Clock network          14.81        14.8         17.1         14.42                   15.85
+Sequential cells       17.84        17.8         20.6         18.77                   20.21
+Combinational cells    6.46         6.5          6.5          5.85                    5.88
+Block (power_mw)       101.61       101.6        106.7        101.53                  104.48
+=====================  ===========  ===========  ===========  ======================  ======================
+
+The goals are power_mw at most 110 mW at 125 MHz and at most 105 mW at
+108 MHz, each on its own grade's workload run. All figures rest on the
+macro's typical-only model and the fixed 5 mW per SRAM, and are estimates.
+
+13.9 Verification
+-----------------
+
+The reference model uses the 28-cycle window and reads 0xB0 in IDENT. The
+unlocked cases whose expected output changes with IDENT are generated again
+from it, and the cases at 8.0 ns are generated from the locked ones as
+section 13.2 describes. Each sign-off configuration runs the testbench with
+its own cases on the RTL and on the synthesized and final netlists, with
+coverage, mutants, equivalence, crossings, timing in both modes at ss and
+ff, the electrical checks, power, IR drop, DRC and LVS. The project's own
+checks run at both grades. The timed netlist simulation runs the skew,
+skew_sweep and lane_reset cases at 8.0 ns at ss and ff.
+
+The results on release 3.0's layout are given in the following table.
+
+==================================  ==============  ========================  ========================
+Figure                              Limit           108 MHz                   125 MHz
+==================================  ==============  ========================  ========================
+Sign-off                            pass            PASS, run 48              PASS, run 48
+Setup slack at ss, func             at least 0      +1.750 ns                 +0.491 ns
+Setup slack at ss, shift            at least 0      +1.664 ns                 +1.664 ns
+Hold slack at ff, both modes        at least 0      +0.105 ns                 +0.105 ns
+Events per 1,000 core cycles        1,150 and 994   1,154.9                   998.8
+Events lost                         0               0                         0
+Event latency (cycles)              at most 10      7                         7
+First output word (cycles)          at most 1,200   108 to 110                109 to 111
+Deskew (lane cycles)                at least 12     12                        12
+Clock-gating setup slack at ss      at least 0      +3.835 ns                 +2.576 ns
+==================================  ==============  ========================  ========================
+
+Coverage was 100% of lines and 98.6% of branches at 108 MHz. The mutants
+were 29 of 30 and 20 of 20 in control logic at 108 MHz, with the survivor
+in the ring's status copy that section 9.1 lists. At 125 MHz the twelve runs
+of the testbench hold no ring case, and two ring mutants survived them (27
+of 30). The ring case re-timed to 8.0 ns runs there as an extra bench,
+which catches both (29 of 30 and 20 of 20), but the sign-off command does
+not count an extra bench at a release, so the 125 MHz release run reads 27
+of 30. The saturation case cannot be re-timed with its stimulus unchanged,
+because its first queue burst no longer overflows for certain at 8.0 ns,
+and it runs at 108 MHz only.
+
+The layout's own figures, which do not depend on the grade, are given in the
+following table. The slacks by class are the flow's figures at 8.0 ns.
+
+==================================  ================  ==============================================
+Figure                              Limit or goal     Release 3.0
+==================================  ================  ==============================================
+Cells after synthesis               at most 82,000    40,924
+Placed logic cells                                    50,955
+Worst placed core slack at 8.0 ns   at least -0.4 ns  +0.152 ns
+Bank update slack                   at least 0        +0.672 ns
+SRAM read data slack, typical view  at least 0        +1.946 ns
+SRAM classes, scaled estimate       at least 0.4 ns   +0.577 ns, worst class
+Filter adder tree slack             at least 0        +0.496 ns
+Crossbar and steering slack         at least 0        +0.569 ns
+Output port slack                   at least 0.4 ns   +1.269 ns
+Clock-gating hold slack at ff       at least 0        +0.357 ns
+Core insertion delay and skew, ss   4.5 and 0.6 ns    3.770 and 0.380 ns
+Core insertion delay and skew, ff   4.5 and 0.6 ns    1.403 and 0.189 ns
+Timed netlist simulation, 8.0 ns    pass              pass at ss and ff, run 50
+==================================  ================  ==============================================
