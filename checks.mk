@@ -257,15 +257,16 @@ test_worst_paths: $(SRAM_LIB)
 # ---------------------------------------------------------------------------
 
 # One path of the final layout is timed as the flow times it, on the SPEF
-# that it writes, under the router's extraction with the kit's cut resistances, with the
-# sign-off's net loads on the router's wires, and under flow/eco_timing.tcl.
-# Each is compared with the sign-off command's own report of that path, so a
-# finished sign-off run must list it.
+# that it writes, under the router's extraction with the kit's cut
+# resistances, with the sign-off's net loads on the router's wires, and
+# under flow/eco_timing.tcl. Each is compared with the sign-off command's own
+# report of that path, so a finished sign-off run must list it. The default
+# path is among the worst of release 3.0 at both grades.
 TRACE_DIR       ?= $(BUILD_DIR)/timing_trace_$(GRADE)
 TRACE_DB        ?= $(ECO_DIR)/eco.odb
 TRACE_DEF       ?= $(ECO_DIR)/final.def
-TRACE_FROM      ?= u_filter.booth[103]$$_DFF_P_/CLK
-TRACE_TO        ?= u_filter.g_output[3].cut_bits[72]$$_DFF_P_/D
+TRACE_FROM      ?= u_seabed.gain_shift[2]$$_DFF_P_/CLK
+TRACE_TO        ?= u_seabed.bin_gain[13]$$_DFF_P_/D
 TRACE_SIGNOFF   ?= $(SIGNOFF_DIR_$(GRADE))/timing/func/ss_100C_1v60/setup.rpt
 TRACE_TOLERANCE ?= 0.002
 
