@@ -84,11 +84,29 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
      checkout, recorded                                                     (1,921)
 40   Release run of run 39       40,344    release  0.040   0       0.106   0        0    3,508,055 (57%)
 41   Hand-off of release 2.0     40,344    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+42   Release 2.0 at 8.0 ns       43,161    eco      -0.523  -8.030  0.110   0        0    3,517,134 (57%)
+                                                                            (1,403)
+43   Reset trunks                43,161    eco      0.326   0       0.134   0        0    n/a
+44   Trunks, hold changes        43,161    slack    0.302   0       0.099   0        0    n/a
+45   Hold repair of missed       43,161    eco      0.293   0       0.098   0        0    n/a
+     ends only (trial)
+46   Release 3.0 RTL, release    40,924    eco      0.042   0       0.106   0        0    3,532,610 (58%)
+     2.0 flow                                                               (1,653)
+47   Release 3.0, clean          40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, failed
+48   Release 3.0 from a clean    40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, recorded                                                     (1,626)
+49   Release runs of run 48      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+50   Hand-off of release 3.0     40,924    handoff  n/a     n/a     n/a     n/a      n/a  n/a
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
 198,000 decap cells, 2.3 mm2), so that it compares with the earlier runs.
-From run 29 on, the synthesized cells are those of the patched RTL of
+From run 42 on, the layout is built at the 8.0 ns core period of release
+3.0, and setup slack is given at 8.0 ns. Runs 42 to 45 synthesize release
+2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
+runs 47 to 50 are judged by both sign-off configurations, whose setup at
+108 MHz is +1.750 ns. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -121,6 +139,11 @@ Release 1.1 by a metal-only ECO                29-32  the change in 37 spare cel
 Release 2.0 with gated SRAM port clocks        33-41  reset chains repaired to 5.4 ns, slew repair after
                                                       antennas and on extracted wires, trunk nets held
                                                       to their span; SIGNOFF PASS at 101.6 mW
+Reset trunks and hold buffers at 8.0 ns        42-45  buf_16 trunks on met3 and met4 from each reset
+                                                      pin; port buffers sized for hold; hold repair of
+                                                      missed ends only
+Release 3.0, the 125 MHz speed grade           42-50  RTL pipeline and adder changes; SIGNOFF PASS at
+                                                      125 and 108 MHz from one layout
 =============================================  =====  ======================================================
 
 2 Pictures
@@ -130,24 +153,30 @@ Release 2.0 with gated SRAM port clocks        33-41  reset chains repaired to 5
 ``placed_congestion.png`` its estimated congestion. ``routed.png`` shows the
 routed design with the macros, cells and signal wires, without fill and the
 power grid. ``clock_gates.png`` shows the clock wiring over the die with the
-20 SRAM port clock gates of release 2.0 marked. ``make pictures`` draws all
-four again. From release 2.0 on, the pictures are of its layout (run 39).
+20 SRAM port clock gates marked. ``make pictures`` draws all four again.
+From release 3.0 on, the pictures are of its layout (run 48).
 
 3 Run times
 ===========
 
-The stages take the following wall times with four threads on the build
-machine, for run 15.
+The stages took the following wall times with eight threads on the build
+machine, for run 48.
 
 ==================  ==========
 Stage               Time
 ==================  ==========
-Synthesis           6 s
-Floorplan           20 s
-Placement           15 s
-Clock trees         20 s
-Routing             70 s
-Clock tree ECO      30 s
+Synthesis           9 s
+Floorplan           2 s
+Placement           20 s
+Clock trees         30 s
+Routing             83 s
+Clock and hold ECO  231 s
 GDS                 5 s
-Sign-off command    23 min
+Sign-off, 125 MHz   27.6 min
+Sign-off, 108 MHz   26.5 min
+Own checks          4 min
 ==================  ==========
+
+The sign-off command takes most of its time in DRC (about 26 minutes of
+either run), so a whole ``make signoff`` from an empty build folder took
+65 minutes.
