@@ -135,7 +135,7 @@ net from clkbuf_8_7_0_core_clk in the 1064 nm column to the lane strip had
 1.97 mm of wire (571 um of it on met1) for a span of 0.87 mm, routed over
 the north edge round a crowded macro channel, and its load's input slew was
 0.486 ns. The routing stage now holds each trunk net to 1.3 times its pins'
-span plus 50 um (set_net_routing -max_length, TRUNK_LENGTH_FACTOR), which
+span plus 50 um (the router's per-net length bound, TRUNK_LENGTH_FACTOR), which
 routes the trunks first. The figures before and after are given in the
 following table.
 
