@@ -13,7 +13,7 @@ OPENROAD  ?= openroad
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts_probe cts route eco gds signoff signoff_checks early_def equivalence pictures endpoints \
+.PHONY: all synth floorplan place cts_probe cts route eco gds gds_digest test_gds_digest signoff signoff_checks early_def equivalence pictures endpoints \
         check_floorplan test_check_floorplan clean_flow FORCE
 
 all: gds
@@ -290,6 +290,18 @@ $(GDS_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
 $(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha
 	$(call run_logged,$(GDS_DIR)/gds.log,$(RUN_PNR) $(GDS_SCRIPT))
 	$(PYTHON) flow/gds_pins.py --top $(DESIGN) --input $(GDS_DIR)/streamed.gds --output $@
+
+# Two builds of one layout differ only in the dates that the GDS records.
+# The digest clears them, so that a layout can be compared with an earlier
+# run's (GDS_REFERENCE, a GDS file or a digest).
+GDS_REFERENCE ?=
+
+gds_digest: $(GDS_DIR)/$(DESIGN).gds
+	$(KLAYOUT_PYTHON) flow/gds_digest.py $< \
+	    $(if $(filter %.gds,$(GDS_REFERENCE)),$(GDS_REFERENCE),$(if $(GDS_REFERENCE),--expect $(GDS_REFERENCE)))
+
+test_gds_digest:
+	$(KLAYOUT_PYTHON) flow/gds_digest.py --self-test
 
 # ---------------------------------------------------------------------------
 # Placed DEF for the early sign-off run, and the pictures

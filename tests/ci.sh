@@ -71,6 +71,7 @@ function_pid=$!
 
 step model_tests python3 -m pytest -q model
 step cases_125 bash -c "python3 tests/check_cases_125.py && python3 tests/check_cases_125.py --self-test"
+step gds_digest make test_gds_digest
 
 step flow make eco
 flow_status=$last_status
