@@ -319,7 +319,8 @@ $(ECO_DIR)/routed.png: $(ECO_DIR)/eco.odb flow/picture_routed.tcl
 	$(call run_logged,$(ECO_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def \
 	    PICTURE_FILE=$@ $(OPENROAD) -exit -no_splash flow/picture_routed.tcl)
 
-# Clock wiring over the die, with the 20 SRAM port clock gates marked
+# Clock wiring over the die, with the 30 SRAM clock gates marked: the port
+# gates as cyan squares and the read data capture gates as white crosses
 $(ECO_DIR)/clock_gates.png: $(ECO_DIR)/eco.odb flow/picture_gates.tcl flow/mark_gates.py
 	$(call run_logged,$(ECO_DIR)/picture_gates.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def \
 	    PICTURE_FILE=$(ECO_DIR)/clock_wiring.png PICTURE_WIDTH=1200 $(OPENROAD) -exit -no_splash flow/picture_gates.tcl)

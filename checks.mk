@@ -339,18 +339,52 @@ test_port_duty:
 	    CHECKS_DIR=$(CHECKS_DIR)/port_duty_bad,not at the grade)
 
 # ---------------------------------------------------------------------------
-# Clock-gating slack of the SRAM port gates
+# Clock gates of the SRAMs
 # ---------------------------------------------------------------------------
 
-.PHONY: gate_checks
+# The 30 gates of the ten wrappers (20 port gates and 10 read data capture
+# gates) in every mode, on the final database and its parasitics.
+GATE_DB      ?= $(ECO_DIR)/eco.odb
+GATE_SPEF_SS ?= $(ECO_DIR)/ss.spef
+GATE_SPEF_FF ?= $(ECO_DIR)/ff.spef
+GATE_MODES   ?= $(FLOW_MODES)
+
+.PHONY: gate_checks test_gate_checks
 
 gate_checks: $(SRAM_LIB)
 	@mkdir -p $(CHECKS_DIR)
-	@for entry in $(FLOW_MODES) ; do \
+	@status=0 ; \
+	for entry in $(GATE_MODES) ; do \
 	    mode=$${entry%%:*} ; \
-	    CORE_PERIOD=$(GRADE_PERIOD) GATE_DB=$(ECO_DIR)/eco.odb GATE_SDC=$${entry#*:} \
-	    GATE_SPEF_SS=$(ECO_DIR)/ss.spef GATE_SPEF_FF=$(ECO_DIR)/ff.spef \
-	    GATE_REPORT=$(CHECKS_DIR)/gate_checks_$$mode.rpt $(RUN_PNR) flow/report_gate_checks.tcl \
-	        > $(CHECKS_DIR)/gate_checks_$$mode.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/gate_checks_$$mode.log ; exit 1 ; } ; \
-	    echo "$$mode:" ; tail -n 4 $(CHECKS_DIR)/gate_checks_$$mode.rpt ; \
-	done
+	    rm -f $(CHECKS_DIR)/gate_checks_$$mode.rpt ; \
+	    CORE_PERIOD=$(GRADE_PERIOD) GATE_MODE=$$mode GATE_DB=$(GATE_DB) GATE_SDC=$${entry#*:} \
+	    GATE_SPEF_SS=$(GATE_SPEF_SS) GATE_SPEF_FF=$(GATE_SPEF_FF) GATE_REPORT=$(CHECKS_DIR)/gate_checks_$$mode.rpt \
+	        $(RUN_PNR) flow/report_gate_checks.tcl > $(CHECKS_DIR)/gate_checks_$$mode.log 2>&1 || status=1 ; \
+	    if grep -q "^report_gate_checks $$mode: 30 gates (20 port, 10 capture)$$" \
+	            $(CHECKS_DIR)/gate_checks_$$mode.rpt 2>/dev/null ; then \
+	        sed -n '/^Worst entries/,$$p' $(CHECKS_DIR)/gate_checks_$$mode.rpt ; \
+	    else \
+	        status=1 ; \
+	        grep "^report_gate_checks $$mode:" $(CHECKS_DIR)/gate_checks_$$mode.log || \
+	            { tail -n 5 $(CHECKS_DIR)/gate_checks_$$mode.log ; echo "report_gate_checks $$mode: did not run" ; } ; \
+	    fi ; \
+	done ; \
+	exit $$status
+
+# The report must refuse a copy of the final database without the capture
+# gates, and one in which a gate's enable is cut.
+GATE_BAD_DIR = $(CHECKS_DIR)/gate_checks_bad
+
+test_gate_checks: $(SRAM_LIB)
+	@mkdir -p $(GATE_BAD_DIR)
+	$(call run_logged,$(GATE_BAD_DIR)/no_capture.log,env GATE_DB=$(GATE_DB) GATE_FAULT=no_capture \
+	    GATE_BAD_DB=$(GATE_BAD_DIR)/no_capture.odb $(RUN_PNR) tests/cases/gate_checks_bad.tcl)
+	$(call expect_failure,gate_checks_no_capture,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    gate_checks GATE_DB=$(GATE_BAD_DIR)/no_capture.odb GATE_MODES=func:$(FUNC_SDC) \
+	    CHECKS_DIR=$(GATE_BAD_DIR)/no_capture,20 clock gates at the SRAMs (20 port. 0 capture). expected 30)
+	$(call run_logged,$(GATE_BAD_DIR)/cut_enable.log,env GATE_DB=$(GATE_DB) GATE_FAULT=cut_enable \
+	    GATE_BAD_DB=$(GATE_BAD_DIR)/cut_enable.odb $(RUN_PNR) tests/cases/gate_checks_bad.tcl)
+	$(call expect_failure,gate_checks_cut_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    gate_checks GATE_DB=$(GATE_BAD_DIR)/cut_enable.odb GATE_MODES=func:$(FUNC_SDC) \
+	    CHECKS_DIR=$(GATE_BAD_DIR)/cut_enable,no setup path to .*capture_gate.u_cell/GATE at ss)
+	@rm -f $(GATE_BAD_DIR)/no_capture.odb $(GATE_BAD_DIR)/cut_enable.odb
