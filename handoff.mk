@@ -26,8 +26,8 @@ CORNER_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx
 CORNER_RULES_ff_n40C_1v95 = $(RCX_MIN_RULES)
 
 # The functional constraints are handed off at the core period of every
-# grade. The timing models, the reports and the timed simulation are of the
-# grade that the layout is built at.
+# grade, and the timed simulation runs at both. The timing models and the
+# reports are of the grade that the layout is built at.
 HANDOFF_GRADE     := 125
 HANDOFF_SDC_NAMES := $(foreach grade,$(GRADES),func_$(grade)) shift
 
@@ -277,6 +277,8 @@ handoff: $(HANDOFF_VIEWS) check_liberty abstract_route
 	    echo "check_sdc $$mode: pass, no unmatched names, slacks as under the source constraints" ; \
 	done
 	$(MAKE) --no-print-directory -o $(FINAL_DB) test_check_liberty test_abstract_route
-	$(MAKE) --no-print-directory -o $(FINAL_DB) timed_sim GRADE=$(HANDOFF_GRADE)
+	@status=0 ; for grade in $(GRADES) ; do \
+	    $(MAKE) --no-print-directory -o $(FINAL_DB) timed_sim GRADE=$$grade || status=1 ; \
+	done ; exit $$status
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) gray_buses_*_paths.rpt > $(DESIGN).sha256
 	@ls -l $(HANDOFF_VIEWS)
