@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import dataclasses
 import os
 import random
@@ -410,6 +411,7 @@ def in_ranges(index, ranges):
 
 LOSS_QUEUE = "queue"
 LOSS_BUFFER = "buffer"
+LOSS_HELD = "held"
 
 
 @dataclasses.dataclass(frozen=True)
@@ -703,6 +705,13 @@ def run_ring(stimulus, corner, core_runs, status_copies, strict):
     ring_falls = [fall for fall, _ in reset_intervals(stimulus.resets, "rst_ring_n")]
     powered_up = False
 
+    # Both resets low together reset the transfer register, as at power-up
+    power_resets = sorted(max(ring_fall, core_fall)
+                          for ring_fall, ring_rise in reset_intervals(stimulus.resets, "rst_ring_n")
+                          for core_fall, core_rise in reset_intervals(stimulus.resets, "rst_core_n")
+                          if max(ring_fall, core_fall) < min(ring_rise, core_rise))
+    power_index = 0
+
     copies = []
     for time, snapshot in status_copies:
         readable = time + corner.status_ring * RING_PERIOD_PS
@@ -793,6 +802,9 @@ def run_ring(stimulus, corner, core_runs, status_copies, strict):
             if powered_up:
                 status = None
                 last_reset = fall
+        while power_index < len(power_resets) and power_resets[power_index] <= time:
+            power_index += 1
+            transfer = tuple(sorted(reset_shadows().items()))
         if in_ranges(edge, ring_ranges):
             continue
         powered_up = True
@@ -947,6 +959,10 @@ BUFFER_LOSS_MARGIN = 8
 # A queue span certainly loses an event once its estimate reaches this.
 QUEUE_LOSS_CERTAIN = 2 * QUEUE_DEPTH
 
+# A held span's events must leave the deskew while no lane outside its pair
+# sends an event, from this many cycles before its run to this many after.
+HELD_QUIET_CYCLES = 24
+
 
 class Core:
     """Core domain, cycle by cycle, at one latency corner."""
@@ -981,6 +997,12 @@ class Core:
         self.span_full = [0] * count
         self.span_frames = [set() for _ in range(count)]
         self.span_last_write = [0] * count
+        self.span_departures = [[] for _ in range(count)]
+        self.span_arrivals = [[] for _ in range(count)]
+        for lane_arrivals in self.arrivals:
+            for cycle, _, _, span in lane_arrivals:
+                if span is not None:
+                    self.span_arrivals[span].append(cycle)
         for lane_arrivals in self.arrivals:
             for _, _, pin, span in lane_arrivals:
                 if span is not None:
@@ -1076,6 +1098,12 @@ class Core:
         self.spans_done = []
         self.last_boundary = None
         self.buffer_waiting = [None] * LANES
+        self.held_low = [0] * LANES
+        self.held_high = [0] * LANES
+        self.held_runs = {}
+        self.held_finished = []
+        self.marker_taken = [None] * LANES
+        self.kept_cycles = [[] for _ in range(LANES)]
 
     # ------------------------------------------------------------------------
     # Drops
@@ -1097,8 +1125,8 @@ class Core:
             queue_low = DROPS_MAX
         elif self.queue_estimate[lane] >= 2 * QUEUE_DEPTH:
             queue_low = 1
-        low = min(DROPS_MAX, self.buffer_low[lane] + queue_low)
-        high = min(DROPS_MAX, self.buffer_high[lane] + self.queue_high[lane])
+        low = min(DROPS_MAX, self.buffer_low[lane] + queue_low + self.held_low[lane])
+        high = min(DROPS_MAX, self.buffer_high[lane] + self.queue_high[lane] + self.held_high[lane])
         return low if low == high else Bound(low, high)
 
     def _span_taken(self, index):
@@ -1116,6 +1144,8 @@ class Core:
                 self.queue_estimate[span.lane] += estimate
                 self.queue_high[span.lane] += max(0, kept - cycles // 6)
                 self._queue_loss(index, estimate, kept - cycles // 6)
+        elif span.kind == LOSS_HELD:
+            self.held_finished.append(index)
         else:
             self.buffer_low[span.lane] += self.span_full[index]
             self.buffer_high[span.lane] += self.span_entries[index]
@@ -1146,6 +1176,81 @@ class Core:
                                 % (span.lane, span.first_word))
         for frame in frames:
             self._mark_lost(frame, estimate >= QUEUE_LOSS_CERTAIN)
+
+    def _held_done(self, index):
+        """Bounds of a held span, once it and its partner have left the deskew.
+
+        Two lanes held behind the same rejected windows release their backlog
+        in the cycle after the decision, one event per cycle each, into one
+        bank that no other lane uses then. While both queues request, round
+        robin grants them in turn, so a lane that receives an event in each of
+        n cycles keeps at most ceil((n - 1) / 2) of them beyond the 8 that its
+        empty queue takes. A partner whose run ends with a full queue still
+        requests for 8 cycles. Events after the run arrive no faster than the
+        grants, so they are not lost.
+
+        The design decides a window whose marker waited behind the marker of
+        the window before one cycle earlier than the deskew rule gives, so a
+        row of back-to-back windows may release up to one cycle per window
+        earlier. The bounds cover both releases.
+        """
+        span = self.spans[index]
+        departures = self.span_departures[index]
+        if not departures or self.span_kept[index] != self.span_entries[index]:
+            raise AmbiguousCase("held span of lane %d from word %d has events that no bank counts"
+                                % (span.lane, span.first_word))
+        first = departures[0]
+        if self.marker_taken[span.lane] != first - 1:
+            raise AmbiguousCase("held span of lane %d from word %d does not follow its marker"
+                                % (span.lane, span.first_word))
+        pair = self.held_runs.setdefault(first, {})
+        pair[span.lane] = index
+        if len(pair) < 2:
+            return
+        if len(pair) > 2:
+            raise AmbiguousCase("more than two held spans released in cycle %d" % (first - 1))
+
+        # back-to-back windows of the row
+        decisions = sorted(decision for _, decision, _, holding, _ in self.windows
+                           if decision < first and all(lane in holding for lane in pair))
+        earlier = 0
+        while earlier + 1 < len(decisions) and \
+                decisions[-2 - earlier] == decisions[-1 - earlier] - WINDOW_CYCLES - 1:
+            earlier += 1
+
+        def run(lane, release):
+            cycle = release + 1
+            count = 0
+            for arrival in self.span_arrivals[pair[lane]]:
+                if arrival > cycle:
+                    break
+                count += 1
+                cycle += 1
+            return count
+
+        runs = [{lane: run(lane, first - 1 - shift) for lane in pair} for shift in (0, earlier)]
+        longest = max(max(value.values()) for value in runs)
+        for lane in range(LANES):
+            if lane in pair:
+                continue
+            cycles = self.kept_cycles[lane]
+            low = bisect.bisect_left(cycles, first - earlier - HELD_QUIET_CYCLES)
+            if low < len(cycles) and cycles[low] <= first + longest + HELD_QUIET_CYCLES:
+                raise AmbiguousCase("lane %d sends an event while the held spans of cycle %d drain"
+                                    % (lane, first - 1))
+        for lane, span_index in pair.items():
+            lows = []
+            highs = []
+            for value in runs:
+                own = value[lane]
+                partner = max(other for key, other in value.items() if key != lane)
+                extension = QUEUE_DEPTH if partner >= 2 * QUEUE_DEPTH else 0
+                both = min(own, partner + extension)
+                lows.append(max(0, (both + 1) // 2 - QUEUE_DEPTH))
+                highs.append(max(0, (own + 2) // 2 - QUEUE_DEPTH + 1))
+            self.held_low[lane] += min(lows)
+            self.held_high[lane] += max(highs)
+            self._queue_loss(span_index, 2 * QUEUE_DEPTH if min(lows) > 0 else 0, max(highs))
 
     def _buffer_window_start(self, index):
         return self.span_arrived[index] - BUFFER_LOSS_MARGIN
@@ -1180,6 +1285,7 @@ class Core:
             self._buffer_loss(lane)
         item = self.fifo[lane].popleft()
         if item[3] is not None:
+            self.span_departures[item[3]].append(self.cycle)
             self._span_taken(item[3])
         return item
 
@@ -1189,7 +1295,7 @@ class Core:
 
     def _balance(self, drops):
         """(frame serials, events) when every drop so far is a queue drop that DROPS holds."""
-        if not self.spans_done or any(self.spans[i].kind != LOSS_QUEUE for i in self.spans_done):
+        if not self.spans_done or any(self.spans[i].kind == LOSS_BUFFER for i in self.spans_done):
             return None
         if any(isinstance(value, Bound) and value.high >= DROPS_MAX for value in drops):
             return None
@@ -1317,6 +1423,7 @@ class Core:
                     self.span_full[span] += 1
             arrival, entry, pin, _ = self._take(k)
             self.head_since[k] = None
+            self.marker_taken[k] = cycle
             released.append((pin, (k, entry.offset,
                                    (pin - self.clock.phase) % self.clock.period)))
             if not accepted:
@@ -1332,7 +1439,7 @@ class Core:
             self._release(cycle, released)
         self.window_start = None
 
-    def _count(self, event, span=None):
+    def _count(self, lane, event, span=None):
         if self.frame is None:
             return
         steered = steer(event, self.frame.config)
@@ -1341,6 +1448,7 @@ class Core:
         wavelength, bin_index = steered
         histogram = self.frame.histograms[wavelength]
         histogram[bin_index] = _saturate(histogram[bin_index] + 1, BIN_MAX)
+        self.kept_cycles[lane].append(self.cycle)
         if span is None:
             return
         self.frame.lossable[wavelength][bin_index] += 1
@@ -1434,8 +1542,10 @@ class Core:
                     self.fifo[lane].append(item)
 
                     # Only an entry that may be lost may find the lane's
-                    # buffers nearly full.
-                    if span is None and len(self.fifo[lane]) > DESKEW_DEPTH + ELASTIC_DEPTH - 2:
+                    # buffers nearly full, and a held span's bounds count
+                    # queue losses alone.
+                    held = span is not None and self.spans[span].kind == LOSS_HELD
+                    if (span is None or held) and len(self.fifo[lane]) > DESKEW_DEPTH + ELASTIC_DEPTH - 2:
                         raise AmbiguousCase("lane %d backlog of %d entries at cycle %d"
                                             % (lane, len(self.fifo[lane]), cycle))
 
@@ -1456,9 +1566,13 @@ class Core:
                     self._take(lane)
                     if entry.kind == KIND_EVENT:
                         if self.aligned[lane]:
-                            self._count(entry.value, span)
+                            self._count(lane, entry.value, span)
                     else:
                         self.code_errors[lane] = _saturate(self.code_errors[lane] + 1, 255)
+
+            # held spans, once their last event is counted
+            while self.held_finished:
+                self._held_done(self.held_finished.pop(0))
 
             # configuration taken from the ring
             while delivery_index < len(self.deliveries) and self.deliveries[delivery_index][0] <= cycle:

@@ -408,6 +408,55 @@ def test_buffer_span_counts_no_decision_after_its_last_write():
     assert isinstance(drops, model.Bound) and before - 3 <= drops.low <= before and drops.high == 60
 
 
+def held_row_entries(gap=54, quiet=True):
+    """Lanes 0 and 1 behind six false markers, then 35 events each into their own words of one bank."""
+    entries = markers(*[[700, 3300]] * 4)
+    spans = []
+    for lane in (0, 1):
+        entries[lane] = sorted(entries[lane] + [Entry(KIND_MARKER, 900 + n) for n in range(6)],
+                               key=lambda e: e.word)
+        first = 906 + gap
+        burst = [(first + 2 * n, 512 + 4 * (32 * lane + n % 32) | (1 << 16)) for n in range(35)]
+        entries = with_events(entries, lane, burst)
+        spans.append(model.LossSpan(lane, first, first + 69, model.LOSS_HELD))
+    entries = with_events(entries, 0, [(1500 + 2 * n, 1900) for n in range(20)])
+    if not quiet:
+        entries = with_events(entries, 2, [(1010, 600 | (1 << 16))])
+    return entries, spans
+
+
+def test_held_span_gives_tight_bounds():
+    entries, spans = held_row_entries()
+    core, result = run_core(entries, run_cycles=9000, spans=spans)
+    assert core.marker_rejects == [6, 6, 0, 0]
+    _, snapshot = result.status_copies[0]
+    for value in snapshot["drops"][:2]:
+        low, high = (value.low, value.high) if isinstance(value, model.Bound) else (value, value)
+        assert low >= 3 and high <= low + 2
+    assert snapshot["drops"][2:] == [0, 0]
+    assert snapshot["balance"][1] == 2 * 35 + 20
+
+
+def test_held_span_needs_the_other_lanes_quiet():
+    entries, spans = held_row_entries(quiet=False)
+    try:
+        run_core(entries, run_cycles=9000, spans=spans)
+    except model.AmbiguousCase as error:
+        assert "sends an event" in str(error)
+    else:
+        raise AssertionError("an event of another lane during a held release was accepted")
+
+
+def test_held_span_may_not_fill_the_elastic_buffer():
+    entries, spans = held_row_entries(gap=0)
+    try:
+        run_core(entries, run_cycles=9000, spans=spans)
+    except model.AmbiguousCase as error:
+        assert "backlog" in str(error)
+    else:
+        raise AssertionError("a held span that fills the elastic buffer was accepted")
+
+
 def test_status_copy_inside_a_span_is_ambiguous():
     entries, spans = queue_burst_entries()
     late = [model.LossSpan(lane, 3400, 5000, model.LOSS_QUEUE) for lane in range(model.LANES)]
@@ -534,6 +583,18 @@ def test_pending_commit_keeps_its_set():
     assert [config.gate_start for _, config in result.deliveries] == [0x21]
 
 
+def test_both_resets_together_clear_the_transfer_register():
+    """A core reset alone resends the last set, and both resets together send the reset values."""
+    corner = model.corners(5)[0]
+    for pins, gate_start in ((["rst_core_n"], 0x21), (["rst_core_n", "rst_ring_n"], 0)):
+        test_stimulus = stimulus(run_cycles=1200, ring_in=packets((0x80, 0x10, 0x21), (0x80, 0x01, 0x01)))
+        test_stimulus.resets = (test_stimulus.resets + [(4000000, pin, 0) for pin in pins]
+                                + [(4400000, pin, 1) for pin in pins])
+        result = model.run_ring(test_stimulus, corner, model.core_runs(test_stimulus, corner), [], strict=False)
+        assert len(result.deliveries) == 3
+        assert result.deliveries[-1][1].gate_start == gate_start
+
+
 def test_latency_case_at_two_bins_per_cycle():
     """The latency case's 2,432-cycle frames are too short at P = 2, so every other window is early."""
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "latency")
@@ -576,12 +637,18 @@ def test_skew_sweep_needs_28_cycles(monkeypatch):
 
 def test_short_frame_limit_holds_2048_cycles(monkeypatch):
     """Frames of exactly 2,048 cycles close, windows at 2,046 cycles are ignored."""
-    folder = os.path.join(CASES_125, "short_frame_limit")
+    folder = os.path.join(CASES_125, "saturation_frame_limit")
     case_stimulus, _ = model.read_case(folder)
     words, _, _ = model.read_expected(folder)
     corner = model.corners(case_stimulus.lane_extra_max)[0]
     outcome = model.run_corner(case_stimulus, corner)
     assert outcome.words == words and len(outcome.core.early_windows) == 3
+    # At 2,368 cycles the saturation frames before the windows move too, and
+    # the model stops on their held spans.
     for length in (2046, 2049, 2048 * 9250 // 8000):
         monkeypatch.setattr(model, "minimum_frame", lambda p, length=length: length)
-        assert model.run_corner(case_stimulus, corner).words != words
+        try:
+            other = model.run_corner(case_stimulus, corner).words
+        except model.AmbiguousCase:
+            other = None
+        assert other != words

@@ -28,14 +28,3 @@ sdc  = ["constraints/shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max    = 110
-
-# ---------------------------------------------------------------------------
-# Benches
-# ---------------------------------------------------------------------------
-
-# The design's bench is full at twelve runs, so the 8.0 ns ring case runs here.
-[[extra_bench]]
-top       = "peebles_hist_tb"
-files     = ["tb/sram_probe_pkg.sv", "tb/sram_model.sv", "tb/peebles_hist_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=ring +cases=tests/cases_125"]

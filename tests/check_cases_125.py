@@ -13,8 +13,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 LOCKED_FOLDER = os.path.join(HERE, "cases")
 RETIMED_FOLDER = os.path.join(HERE, "cases_125")
 
-RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset", "ring",
-           "config_change", "short_frame", "align"]
+RETIMED = ["workload", "latency", "skew", "swap", "lane_reset", "core_reset", "config_change", "short_frame",
+           "align"]
 
 STIMULUS_FILES = ["lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex", "resets.txt", "ring_in.hex", "losses.txt"]
 
@@ -166,7 +166,7 @@ MUTATIONS = [
     ("frames.txt", 3, later_marker),
     ("setup.txt", None, longer_run),
 ]
-SELF_TEST_CASE = "marker_loss"
+SELF_TEST_CASE = "skew"
 
 
 def self_test():

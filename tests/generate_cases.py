@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import dataclasses
+import math
 import os
 import random
 import sys
@@ -606,6 +608,54 @@ def buffer_flood(case, lane, first, gate):
     return events_last + FLOOD_DRAIN_WORDS
 
 
+# Held rows at 8.0 ns
+HELD_ROW_MARKERS = 6
+HELD_ROW_GAP = 38
+HELD_ROW_EVENTS = 33
+HELD_ROW_QUIET = 40
+
+
+def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_ROW_GAP,
+              events=HELD_ROW_EVENTS):
+    """Rows of false markers that hold two lanes, whose backlogs then meet in one bank.
+
+    With all four lanes aligned, a window that two lanes hold is rejected, so
+    each row adds its markers to both lanes' MARKER_REJECTS. The idle words
+    after the markers keep the backlog within the elastic buffer. At the
+    last decision both lanes release it at one event per cycle into their
+    own words of one 532 nm bank, as in queue_burst, while the other two
+    lanes are idle. Returns the first word after the rows.
+    """
+    period = markers + gap + 2 * events
+    last = first + rows * period
+    for k in range(model.LANES):
+        if k in pair:
+            continue
+        lane = case.lanes[k]
+        lane.ensure(last + HELD_ROW_QUIET)
+        for index in range(first - HELD_ROW_QUIET, last + HELD_ROW_QUIET):
+            if lane.items[index] is None:
+                lane.items[index] = ("idle",)
+            elif lane.items[index][0] != "idle":
+                raise ValueError("lane %d word %d is taken" % (k, index))
+    for k in pair:
+        lane = case.lanes[k]
+        n = 0
+        for row in range(rows):
+            index = first + row * period
+            for marker in range(markers):
+                lane.marker(index + marker)
+            lane.idle(index + markers, gap)
+            events_first = index + markers + gap
+            for event in range(events):
+                word = 32 * k + n % 32
+                lane.event(events_first + 2 * event, event_value(gate + 4 * word + (n // 32) % 2, TAG_532, k))
+                n += 1
+            case.loss_spans.append(model.LossSpan(k, events_first, events_first + 2 * events - 1,
+                                                  model.LOSS_HELD))
+    return last + HELD_ROW_QUIET
+
+
 # Decision sweep. Across the latencies that the model allows, lane 3's
 # reset is seen from 26 cycles before to 3 cycles after the decision of a
 # marker at a fixed offset, so 40 offsets cover the decision cycle with
@@ -656,6 +706,102 @@ def decision_sweep(case, opening, first_offset):
         case.resets += [(fall, "rst_lane3_n", 0), (rise, "rst_lane3_n", 1)]
         for k in (1, 2, 3):
             case.lanes[k].marker(index + SWEEP_REJOIN)
+
+
+# Counter saturation
+COUNTER_ERROR_FIRST = 700
+COUNTER_ERROR_WORDS = 270
+COUNTER_WINDOWS = 1028
+COUNTER_WINDOWS_CONFIGURED = 300
+COUNTER_RING_GAP = 120
+COUNTER_RING_DELAY_PS = 800000
+COUNTER_LAST_FRAME_CYCLES = 2200
+
+
+def counter_saturation(name, spacing, configured_spacing, **clocks):
+    """CODE_ERRORS, MISALIGN and FRAME_ERRORS of every lane driven to 255.
+
+    The ring stays in reset after power-up, so the core takes no set and
+    opens no frame while every lane sends error words and then markers. The
+    first window is held by all four lanes. In each later one three lanes
+    hold and the fourth, in turn, leaves: with four lanes aligned 3 of 4
+    accept it, and with three aligned the two that stayed and the one that
+    left rejoin it, 2 of 3. Each window thus adds one to MISALIGN of the
+    lane that leaves. The ring leaves reset in a gap of the windows, the
+    core then takes the reset values and opens frames, and the windows that
+    follow within 2,048 cycles of an opening add to FRAME_ERRORS. A last
+    window of all four lanes closes the last frame. The windows are closer
+    before the ring leaves reset, because no frame boundary can fall
+    between them then.
+    """
+    case = Case(name, **clocks)
+    running = case.quiet(120000)
+    for pin in model.RESET_PINS:
+        if pin != "rst_ring_n":
+            case.resets.append((running, pin, 1))
+
+    for lane in case.lanes:
+        for index in range(COUNTER_ERROR_FIRST, COUNTER_ERROR_FIRST + COUNTER_ERROR_WORDS):
+            lane.put(index, ("code_error",))
+
+    index = COUNTER_ERROR_FIRST + COUNTER_ERROR_WORDS + 40
+    place_markers(case, index)
+    for window in range(COUNTER_WINDOWS):
+        if window == COUNTER_WINDOWS - COUNTER_WINDOWS_CONFIGURED:
+            rise = case.reset("rst_ring_n", 1, case.lane_time(0, index) + COUNTER_RING_DELAY_PS)
+            index += COUNTER_RING_GAP
+        elif window > COUNTER_WINDOWS - COUNTER_WINDOWS_CONFIGURED:
+            index += configured_spacing
+        else:
+            index += spacing
+        place_markers(case, index, lanes=[k for k in range(model.LANES) if k != window % model.LANES])
+    last = index + int(round(COUNTER_LAST_FRAME_CYCLES * case.core_clock.period / LANE))
+    place_markers(case, last)
+    if case.ring_index(rise) >= case.ring_index(case.lane_time(0, last)):
+        raise model.AmbiguousCase("the ring leaves reset after the last window")
+    end_with_status(case, last)
+    return case
+
+
+def concatenate(name, parts):
+    """Cases run one after another, each from all six resets low.
+
+    A part starts a whole number of lane, ring and core cycles after the
+    part before it ends, so its clocks meet at the phases it was built with.
+    """
+    first = parts[0]
+    case = Case(name)
+    case.core_clock = first.core_clock
+    case.lane_clocks = first.lane_clocks
+    case.ring_clock = first.ring_clock
+    case.lanes = [Lane(0, lane.offset, lane.disparity) for lane in first.lanes]
+    case.resets = []
+    case.lane_extra_max = min(part.lane_extra_max for part in parts)
+    lane_period = first.lane_clocks[0].period
+    unit = math.lcm(lane_period, RING, first.core_clock.period)
+    offset = 0
+    for part in parts:
+        if (part.core_clock, part.lane_clocks, part.ring_clock) != (case.core_clock, case.lane_clocks,
+                                                                     case.ring_clock):
+            raise ValueError("case %s runs on other clocks than %s" % (part.name, first.name))
+        words = offset // lane_period
+        for merged, lane in zip(case.lanes, part.lanes):
+            if any(item is not None for item in merged.items[words:]):
+                raise ValueError("case %s starts before the lane words of the case before it end"
+                                 % part.name)
+            merged.items = merged.items[:words] + [None] * (words - len(merged.items)) + lane.items
+            merged.slips += [(index + words, slip) for index, slip in lane.slips]
+        edges = offset // RING
+        case.ring.at(edges)
+        case.ring.entries += part.ring.entries
+        case.resets += [(time + offset, pin, value) for time, pin, value in part.resets]
+        case.loss_spans += [dataclasses.replace(span, first_word=span.first_word + words,
+                                                last_word=span.last_word + words) for span in part.loss_spans]
+        case.inspections += part.inspections
+        case.extra_setup.update(part.extra_setup)
+        case.run_ps = offset + part.run_ps
+        offset = -(-(case.run_ps + 200000) // unit) * unit
+    return case
 
 
 # ============================================================================
@@ -765,7 +911,7 @@ def case_swap():
     return case
 
 
-def case_marker_loss():
+def marker_loss_part():
     """Corrupted and false markers, code and disparity errors, elastic buffer overflow on every lane and in lane resets."""
     case = Case("marker_loss")
     g = random.Random(15)
@@ -873,6 +1019,18 @@ def case_marker_loss():
     read_status(case, status_readable(case, starts[11]), after_reset)
     end_with_status(case, starts[12], after_reset)
     return case
+
+
+# Lane words from one window to the next while the counters saturate,
+# before and after the ring leaves reset. The windows after it keep every
+# release at least 6 cycles away from 2,048 cycles after a frame opening.
+COUNTER_SPACING = (22, 22)
+COUNTER_SPACING_125 = (18, 20)
+
+
+def case_marker_loss():
+    """The loss and error scenarios, then every status counter but DROPS and MARKER_REJECTS at 255."""
+    return concatenate("marker_loss", [marker_loss_part(), counter_saturation("counters", *COUNTER_SPACING)])
 
 
 def case_lane_reset():
@@ -1165,9 +1323,14 @@ def case_config_change():
     return case
 
 
-def case_saturation():
-    """One bin driven past 65535, a word of each bank past 2048, the range gate edges, queue overflow."""
-    case = Case("saturation")
+def case_saturation(name="saturation", core_period=CORE, core_phase=4625):
+    """One bin driven past 65535, a word of each bank past 2048, the range gate edges, queue overflow.
+
+    At 9.25 ns the queues overflow in bursts of all four lanes. At 8.0 ns
+    four lanes at full rate only fill one bank, so rows of false markers
+    hold two lanes at a time and their backlogs overflow the queues.
+    """
+    case = Case(name, core_period=core_period, core_phase=core_phase)
     g = random.Random(20)
     gate = 1000
     c1 = full_settings({"GATE_START": gate, "FILTER_SHIFT": 0, "SURFACE_MARGIN": 100},
@@ -1175,11 +1338,13 @@ def case_saturation():
                        gains=[255] * 16)
     first = start(case, c1)
     long_frame = FRAME_UNIT_LANE * 1140
-    starts = [first, first + long_frame, first + long_frame + FRAME_UNIT_LANE * FRAME]
-    starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
-    starts.append(starts[-1] + FRAME_UNIT_LANE * 185)
-    starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
-    starts.append(starts[-1] + FRAME_UNIT_LANE * FRAME)
+    high_frame = FRAME if core_period == CORE else SATURATION_HIGH_FRAME_125
+    starts = [first, first + long_frame, first + long_frame + FRAME_UNIT_LANE * high_frame]
+    if core_period == CORE:
+        starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
+        starts.append(starts[-1] + FRAME_UNIT_LANE * 185)
+        starts.append(starts[-1] + FRAME_UNIT_LANE * 60)
+        starts.append(starts[-1] + FRAME_UNIT_LANE * FRAME)
     for index in starts:
         place_markers(case, index)
 
@@ -1215,6 +1380,8 @@ def case_saturation():
         return event_value(high_gate + g.randrange(1001), g.choice((TAG_1064, TAG_532)), 6)
 
     fill(case, starts[1], starts[2], short_value)
+    if core_period != CORE:
+        return saturation_held_rows(case, g, starts[:3])
 
     # Queue overflow. A burst of 1,500 cycles in frame 2 is small enough
     # that the DROPS read after its record, together with the bins, accounts
@@ -1237,6 +1404,46 @@ def case_saturation():
     read_status(case, status_readable(case, starts[3]))
     read_status(case, status_readable(case, starts[4]))
     end_with_status(case, starts[6])
+    return case
+
+
+# Rows of each pair in the frames after the long ones: two rows before
+# the balancing status copy, enough rows for DROPS and MARKER_REJECTS of
+# every lane to reach 255, and one row once they stand there. The frame of
+# the range gate edges is shorter at 8.0 ns, so that the lane files stay
+# within the testbench's 65,536 lines.
+SATURATION_ROWS = [((0, 1), 2), ((0, 1), 50), ((2, 3), 52), ((0, 1), 1), ((2, 3), 1)]
+SATURATION_HIGH_FRAME_125 = 28
+
+
+def saturation_held_rows(case, g, starts):
+    """Frames 2 to 4 of the saturation case at 8.0 ns, then the short_frame_limit frames.
+
+    The rows of each frame follow the status copy taken at its opening
+    marker's record, 1,728 cycles after the release. The frames after frame
+    4 lose no event.
+    """
+    settings = full_settings()
+    gate = settings["GATE_START"]
+    case.ring.at(case.ring_index(case.lane_time(0, starts[2] - 600)))
+    case.ring.configure(settings)
+    case.ring.commit()
+
+    after_copy = int(round(1850 * case.core_clock.period / LANE))
+    frames = [SATURATION_ROWS[0:1], SATURATION_ROWS[1:3], SATURATION_ROWS[3:5]]
+    for rows in frames:
+        opening = starts[-1]
+        index = opening + after_copy
+        for pair, count in rows:
+            index = held_rows(case, pair, index, count, gate) + 20
+        starts.append(opening + FRAME_UNIT_LANE * -(-(index - opening + 40) // FRAME_UNIT_LANE))
+        place_markers(case, starts[-1])
+    for n in (2, 3, 4):
+        fill(case, starts[n], starts[n + 1], Returns(g, gate, 700 + 5 * n, 300))
+
+    for n in (2, 3, 4):
+        read_status(case, status_readable(case, starts[n + 1]))
+    end_with_status(case, frame_limit_windows(case, starts[5]))
     return case
 
 
@@ -1318,11 +1525,9 @@ CASES = {
 # ============================================================================
 
 # Built as at 108 MHz and run with an 8.0 ns core_clk, so that the stimulus
-# files equal those of tests/cases/. The saturation case is left out because
-# its first queue burst drains faster at 8.0 ns, and whether it loses events
-# then depends on the latency.
-RETIMED = ["workload", "latency", "skew", "swap", "marker_loss", "lane_reset", "core_reset", "ring",
-           "config_change", "short_frame", "align"]
+# files equal those of tests/cases/
+RETIMED = ["workload", "latency", "skew", "swap", "lane_reset", "core_reset", "config_change", "short_frame",
+           "align"]
 
 # 2,048 core cycles at 8.0 ns
 MINIMUM_FRAME_WORDS_125 = model.minimum_frame(4) * CORE_125 // LANE
@@ -1371,12 +1576,35 @@ def retimed(name):
     return case
 
 
-def case_short_frame_limit():
-    """Windows 2 and 48 cycles short of the minimum frame length at 8.0 ns, and frames of exactly that length."""
-    case = Case("short_frame_limit", core_period=CORE_125, core_phase=4750)
+def case_marker_loss_ring_counters():
+    """The marker_loss and ring scenarios re-timed to 8.0 ns, then the counters at 255."""
+    name = "marker_loss_ring_counters"
+    parts = [marker_loss_part(), case_ring()]
+    for part in parts:
+        part.core_clock = model.Clock(CORE_125, 0)
+    phase, _, _ = retimed_phase(concatenate(name, parts))
+    for part in parts:
+        part.core_clock = model.Clock(CORE_125, phase)
+    parts.append(counter_saturation("counters", *COUNTER_SPACING_125, core_period=CORE_125, core_phase=phase))
+    case = concatenate(name, parts)
+    changes = [time for time, _, _ in case.resets if time > 0]
+    case.quiet_resets = (sum(1 for time in changes if edge_distance(time, phase, CORE_125) >= 2000), len(changes))
+    return case
+
+
+def case_saturation_frame_limit():
+    """The saturation case for 8.0 ns, then the short_frame_limit windows."""
+    return case_saturation("saturation_frame_limit", CORE_125, 4750)
+
+
+def frame_limit_windows(case, first):
+    """Windows 2 and 48 cycles short of the minimum frame length at 8.0 ns, and frames of exactly that length.
+
+    The frames follow an opening whose markers are placed at word first.
+    Returns the word of the last opening.
+    """
     g = random.Random(24)
     length = MINIMUM_FRAME_WORDS_125
-    first = start(case, full_settings())
 
     # Frames of 2,096, 2,048, 2,048 and 2,096 cycles. The lane period is
     # exactly two core cycles and lane 0 opens every window, so a frame is
@@ -1387,13 +1615,12 @@ def case_short_frame_limit():
     for extra in (24, 0, 0, 24):
         openings.append(openings[-1] + length + extra)
     early = [openings[0] + length - 1, openings[1] + length - 24, openings[3] + length - 1]
-    for index in openings + early:
+    for index in openings[1:] + early:
         place_markers(case, index)
 
     for n in range(len(openings) - 1):
         fill(case, openings[n], openings[n + 1], Returns(g, BASE_SETTINGS["GATE_START"], 560 + 9 * n, 300))
-    end_with_status(case, openings[-1])
-    return case
+    return openings[-1]
 
 
 def case_skew_sweep():
@@ -1415,7 +1642,8 @@ def case_skew_sweep():
 
 CASES_125 = {name: (lambda name=name: retimed(name)) for name in RETIMED}
 CASES_125.update({
-    "short_frame_limit": case_short_frame_limit,
+    "marker_loss_ring_counters": case_marker_loss_ring_counters,
+    "saturation_frame_limit": case_saturation_frame_limit,
     "skew_sweep": case_skew_sweep,
 })
 
