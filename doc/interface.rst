@@ -184,6 +184,18 @@ reaching the deskew. Those are 13.9 laneK_clk cycles at 108 MHz up to release
 bits at the pins, and the block absorbs 12 laneK_clk cycles (192 ns) of it at
 either core clock.
 
+The cycles above hold for a marker that reaches an empty deskew FIFO. The
+deskew flags a marker at the head from a register, so a marker that waited in
+the FIFO behind other entries (a second marker behind a discarded one, or a
+marker behind events that a window held) is seen one cycle earlier. A window
+that such a marker opens in cycle *t0* is decided in cycle *t0* + *W* - 1, a
+marker that reaches another lane's empty FIFO in that cycle belongs to the
+next window, and the entries behind leave from cycle *t0* + *W* on. Rows of
+false markers on one lane are therefore decided every *W* cycles. A window
+opened this way absorbs 27 cycles between the markers of the other lanes, one
+less, which still covers 12 laneK_clk cycles at 125 MHz (specification,
+section 13.3).
+
 3.2 Lane reset seen from the core
 ---------------------------------
 

@@ -1077,8 +1077,10 @@ class Core:
     def _reset_state(self, running):
         self.fifo = [deque() for _ in range(LANES)]
         self.head_since = [None] * LANES
+        self.head_counted = [None] * LANES
         self.aligned = [False] * LANES
         self.window_start = None
+        self.window_first = None
         self.frame = None
         self.next_frame = 0
         self.config = None
@@ -1188,11 +1190,6 @@ class Core:
         empty queue takes. A partner whose run ends with a full queue still
         requests for 8 cycles. Events after the run arrive no faster than the
         grants, so they are not lost.
-
-        The design decides a window whose marker waited behind the marker of
-        the window before one cycle earlier than the deskew rule gives, so a
-        row of back-to-back windows may release up to one cycle per window
-        earlier. The bounds cover both releases.
         """
         span = self.spans[index]
         departures = self.span_departures[index]
@@ -1210,14 +1207,6 @@ class Core:
         if len(pair) > 2:
             raise AmbiguousCase("more than two held spans released in cycle %d" % (first - 1))
 
-        # back-to-back windows of the row
-        decisions = sorted(decision for _, decision, _, holding, _ in self.windows
-                           if decision < first and all(lane in holding for lane in pair))
-        earlier = 0
-        while earlier + 1 < len(decisions) and \
-                decisions[-2 - earlier] == decisions[-1 - earlier] - WINDOW_CYCLES - 1:
-            earlier += 1
-
         def run(lane, release):
             cycle = release + 1
             count = 0
@@ -1228,13 +1217,13 @@ class Core:
                 cycle += 1
             return count
 
-        runs = [{lane: run(lane, first - 1 - shift) for lane in pair} for shift in (0, earlier)]
-        longest = max(max(value.values()) for value in runs)
+        runs = [{lane: run(lane, first - 1) for lane in pair}]
+        longest = max(runs[0].values())
         for lane in range(LANES):
             if lane in pair:
                 continue
             cycles = self.kept_cycles[lane]
-            low = bisect.bisect_left(cycles, first - earlier - HELD_QUIET_CYCLES)
+            low = bisect.bisect_left(cycles, first - HELD_QUIET_CYCLES)
             if low < len(cycles) and cycles[low] <= first + longest + HELD_QUIET_CYCLES:
                 raise AmbiguousCase("lane %d sends an event while the held spans of cycle %d drain"
                                     % (lane, first - 1))
@@ -1409,8 +1398,7 @@ class Core:
         active = [k for k in range(LANES) if self.aligned[k] and not self.lane_in_reset[k]]
         holding = [k for k in range(LANES)
                    if self.fifo[k] and self.fifo[k][0][1].kind == KIND_MARKER
-                   and self.head_since[k] is not None
-                   and self.head_since[k] <= self.window_start + WINDOW_CYCLES - 1]
+                   and self._counted_from(k, cycle) <= cycle]
         in_both = [k for k in active if k in holding]
         accepted = (not active and bool(holding)) or 2 * len(in_both) > len(active)
         released = []
@@ -1423,6 +1411,7 @@ class Core:
                     self.span_full[span] += 1
             arrival, entry, pin, _ = self._take(k)
             self.head_since[k] = None
+            self.head_counted[k] = None
             self.marker_taken[k] = cycle
             released.append((pin, (k, entry.offset,
                                    (pin - self.clock.phase) % self.clock.period)))
@@ -1438,6 +1427,21 @@ class Core:
                 self.aligned[k] = True
             self._release(cycle, released)
         self.window_start = None
+        self.window_first = None
+
+    def _counted_from(self, lane, cycle):
+        """First cycle in which the window logic sees the marker at the head of a lane.
+
+        The deskew flags a marker at the head from a register, so a marker
+        that enters an empty FIFO counts from the cycle after its arrival,
+        and one that waited behind other entries from the cycle in which it
+        becomes the head. A marker that became the head in the decision
+        cycle itself has no start yet.
+        """
+        if self.head_counted[lane] is not None:
+            return self.head_counted[lane]
+        arrival = self.fifo[lane][0][0]
+        return cycle if arrival < cycle else cycle + 1
 
     def _count(self, lane, event, span=None):
         if self.frame is None:
@@ -1523,6 +1527,7 @@ class Core:
                 if inside and not self.lane_in_reset[lane]:
                     self.aligned[lane] = False
                     self.head_since[lane] = None
+                    self.head_counted[lane] = None
                     self._clear(lane)
                 self.lane_in_reset[lane] = inside
 
@@ -1550,7 +1555,7 @@ class Core:
                                             % (lane, len(self.fifo[lane]), cycle))
 
             # deskew
-            if self.window_start is not None and cycle == self.window_start + WINDOW_CYCLES:
+            if self.window_first is not None and cycle == self.window_first + WINDOW_CYCLES - 1:
                 self._decide(cycle)
             else:
                 for lane in range(LANES):
@@ -1560,8 +1565,12 @@ class Core:
                     if entry.kind == KIND_MARKER:
                         if self.head_since[lane] is None:
                             self.head_since[lane] = cycle
+                            self.head_counted[lane] = self._counted_from(lane, cycle)
                         if self.window_start is None:
                             self.window_start = cycle
+                        counted = self.head_counted[lane]
+                        if self.window_first is None or counted < self.window_first:
+                            self.window_first = counted
                         continue
                     self._take(lane)
                     if entry.kind == KIND_EVENT:

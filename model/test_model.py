@@ -652,3 +652,13 @@ def test_short_frame_limit_holds_2048_cycles(monkeypatch):
         except model.AmbiguousCase:
             other = None
         assert other != words
+
+
+def test_waiting_marker_window(monkeypatch):
+    """A window opened by a marker that waited behind the one before is decided 28 cycles after it."""
+    stimulus, _ = model.read_case(os.path.join(CASES_125, "saturation_frame_limit"))
+    outcome = model.run_corner(stimulus, model.corners(stimulus.lane_extra_max)[0])
+    rejected = [decision for _, decision, accepted, holding, _ in outcome.core.windows
+                if not accepted and holding == (0, 1)]
+    gaps = {later - earlier for earlier, later in zip(rejected, rejected[1:]) if later - earlier < 40}
+    assert gaps == {model.WINDOW_CYCLES}
