@@ -755,9 +755,10 @@ the same. ``peebles_hist_shift.sdc`` holds the shift mode, which does not
 depend on the grade. Each functional file is written with its core period
 fixed, so it reads without the environment of the project's own constraints.
 The chip must time the block with the file of the grade at which it runs
-core_clk. The timing models, the clock and Gray-bus reports and the timed
-netlist simulation of the hand-off are made at the 125 MHz grade, the period at
-which the layout was built.
+core_clk. The timing models and the clock and Gray-bus reports of the
+hand-off are made at the 125 MHz grade, the period at which the layout was
+built. The timed netlist simulation of release 3.0 ran at 8.0 ns only, and
+from release 3.0.1 it runs at both grades (section 14).
 
 13.2 Frame timing
 -----------------
@@ -819,3 +820,82 @@ Hold slack at ff, both modes             +0.106 ns                 +0.105 ns at 
                                                                    +0.105 ns at 108 MHz
 Reset paths, worst slack, func / shift   +0.040 ns in shift        +3.220 / +1.662 ns
 =======================================  ========================  ==============================================
+
+14 Release 3.0.1
+================
+
+Release 3.0.1 is release 3.0's layout, verified at 125 MHz as fully as at
+108 MHz. The RTL, the constraints, the floorplan and the flow are those of
+release 3.0, and the GDS built from a clean checkout equals that of run 48
+once the dates in its records are cleared (runs/release_3_0_1.rst). The
+chip sees no change, and IDENT still reads 0xB0. What changed is in the
+testbench cases, the hand-off's timed simulation and the project's clock
+gate report, as the following table shows. The interface document's section
+3.1 now also gives the cycle in which the design decides a window opened by
+a marker that waited in its deskew FIFO, one cycle earlier than release
+3.0's text gave. The design itself is unchanged.
+
+==================================  ==========================================  ==========================================
+Item                                Release 3.0                                 Release 3.0.1
+==================================  ==========================================  ==========================================
+Cases at 125 MHz                    no ring or saturation case among the        a counterpart of every 108 MHz case,
+                                    twelve runs                                 ring and saturation merged into two
+Mutants caught at 125 MHz           27 of 30 in the release run                 29 of 30, as at 108 MHz
+Timed netlist simulation            8.0 ns, at ss and ff                        8.0 ns and 9.259 ns, each at ss and ff
+Clock gate report                   the 20 port gates                           all 30 gates at the SRAMs
+==================================  ==========================================  ==========================================
+
+14.1 Timed netlist simulation at both grades
+--------------------------------------------
+
+``make handoff`` runs the timed netlist simulation of section 7.6 at each
+grade: at 8.0 ns on the skew, skew_sweep and lane_reset cases re-timed to
+that period, and at 9.259 ns on the locked skew and lane_reset cases. Every
+run passes at ss and ff, the skew cases with 12 lane cycles absorbed, and no
+timing check fails after the resets are released. The Gray-bus paths do not
+depend on the core period, and the spreads and delays came out equal at both
+grades, as the following table gives them in ns (hand-off run 55).
+
+==============  ===============  ===============  ===============  ===============
+Bus             Spread, ss       Delay, ss        Spread, ff       Delay, ff
+                sim / report     sim / report     sim / report     sim / report
+==============  ===============  ===============  ===============  ===============
+lane0 write     0.613 / 0.528    1.424 / 1.414    0.192 / 0.165    0.452 / 0.438
+lane0 read      0.089 / 0.054    0.905 / 0.950    0.031 / 0.019    0.290 / 0.292
+lane1 write     0.264 / 0.218    1.039 / 1.067    0.107 / 0.068    0.358 / 0.331
+lane1 read      0.205 / 0.166    0.962 / 1.010    0.052 / 0.048    0.292 / 0.306
+lane2 write     0.170 / 0.135    1.028 / 1.058    0.080 / 0.043    0.352 / 0.328
+lane2 read      0.164 / 0.132    0.966 / 1.014    0.054 / 0.037    0.311 / 0.306
+lane3 write     0.094 / 0.060    0.882 / 0.926    0.035 / 0.022    0.290 / 0.289
+lane3 read      0.124 / 0.083    0.906 / 0.951    0.044 / 0.028    0.291 / 0.292
+==============  ===============  ===============  ===============  ===============
+
+Bit 3 of lane 0's write pointer sets that bus's spread. The timing repair
+after the clock tree placed a buf_1 on it, which adds 0.42 ns, and it is the
+only buffer on the 32 Gray bits. The spread keeps 0.97 ns of the 1.5 ns
+bound at ss in the static report and 0.89 ns in simulation.
+
+14.2 Clock gates at the SRAMs
+-----------------------------
+
+Each SRAM has three clock gates: one for each port's clock pin and one for
+the register that captures its read data (section 13). The worst figures of
+the 30 gates on the final layout are given in the following table. The
+distance is from the gate to its macro pin, or to the farthest of its 32
+capture registers. The lead is the nominal latency at ss from the gate's
+clock pin to its sinks, to the latest register for a capture gate. The
+clock-gating slacks include the derates of the constraints.
+
+==================================  ==================  ==================
+Figure                              Port gates (20)     Capture gates (10)
+==================================  ==================  ==================
+Distance to the sinks, largest      20.1 um             371.3 um
+Lead ahead of the sinks, smallest   0.297 ns            0.639 ns
+Setup slack, ss, 125 MHz            +2.576 ns           +5.332 ns
+Setup slack, ss, 108 MHz            +3.835 ns           +6.591 ns
+Hold slack, ff, both grades         +0.357 ns           +0.250 ns
+==================================  ==================  ==================
+
+The capture registers lie along the macro's read-data pins, so a capture
+gate reaches registers up to 371 um away. Shift mode gives +34.58 ns of
+setup at ss and the same hold slacks.

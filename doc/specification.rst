@@ -503,8 +503,15 @@ The gaps that remain are listed below.
 - Old-set and new-set events for one word in the same cycle at a swap cannot
   be forced from the pins. The swap case makes them likely, and the Murphi
   model of the update pipeline covers the case exhaustively at its size.
-- DROPS and MARKER_REJECTS are driven to saturation. CODE_ERRORS, MISALIGN
-  and FRAME_ERRORS are not.
+- Every 8-bit status counter is driven to 255 at both grades (section
+  14.3). FRAME_COUNT, 16 bits wide, is not driven to its end.
+- The busy bit of RING_STATUS is never read at 1. The ring cases read
+  RING_STATUS only once its bits have settled, so a copy of the RTL with
+  the bit stuck at 0 passes both ring runs.
+- A window opened by a marker that waited in its FIFO absorbs one cycle
+  less of skew than another (section 14.5). No case was built to put a
+  frame marker behind a false marker of its own lane with the other lanes'
+  markers 27 cycles later.
 - After the reset sweep of the lane_reset case, FRAME_ERRORS, MISALIGN of
   lane 1 and MARKER_REJECTS of lane 2 depend on the crossing latency and are
   not read.
@@ -1007,6 +1014,8 @@ Limits                      locked limits of the 108 MHz grade  locked limits of
 Bench cases                 the locked cases (tests/cases/)     the locked cases re-timed to
                                                                 8.0 ns (tests/cases_125/), with
                                                                 short_frame_limit and skew_sweep
+                                                                (section 14.1 gives release
+                                                                3.0.1's)
 Events per 1,000 cycles     at least 1,150                      at least 994
 Power goal                  at most 105 mW                      at most 110 mW
 ==========================  ==================================  ==================================
@@ -1240,8 +1249,9 @@ The setup checks at the 20 SRAM port gates lose the full 1.26 ns. Release
 about 1.15 ns at 8.0 ns. Hold at the gates does not depend on the period.
 The ten capture gates are enabled by read_done, a register in the same
 wrapper, and the sign-off timing checks them with every other gate. The
-project's report of the clock-gating slack (``make gate_checks``) covers the
-20 port gates only.
+project's report of the clock-gating slack (``make gate_checks``) covered the
+20 port gates only in release 3.0, and covers all 30 from release 3.0.1
+(section 14.6).
 
 13.6 Reset distribution
 -----------------------
@@ -1370,14 +1380,15 @@ Clock-gating setup slack at ss      at least 0      +3.835 ns                 +2
 
 Coverage was 100% of lines and 98.6% of branches at 108 MHz. The mutants
 were 29 of 30 and 20 of 20 in control logic at 108 MHz, with the survivor
-in the ring's status copy that section 9.1 lists. At 125 MHz the twelve runs
-of the testbench hold no ring case, and two ring mutants survived them (27
-of 30). The ring case re-timed to 8.0 ns runs there as an extra bench,
-which catches both (29 of 30 and 20 of 20), but the sign-off command does
-not count an extra bench at a release, so the 125 MHz release run reads 27
-of 30. The saturation case cannot be re-timed with its stimulus unchanged,
-because its first queue burst no longer overflows for certain at 8.0 ns,
-and it runs at 108 MHz only.
+in the ring's status copy that section 9.1 lists. In release 3.0 the twelve
+runs of the testbench at 125 MHz held no ring case, and two ring mutants
+survived them (27 of 30). The ring case re-timed to 8.0 ns ran there as an
+extra bench, which caught both (29 of 30 and 20 of 20), but the sign-off
+command does not count an extra bench at a release, so the 125 MHz release
+run read 27 of 30. The saturation case could not be re-timed with its
+stimulus unchanged, because its first queue burst no longer overflows for
+certain at 8.0 ns, and it ran at 108 MHz only. Release 3.0.1 closes both
+gaps with new cases on the same layout (section 14).
 
 The layout's own figures, which do not depend on the grade, are given in the
 following table. The slacks by class are the flow's figures at 8.0 ns.
@@ -1394,8 +1405,162 @@ SRAM classes, scaled estimate       at least 0.4 ns   +0.577 ns, worst class
 Filter adder tree slack             at least 0        +0.496 ns
 Crossbar and steering slack         at least 0        +0.569 ns
 Output port slack                   at least 0.4 ns   +1.269 ns
-Clock-gating hold slack at ff       at least 0        +0.357 ns
+Clock-gating hold slack at ff       at least 0        +0.357 ns port gates, +0.250 ns capture gates (3.0.1)
 Core insertion delay and skew, ss   4.5 and 0.6 ns    3.770 and 0.380 ns
 Core insertion delay and skew, ff   4.5 and 0.6 ns    1.403 and 0.189 ns
 Timed netlist simulation, 8.0 ns    pass              pass at ss and ff, run 50
 ==================================  ================  ==============================================
+
+14 Release 3.0.1
+================
+
+Release 3.0.1 is release 3.0's layout with the 125 MHz grade verified as
+fully as the 108 MHz grade. The RTL, the constraints, the floorplan and the
+flow are unchanged, and the layout built from a clean checkout equals run
+48's (runs/release_3_0_1.rst). The changes are in the testbench cases, the
+reference model, the hand-off's timed simulation and the project's clock
+gate report.
+
+14.1 Cases at 8.0 ns
+--------------------
+
+The testbench of each configuration runs at most twelve cases. Release 3.0
+used the twelve at 125 MHz for the nine re-timed locked cases, marker_loss,
+short_frame_limit and skew_sweep, so the ring case ran only as an extra
+bench, which a release run does not count, and saturation did not run at
+all. Release 3.0.1 merges the unlocked cases into two, so that every case of
+the 108 MHz set has a counterpart among the twelve, as the following table
+shows.
+
+==========================  ==============================================  ========  ======
+Case at 8.0 ns              Counterpart and content                         Cycles    Frames
+==========================  ==============================================  ========  ======
+nine re-timed cases         the nine locked cases, core period and phase    8,947 to  2 to 19
+                            changed                                         56,832
+marker_loss_ring_counters   marker_loss, then ring, then the counters       125,642   24
+                            part, each from all six pins low
+saturation_frame_limit      saturation at 8.0 ns (bin and word              127,607   9
+                            saturation, range gate edges, queue overflow
+                            of held rows), then the short_frame_limit
+                            windows
+skew_sweep                  skew at 8.0 ns with the core phase swept        35,177    15
+==========================  ==============================================  ========  ======
+
+A merged case runs its parts one after the other, each from all six reset
+pins low. The testbench reads at most 65,536 lines of each lane file, and
+the 108 MHz saturation case already holds 57,953, so at 108 MHz the
+counters part follows marker_loss. Each merged case was run on faulty
+copies of the RTL, one for each rule that its parts were written for, and
+failed on every one of them (runs/release_3_0_1.rst).
+
+14.2 Queue overflow at 8.0 ns
+-----------------------------
+
+At 125 MHz the four lanes at full rate bring 4 x 31.25 = 125 M events/s, or
+exactly one event per core cycle, which is one bank's capacity. Round robin
+then grants each lane once every four cycles, its own arrival rate, so a
+burst of all four lanes into one bank never fills the queues. At 108 MHz
+the same burst overflows, because 1.157 events arrive per cycle.
+
+Overflow at 8.0 ns therefore needs events that a window held. With all four
+lanes aligned, a window that two lanes hold is rejected (2 of 4 is not more
+than half), and each adds the marker to its MARKER_REJECTS. A row is six
+false markers on both lanes of a pair, 38 idle words and 33 events into the
+lane's own words of one 532 nm bank, while the other two lanes are idle.
+The idle words keep the backlog at the marker and 22 events, within the 25
+entries that a held lane stores, so the elastic buffer does not overflow.
+At the last decision both lanes release one event per cycle each, and their
+queues are empty, because nothing reached them during the row. Let n be the
+number of cycles in a row in which a lane hands an event to its queue.
+While both queues request, round robin grants them in turn, so a lane
+receives at most ceil((n - 1) / 2) grants after the first cycle, and its
+queue of 8 loses at least floor((n + 1) / 2) - 8 events. With the other
+lanes idle it is granted at least floor((n - 1) / 2) times, so it loses at
+most ceil((n + 1) / 2) - 8, and the model allows one more. Events after the
+run arrive once every four cycles, slower than the grants, and are not
+lost. n is 26 to 28 at every crossing latency, so each row adds 5 to 8 to
+DROPS of both lanes. The RTL read 6 a row.
+
+DROPS needs ceil(255 / 5) = 51 rows and MARKER_REJECTS ceil(255 / 6) = 43.
+Lanes 0 and 1 get 2 rows in frame 2, after which DROPS reads 12 on each
+(bounds 10 to 14) and the bins and DROPS account for all 2,124 events sent,
+and 50 more in frame 3. Lanes 2 and 3 get 52 rows in frame 3. DROPS and
+MARKER_REJECTS then read 255 on every lane, and one more row of each pair
+in frame 4 loses events while DROPS stays at 255.
+
+14.3 Counters at saturation
+---------------------------
+
+The counters part drives CODE_ERRORS, MISALIGN and FRAME_ERRORS of every lane
+to 255 at both grades, with the ring held in reset so that no frame opens at
+first. Every lane sends 270 code errors. Then each of 1,028 windows is held
+by three lanes, and the fourth leaves in turn. With four lanes aligned 3 of
+4 accept it, and with three aligned the two that stayed and the one that
+left accept the next, 2 of 3, so each window adds one to MISALIGN of the
+lane that leaves, 257 a lane. The ring then leaves reset, frames open, and
+the windows within 2,048 cycles of an opening add to FRAME_ERRORS, about 290
+in all. Every 8-bit counter of the register map has now been read at 255.
+FRAME_COUNT (16 bits) would need 65,535 frames of at least 2,048 cycles,
+over 1 s of simulated time, and is not driven to its end.
+
+14.4 Mutants and coverage
+-------------------------
+
+The mutants and coverage of both configurations before and after the new
+cases are given in the following table, from the function checks of the
+sign-off command on the RTL.
+
+==========================  ==============================  ==============================
+Figure                      Release 3.0                     Release 3.0.1
+==========================  ==============================  ==============================
+Mutants, 125 MHz            27 of 30 in the release run     29 of 30, 20 of 20 in control
+                            (29 of 30 with the extra        logic
+                            bench)
+Mutants, 108 MHz            29 of 30, 20 of 20              29 of 30, 20 of 20
+Coverage, 125 MHz           99.9% lines, 98.4% branches     100% lines, 98.6% branches
+Coverage, 108 MHz           100% lines, 98.6% branches      100% lines, 98.6% branches
+==========================  ==============================  ==============================
+
+The survivor at both grades is the ring's status copy of section 9.1. The
+two ring mutants that survived at 125 MHz (need_config held at 0, and a bit
+of the shadow gains stuck) are caught by marker_loss_ring_counters. The six
+branches left uncovered are the same at both grades, so no line or branch
+is reached only at 108 MHz.
+
+14.5 Window decided from a waiting marker
+-----------------------------------------
+
+The held rows showed that the design decides a window opened by a marker
+that waited behind other entries of its FIFO one cycle earlier than section
+3.1 of the interface gave, because the deskew flags the marker at the head
+from a register. The rows' windows came 28 cycles apart where the model
+gave 29. A marker that enters an empty FIFO is flagged a cycle after it
+arrives, which the model's crossing latencies already covered, so no other
+case saw it. The interface and the model now give the design's timing,
+every case came out unchanged except the DROPS bounds of
+saturation_frame_limit, and a model test checks the 28 cycles. Such a
+window absorbs 27 cycles between the markers of the other lanes, which
+still covers the 12 lane cycles of section 13.3 at 125 MHz with no margin
+left. A frame marker opens one only when it waits behind a false marker of
+its own lane.
+
+14.6 Timed simulation, gates and Gray buses
+-------------------------------------------
+
+``make handoff`` runs the timed netlist simulation at 9.259 ns as well, on
+the locked skew and lane_reset cases, at ss and ff. Both pass with 12 lane
+cycles absorbed, and the Gray-bus spreads and delays equal those at 8.0 ns,
+which do not depend on the core period (integration notes, section 14.1).
+The project's gate report covers all 30 SRAM clock gates in both modes at
+both grades. The read data capture gates reach registers up to 371 um away
+and lead them by 0.64 to 0.68 ns, and one of them holds the worst
+clock-gating hold slack, +0.250 ns at ff (integration notes, section 14.2).
+
+The spread of lane 0's write pointer, 0.528 ns at ss against 0.163 ns in
+release 2.0, comes from bit 3. The timing repair after the clock tree put a
+buf_1 on its way to the first stage, which adds 0.42 ns. It is the only
+buffer on the 32 Gray bits, and the clock arrivals at the launching flops
+and at the first stages differ by at most 0.037 ns. The repair kept within
+the constraints, which give each bit a 6 ns bound and no spread, and the
+spread keeps 0.97 ns of its 1.5 ns bound, so the layout stays release
+3.0's.
