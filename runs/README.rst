@@ -98,6 +98,14 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
      checkout, recorded                                                     (1,626)
 49   Release runs of run 48      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
 50   Hand-off of release 3.0     40,924    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+51   Checks on release 3.0's     40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     layout, 30 gates, 9.259 ns
+     timed simulation
+52   New cases, function checks  n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+53   Release 3.0.1 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, recorded                                                     (1,626)
+54   Release runs of run 53      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+55   Hand-off of release 3.0.1   40,924    handoff  n/a     n/a     n/a     n/a      n/a  n/a
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -105,8 +113,9 @@ From run 18 on, the area leaves out the decap and fill cells (about
 From run 42 on, the layout is built at the 8.0 ns core period of release
 3.0, and setup slack is given at 8.0 ns. Runs 42 to 45 synthesize release
 2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
-runs 47 to 50 are judged by both sign-off configurations, whose setup at
-108 MHz is +1.750 ns. From run 29 on, the synthesized cells are those of the patched RTL of
+runs 47 to 55 are judged by both sign-off configurations, whose setup at
+108 MHz is +1.750 ns. Runs 51 to 55 are release 3.0's layout, rebuilt
+unchanged from a clean checkout in run 53. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -144,6 +153,10 @@ Reset trunks and hold buffers at 8.0 ns        42-45  buf_16 trunks on met3 and 
                                                       missed ends only
 Release 3.0, the 125 MHz speed grade           42-50  RTL pipeline and adder changes; SIGNOFF PASS at
                                                       125 and 108 MHz from one layout
+Release 3.0.1, the 125 MHz grade verified      51-55  merged cases at 8.0 ns, counters at 255, window
+                                                      of a waiting marker in the model, 30-gate
+                                                      report, timed simulation at both grades; the
+                                                      layout of run 48 kept
 =============================================  =====  ======================================================
 
 2 Pictures
@@ -153,8 +166,10 @@ Release 3.0, the 125 MHz speed grade           42-50  RTL pipeline and adder cha
 ``placed_congestion.png`` its estimated congestion. ``routed.png`` shows the
 routed design with the macros, cells and signal wires, without fill and the
 power grid. ``clock_gates.png`` shows the clock wiring over the die with the
-20 SRAM port clock gates marked. ``make pictures`` draws all four again.
-From release 3.0 on, the pictures are of its layout (run 48).
+30 SRAM clock gates marked, the 20 port gates as cyan squares and the 10
+read data capture gates as white crosses (from release 3.0.1, run 53).
+``make pictures`` draws all four again. From release 3.0 on, the pictures
+are of its layout (run 48, rebuilt unchanged in run 53).
 
 3 Run times
 ===========
