@@ -72,7 +72,7 @@ gates.
 
 | Item | Release 3.0.1 |
 |---|---|
-| Commit | built from a clean checkout of commit d99eaea (run 53); figures of both configurations recorded in runs/signoff.csv with that run |
+| Commit | built from a clean checkout of commit d99eaea (run 53); the figures that both configurations recorded with that run equal run 48's, so runs/signoff.csv is unchanged |
 | Sign-off | `make signoff`, run 53: SIGNOFF PASS at 125 MHz (signoff/peebles_hist_125.toml) and at 108 MHz (signoff/peebles_hist.toml), 29 passed each, with the project's own checks passing at both grades |
 | Release runs | `signoff run ... --release` with each configuration, run 54: SIGNOFF PASS, 30 passed, record 20 of 20, mutants 29 of 30 and 20 of 20 in control logic, at each grade (runs/release_3_0_1.rst) |
 | Hand-off views | `make handoff`, run 55: every view check passes (759 arcs a corner, no fault), and the timed netlist simulation passes at ss and ff at 8.0 ns and at 9.259 ns |
