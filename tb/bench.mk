@@ -102,11 +102,18 @@ bench-bad: $(BENCH_BINARY)
 # Lane resets first seen before, in and after a window's decision cycle, on
 # every lane and in rejected, accepted and lone windows. The lane_reset case
 # reaches that cycle on lane 3 alone and cannot tell which of its resets
-# lands there. The bad input removes the lane reset from the held-marker
-# term, and the bench must catch it.
-DESKEW_TOP   := lane_deskew_tb
-DESKEW_DIR   := $(BENCH_DIR)/deskew
-DESKEW_BAD   := tests/cases/lane_deskew_bad.sed
+# lands there. The window boundaries are measured from an empty FIFO and for
+# a marker waiting behind a false one.
+DESKEW_TOP                             := lane_deskew_tb
+DESKEW_DIR                             := $(BENCH_DIR)/deskew
+
+# Each bad input is a sed script on the deskew, with the failure that the
+# bench must report on it. lane_deskew_bad removes the lane reset from the
+# held-marker term, and lane_deskew_waiting_bad decides the window of a
+# waiting marker one cycle early.
+DESKEW_BAD_DIR                         := $(DESKEW_DIR)_bad
+DESKEW_FAILURE_lane_deskew_bad         := BENCH FAIL .* marker counted
+DESKEW_FAILURE_lane_deskew_waiting_bad := BENCH FAIL .* window of a waiting marker takes
 
 # $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
 define run_deskew
@@ -117,6 +124,19 @@ define run_deskew
 	@$(1)/obj/$(DESKEW_TOP) +verilator+seed+1 > $(1)/run.log 2>&1 ; true
 endef
 
+# $(call run_deskew_bad,NAME) runs the bench on the copy that tests/cases/NAME.sed makes
+define run_deskew_bad
+	@rm -rf $(DESKEW_BAD_DIR)/$(1)
+	@mkdir -p $(DESKEW_BAD_DIR)/$(1)
+	@sed -f tests/cases/$(1).sed rtl/lane_deskew.sv > $(DESKEW_BAD_DIR)/$(1)/lane_deskew.sv
+	@if cmp -s $(DESKEW_BAD_DIR)/$(1)/lane_deskew.sv rtl/lane_deskew.sv ; then \
+	    echo "deskew-bad: tests/cases/$(1).sed changes nothing" ; exit 1 ; fi
+	$(call run_deskew,$(DESKEW_BAD_DIR)/$(1),$(DESKEW_BAD_DIR)/$(1)/lane_deskew.sv)
+	@grep -q -e '$(DESKEW_FAILURE_$(1))' $(DESKEW_BAD_DIR)/$(1)/run.log || \
+	    { echo "deskew-bad: no '$(DESKEW_FAILURE_$(1))' on $(1), see $(DESKEW_BAD_DIR)/$(1)/run.log" ; exit 1 ; }
+	@grep -m 4 -e '$(DESKEW_FAILURE_$(1))' $(DESKEW_BAD_DIR)/$(1)/run.log | sed 's/^/deskew-bad: $(1): /'
+endef
+
 bench-deskew:
 	$(call run_deskew,$(DESKEW_DIR),rtl/lane_deskew.sv)
 	@last=$$(grep -v -e '^- ' -e '^ *$$' $(DESKEW_DIR)/run.log | tail -n 1) ; \
@@ -124,19 +144,13 @@ bench-deskew:
 	        grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /' ; \
 	        echo "deskew: FAIL, see $(DESKEW_DIR)/run.log" ; exit 1 ; \
 	    fi
-	@grep -e '^checked' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /'
+	@grep -e '^checked' -e '^window ' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /'
 	@echo "deskew: PASS"
 
 bench-deskew-bad:
-	@mkdir -p $(DESKEW_DIR)_bad
-	@sed -f $(DESKEW_BAD) rtl/lane_deskew.sv > $(DESKEW_DIR)_bad/lane_deskew.sv
-	@if cmp -s $(DESKEW_DIR)_bad/lane_deskew.sv rtl/lane_deskew.sv ; then \
-	    echo "deskew-bad: $(DESKEW_BAD) changes nothing" ; exit 1 ; fi
-	$(call run_deskew,$(DESKEW_DIR)_bad,$(DESKEW_DIR)_bad/lane_deskew.sv)
-	@grep -q 'BENCH FAIL .* marker counted' $(DESKEW_DIR)_bad/run.log || \
-	    { echo "deskew-bad: the bench passed the bad deskew, see $(DESKEW_DIR)_bad/run.log" ; exit 1 ; }
-	@grep -m 4 'BENCH FAIL' $(DESKEW_DIR)_bad/run.log | sed 's/^/deskew-bad: /'
-	@echo "deskew-bad: fails as expected on the bad deskew"
+	$(call run_deskew_bad,lane_deskew_bad)
+	$(call run_deskew_bad,lane_deskew_waiting_bad)
+	@echo "deskew-bad: fails as expected on both bad deskews"
 
 # ---------------------------------------------------------------------------
 # Unit testbench of the events-lost bit

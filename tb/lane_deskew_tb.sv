@@ -11,7 +11,7 @@ module lane_deskew_tb;
 
   localparam int LANES    = 4;
   localparam int SETTLE   = 60;
-  localparam int WATCHDOG = 20000;
+  localparam int WATCHDOG = 60000;
 
   // --------------------------------------------------------------------------
   // Deskew under test
@@ -103,7 +103,10 @@ module lane_deskew_tb;
   // --------------------------------------------------------------------------
 
   // Every output is a register, so the value sampled at edge e was set at
-  // edge e - 1 by the cycle that ended there.
+  // edge e - 1 by the cycle that ended there. Cycle X is the one that ends
+  // at edge X. A marker enters in cycle X when entry_valid and read_enable
+  // are high at edge X, and a window decided in cycle X shows its strobe at
+  // edge X + 1.
   int edge_count = 0;
   int releases   = 0;
   int release_edge;
@@ -111,6 +114,16 @@ module lane_deskew_tb;
   int rejects     [LANES];
   int misaligns   [LANES];
   int events      [LANES];
+
+  typedef struct packed {
+    int       edge_number;
+    bit       released;
+    bit [3:0] reject;
+    bit [3:0] misalign;
+  } strobe_t;
+
+  strobe_t strobes        [$];
+  int      marker_entries [LANES][$];
 
   initial
     for (int lane = 0; lane < LANES; lane++) begin
@@ -129,6 +142,8 @@ module lane_deskew_tb;
         releases++;
         release_edge = edge_count;
       end
+      if (marker_release || marker_reject != 0 || misalign != 0)
+        strobes.push_back('{edge_count, marker_release, marker_reject, misalign});
       for (int lane = 0; lane < LANES; lane++) begin
         if (marker_reject[lane]) begin
           rejects[lane]++;
@@ -137,6 +152,8 @@ module lane_deskew_tb;
         misaligns[lane] += int'(misalign[lane]);
         events[lane]    += int'(event_valid[lane]);
         taken[lane]      = entry_valid[lane] & read_enable[lane];
+        if (taken[lane] && !lane_in_reset[lane] && entry_kind[lane] == ENTRY_MARKER)
+          marker_entries[lane].push_back(edge_count);
       end
     end
   end
@@ -156,6 +173,14 @@ module lane_deskew_tb;
     if (edge_count != target - 1)
       $fatal(1, "BENCH FAIL edge %0d has passed, at edge %0d", target, edge_count);
     @(negedge clock);
+  endtask
+
+  // Inputs set on return are sampled at edge target
+  task automatic wait_for_edge(int target);
+    if (edge_count >= target)
+      $fatal(1, "BENCH FAIL edge %0d has passed, at edge %0d", target, edge_count);
+    while (edge_count < target - 1)
+      @(negedge clock);
   endtask
 
   task automatic offer(int lane, logic [1:0] kind, int value = 0);
@@ -296,6 +321,237 @@ module lane_deskew_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Window boundaries
+  // --------------------------------------------------------------------------
+
+  typedef enum {OUTCOME_UNEXPECTED, OUTCOME_EARLIER, OUTCOME_JOINED, OUTCOME_LATER} outcome_t;
+
+  // Decision cycle of a false marker's window, from the cycle it enters in
+  int false_decision [LANES];
+
+  function automatic string lane_list(bit [3:0] lanes);
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        text = {text, (text == "") ? "" : " ", $sformatf("%0d", lane)};
+    return text;
+  endfunction
+
+  // Strobes logged from entry first on, in order and without their edges
+  function automatic string outcome_text(int first);
+    string text = "";
+    for (int index = first; index < strobes.size(); index++) begin
+      string step = "";
+      if (strobes[index].released)
+        step = "release";
+      if (strobes[index].reject != 0)
+        step = {step, (step == "") ? "" : " ", "reject ", lane_list(strobes[index].reject)};
+      if (strobes[index].misalign != 0)
+        step = {step, (step == "") ? "" : " ", "misalign ", lane_list(strobes[index].misalign)};
+      text = {text, (text == "") ? "" : ", then ", step};
+    end
+    return (text == "") ? "nothing" : text;
+  endfunction
+
+  // Cycles in which a lane's markers entered, from entry first of its log on
+  function automatic string entry_text(int lane, int first, int origin);
+    string text = "";
+    for (int index = first; index < marker_entries[lane].size(); index++)
+      text = {text, (text == "") ? "" : " ", $sformatf("%0d", marker_entries[lane][index] - origin)};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  function automatic string scan_map(outcome_t outcomes [$]);
+    string text = "";
+    foreach (outcomes[index])
+      case (outcomes[index])
+        OUTCOME_EARLIER: text = {text, "e"};
+        OUTCOME_JOINED:  text = {text, "j"};
+        OUTCOME_LATER:   text = {text, "l"};
+        default:         text = {text, "?"};
+      endcase
+    return text;
+  endfunction
+
+  // The offsets that joined must form one run, with only earlier outcomes
+  // before it and only later ones after it.
+  task automatic boundary(int lane, string window, string after, int low, outcome_t outcomes [$],
+                          int expected_first, int expected_last);
+    int first   = low + outcomes.size();
+    int last    = low - 1;
+    bit ordered = 1'b1;
+    foreach (outcomes[index])
+      if (outcomes[index] == OUTCOME_JOINED) begin
+        if (low + index < first)
+          first = low + index;
+        last = low + index;
+      end
+    foreach (outcomes[index])
+      if (outcomes[index] != ((low + index < first) ? OUTCOME_EARLIER :
+                              (low + index > last)  ? OUTCOME_LATER : OUTCOME_JOINED))
+        ordered = 1'b0;
+    if (last < first)
+      $display("%s: no marker joins it, lane %0d", window, lane);
+    else
+      $display("%s: markers entering %0d to %0d cycles after %s join it, lane %0d",
+               window, first, last, after, lane);
+    if (!ordered || first != expected_first || last != expected_last)
+      fail($sformatf("lane %0d: the %s takes markers entering %0d to %0d cycles after %s, expected %0d to %0d, outcomes %s from %0d",
+                     lane, window, first, last, after, expected_first, expected_last,
+                     scan_map(outcomes), low));
+  endtask
+
+  task automatic offer_others(int lane);
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        offer(other, ENTRY_MARKER);
+  endtask
+
+  // Lane's marker enters an empty FIFO in cycle a, the other three lanes'
+  // markers in cycle a + offset
+  task automatic empty_fifo_window(int lane, int offset, output outcome_t result);
+    bit [3:0] others = 4'hF & ~(4'b1 << lane);
+    int       entries_before [LANES];
+    int       strobes_before;
+    int       start;
+    string    name;
+    string    seen;
+    join_all();
+    strobes_before = strobes.size();
+    for (int other = 0; other < LANES; other++)
+      entries_before[other] = marker_entries[other].size();
+    start = edge_count + 1;
+    name  = $sformatf("lane %0d first, others %0d cycles later", lane, offset);
+
+    offer(lane, ENTRY_MARKER);
+    wait_for_edge(start + offset);
+    offer_others(lane);
+    cycles(SETTLE);
+
+    // Entry cycles
+    for (int other = 0; other < LANES; other++)
+      if (entry_text(other, entries_before[other], start) != $sformatf("%0d", (other == lane) ? 0 : offset))
+        fail($sformatf("%s: lane %0d markers entered in cycles a + %s", name, other,
+                       entry_text(other, entries_before[other], start)));
+
+    // Outcome
+    seen   = outcome_text(strobes_before);
+    result = OUTCOME_UNEXPECTED;
+    if (seen == "release" && aligned == 4'hF)
+      result = OUTCOME_JOINED;
+    if (seen == $sformatf("reject %0d, then release misalign %0d", lane, lane) && aligned == others)
+      result = OUTCOME_LATER;
+    if (result == OUTCOME_UNEXPECTED || waiting[lane].size() != 0)
+      fail($sformatf("%s: %s, lanes %b aligned, %0d entries left", name, seen, aligned, waiting[lane].size()));
+  endtask
+
+  task automatic scan_empty_fifo_window(int lane);
+    outcome_t outcomes [$];
+    outcome_t result;
+    for (int offset = 0; offset <= 30; offset++) begin
+      empty_fifo_window(lane, offset, result);
+      outcomes.push_back(result);
+    end
+    boundary(lane, "window from an empty FIFO", "the first", 0, outcomes, 0, 27);
+  endtask
+
+  // A false marker with the frame marker queued behind it, and no other
+  // marker. Both windows are rejected, and the strobe of the first gives
+  // its decision cycle.
+  task automatic measure_waiting(int lane);
+    int    entries_before;
+    int    strobes_before;
+    int    start;
+    string seen;
+    join_all();
+    strobes_before = strobes.size();
+    entries_before = marker_entries[lane].size();
+    start          = edge_count + 1;
+
+    offer(lane, ENTRY_MARKER, 1);
+    offer(lane, ENTRY_MARKER, 2);
+    cycles(2 * SETTLE);
+
+    seen = outcome_text(strobes_before);
+    if (entry_text(lane, entries_before, start) != "0 1")
+      fail($sformatf("lane %0d: a false marker and the one behind it entered in cycles a + %s",
+                     lane, entry_text(lane, entries_before, start)));
+    if (seen != $sformatf("reject %0d, then reject %0d", lane, lane) || aligned != 4'hF)
+      fail($sformatf("lane %0d: a false marker and the one behind it give %s, lanes %b aligned", lane, seen, aligned));
+    if (strobes.size() == strobes_before)
+      $fatal(1, "BENCH FAIL lane %0d: a false marker with a marker behind it is never decided", lane);
+
+    false_decision[lane] = strobes[strobes_before].edge_number - 1 - start;
+    if (strobes.size() > strobes_before + 1)
+      $display("lane %0d: a false marker entering in cycle a is decided in cycle a + %0d, the marker behind it %0d cycles later",
+               lane, false_decision[lane],
+               strobes[strobes_before + 1].edge_number - strobes[strobes_before].edge_number);
+  endtask
+
+  // The same false and frame markers, with the other three lanes' markers
+  // entering in cycle c + offset, c being the decision cycle of the false
+  // marker's window
+  task automatic waiting_marker_window(int lane, int offset, output outcome_t result);
+    bit [3:0] others = 4'hF & ~(4'b1 << lane);
+    int       entries_before [LANES];
+    int       strobes_before;
+    int       start;
+    int       decision;
+    string    name;
+    string    seen;
+    join_all();
+    strobes_before = strobes.size();
+    for (int other = 0; other < LANES; other++)
+      entries_before[other] = marker_entries[other].size();
+    start    = edge_count + 1;
+    decision = start + false_decision[lane];
+    name     = $sformatf("lane %0d waiting, others %0d cycles after the decision", lane, offset);
+
+    offer(lane, ENTRY_MARKER, 1);
+    offer(lane, ENTRY_MARKER, 2);
+    wait_for_edge(decision + offset);
+    offer_others(lane);
+    cycles(SETTLE);
+
+    // Entry cycles
+    if (entry_text(lane, entries_before[lane], start) != "0 1")
+      fail($sformatf("%s: lane %0d markers entered in cycles a + %s", name, lane,
+                     entry_text(lane, entries_before[lane], start)));
+    for (int other = 0; other < LANES; other++)
+      if (other != lane && entry_text(other, entries_before[other], decision) != $sformatf("%0d", offset))
+        fail($sformatf("%s: lane %0d markers entered in cycles c + %s", name, other,
+                       entry_text(other, entries_before[other], decision)));
+
+    // The false marker's window keeps its decision cycle
+    if (strobes.size() > strobes_before && strobes[strobes_before].edge_number - 1 != decision)
+      fail($sformatf("%s: the false marker's window is decided in cycle c + %0d", name,
+                     strobes[strobes_before].edge_number - 1 - decision));
+
+    // Outcome
+    seen   = outcome_text(strobes_before);
+    result = OUTCOME_UNEXPECTED;
+    if (seen == $sformatf("release, then reject %0d", lane) && aligned == 4'hF)
+      result = OUTCOME_EARLIER;
+    if (seen == $sformatf("reject %0d, then release", lane) && aligned == 4'hF)
+      result = OUTCOME_JOINED;
+    if (seen == $sformatf("reject %0d, then reject %0d, then release misalign %0d", lane, lane, lane) &&
+        aligned == others)
+      result = OUTCOME_LATER;
+    if (result == OUTCOME_UNEXPECTED || waiting[lane].size() != 0)
+      fail($sformatf("%s: %s, lanes %b aligned, %0d entries left", name, seen, aligned, waiting[lane].size()));
+  endtask
+
+  task automatic scan_waiting_marker_window(int lane);
+    outcome_t outcomes [$];
+    outcome_t result;
+    for (int offset = -3; offset <= 30; offset++) begin
+      waiting_marker_window(lane, offset, result);
+      outcomes.push_back(result);
+    end
+    boundary(lane, "window of a waiting marker", "the decision before it", -3, outcomes, 0, 27);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -314,6 +570,15 @@ module lane_deskew_tb;
     end
 
     $display("checked lane resets before, in and after the decision cycle on every lane, at edge %0d",
+             edge_count);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      scan_empty_fifo_window(lane);
+      measure_waiting(lane);
+      scan_waiting_marker_window(lane);
+    end
+
+    $display("checked window boundaries from an empty FIFO and behind a false marker on every lane, at edge %0d",
              edge_count);
     if (failures == 0)
       $display("BENCH PASS");
