@@ -177,24 +177,48 @@ per cycle. So a lane joins or rejoins only with a
 marker inside an accepted window, a leading or lagging lane joins the window
 that the others open, and one false or late marker costs only its own lane.
 With no lane aligned, the first marker of any lane opens a window. The window
-absorbs *W* core cycles between the first and the last marker of a frame
-reaching the deskew. Those are 13.9 laneK_clk cycles at 108 MHz up to release
-2.0, and from release 3.0 on 16.2 laneK_clk cycles at 108 MHz and 14.0 at
-125 MHz. Skew between lanes is measured as the time between the markers' last
-bits at the pins, and the block absorbs 12 laneK_clk cycles (192 ns) of it at
-either core clock.
+takes the markers that reach a head in the *W* cycles from *t0* on, so the
+first and the last marker of a frame may reach the deskew up to *W* - 1
+cycles apart. From release 3.0 on that is 27 cycles, 15.6 laneK_clk cycles
+at 108 MHz and 13.5 at 125 MHz. Skew between lanes is measured as the time
+between the markers' last bits at the pins, and the block absorbs 12
+laneK_clk cycles (192 ns) of it at either core clock. The crossing into the
+core adds up to one cycle between two lanes, and the specification derives
+the window from both (section 13.3).
 
 The cycles above hold for a marker that reaches an empty deskew FIFO. The
 deskew flags a marker at the head from a register, so a marker that waited in
 the FIFO behind other entries (a second marker behind a discarded one, or a
 marker behind events that a window held) is seen one cycle earlier. A window
-that such a marker opens in cycle *t0* is decided in cycle *t0* + *W* - 1, a
-marker that reaches another lane's empty FIFO in that cycle belongs to the
-next window, and the entries behind leave from cycle *t0* + *W* on. Rows of
-false markers on one lane are therefore decided every *W* cycles. A window
-opened this way absorbs 27 cycles between the markers of the other lanes, one
-less, which still covers 12 laneK_clk cycles at 125 MHz (specification,
-section 13.3).
+that such a marker opens in cycle *t0*, the cycle after the decision before
+it, is decided in cycle *t0* + *W* - 1, and the entries behind leave from
+cycle *t0* + *W* on. It takes the markers of the other lanes that reach a
+head from cycle *t0* - 1, the decision cycle of the window before, to
+*t0* + *W* - 2. Those are *W* cycles, as for a window from an empty FIFO,
+counted from the decision before it rather than from its own marker. A
+marker of another lane that reaches its head before that decision cycle
+belongs to the window being decided. Rows of false markers on one lane are
+therefore decided every *W* cycles.
+
+The following table gives, for a false marker that reaches an empty FIFO
+followed by its lane's frame marker, the window that another lane's frame
+marker joins, by the time from the false marker to that marker at the pins
+in core_clk periods *T*. The cycle in which the marker reaches its head
+counts from the decision of the false marker's window. Within one period
+the cycle depends on the phase of the lanes against core_clk, so a time
+that lies within a period of a boundary joins either window.
+
+=====================  ===============  ========================================
+Pin time               Reaches a head   Joins
+=====================  ===============  ========================================
+at most 27 *T*         cycle -1 or      the false marker's window
+                       earlier
+27 *T* to 28 *T*       cycle -1 or 0    either, by the phase
+28 *T* to 55 *T*       cycle 0 to 27    the waiting marker's window
+55 *T* to 56 *T*       cycle 27 or 28   either, by the phase
+at least 56 *T*        cycle 28 or      a later window
+                       later
+=====================  ===============  ========================================
 
 3.2 Lane reset seen from the core
 ---------------------------------
@@ -476,6 +500,16 @@ request/acknowledge handshake. A newer commit replaces the pending set whole,
 so the core receives exactly the set of each commit that it takes, and when
 commits come faster than the handshake, the latest one. The core takes a set
 as its current configuration. It takes effect as in section 6.3.
+
+RING_STATUS bit 1 shows the transfer handshake busy. Counting ring_clk
+cycles from the one in which the data byte of a commit passes, with the
+handshake idle, the bit is 1 from cycle 2 until the core's acknowledge has
+risen and fallen again and that fall has crossed back into the ring domain.
+The crossings take cycles that depend on the phase of the two clocks, so a
+read sees the bit at 1 for certain only with its data byte in cycle 2, 3
+or 4, and at 0 for certain from cycle 14 on, if no other transfer has
+started. The first read that can follow a commit packet has its data byte in
+cycle 4. Reads in cycles 5 to 13 may see either value.
 
 8.3 Status
 ----------

@@ -617,22 +617,33 @@ def test_latency_case_at_two_bins_per_cycle():
 CASES_125 = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases_125")
 
 
-def misaligned_records(outcome):
-    return sum(1 for frame in outcome.frames if (outcome.words[frame[1] + 1024] >> 32) & 0xF != 0xF)
+def misaligned_records(outcome, count=None):
+    frames = outcome.frames[:count]
+    return sum(1 for frame in frames if (outcome.words[frame[1] + 1024] >> 32) & 0xF != 0xF)
+
+
+# The skew part of skew_sweep, its first 16 frames, is judged with 2 cycles
+# of spread between lanes, as the skew case is. The case itself is built
+# with none, because its openings by waiting markers place markers in the
+# first and last cycle of their windows.
+SWEEP_SKEW_FRAMES = 16
+SWEEP_SKEW_SPREAD = 2
 
 
 def test_skew_sweep_needs_28_cycles(monkeypatch):
     """A 27-cycle window passes the re-timed skew case but loses a lane in the sweep."""
     sweep, _ = model.read_case(os.path.join(CASES_125, "skew_sweep"))
+    sweep = dataclasses.replace(sweep, lane_extra_max=SWEEP_SKEW_SPREAD)
     skew, _ = model.read_case(os.path.join(CASES_125, "skew"))
-    assert misaligned_records(model.run_corner(sweep, model.corners(sweep.lane_extra_max)[0])) == 0
+    corners = model.corners(sweep.lane_extra_max)
+    assert misaligned_records(model.run_corner(sweep, corners[0]), SWEEP_SKEW_FRAMES) == 0
     monkeypatch.setattr(model, "WINDOW_CYCLES", 27)
     assert all(misaligned_records(model.run_corner(skew, corner)) == 0
                for corner in model.corners(skew.lane_extra_max)[5:10])
-    assert any(misaligned_records(model.run_corner(sweep, corner)) > 0
-               for corner in model.corners(sweep.lane_extra_max)[5:10])
+    assert any(misaligned_records(model.run_corner(sweep, corner), SWEEP_SKEW_FRAMES) > 0
+               for corner in corners[5:10])
     monkeypatch.setattr(model, "WINDOW_CYCLES", 24)
-    assert misaligned_records(model.run_corner(sweep, model.corners(sweep.lane_extra_max)[0])) == 15
+    assert misaligned_records(model.run_corner(sweep, corners[0]), SWEEP_SKEW_FRAMES) == SWEEP_SKEW_FRAMES
 
 
 def test_short_frame_limit_holds_2048_cycles(monkeypatch):

@@ -5,6 +5,7 @@
 
 import argparse
 import dataclasses
+import itertools
 import math
 import os
 import random
@@ -253,6 +254,7 @@ class Case:
         self.lane_extra_max = lane_extra_max
         self.run_ps = 0
         self.quiet_resets = None
+        self.waiting = []
 
     # ------------------------------------------------------------------------
     # Time conversion
@@ -1132,9 +1134,12 @@ def case_core_reset():
     return case
 
 
-def case_ring():
-    """Ring traffic, every register written and read, commits around markers and resets."""
-    case = Case("ring")
+def case_ring(waiting=True):
+    """Ring traffic, every register written and read, commits around markers and resets.
+
+    At 108 MHz the case ends with the openings of WAITING_OPENINGS_108.
+    """
+    case = Case("ring", lane_extra_max=0 if waiting else 5)
     g = random.Random(18)
     ring = case.ring
     c1 = full_settings()
@@ -1181,6 +1186,7 @@ def case_ring():
         ring.read(address)
     ring.commit()
     commit_edge = ring.edge
+    ring.read(model.ADDRESS_RING_STATUS)
     ring.at(commit_edge + 20)
     ring.read(model.ADDRESS_RING_STATUS)
 
@@ -1237,10 +1243,16 @@ def case_ring():
     ring.read(model.ADDRESS_IDENT)
     ring.at(running + 40)
 
+    last = starts[-1]
+    if waiting:
+        waiting_first = starts[-1] + WAITING_SPACING_108
+        last, case.waiting = waiting_sections(case, waiting_first, WAITING_OPENINGS_108, WAITING_SPACING_108,
+                                              random.Random(26), c1["GATE_START"])
+        fill(case, starts[-1], waiting_first, Returns(g, c1["GATE_START"], 500, 300))
     for n in range(len(starts) - 1):
         gate = 0 if n < 2 else c1["GATE_START"]
         fill(case, starts[n], starts[n + 1], Returns(g, gate, 470 + 7 * n, 300))
-    end_with_status(case, starts[-1], STATUS_READS + [0x10, 0x11, 0x1F, 0x20])
+    end_with_status(case, last, STATUS_READS + [0x10, 0x11, 0x1F, 0x20])
     return case
 
 
@@ -1579,7 +1591,7 @@ def retimed(name):
 def case_marker_loss_ring_counters():
     """The marker_loss and ring scenarios re-timed to 8.0 ns, then the counters at 255."""
     name = "marker_loss_ring_counters"
-    parts = [marker_loss_part(), case_ring()]
+    parts = [marker_loss_part(), case_ring(waiting=False)]
     for part in parts:
         part.core_clock = model.Clock(CORE_125, 0)
     phase, _, _ = retimed_phase(concatenate(name, parts))
@@ -1623,9 +1635,121 @@ def frame_limit_windows(case, first):
     return openings[-1]
 
 
+# Placement of another lane's frame marker against the false marker of a
+# waiting lane, as ranges (low, high, low closed, high closed) in core
+# periods of pin time after the false marker, the first range preferred. The
+# false marker's window is decided 28 cycles after it reaches the deskew,
+# and the window of the marker waiting behind it takes markers that reach
+# the deskew from that cycle to 27 cycles after it. A range lies within one
+# core period, so the marker reaches the deskew in one of two cycles, which
+# give the same outcome. With the first range it is the named cycle at some
+# of the phases. A lane whose phase puts no lane word in the first range
+# takes the second, one cycle further from the boundary.
+WAITING_ROLES = {
+    "before": [(26, 27, False, True), (25, 26, False, True)],
+    "first": [(28, 29, True, False), (29, 30, True, False)],
+    "inside": [(36, 46, True, True)],
+    "last": [(54, 55, False, True), (53, 54, False, True)],
+    "later": [(56, 57, True, False), (57, 58, True, False)],
+}
+
+# Roles of the other three lanes in turn. The roles go to the lanes in the
+# order that places most of them in their first range.
+WAITING_PATTERNS = [
+    ("first", "inside", "last"),
+    ("later", "later", "later"),
+    ("before", "inside", "last"),
+    ("first", "last", "later"),
+]
+
+# Lane words kept free of events from the false marker on, and the lane
+# word of an early window on all four lanes that aligns every lane again
+# before the next opening.
+WAITING_QUIET = 64
+WAITING_REALIGN = 300
+
+WAITING_OPENINGS_125 = 15
+# Three lane words off the 592 ns grid, so that at 9.25 ns each opening
+# meets core_clk 1.75 ns later than the one before
+WAITING_OPENINGS_108 = 16
+WAITING_SPACING_108 = FRAME_UNIT_LANE * FRAME + 3
+
+
+def waiting_distance(case, lane, word, other, role):
+    """Lane words from the false marker to the other lane's marker, and the range taken, or None."""
+    period = case.core_clock.period
+    start = case.lane_time(lane, word)
+    for choice, (low, high, low_closed, high_closed) in enumerate(WAITING_ROLES[role]):
+        for distance in range(2, 64):
+            delta = case.lane_time(other, word + distance) - start
+            above = delta >= low * period if low_closed else delta > low * period
+            below = delta <= high * period if high_closed else delta < high * period
+            if above and below:
+                return distance, choice
+    return None
+
+
+def waiting_opening(case, lane, word, roles):
+    """A false marker on lane at word, its frame marker behind it, and the other lanes' markers by role.
+
+    Returns the role, lane word distance and range taken for each other lane.
+    """
+    case.lanes[lane].marker(word)
+    case.lanes[lane].marker(word + 1)
+    others = [k for k in range(model.LANES) if k != lane]
+    best = None
+    for order in itertools.permutations(roles):
+        found = [waiting_distance(case, lane, word, k, role) for k, role in zip(others, order)]
+        if None in found:
+            continue
+        fallbacks = sum(choice for _, choice in found)
+        if best is None or fallbacks < best[0]:
+            best = (fallbacks, order, found)
+    if best is None:
+        raise ValueError("lane %d word %d: no lanes take the roles %s" % (lane, word, ", ".join(roles)))
+    placed = {}
+    for k, role, (distance, choice) in zip(others, best[1], best[2]):
+        case.lanes[k].marker(word + distance)
+        placed[k] = (role, distance, choice)
+
+    # No events from just before the false marker until the last decision
+    # has passed, so that no event meets a decision in a lane that the
+    # decision leaves out of alignment.
+    for held in case.lanes:
+        held.ensure(word + WAITING_QUIET)
+        for index in range(word - 4, word + WAITING_QUIET):
+            if held.items[index] is None:
+                held.items[index] = ("idle",)
+    return placed
+
+
+def waiting_sections(case, first, count, spacing, generator, gate):
+    """Openings by a frame marker that waited behind a false marker of its own lane.
+
+    The openings are spacing lane words apart, so that they meet core_clk
+    at phases spread across its period. The waiting lane turns over the
+    four lanes against the patterns. An early window on all four lanes
+    follows each opening, and a marker on all lanes closes the last frame.
+    Returns its lane word and the placements.
+    """
+    openings = [first + n * spacing for n in range(count)]
+    placements = []
+    for n, word in enumerate(openings):
+        lane = (n + n // model.LANES) % model.LANES
+        roles = WAITING_PATTERNS[n % len(WAITING_PATTERNS)]
+        placements.append((word, lane, waiting_opening(case, lane, word, roles)))
+        place_markers(case, word + WAITING_REALIGN)
+    closing = openings[-1] + spacing
+    place_markers(case, closing)
+    bounds = openings + [closing]
+    for n in range(count):
+        fill(case, bounds[n], bounds[n + 1], Returns(generator, gate, 600 + 3 * n, 380))
+    return closing, placements
+
+
 def case_skew_sweep():
-    """The skew case at 8.0 ns, with the markers moving across a lane cycle against core_clk."""
-    case = Case("skew_sweep", lane_phases=(3000,) * 4, offsets=(5,) * 4, lane_extra_max=2,
+    """The skew case at 8.0 ns, then openings by waiting markers, with the markers moving across core_clk."""
+    case = Case("skew_sweep", lane_phases=(3000,) * 4, offsets=(5,) * 4, lane_extra_max=0,
                 core_period=CORE_125, core_phase=2000, lane_period=SKEW_SWEEP_LANE_PERIOD)
     g = random.Random(25)
     first = start(case, full_settings())
@@ -1633,10 +1757,13 @@ def case_skew_sweep():
     skews = [(0, 3, 7, 12), (0, 4, 8, 12), (12, 8, 4, 0), (0, 12, 0, 6), (6, 0, 12, 0)]
     for n, index in enumerate(starts):
         place_markers(case, index, skew=skews[n % len(skews)])
+    waiting_first = starts[-1] + SKEW_SWEEP_FRAME_WORDS
+    closing, case.waiting = waiting_sections(case, waiting_first, WAITING_OPENINGS_125, SKEW_SWEEP_FRAME_WORDS,
+                                             random.Random(27), BASE_SETTINGS["GATE_START"])
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1] + 13, Returns(g, BASE_SETTINGS["GATE_START"], 600 + 5 * n, 380))
-    case.extra_setup["skew_lane_cycles"] = 12
-    end_with_status(case, starts[-1] + 12)
+    fill(case, starts[-1], waiting_first, Returns(g, BASE_SETTINGS["GATE_START"], 680, 380))
+    end_with_status(case, closing)
     return case
 
 
