@@ -899,3 +899,26 @@ Hold slack, ff, both grades         +0.357 ns           +0.250 ns
 The capture registers lie along the macro's read-data pins, so a capture
 gate reaches registers up to 371 um away. Shift mode gives +34.58 ns of
 setup at ss and the same hold slacks.
+
+15 Release 3.0.2
+================
+
+Release 3.0.2 keeps the layout, the RTL and the views of release 3.0.1, so
+the chip sees no change and IDENT still reads 0xB0. Two statements of the
+interface document that firmware and the chip's own tests rely on are now
+given in full and tested at their limits.
+
+- Section 8.2 gives the ring_clk cycles in which RING_STATUS bit 1 (handshake
+  busy) reads 1 or 0 for certain after a commit. A read packet that follows
+  the commit packet with one idle cycle between them reads it at 1, and a
+  read 14 or more cycles after the commit reads it at 0 if no other transfer
+  has started. Firmware that waits for the bit to fall before the next commit
+  must poll, because the fall depends on the phase of ring_clk and core_clk.
+- Section 3.1 gives the window of a frame marker that waited behind a false
+  marker of its own lane. It takes the other lanes' markers over the same 28
+  cycles as any window, counted from the decision of the false marker's
+  window. A marker that reaches the deskew before that decision joins the
+  false marker's window instead, which the usual majority then decides, so
+  lanes whose frame markers lead a false marker can be out of alignment for
+  one frame. The deskew still absorbs 13 lane cycles at 125 MHz and 15 at
+  108 MHz in the waiting marker's window (specification, section 15.2).

@@ -45,6 +45,10 @@ Release  Made by                                       Change
 3.0      full layout built at 8.0 ns with the          125 MHz speed grade beside 108 MHz, marker window
          outline, pins, met5 straps and scan ports     of 28 cycles, reset trunks, IDENT 0xB0
          of release 2.0, signed off at both grades     (section 13)
+3.0.1    release 3.0's layout, signed off again        the 125 MHz grade verified as fully as 108 MHz
+                                                       (section 14)
+3.0.2    release 3.0's layout, signed off again        the busy bit of RING_STATUS and the window of a
+                                                       waiting marker tested at their limits (section 15)
 =======  ============================================  ====================================================
 
 Sections 2 to 10 hold for every release except where section 11, 12 or 13
@@ -465,7 +469,8 @@ The twelve runs of the testbench pass on the RTL and reach 100% of its lines
 and 98.6% of its branches. They catch 29 of 30 drawn mutants and 20 of 20 in
 control logic (function checks of the sign-off command on the current
 cases). A unit testbench of the deskew (``make bench-deskew``) runs beside
-them.
+them and measures on every lane the cycles in which a marker still joins a
+window.
 
 Queue overflow is driven in the saturation case. The four lanes send at full
 rate into distinct words of one 532 nm bank, first for 1,500 cycles and then
@@ -505,13 +510,16 @@ The gaps that remain are listed below.
   model of the update pipeline covers the case exhaustively at its size.
 - Every 8-bit status counter is driven to 255 at both grades (section
   14.3). FRAME_COUNT, 16 bits wide, is not driven to its end.
-- The busy bit of RING_STATUS is never read at 1. The ring cases read
-  RING_STATUS only once its bits have settled, so a copy of the RTL with
-  the bit stuck at 0 passes both ring runs.
-- A window opened by a marker that waited in its FIFO absorbs one cycle
-  less of skew than another (section 14.5). No case was built to put a
-  frame marker behind a false marker of its own lane with the other lanes'
-  markers 27 cycles later.
+- The ring and skew_sweep cases are built with no extra latency between
+  lanes, which their openings by waiting markers need (section 15.2). A
+  first version of the ring openings let an event meet a decision that left
+  its lane out of alignment, and the design counted one event fewer in a
+  532 nm bin than the model. The openings now keep events away from their
+  decisions, and the cause inside the model was not traced.
+- skew_sweep no longer sets skew_lane_cycles, because its openings by
+  waiting markers leave lanes out of alignment on purpose. Its skew frames
+  are still checked word by word against the model, but the deskew figure
+  of 12 lane cycles comes from the skew case alone at both grades.
 - After the reset sweep of the lane_reset case, FRAME_ERRORS, MISALIGN of
   lane 1 and MARKER_REJECTS of lane 2 depend on the crossing latency and are
   not read.
@@ -1538,11 +1546,11 @@ gave 29. A marker that enters an empty FIFO is flagged a cycle after it
 arrives, which the model's crossing latencies already covered, so no other
 case saw it. The interface and the model now give the design's timing,
 every case came out unchanged except the DROPS bounds of
-saturation_frame_limit, and a model test checks the 28 cycles. Such a
-window absorbs 27 cycles between the markers of the other lanes, which
-still covers the 12 lane cycles of section 13.3 at 125 MHz with no margin
-left. A frame marker opens one only when it waits behind a false marker of
-its own lane.
+saturation_frame_limit, and a model test checks the 28 cycles. A frame
+marker opens such a window only when it waits behind a false marker of its
+own lane. Release 3.0.1 stated that such a window absorbs one cycle less
+than a window from an empty FIFO. That was a wrong count, and section 15.2
+gives the measured cycles, which are the same for both.
 
 14.6 Timed simulation, gates and Gray buses
 -------------------------------------------
@@ -1564,3 +1572,125 @@ and at the first stages differ by at most 0.037 ns. The repair kept within
 the constraints, which give each bit a 6 ns bound and no spread, and the
 spread keeps 0.97 ns of its 1.5 ns bound, so the layout stays release
 3.0's.
+
+15 Release 3.0.2
+================
+
+Release 3.0.2 is release 3.0's layout with two behaviours tested at their
+limits that no case had reached, the busy bit of RING_STATUS and the window
+of a frame marker that waited behind a false marker of its own lane. The
+RTL, the constraints, the floorplan and the flow are unchanged. The changes
+are in the cases of the ring and skew_sweep runs, the ring part of
+marker_loss_ring_counters, the unit testbench of the deskew and the
+documents.
+
+15.1 Busy bit of RING_STATUS
+----------------------------
+
+The ring case at 108 MHz and the ring part of marker_loss_ring_counters at
+125 MHz read RING_STATUS in the first packet after the first commit, whose
+data byte comes four ring_clk cycles after the commit's. Section 8.2 of the
+interface gives that cycle as certain. The read gives 0x06 (busy, a set
+taken, none pending), and the read 20 cycles after the commit gives 0x04.
+Copies of the RTL with the bit stuck at 0 and at 1 fail both runs, as the
+following table shows.
+
+================  ==========================  ====================================================
+Copy              Run                         First failing line
+================  ==========================  ====================================================
+busy stuck at 0   ring, 108 MHz               ring edge 954: ring byte 667 expected 06, got 04
+busy stuck at 0   marker_loss_ring_counters   ring edge 12234: ring byte 1303 expected 06, got 04
+busy stuck at 1   ring, 108 MHz               ring edge 50: ring byte 31 expected 04, got 06
+busy stuck at 1   marker_loss_ring_counters   ring edge 11330: ring byte 667 expected 04, got 06
+================  ==========================  ====================================================
+
+15.2 Window of a waiting marker
+-------------------------------
+
+The unit testbench of the deskew offers markers to the deskew cycle by
+cycle. A window from an empty FIFO takes the other lanes' markers that
+enter 0 to 27 cycles after its first marker. A window opened by a marker
+that waited behind a false marker takes those that enter 0 to 27 cycles
+after the decision of the false marker's window, and markers that enter
+before that decision join the false marker's window. Both hold on every
+lane, so both windows take markers over the same 28 cycles. A copy of the
+deskew that decides the waiting marker's window one cycle early
+(tests/cases/lane_deskew_waiting_bad.sed) takes only 0 to 26 cycles and
+fails the bench.
+
+The ring case at 108 MHz and skew_sweep at 125 MHz end with openings of
+this kind (16 and 15). In each, one lane sends a false marker with its
+frame marker behind it, and the other three lanes' markers follow at set
+times after the false marker. A marker placed to reach its head one or two
+cycles before the false marker's decision (before), in the first or second
+cycle of the waiting marker's window (first), in its last or last but one
+cycle (last), or one or two cycles after it (later) joins the same window
+at either cycle, so the model gives one outcome at every latency. Which
+cycle it reaches depends on the phase, and the openings are spread over
+core_clk to reach each. The cycles in the design were read from the RTL
+with a probe on the deskew, and the following table gives how often each
+named cycle was reached.
+
+==========  =====================  ======================  ======================
+Role        Named cycle            ring, 108 MHz           skew_sweep, 125 MHz
+==========  =====================  ======================  ======================
+before      decision - 1           4 of 4 markers          1 of 4 markers
+first       first of the window    3 of 8                  4 of 7
+last        last of the window     6 of 12                 6 of 11
+later       one after the window   3 of 16                 5 of 15
+==========  =====================  ======================  ======================
+
+Every opening passes, with the outcome that the model gives: the markers
+in the window are released with the waiting marker, a marker before joins
+the false marker's window and is discarded with it, and a marker later is
+left out, so that its lane is marked out of alignment. The copy of the
+deskew that decides one cycle early fails both runs (ring at core edge
+23421, output word 7300, and skew_sweep at core edge 37375, output word
+16518).
+
+The skew that the window absorbs at its worst phase is taken from the
+openings with markers in both its first and its last cycle. At 8.0 ns the
+lanes of skew_sweep run at 16.16 ns and the first and last markers come 14
+and 27 lane cycles after the false marker at every one of the 15 phases.
+They are 13 lane cycles (210 ns) apart and were always taken, and at
+485.1 us they reached the window's first and last cycles together. At
+9.25 ns the first and last markers of the ring openings were 14.2 to 15.2
+lane cycles apart and were always taken, and at 259.4 us markers 15.2 lane
+cycles apart reached both ends together. The window of a waiting marker
+therefore absorbs 13 lane cycles at 125 MHz and 15 at 108 MHz at its worst
+phase in RTL simulation, against the 12 of the requirements, and the RTL
+needs no change. A window from an empty FIFO takes markers over the same 28
+cycles in the unit testbench, and the skew cases test it at 12 lane cycles. Two-flop synchronizers in
+silicon can add a cycle at either end, which the derivation of the 28-cycle
+window in section 13.3 covers.
+
+15.3 Cases and model
+--------------------
+
+The openings of section 15.2 need the exact cycle in which each marker
+reaches its head relative to the false marker, so the ring and skew_sweep
+cases are built with no extra latency between lanes (tests/cases/README.rst,
+sections 3 and 6.4). The lanes of skew_sweep are alike in phase and bit
+offset. No event is sent from just before a false marker until its
+opening's last decision, and an early window on all four lanes follows each
+opening and aligns every lane again. The model test of the skew part of
+skew_sweep still judges it with 2 cycles of spread between lanes. A
+27-cycle window then loses a lane in up to 3 of its 16 frames at 7 of the
+17 latency corners, and a 24-cycle window in 6 to 16 of them at every
+corner. skew_sweep grew from 35,177 to 69,312 core cycles and 31 frames,
+and ring from 21,018 to 61,991 cycles and 23 frames. The other cases
+regenerate byte for byte.
+
+15.4 Mutants, coverage and sign-off
+-----------------------------------
+
+The function checks of both configurations on the new cases (run 56) catch
+29 of 30 mutants and 20 of 20 in control logic at each grade, with the
+ring's status copy of section 9.1 as the only survivor, and reach 100% of
+the lines (1,150) and 98.6% of the branches (419 of 425) at each grade.
+``make signoff`` from a clean checkout of commit 6c1d7f6 (run 58) gave
+SIGNOFF PASS at both grades, with every own check passing, and rebuilt
+run 48's layout with the same final DEF and GDS digest, so every layout
+figure of section 13.9 stands. Both release runs (run 59) gave SIGNOFF
+PASS with the record of 20 figures and the same mutant counts.
+
