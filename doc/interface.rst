@@ -182,9 +182,10 @@ first and the last marker of a frame may reach the deskew up to *W* - 1
 cycles apart. From release 3.0 on that is 27 cycles, 15.6 laneK_clk cycles
 at 108 MHz and 13.5 at 125 MHz. Skew between lanes is measured as the time
 between the markers' last bits at the pins, and the block absorbs 12
-laneK_clk cycles (192 ns) of it at either core clock. The crossing into the
-core adds up to one cycle between two lanes, and the specification derives
-the window from both (section 13.3).
+laneK_clk cycles (192 ns) of it at either core clock. The pointer
+synchronizers of the crossing into the core spread two lanes' markers by
+a few cycles more, and the specification derives the window from both
+(section 13.3).
 
 The cycles above hold for a marker that reaches an empty deskew FIFO. The
 deskew flags a marker at the head from a register, so a marker that waited in

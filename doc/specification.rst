@@ -1650,12 +1650,12 @@ deskew that decides one cycle early fails both runs (ring at core edge
 
 The skew that the window absorbs at its worst phase is taken from the
 openings with markers in both its first and its last cycle. At 8.0 ns the
-lanes of skew_sweep run at 16.16 ns and the first and last markers come 14
-and 27 lane cycles after the false marker at every one of the 15 phases.
-They are 13 lane cycles (210 ns) apart and were always taken, and at
+lanes of skew_sweep run at 16.16 ns, and in the 7 openings that place both
+a first and a last marker they come 14 and 27 lane cycles after the false
+marker. They are 13 lane cycles (210 ns) apart and were always taken, and at
 485.1 us they reached the window's first and last cycles together. At
-9.25 ns the first and last markers of the ring openings were 14.2 to 15.2
-lane cycles apart and were always taken, and at 259.4 us markers 15.2 lane
+9.25 ns the first and last markers of the 8 ring openings that place both
+were 14.2 to 15.2 lane cycles apart and were always taken, and at 259.4 us markers 15.2 lane
 cycles apart reached both ends together. The window of a waiting marker
 therefore absorbs 13 lane cycles at 125 MHz and 15 at 108 MHz at its worst
 phase in RTL simulation, against the 12 of the requirements, and the RTL
