@@ -173,7 +173,9 @@ the set of lanes holding a marker.
 
 No event leaves the deskew in the decision cycle. Entries behind a released
 or discarded marker leave the deskew from cycle *t0* + *W* + 1 on, one per lane
-per cycle. So a lane joins or rejoins only with a
+per cycle. An entry that reaches an empty deskew FIFO in cycle *c* leaves it
+from cycle *c* + 1 on, because the head is read from the FIFO's registers.
+So a lane joins or rejoins only with a
 marker inside an accepted window, a leading or lagging lane joins the window
 that the others open, and one false or late marker costs only its own lane.
 With no lane aligned, the first marker of any lane opens a window. The window
@@ -220,6 +222,30 @@ at most 27 *T*         cycle -1 or      the false marker's window
 at least 56 *T*        cycle 28 or      a later window
                        later
 =====================  ===============  ========================================
+
+An accepted window that leaves an aligned lane out changes that lane's state
+in the decision cycle *d*, which is *t0* + *W* for a window from an empty FIFO
+and *t0* + *W* - 1 for a waiting marker's window. The lane's events are
+counted up to the one that leaves in cycle *d* - 1, which is an event that
+reaches its head in cycle *d* - 2 or earlier. An event that reaches its head
+in cycle *d* - 1 waits there in the decision cycle and is dropped in cycle
+*d* + 1, as is every later event of the lane. A rejected window changes no
+state, so an event held in its decision cycle leaves in cycle *d* + 1 and is
+counted if its lane is aligned.
+
+As for a marker, the cycle in which an event reaches its head depends on the
+phase of its lane against core_clk. The following table gives the outcome
+for an event of a lane that the window leaves out, by the time at the pins
+from the marker that opened the window (from an empty FIFO) or from the false
+marker (for a waiting marker's window) to the event's second word, in
+core_clk periods *T*.
+
+==============  ===============  ==================  ===============
+Window          Counted          Either, by phase    Dropped
+==============  ===============  ==================  ===============
+empty FIFO      at most 26 *T*   26 *T* to 27 *T*    at least 27 *T*
+waiting marker  at most 54 *T*   54 *T* to 55 *T*    at least 55 *T*
+==============  ===============  ==================  ===============
 
 3.2 Lane reset seen from the core
 ---------------------------------

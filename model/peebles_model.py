@@ -888,6 +888,7 @@ class Frame:
         self.histograms = [[0] * BINS, [0] * BINS]
         self.lossable = [[0] * BINS, [0] * BINS]
         self.lossy = False
+        self.at_decision = False
         self.lost = False
         self.lost_unknown = False
         self.events = None
@@ -900,6 +901,7 @@ class OutputWord:
     frame: int
     index: int
     bounded: bool = False
+    at_decision: bool = False
 
 
 @dataclasses.dataclass
@@ -1106,6 +1108,7 @@ class Core:
         self.held_finished = []
         self.marker_taken = [None] * LANES
         self.kept_cycles = [[] for _ in range(LANES)]
+        self.last_counted = [None] * LANES
 
     # ------------------------------------------------------------------------
     # Drops
@@ -1349,7 +1352,9 @@ class Core:
         cosine = self.config.cosine
         result = process(frame.histograms[0], frame.histograms[1], frame.config, cosine,
                          self.tracker)
-        if frame.lossy:
+        if frame.lossy and frame.at_decision:
+            raise AmbiguousCase("frame %d: events at a decision in a frame with a loss span" % frame.number)
+        if frame.lossy or frame.at_decision:
             self._check_lossy_frame(frame, cosine, result)
         if frame.lost_unknown and not frame.lost:
             raise AmbiguousCase("whether frame %d lost events depends on the latency" % frame.number)
@@ -1359,7 +1364,7 @@ class Core:
             wavelength, base = divmod(4 * n, BINS)
             bounded = any(frame.lossable[wavelength][base:base + 4])
             self.pending_words.append(OutputWord(cycle + raw_word_cycle(self.p, n), value,
-                                                 frame.number, n, bounded))
+                                                 frame.number, n, bounded, bounded and frame.at_decision))
         record = record_words(frame.number, frame.config, cosine, frame.aligned_mask, result, frame.lost)
         for n, value in enumerate(record):
             self.pending_words.append(OutputWord(cycle + record_cycle(self.p) + n, value,
@@ -1421,6 +1426,7 @@ class Core:
         if accepted:
             for k in active:
                 if k not in holding:
+                    self._left_out(k, cycle)
                     self.aligned[k] = False
                     self.misalign[k] = _saturate(self.misalign[k] + 1, 255)
             for k in holding:
@@ -1428,6 +1434,37 @@ class Core:
             self._release(cycle, released)
         self.window_start = None
         self.window_first = None
+
+    def _left_out(self, lane, cycle):
+        """Bound the events of a lane that an accepted window leaves out.
+
+        The lane's event that left in the cycle before the decision is
+        counted, and the one held at its head in the decision cycle is
+        dropped. Each can reach its head one cycle later or earlier at
+        another phase of the lane against core_clk, so both go into the
+        closing frame as events that may be missing.
+        """
+        if self.frame is None:
+            return
+        last = self.last_counted[lane]
+        if last is not None and last[0] == cycle - 1 and last[1] is self.frame:
+            self._at_decision(last[2], last[3])
+        if self.fifo[lane]:
+            arrival, entry, _, span = self.fifo[lane][0]
+            if entry.kind == KIND_EVENT and arrival < cycle:
+                if span is not None:
+                    raise AmbiguousCase("lane %d word %d: an event of a loss span at a decision"
+                                        % (lane, entry.word))
+                steered = steer(entry.value, self.frame.config)
+                if steered is not None:
+                    wavelength, bin_index = steered
+                    histogram = self.frame.histograms[wavelength]
+                    histogram[bin_index] = _saturate(histogram[bin_index] + 1, BIN_MAX)
+                    self._at_decision(wavelength, bin_index)
+
+    def _at_decision(self, wavelength, bin_index):
+        self.frame.lossable[wavelength][bin_index] += 1
+        self.frame.at_decision = True
 
     def _counted_from(self, lane, cycle):
         """First cycle in which the window logic sees the marker at the head of a lane.
@@ -1454,6 +1491,7 @@ class Core:
         histogram[bin_index] = _saturate(histogram[bin_index] + 1, BIN_MAX)
         self.kept_cycles[lane].append(self.cycle)
         if span is None:
+            self.last_counted[lane] = (self.cycle, self.frame, wavelength, bin_index)
             return
         self.frame.lossable[wavelength][bin_index] += 1
         if not self.frame.lossy:
@@ -1561,7 +1599,7 @@ class Core:
                 for lane in range(LANES):
                     if not self.fifo[lane]:
                         continue
-                    _, entry, _, span = self.fifo[lane][0]
+                    arrival, entry, _, span = self.fifo[lane][0]
                     if entry.kind == KIND_MARKER:
                         if self.head_since[lane] is None:
                             self.head_since[lane] = cycle
@@ -1571,6 +1609,11 @@ class Core:
                         counted = self.head_counted[lane]
                         if self.window_first is None or counted < self.window_first:
                             self.window_first = counted
+                        continue
+
+                    # The head is read from the FIFO's registers, so an entry
+                    # leaves at the earliest in the cycle after its arrival.
+                    if arrival >= cycle:
                         continue
                     self._take(lane)
                     if entry.kind == KIND_EVENT:
@@ -1649,6 +1692,7 @@ class Outcome:
     corner: Corner
     bounded_words: list = dataclasses.field(default_factory=list)
     balance_events: object = None
+    decision_words: set = dataclasses.field(default_factory=set)
 
 
 def _mark_balance(core, ring):
@@ -1702,7 +1746,8 @@ def run_corner(stimulus, corner, hypothesis=HYPOTHESES[0]):
             raise AmbiguousCase("frame %d balances the drops but is not output" % info.number)
     words = [w.value for w in core.words]
     bounded = [index for index, w in enumerate(core.words) if w.bounded]
-    return Outcome(words, out, frames, core, ring, corner, bounded, balance_events)
+    decision = {index for index, w in enumerate(core.words) if w.at_decision}
+    return Outcome(words, out, frames, core, ring, corner, bounded, balance_events, decision)
 
 
 def _merge_value(a, b):
@@ -1758,6 +1803,28 @@ def _difference(reference, other):
     return None
 
 
+def _merge_decision_words(reference, other):
+    """Widen the words that hold events at a decision to cover both runs.
+
+    Such an event is counted at some phases of its lane and not at others,
+    so each bin takes the higher count, and the word may fall short of it.
+    """
+    if len(reference.words) != len(other.words):
+        return
+    decision = reference.decision_words | other.decision_words
+    for index in sorted(decision):
+        a, b = reference.words[index], other.words[index]
+        merged = 0
+        for k in range(4):
+            merged |= max((a >> (16 * k)) & 0xFFFF, (b >> (16 * k)) & 0xFFFF) << (16 * k)
+        for outcome in (reference, other):
+            outcome.words[index] = merged
+            if index not in outcome.bounded_words:
+                outcome.bounded_words.append(index)
+                outcome.bounded_words.sort()
+    reference.decision_words = other.decision_words = decision
+
+
 def run(stimulus, corner_count=14, inspect=None):
     """Run every corner and hypothesis. Returns the nominal Outcome.
 
@@ -1774,6 +1841,7 @@ def run(stimulus, corner_count=14, inspect=None):
         other = run_corner(stimulus, corner, hypothesis)
         if inspect:
             inspect(other)
+        _merge_decision_words(reference, other)
         difference = _difference(reference, other)
         if difference:
             raise AmbiguousCase("%s %s" % (difference, where))
