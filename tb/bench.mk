@@ -103,17 +103,24 @@ bench-bad: $(BENCH_BINARY)
 # every lane and in rejected, accepted and lone windows. The lane_reset case
 # reaches that cycle on lane 3 alone and cannot tell which of its resets
 # lands there. The window boundaries are measured from an empty FIFO and for
-# a marker waiting behind a false one.
-DESKEW_TOP                             := lane_deskew_tb
-DESKEW_DIR                             := $(BENCH_DIR)/deskew
+# a marker waiting behind a false one. In both kinds of window an event
+# reaches its head from two cycles before the decision to one after it, on
+# a lane that an accepted window leaves out and on an aligned lane in a
+# rejected window.
+DESKEW_TOP                                    := lane_deskew_tb
+DESKEW_DIR                                    := $(BENCH_DIR)/deskew
 
 # Each bad input is a sed script on the deskew, with the failure that the
 # bench must report on it. lane_deskew_bad removes the lane reset from the
-# held-marker term, and lane_deskew_waiting_bad decides the window of a
-# waiting marker one cycle early.
-DESKEW_BAD_DIR                         := $(DESKEW_DIR)_bad
-DESKEW_FAILURE_lane_deskew_bad         := BENCH FAIL .* marker counted
-DESKEW_FAILURE_lane_deskew_waiting_bad := BENCH FAIL .* window of a waiting marker takes
+# held-marker term, lane_deskew_waiting_bad decides the window of a waiting
+# marker one cycle early, lane_deskew_event_early_bad drops the event of a
+# left-out lane that leaves in the cycle before the decision, and
+# lane_deskew_event_decision_bad lets an event leave in the decision cycle.
+DESKEW_BAD_DIR                                := $(DESKEW_DIR)_bad
+DESKEW_FAILURE_lane_deskew_bad                := BENCH FAIL .* marker counted
+DESKEW_FAILURE_lane_deskew_waiting_bad        := BENCH FAIL .* window of a waiting marker takes
+DESKEW_FAILURE_lane_deskew_event_early_bad    := BENCH FAIL .* event at a decision
+DESKEW_FAILURE_lane_deskew_event_decision_bad := BENCH FAIL .* event at a decision
 
 # $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
 define run_deskew
@@ -144,13 +151,53 @@ bench-deskew:
 	        grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /' ; \
 	        echo "deskew: FAIL, see $(DESKEW_DIR)/run.log" ; exit 1 ; \
 	    fi
-	@grep -e '^checked' -e '^window ' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /'
+	@grep -e '^checked' -e '^window ' -e '^events ' $(DESKEW_DIR)/run.log | sed 's/^/deskew: /'
 	@echo "deskew: PASS"
 
 bench-deskew-bad:
 	$(call run_deskew_bad,lane_deskew_bad)
 	$(call run_deskew_bad,lane_deskew_waiting_bad)
-	@echo "deskew-bad: fails as expected on both bad deskews"
+	$(call run_deskew_bad,lane_deskew_event_early_bad)
+	$(call run_deskew_bad,lane_deskew_event_decision_bad)
+	@echo "deskew-bad: fails as expected on all four bad deskews"
+
+# ---------------------------------------------------------------------------
+# Deskew probe
+# ---------------------------------------------------------------------------
+
+# The top-level bench with a probe bound to the deskew, run on the two cases
+# with openings by a waiting marker. tb/deskew_probe.py reads each log with
+# the case's marker placements and prints the cycle each marker reached,
+# the pin spread of markers that met both ends of a waiting marker's window,
+# and the events of left-out lanes around the decisions. Beyond the bench's
+# own checks, which must pass, it is a measurement and checks nothing.
+PROBE_DIR    := $(BENCH_DIR)/probe
+PROBE_BINARY := $(PROBE_DIR)/obj/$(BENCH_TOP)
+PROBE_RUNS   := 108:ring:tests/cases:9.259 125:skew_sweep:tests/cases_125:8.0
+
+.PHONY: bench-probe
+
+$(PROBE_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/deskew_probe.sv tb/bench.mk
+	@mkdir -p $(PROBE_DIR)
+	verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $(PROBE_DIR)/obj \
+	    $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) tb/deskew_probe.sv \
+	    > $(PROBE_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(PROBE_DIR)/build.log ; exit 1 ; }
+
+bench-probe: $(PROBE_BINARY)
+	@logs= ; \
+	for run in $(PROBE_RUNS) ; do \
+	    grade=$${run%%:*} ; rest=$${run#*:} ; name=$${rest%%:*} ; rest=$${rest#*:} ; \
+	    cases=$${rest%%:*} ; period=$${rest#*:} ; \
+	    $(PROBE_BINARY) +verilator+seed+1 +test=$$name +cases=$$cases +period_ns=$$period \
+	        > $(PROBE_DIR)/$$name.log 2>&1 ; \
+	    if [ $$? -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(PROBE_DIR)/$$name.log ; then \
+	        grep -m 3 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(PROBE_DIR)/$$name.log | sed "s/^/probe: $$name: /" ; \
+	        echo "probe: FAIL, see $(PROBE_DIR)/$$name.log" ; exit 1 ; \
+	    fi ; \
+	    logs="$$logs $$grade:$$name:$(PROBE_DIR)/$$name.log" ; \
+	done ; \
+	$(PYTHON) tb/deskew_probe.py $$logs > $(PROBE_DIR)/tables.txt ; \
+	status=$$? ; cat $(PROBE_DIR)/tables.txt ; exit $$status
 
 # ---------------------------------------------------------------------------
 # Unit testbench of the events-lost bit

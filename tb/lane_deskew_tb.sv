@@ -11,7 +11,7 @@ module lane_deskew_tb;
 
   localparam int LANES    = 4;
   localparam int SETTLE   = 60;
-  localparam int WATCHDOG = 60000;
+  localparam int WATCHDOG = 100000;
 
   // --------------------------------------------------------------------------
   // Deskew under test
@@ -122,8 +122,15 @@ module lane_deskew_tb;
     bit [3:0] misalign;
   } strobe_t;
 
+  typedef struct packed {
+    int                    edge_number;
+    logic [EVENT_BITS-1:0] data;
+  } output_t;
+
   strobe_t strobes        [$];
   int      marker_entries [LANES][$];
+  int      event_entries  [LANES][$];
+  output_t event_outputs  [LANES][$];
 
   initial
     for (int lane = 0; lane < LANES; lane++) begin
@@ -154,6 +161,10 @@ module lane_deskew_tb;
         taken[lane]      = entry_valid[lane] & read_enable[lane];
         if (taken[lane] && !lane_in_reset[lane] && entry_kind[lane] == ENTRY_MARKER)
           marker_entries[lane].push_back(edge_count);
+        if (taken[lane] && !lane_in_reset[lane] && entry_kind[lane] == ENTRY_EVENT)
+          event_entries[lane].push_back(edge_count);
+        if (event_valid[lane])
+          event_outputs[lane].push_back('{edge_count, event_data[lane]});
       end
     end
   end
@@ -326,8 +337,10 @@ module lane_deskew_tb;
 
   typedef enum {OUTCOME_UNEXPECTED, OUTCOME_EARLIER, OUTCOME_JOINED, OUTCOME_LATER} outcome_t;
 
-  // Decision cycle of a false marker's window, from the cycle it enters in
-  int false_decision [LANES];
+  // Decision cycle of a false marker's window, from the cycle it enters in,
+  // and of the window of the marker waiting behind it, from that decision
+  int false_decision   [LANES];
+  int waiting_decision [LANES];
 
   function automatic string lane_list(bit [3:0] lanes);
     string text = "";
@@ -481,11 +494,13 @@ module lane_deskew_tb;
     if (strobes.size() == strobes_before)
       $fatal(1, "BENCH FAIL lane %0d: a false marker with a marker behind it is never decided", lane);
 
-    false_decision[lane] = strobes[strobes_before].edge_number - 1 - start;
-    if (strobes.size() > strobes_before + 1)
+    false_decision[lane]   = strobes[strobes_before].edge_number - 1 - start;
+    waiting_decision[lane] = -1;
+    if (strobes.size() > strobes_before + 1) begin
+      waiting_decision[lane] = strobes[strobes_before + 1].edge_number - strobes[strobes_before].edge_number;
       $display("lane %0d: a false marker entering in cycle a is decided in cycle a + %0d, the marker behind it %0d cycles later",
-               lane, false_decision[lane],
-               strobes[strobes_before + 1].edge_number - strobes[strobes_before].edge_number);
+               lane, false_decision[lane], waiting_decision[lane]);
+    end
   endtask
 
   // The same false and frame markers, with the other three lanes' markers
@@ -552,6 +567,219 @@ module lane_deskew_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Events at the decision
+  // --------------------------------------------------------------------------
+
+  typedef enum {EVENT_DROPPED, EVENT_COUNTED, EVENT_UNEXPECTED} event_outcome_t;
+
+  // event_valid is a register, so an event seen there at edge e left the
+  // deskew in cycle e - 1. An event entering an empty FIFO in cycle c must
+  // leave in cycle c + 1 and show at edge c + 2, with no window open.
+  int event_delay [LANES];
+
+  function automatic string cycle_text(int offset);
+    if (offset < 0)
+      return $sformatf("d-%0d", -offset);
+    if (offset > 0)
+      return $sformatf("d+%0d", offset);
+    return "d";
+  endfunction
+
+  function automatic string window_text(bit waiting_window);
+    if (waiting_window)
+      return "window of a waiting marker";
+    return "window from an empty FIFO";
+  endfunction
+
+  function automatic string kind_name(bit waiting_window);
+    if (waiting_window)
+      return "waiting marker";
+    return "empty FIFO";
+  endfunction
+
+  function automatic string outcome_name(bit accepted);
+    if (accepted)
+      return "an accepted";
+    return "a rejected";
+  endfunction
+
+  // An aligned lane's event alone, to relate its entry to its output edge
+  task automatic measure_event(int lane);
+    logic [EVENT_BITS-1:0] value = EVENT_BITS'('h3F000 + lane);
+    int                    entries_before;
+    int                    outputs_before;
+    int                    start;
+    join_all();
+    entries_before    = event_entries[lane].size();
+    outputs_before    = event_outputs[lane].size();
+    start             = edge_count + 1;
+    event_delay[lane] = -1;
+
+    offer(lane, ENTRY_EVENT, value);
+    cycles(8);
+
+    if (event_entries[lane].size() != entries_before + 1 || event_entries[lane][entries_before] != start)
+      fail($sformatf("lane %0d: an event offered for edge %0d entered %0d times", lane, start,
+                     event_entries[lane].size() - entries_before));
+    if (event_outputs[lane].size() != outputs_before + 1 || event_outputs[lane][outputs_before].data != value)
+      fail($sformatf("lane %0d: an event of an aligned lane with no window open shows %0d times on event_valid",
+                     lane, event_outputs[lane].size() - outputs_before));
+    else
+      event_delay[lane] = event_outputs[lane][outputs_before].edge_number - start;
+    if (event_delay[lane] != 2)
+      fail($sformatf("lane %0d: an event entering an empty FIFO in cycle c shows at edge c + %0d, expected c + 2",
+                     lane, event_delay[lane]));
+  endtask
+
+  // What lane's event log holds from entry first on, in cycles from d
+  function automatic string event_output_text(int lane, int first, int decision,
+                                              logic [EVENT_BITS-1:0] value);
+    string text = "";
+    if (event_outputs[lane].size() == first)
+      return "dropped";
+    if (event_outputs[lane].size() == first + 1 && event_outputs[lane][first].data == value)
+      return $sformatf("counted, leaving in %s", cycle_text(event_outputs[lane][first].edge_number - 1 - decision));
+    for (int index = first; index < event_outputs[lane].size(); index++)
+      text = {text, (text == "") ? "" : ", ",
+              $sformatf("data 'h%0h leaving in %s", event_outputs[lane][index].data,
+                        cycle_text(event_outputs[lane][index].edge_number - 1 - decision))};
+    return text;
+  endfunction
+
+  // All four lanes aligned, and lane's event reaching its head in cycle
+  // d + offset of a window that leaves the lane out (accepted) or holds a
+  // single false marker (rejected). The markers of a waiting marker's
+  // window wait on the next lane, behind a false one.
+  task automatic decision_event(int lane, bit waiting_window, bit accepted, int offset,
+                                output event_outcome_t result, output int left);
+    int                    marker_lane = (lane + 1) % LANES;
+    bit [3:0]              others      = 4'hF & ~(4'b1 << lane);
+    logic [EVENT_BITS-1:0] value;
+    int                    entries_before;
+    int                    outputs_before;
+    int                    strobes_before;
+    int                    start;
+    int                    decision_before;
+    int                    decision;
+    int                    expected_left;
+    string                 name;
+    string                 expected_window;
+    string                 expected_event;
+    string                 seen;
+
+    join_all();
+    entries_before = event_entries[lane].size();
+    outputs_before = event_outputs[lane].size();
+    strobes_before = strobes.size();
+    start          = edge_count + 1;
+    value          = EVENT_BITS'('h3A000 + (int'(waiting_window) << 8) + (int'(accepted) << 7) + (lane << 4) + offset + 2);
+    name           = $sformatf("lane %0d, event at a decision of %s %s, reaching its head in %s",
+                               lane, outcome_name(accepted), window_text(waiting_window), cycle_text(offset));
+    result         = EVENT_UNEXPECTED;
+    left           = 0;
+
+    if (waiting_window && waiting_decision[marker_lane] < 0) begin
+      fail($sformatf("%s: no decision measured for a waiting marker on lane %0d", name, marker_lane));
+      return;
+    end
+
+    // Markers
+    if (waiting_window) begin
+      decision_before = start + false_decision[marker_lane];
+      decision        = decision_before + waiting_decision[marker_lane];
+      expected_window = accepted ? $sformatf("reject %0d, then release misalign %0d", marker_lane, lane) :
+                                   $sformatf("reject %0d, then reject %0d", marker_lane, marker_lane);
+      offer(marker_lane, ENTRY_MARKER, 1);
+      offer(marker_lane, ENTRY_MARKER, 2);
+      if (accepted) begin
+        wait_for_edge(decision_before + 1);
+        for (int other = 0; other < LANES; other++)
+          if (other != lane && other != marker_lane)
+            offer(other, ENTRY_MARKER);
+      end
+    end else begin
+      decision        = start + outcome_delay - 1;
+      expected_window = accepted ? $sformatf("release misalign %0d", lane) : $sformatf("reject %0d", marker_lane);
+      if (accepted)
+        offer_others(lane);
+      else
+        offer(marker_lane, ENTRY_MARKER);
+    end
+
+    // Event
+    wait_for_edge(decision + offset);
+    offer(lane, ENTRY_EVENT, value);
+    cycles(SETTLE);
+
+    // Window
+    seen = outcome_text(strobes_before);
+    if (seen != expected_window || strobes[strobes.size() - 1].edge_number != decision + 1 ||
+        aligned != (accepted ? others : 4'hF))
+      fail($sformatf("%s: the windows gave %s, the last decided in %s, lanes %b aligned, expected %s decided in d",
+                     name, seen, cycle_text(strobes[strobes.size() - 1].edge_number - 1 - decision), aligned,
+                     expected_window));
+
+    // Entry
+    if (event_entries[lane].size() != entries_before + 1 || event_entries[lane][entries_before] != decision + offset ||
+        waiting[lane].size() != 0)
+      fail($sformatf("%s: the event entered %0d times, first in %s, %0d entries left", name,
+                     event_entries[lane].size() - entries_before,
+                     (event_entries[lane].size() > entries_before) ?
+                       cycle_text(event_entries[lane][entries_before] - decision) : "none",
+                     waiting[lane].size()));
+
+    // Outcome, with an event held in d leaving in d + 1
+    expected_left  = (offset + 1 == 0) ? 1 : offset + 1;
+    expected_event = (!accepted || expected_left < 0) ?
+                     $sformatf("counted, leaving in %s", cycle_text(expected_left)) : "dropped";
+    seen           = event_output_text(lane, outputs_before, decision, value);
+    if (seen != expected_event)
+      fail($sformatf("%s: expected %s, seen %s", name, expected_event, seen));
+
+    if (seen == "dropped")
+      result = EVENT_DROPPED;
+    else if (event_outputs[lane].size() == outputs_before + 1 && event_outputs[lane][outputs_before].data == value) begin
+      result = EVENT_COUNTED;
+      left   = event_outputs[lane][outputs_before].edge_number - 1 - decision;
+    end
+  endtask
+
+  // One line per lane and window kind, from what was seen
+  task automatic scan_decision_events(int lane, bit waiting_window, bit accepted);
+    event_outcome_t result;
+    int             left;
+    string          counted    = "";
+    string          leaving    = "";
+    string          last_left  = "";
+    string          dropped    = "";
+    string          unexpected = "";
+    string          text       = "";
+    for (int offset = accepted ? -2 : -1; offset <= (accepted ? 1 : 0); offset++) begin
+      decision_event(lane, waiting_window, accepted, offset, result, left);
+      case (result)
+        EVENT_COUNTED: begin
+          counted = {counted, (counted == "") ? "" : " ", cycle_text(offset)};
+          if (cycle_text(left) != last_left)
+            leaving = {leaving, (leaving == "") ? "" : " ", cycle_text(left)};
+          last_left = cycle_text(left);
+        end
+        EVENT_DROPPED: dropped = {dropped, (dropped == "") ? "" : " ", cycle_text(offset)};
+        default:       unexpected = {unexpected, (unexpected == "") ? "" : " ", cycle_text(offset)};
+      endcase
+    end
+    if (counted != "")
+      text = $sformatf("counted at %s (leaving in %s)", counted, leaving);
+    if (dropped != "")
+      text = {text, (text == "") ? "" : ", ", "dropped at ", dropped};
+    if (unexpected != "")
+      text = {text, (text == "") ? "" : ", ", "unexpected at ", unexpected};
+    if (accepted)
+      $display("events at a decision, %s, lane %0d: %s", kind_name(waiting_window), lane, text);
+    else
+      $display("events at a rejected decision, %s, lane %0d: %s", kind_name(waiting_window), lane, text);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -579,6 +807,24 @@ module lane_deskew_tb;
     end
 
     $display("checked window boundaries from an empty FIFO and behind a false marker on every lane, at edge %0d",
+             edge_count);
+
+    for (int lane = 0; lane < LANES; lane++)
+      measure_event(lane);
+    if (event_delay[0] == event_delay[1] && event_delay[0] == event_delay[2] && event_delay[0] == event_delay[3])
+      $display("events from an empty FIFO: entering in cycle c, on event_valid at edge c + %0d, so leaving in cycle c + %0d, every lane",
+               event_delay[0], event_delay[0] - 1);
+    else
+      $display("events from an empty FIFO: entering in cycle c, on event_valid at edges c + %0d %0d %0d %0d on lanes 0 to 3",
+               event_delay[0], event_delay[1], event_delay[2], event_delay[3]);
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int waiting_window = 0; waiting_window <= 1; waiting_window++) begin
+        scan_decision_events(lane, waiting_window, 1'b1);
+        scan_decision_events(lane, waiting_window, 1'b0);
+      end
+
+    $display("checked events of a left-out lane at accepted decisions and of an aligned lane at rejected ones, at edge %0d",
              edge_count);
     if (failures == 0)
       $display("BENCH PASS");
