@@ -680,3 +680,17 @@ def test_waiting_marker_window(monkeypatch):
     gaps = {later - earlier for earlier, later in zip(rejected, rejected[1:]) if later - earlier < 40}
     assert gaps == {model.WINDOW_CYCLES}
 
+
+def test_left_out_lane_events_are_bounds(monkeypatch):
+    """Events of a left-out lane at a decision are bounded, and without the bound the corners disagree."""
+    folder = os.path.join(os.path.dirname(CASES_125), "cases", "ring")
+    stimulus, _ = model.read_case(folder)
+    words, bounded, _ = model.read_expected(folder)
+    outcome = model.run_corner(stimulus, model.corners(stimulus.lane_extra_max)[0])
+    assert outcome.decision_words and outcome.decision_words <= set(bounded)
+    for index in outcome.decision_words:
+        for k in range(4):
+            assert (outcome.words[index] >> (16 * k)) & 0xFFFF <= (words[index] >> (16 * k)) & 0xFFFF
+    monkeypatch.setattr(model.Core, "_left_out", lambda self, lane, cycle: None)
+    with pytest.raises(model.AmbiguousCase):
+        model.run(stimulus)

@@ -1247,7 +1247,8 @@ def case_ring(waiting=True):
     if waiting:
         waiting_first = starts[-1] + WAITING_SPACING_108
         last, case.waiting = waiting_sections(case, waiting_first, WAITING_OPENINGS_108, WAITING_SPACING_108,
-                                              random.Random(26), c1["GATE_START"])
+                                              random.Random(26), c1["GATE_START"], WAITING_SHIFTS_108,
+                                              WAITING_MOVES_108)
         fill(case, starts[-1], waiting_first, Returns(g, c1["GATE_START"], 500, 300))
     for n in range(len(starts) - 1):
         gate = 0 if n < 2 else c1["GATE_START"]
@@ -1662,16 +1663,26 @@ WAITING_PATTERNS = [
     ("first", "last", "later"),
 ]
 
-# Lane words kept free of events from the false marker on, and the lane
-# word of an early window on all four lanes that aligns every lane again
-# before the next opening.
-WAITING_QUIET = 64
+# Lane words of background events from the false marker on, their bins,
+# and the lane word of an early window on all four lanes that aligns every
+# lane again before the next opening.
+WAITING_ZONE = 64
+WAITING_BINS = (1100, 1500)
 WAITING_REALIGN = 300
 
+# Per opening, an idle word after each lane's last marker (shift) and a move
+# of the whole opening in lane words. They were chosen from the deskew probe,
+# so that events of left-out lanes reach their head in every cycle from three
+# before a decision to two after it, at both kinds of window. The lanes of
+# skew_sweep share one phase, so only a move reaches the odd cycles there.
 WAITING_OPENINGS_125 = 15
+WAITING_SHIFTS_125 = (0, 0, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 0, 1)
+WAITING_MOVES_125 = {5: 12, 9: 62, 13: 37}
 # Three lane words off the 592 ns grid, so that at 9.25 ns each opening
 # meets core_clk 1.75 ns later than the one before
 WAITING_OPENINGS_108 = 16
+WAITING_SHIFTS_108 = (0, 1, 1, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0)
+WAITING_MOVES_108 = {10: 1}
 WAITING_SPACING_108 = FRAME_UNIT_LANE * FRAME + 3
 
 
@@ -1689,7 +1700,7 @@ def waiting_distance(case, lane, word, other, role):
     return None
 
 
-def waiting_opening(case, lane, word, roles):
+def waiting_opening(case, lane, word, roles, background, shift=0):
     """A false marker on lane at word, its frame marker behind it, and the other lanes' markers by role.
 
     Returns the role, lane word distance and range taken for each other lane.
@@ -1712,18 +1723,24 @@ def waiting_opening(case, lane, word, roles):
         case.lanes[k].marker(word + distance)
         placed[k] = (role, distance, choice)
 
-    # No events from just before the false marker until the last decision
-    # has passed, so that no event meets a decision in a lane that the
-    # decision leaves out of alignment.
-    for held in case.lanes:
-        held.ensure(word + WAITING_QUIET)
-        for index in range(word - 4, word + WAITING_QUIET):
-            if held.items[index] is None:
-                held.items[index] = ("idle",)
+    # Events on every lane from just before the false marker until the last
+    # decision has passed, so that a lane that a decision leaves out has
+    # events reaching its head around that decision. Their counts are bounds,
+    # so they fall in bins clear of the surface, the seabed and the noise
+    # window. Each lane has a bank of its own, to avoid queue losses when
+    # the held lanes are released together. A shift of one lane word moves
+    # the events by about two core cycles against the decisions.
+    for k, held in enumerate(case.lanes):
+        held.ensure(word + WAITING_ZONE)
+        if shift:
+            zone = range(word - 4, word + WAITING_ZONE)
+            markers = [index for index in zone if held.items[index] == ("marker",)]
+            held.idle(markers[-1] + 1 if markers else word - 4, 1)
+        held.fill(word - 4, word + WAITING_ZONE, lambda: background(k))
     return placed
 
 
-def waiting_sections(case, first, count, spacing, generator, gate):
+def waiting_sections(case, first, count, spacing, generator, gate, shifts, moves=None):
     """Openings by a frame marker that waited behind a false marker of its own lane.
 
     The openings are spacing lane words apart, so that they meet core_clk
@@ -1732,14 +1749,24 @@ def waiting_sections(case, first, count, spacing, generator, gate):
     follows each opening, and a marker on all lanes closes the last frame.
     Returns its lane word and the placements.
     """
-    openings = [first + n * spacing for n in range(count)]
+    moves = moves or {}
+    openings = [first + n * spacing + moves.get(n, 0) for n in range(count)]
     placements = []
+    background = random.Random(count)
+
+    # bank = wavelength and bin bit 1
+    def background_event(lane):
+        bin_index = 4 * background.randrange(WAITING_BINS[0] // 4, WAITING_BINS[1] // 4)
+        bin_index += 2 * (lane % 2) + background.randrange(2)
+        tag = TAG_1064 if lane < 2 else TAG_532
+        return event_value(gate + bin_index, tag, background.randrange(1 << 14))
+
     for n, word in enumerate(openings):
         lane = (n + n // model.LANES) % model.LANES
         roles = WAITING_PATTERNS[n % len(WAITING_PATTERNS)]
-        placements.append((word, lane, waiting_opening(case, lane, word, roles)))
+        placements.append((word, lane, waiting_opening(case, lane, word, roles, background_event, shifts[n])))
         place_markers(case, word + WAITING_REALIGN)
-    closing = openings[-1] + spacing
+    closing = first + count * spacing
     place_markers(case, closing)
     bounds = openings + [closing]
     for n in range(count):
@@ -1759,7 +1786,8 @@ def case_skew_sweep():
         place_markers(case, index, skew=skews[n % len(skews)])
     waiting_first = starts[-1] + SKEW_SWEEP_FRAME_WORDS
     closing, case.waiting = waiting_sections(case, waiting_first, WAITING_OPENINGS_125, SKEW_SWEEP_FRAME_WORDS,
-                                             random.Random(27), BASE_SETTINGS["GATE_START"])
+                                             random.Random(27), BASE_SETTINGS["GATE_START"], WAITING_SHIFTS_125,
+                                             WAITING_MOVES_125)
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1] + 13, Returns(g, BASE_SETTINGS["GATE_START"], 600 + 5 * n, 380))
     fill(case, starts[-1], waiting_first, Returns(g, BASE_SETTINGS["GATE_START"], 680, 380))
