@@ -922,3 +922,19 @@ given in full and tested at their limits.
   lanes whose frame markers lead a false marker can be out of alignment for
   one frame. The deskew still absorbs 13 lane cycles at 125 MHz and 15 at
   108 MHz in the waiting marker's window (specification, section 15.2).
+
+16 Release 3.0.3
+================
+
+Release 3.0.3 keeps the layout, the RTL and the views of release 3.0.1, so
+the chip sees no change and IDENT still reads 0xB0. Section 3.1 of the
+interface document now states what the design has always done with the
+events of a lane that a marker window leaves out of alignment. An event
+that reaches an empty deskew FIFO leaves it one core_clk cycle later, and
+none leaves in a decision cycle, so the left-out lane's events are counted
+up to the one that reaches its head two cycles before the decision. Which
+events of the last few before the decision are counted depends on the phase
+of the lane clock against core_clk, so the chip's own tests must take the
+bins of such events as bounds, as the interface's table gives by the time
+at the pins. The reference model now follows the design in this, and its
+cases check those bins as bounds and every other word exactly.

@@ -236,9 +236,11 @@ counted if its lane is aligned.
 As for a marker, the cycle in which an event reaches its head depends on the
 phase of its lane against core_clk. The following table gives the outcome
 for an event of a lane that the window leaves out, by the time at the pins
-from the marker that opened the window (from an empty FIFO) or from the false
-marker (for a waiting marker's window) to the event's second word, in
-core_clk periods *T*.
+from the marker that opened the window (from an empty FIFO) or from a false
+marker that reached an empty FIFO (for the window of the marker waiting
+behind it) to the event's second word, in core_clk periods *T*. The rows
+hold in RTL simulation, and the synchronizers of the crossing can move an
+event by one more cycle on silicon.
 
 ==============  ===============  ==================  ===============
 Window          Counted          Either, by phase    Dropped

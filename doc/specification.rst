@@ -49,6 +49,9 @@ Release  Made by                                       Change
                                                        (section 14)
 3.0.2    release 3.0's layout, signed off again        the busy bit of RING_STATUS and the window of a
                                                        waiting marker tested at their limits (section 15)
+3.0.3    release 3.0's layout, signed off again        the model's deskew corrected for events at a
+                                                       decision, which are tested, and the deskew probe
+                                                       kept (section 16)
 =======  ============================================  ====================================================
 
 Sections 2 to 10 hold for every release except where section 11, 12 or 13
@@ -470,7 +473,7 @@ and 98.6% of its branches. They catch 29 of 30 drawn mutants and 20 of 20 in
 control logic (function checks of the sign-off command on the current
 cases). A unit testbench of the deskew (``make bench-deskew``) runs beside
 them and measures on every lane the cycles in which a marker still joins a
-window.
+window and in which a left-out lane's event is still counted.
 
 Queue overflow is driven in the saturation case. The four lanes send at full
 rate into distinct words of one 532 nm bank, first for 1,500 cycles and then
@@ -511,11 +514,16 @@ The gaps that remain are listed below.
 - Every 8-bit status counter is driven to 255 at both grades (section
   14.3). FRAME_COUNT, 16 bits wide, is not driven to its end.
 - The ring and skew_sweep cases are built with no extra latency between
-  lanes, which their openings by waiting markers need (section 15.2). A
-  first version of the ring openings let an event meet a decision that left
-  its lane out of alignment, and the design counted one event fewer in a
-  532 nm bin than the model. The openings now keep events away from their
-  decisions, and the cause inside the model was not traced.
+  lanes, which their openings by waiting markers need (section 15.2), so
+  the spread of the synchronizers between lanes is not modelled in them.
+- The cycles in which the left-out lanes' events reach their head at a
+  decision were reached by idle words and moves chosen from the probe
+  (section 16.3). A change of the crossing latency in the RTL can move them,
+  and only ``make bench-probe`` shows it. The pin times of the interface's
+  table of left-out events are derived, not measured.
+- The unit testbench offers events at a decision from an empty FIFO only,
+  not behind other entries, and not on the lane that holds the waiting
+  marker.
 - skew_sweep no longer sets skew_lane_cycles, because its openings by
   waiting markers leave lanes out of alignment on purpose. Its skew frames
   are still checked word by word against the model, but the deskew figure
@@ -1628,8 +1636,9 @@ cycle (last), or one or two cycles after it (later) joins the same window
 at either cycle, so the model gives one outcome at every latency. Which
 cycle it reaches depends on the phase, and the openings are spread over
 core_clk to reach each. The cycles in the design were read from the RTL
-with a probe on the deskew, and the following table gives how often each
-named cycle was reached.
+with a probe on the deskew, kept from release 3.0.3 on (section 16.4), and
+the following table gives how often each named cycle was reached in release
+3.0.2's cases. Run 60 repeats it on release 3.0.3's cases.
 
 ==========  =====================  ======================  ======================
 Role        Named cycle            ring, 108 MHz           skew_sweep, 125 MHz
@@ -1673,7 +1682,8 @@ cases are built with no extra latency between lanes (tests/cases/README.rst,
 sections 3 and 6.4). The lanes of skew_sweep are alike in phase and bit
 offset. No event is sent from just before a false marker until its
 opening's last decision, and an early window on all four lanes follows each
-opening and aligns every lane again. The model test of the skew part of
+opening and aligns every lane again. Release 3.0.3 sends events through
+the openings' decisions instead (section 16.3). The model test of the skew part of
 skew_sweep still judges it with 2 cycles of spread between lanes. A
 27-cycle window then loses a lane in up to 3 of its 16 frames at 7 of the
 17 latency corners, and a 24-cycle window in 6 to 16 of them at every
@@ -1694,3 +1704,152 @@ run 48's layout with the same final DEF and GDS digest, so every layout
 figure of section 13.9 stands. Both release runs (run 59) gave SIGNOFF
 PASS with the record of 20 figures and the same mutant counts.
 
+
+16 Release 3.0.3
+================
+
+Release 3.0.3 is release 3.0's layout with one difference between the RTL
+and the reference model traced to its cause and tested at the deskew's
+decision, and with the probe that measures the deskew's cycles kept in the
+testbench. The RTL, the constraints, the floorplan and the flow are
+unchanged. The changes are in the model, the ring and skew_sweep cases, the
+unit testbench of the deskew, the probe and the documents.
+
+16.1 An event at a decision
+---------------------------
+
+A first version of release 3.0.2's ring openings sent events through their
+decisions, and the design counted one event fewer than the model in one
+bin. The same openings with events on every lane (section 16.3) fail in the
+same way at both grades when their expected output comes from the model of
+release 3.0.2. In each failing word the model counted an event of a lane
+that an accepted window left out of alignment, and the probe of section
+16.4 shows what the design did with it. The following table gives the two
+events that were traced, with cycles counted from the decision *d* of a
+waiting marker's window that lanes 1 to 3 joined.
+
+====================  ======================  ======================
+Item                  ring, 108 MHz           skew_sweep, 125 MHz
+====================  ======================  ======================
+Event                 lane 0, 1064 nm,        lane 0, 1064 nm,
+                      timestamp 0x05E1        timestamp 0x05DD
+Decision              327.501 us              383.066 us
+Reaches its head      *d* - 1                 *d* - 1
+(design and model)
+Design                held in *d*, dropped    held in *d*, dropped
+                      in *d* + 1              in *d* + 1
+Model of 3.0.2        counted in *d* - 1      counted in *d* - 1
+====================  ======================  ======================
+
+Both reach their head in the same cycle in the design and in the model. The
+deskew FIFO's head is read from its registers, so an entry that reaches an
+empty FIFO in cycle *c* leaves it in cycle *c* + 1 at the earliest, as a
+marker is seen by the window logic one cycle after it arrives. The event
+would leave in the decision cycle, in which nothing leaves, so it waits and
+leaves in cycle *d* + 1, when its lane is no longer aligned. The model took
+an entry in its arrival cycle, one cycle early. Section 3.1 of the
+interface did not state the cycle in which an entry that reaches an empty
+FIFO may leave, and now does. With it, the design follows section 3.1, and
+the model is corrected. The model takes an entry from the cycle after its
+arrival. It counts the event that leaves in the cycle before an accepted
+decision and the one held at its head in the decision cycle, for each lane
+that the decision leaves out, as events that may be missing from the
+closing frame, because at another phase of the lane against core_clk each
+reaches its head one cycle earlier or later. Their words are upper bounds,
+and each bin takes the highest count of the model's latency corners. The
+record must not depend on them, which the model checks as it does for lost
+events. Every committed case other than ring and skew_sweep regenerates byte
+for byte with the corrected model.
+
+16.2 Unit testbench
+-------------------
+
+The unit testbench of the deskew offers one event on every lane that
+reaches its head two cycles before, one cycle before, in and one cycle
+after the decision of an accepted window that leaves the lane out, for a
+window from an empty FIFO and for a waiting marker's window. It also offers
+one in the cycle before and in the decision of a rejected window, on an
+aligned lane. Every lane gives the outcome of section 3.1: an event from an
+empty FIFO leaves one cycle after it enters, the left-out lane's event that
+reaches its head in *d* - 2 is counted and leaves in *d* - 1, those that
+reach it in *d* - 1, *d* and *d* + 1 are dropped, and at a rejected
+decision both events leave in *d* + 1 and are counted. Two copies of the
+deskew fail the bench, as the following table shows.
+
+=======================================  ======================================================
+Copy                                     First failing line
+=======================================  ======================================================
+drops a left-out lane's event one cycle  lane 0, event at a decision of an accepted window from
+early (lane_deskew_event_early_bad)      an empty FIFO, reaching its head in d-2: expected
+                                         counted, leaving in d-1, seen dropped
+lets an event leave in the decision      lane 0, event at a decision of an accepted window from
+cycle (lane_deskew_event_decision_bad)   an empty FIFO, reaching its head in d-1: expected
+                                         dropped, seen counted, leaving in d
+=======================================  ======================================================
+
+16.3 Cases
+----------
+
+The openings by a waiting marker at the end of ring (108 MHz, 16 openings)
+and of skew_sweep (125 MHz, 15 openings) now carry events on every lane from
+just before each false marker until its opening's last decision. These
+events fall in bins 1,100 to 1,499, clear of the surface, the seabed and the
+noise window, because their counts can be bounds. Each lane sends to a bank
+of its own (lanes 0 and 1 to the two 1064 nm banks, lanes 2 and 3 to the
+532 nm banks), so that the held lanes released together lose nothing in the
+queues. An idle word after a lane's last marker in some openings, and a
+move of three skew_sweep openings by 12 to 62 lane words, place the events
+of the left-out lanes in every cycle from three before a decision to two
+after it. The lanes of skew_sweep share one phase, so that only the moves
+reach the odd cycles there. The counts read by the probe (section 16.4,
+run 60) are given in the following table, as events counted of those that
+reached their head in each cycle, over the accepted decisions that left a
+lane out.
+
+===========  ===============  =========  =====  =====  =====  =====  =====  =====
+Run          Window           Decisions  d-3    d-2    d-1    d      d+1    d+2
+===========  ===============  =========  =====  =====  =====  =====  =====  =====
+ring         empty FIFO       4          1/1    1/1    0/1    0/1    0/2    0/1
+ring         waiting marker   8          5/5    2/2    0/1    0/2    0/1    0/1
+skew_sweep   empty FIFO       4          1/1    1/1    0/1    0/1    0/1    0/1
+skew_sweep   waiting marker   7          1/1    3/3    0/2    0/1    0/1    0/1
+===========  ===============  =========  =====  =====  =====  =====  =====  =====
+
+The ring case keeps 61,991 core cycles and 23 frames, and has 10 bounded
+words. skew_sweep keeps 69,312 cycles and has 7 bounded words. It has 30
+frames instead of 31, and FRAME_ERRORS reads 16 instead of 15, because the
+moved openings change which releases come less than a minimum frame length
+after the frame before. Each section fails before the correction of the model
+and passes after it, as the following table shows (run 60).
+
+===========  ====================================================  ==========
+Run          Model of release 3.0.2                                Corrected
+===========  ====================================================  ==========
+ring         no expected output, the corners differ (word          BENCH PASS
+             9027: 0001000000000000 against 0002000000000000).
+             With the nominal corner alone: core edge 35805,
+             output word 12667 expected 0000000000010000 got
+             0000000000000000, 2 checks failed
+skew_sweep   core edge 48277, output word 21913 expected           BENCH PASS
+             0000000100010000 got 0000000100000000, 3 checks
+             failed
+===========  ====================================================  ==========
+
+A model test requires the words with such events to be bounds in the ring
+case, and finds the corners in disagreement without them.
+
+16.4 Deskew probe
+-----------------
+
+The probe that read the cycles of section 15.2 is kept (tb/deskew_probe.sv,
+bound to the deskew). ``make bench-probe`` builds it into the top-level
+testbench, runs ring at 108 MHz and skew_sweep at 125 MHz, and
+tb/deskew_probe.py prints three tables from the logs with the cases'
+placements: the cycle that each marker of the openings reached, the pin
+spread of the markers that met both ends of a waiting marker's window, and
+the outcome of the left-out lanes' events by cycle from the decision. It
+checks nothing of the sign-off command's. Run 60 gives the table of section
+15.2 unchanged at 108 MHz and, at 125 MHz, 8 of 15 later markers in the
+cycle after the window, since three openings moved. The markers that met
+both ends were 15.2 lane cycles apart at 108 MHz and 13.0 at 125 MHz, as
+section 15.2 gives.
