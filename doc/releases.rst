@@ -14,7 +14,82 @@ below give each release as it was released, newest first. The runs that
 they name are those of the table of runs (Layout runs, section 1), and
 their figures stand in ``runs/signoff.csv`` and in the run records.
 
-1 Release 3.0.2
+1 Release 3.0.3
+===============
+
+Release 3.0.3 traces to its cause the one difference between the design
+and the reference model that release 3.0.2 left open, on release 3.0's
+layout (peebles_hist specification, section 16). An event of a lane that an
+accepted marker window leaves out, reaching its head in the cycle before
+the decision, was counted by the model and dropped by the design. The
+design reads the deskew FIFO's head from registers, so an entry leaves one
+cycle after it reaches an empty FIFO, and no entry leaves in a decision
+cycle. The interface now states this (section 3.1), the model follows it,
+and the RTL is unchanged. The openings of ring and skew_sweep carry events
+on every lane through their decisions, the unit testbench of the deskew
+offers events around every decision, and the probe of the deskew is kept
+(``make bench-probe``).
+
+Built again from a clean checkout of commit 04085c2 (run 62), the layout
+equals run 48's, and it passed the whole sign-off at both grades with the
+project's own checks and both release runs (run 63). It replaces release
+2.0 in the chip unchanged, apart from IDENT (0xB0). SRAM timing, power and
+IR drop rest on the macro's typical-only model and are estimates.
+
+The runs and figures of the release are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.0.3
+   * - Commit
+     - Built from a clean checkout of commit 04085c2 (run 62).
+   * - Sign-off
+     - ``make signoff``, run 62. SIGNOFF PASS at 125 MHz and at 108 MHz,
+       29 passed each, with the project's own checks passing at both
+       grades.
+   * - Release runs
+     - ``signoff run ... --release`` with each configuration, run 63.
+       SIGNOFF PASS, 30 passed, record 20 of 20, mutants 29 of 30 and 20 of
+       20 in control logic, at each grade.
+   * - Hand-off views
+     - Those of release 3.0.1 (run 55), since the layout is the same. The
+       timed netlist simulation of the new skew_sweep case passes at ss and
+       ff at 8.0 ns (run 61).
+   * - Layout
+     - Equal to run 48's, with the same final DEF (SHA-256 04a91524...) and
+       the same GDS digest with the dates cleared (8e3916c6534e...).
+   * - Event at a decision
+     - Reaches its head in the cycle before the decision in the design and
+       the model. The design holds it in the decision cycle and drops it;
+       the model of release 3.0.2 counted it. Before the correction, ring
+       has no expected output (the model's corners differ) and skew_sweep
+       fails at output word 21913; after it both pass (run 60).
+   * - Unit testbench
+     - On every lane, a left-out lane's event reaching its head two cycles
+       before the decision is counted, and one reaching it in the cycle
+       before, in or after the decision is dropped, at both kinds of
+       window. Copies that drop the event one cycle early or let an event
+       leave in the decision cycle fail it.
+   * - Mutants and coverage
+     - 29 of 30 and 20 of 20 in control logic at both grades. 100% lines
+       and 98.6% branches at both grades (run 62).
+   * - What changed
+     - The model and its tests, the cases ring and skew_sweep and their
+       generator, the unit testbench of the deskew with two more bad
+       inputs, the deskew probe, section 3.1 of the peebles_hist interface,
+       the specification's section 16, the integration notes' section 16.
+   * - Open
+     - SRAM timing, power and IR drop on the typical-only model
+       (estimates). Metal density unchecked. FRAME_COUNT is not driven to
+       its end. The cycles that the left-out lanes' events reach were set
+       against the RTL with the probe. The ring case at ss in timed
+       simulation gives four setup violations at a core reset's assertion
+       (run 61).
+
+2 Release 3.0.2
 ===============
 
 Release 3.0.2 tests two behaviours at their limits that release 3.0.1 left
@@ -85,7 +160,7 @@ The runs and figures of the release are given in the following table.
        in a first version of the ring openings was counted differently by
        the design and the model, with the cause not traced.
 
-2 Release 3.0.1
+3 Release 3.0.1
 ===============
 
 Release 3.0.1 verifies the 125 MHz grade on release 3.0's layout as fully
@@ -307,7 +382,7 @@ its matched filter came out at 15,000 cells against a planned 40,000
 (peebles_hist specification, section 6.1). The outline is the one that 56%
 gives for that area, and the limits hold it as the frozen outline.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 is built from commit 54422b0 (``make signoff`` there, run 48),
@@ -402,7 +477,7 @@ The runs and figures of the release are given in the following table.
        at 108 MHz only. The gate report covers the 20 port gates, not the
        10 capture gates.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is built from commit 9f1dd9e (``make signoff`` there, figures
@@ -559,13 +634,13 @@ given in the following table.
      - 29 of 30, 20 of 20 control, 100% lines, 98.6% branches
      - sign-off mutants and coverage
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose locked bench
 files equal those of the current release (``make signoff`` and
 ``make eco1_signoff`` there, figures of runs 23 to 32). This section and
-section 6 describe them as they were released.
+section 7 describe them as they were released.
 
 Release 1.1 adds the events-lost bit to the result record (word 0 bit 39,
 peebles_hist interface, section 6.5) and reads 0x92 in IDENT. It is release
@@ -621,7 +696,7 @@ The runs and figures of the release are given in the following table.
      - Record word 0 bit 39 and IDENT. Scan chain 8 has 1,169 flops. Setup
        (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns). The bench
        figures, power (147.6 mW), IR drop (0.43%), outline, pins and placed
-       cells are those of release 1.0 (section 6). The patched RTL
+       cells are those of release 1.0 (section 7). The patched RTL
        synthesizes to 40,261 cells, which the sign-off's size check reads.
 
 The flow now times the ECO on parasitics extracted as the sign-off command
@@ -630,7 +705,7 @@ used, gives the median net about 20% more capacitance, which made the flow
 read the filter path 0.165 ns worse than sign-off (run record *Flow timing
 against the sign-off command*).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 The runs and state of release 1.0 are given in the following table.

@@ -524,6 +524,10 @@ The gaps that remain are listed below.
 - The unit testbench offers events at a decision from an empty FIFO only,
   not behind other entries, and not on the lane that holds the waiting
   marker.
+- In timed netlist simulation at ss the ring case gives four setup
+  violations at flops without reset 8.7 ns after a core reset is asserted
+  in mid-traffic, which the timed run's own rule counts as a failure (run
+  61). ring is not one of the timed run's cases.
 - skew_sweep no longer sets skew_lane_cycles, because its openings by
   waiting markers leave lanes out of alignment on purpose. Its skew frames
   are still checked word by word against the model, but the deskew figure
@@ -1853,3 +1857,17 @@ checks nothing of the sign-off command's. Run 60 gives the table of section
 cycle after the window, since three openings moved. The markers that met
 both ends were 15.2 lane cycles apart at 108 MHz and 13.0 at 125 MHz, as
 section 15.2 gives.
+
+16.5 Mutants, coverage and sign-off
+-----------------------------------
+
+``make signoff`` from a clean checkout of commit 04085c2 (run 62) gave
+SIGNOFF PASS at both grades, with every own check passing, and rebuilt run
+48's layout with the same final DEF and GDS digest, so every layout figure
+of section 13.9 stands. Its function checks on the new cases catch 29 of 30
+mutants and 20 of 20 in control logic at each grade, with the ring's status
+copy of section 9.1 as the only survivor, and reach 100% of the lines
+(1,150) and 98.6% of the branches at each grade. Both release runs (run 63)
+gave SIGNOFF PASS with the record of 20 figures and the same mutant counts.
+The timed netlist simulation of the new skew_sweep passes at ss and ff
+(run 61).

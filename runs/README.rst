@@ -114,6 +114,13 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 58   Release 3.0.2 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
      checkout, recorded                                                     (1,626)
 59   Release runs of run 58      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+60   Left-out events traced,     n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     new cases, deskew probe
+61   Timed simulation of the     40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     new ring and skew_sweep
+62   Release 3.0.3 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, recorded                                                     (1,626)
+63   Release runs of run 62      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -121,9 +128,9 @@ From run 18 on, the area leaves out the decap and fill cells (about
 From run 42 on, the layout is built at the 8.0 ns core period of release
 3.0, and setup slack is given at 8.0 ns. Runs 42 to 45 synthesize release
 2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
-runs 47 to 59 are judged by both sign-off configurations, whose setup at
-108 MHz is +1.750 ns. Runs 51 to 59 are release 3.0's layout, rebuilt
-unchanged from a clean checkout in runs 53 and 58. From run 29 on, the synthesized cells are those of the patched RTL of
+runs 47 to 63 are judged by both sign-off configurations, whose setup at
+108 MHz is +1.750 ns. Runs 51 to 63 are release 3.0's layout, rebuilt
+unchanged from a clean checkout in runs 53, 58 and 62. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -169,6 +176,10 @@ Release 3.0.2, busy bit and waiting window     56-59  busy bit read during a tra
                                                       window taken over 28 cycles at both grades (13
                                                       and 15 lane cycles at its worst phase); RTL and
                                                       the layout of run 48 kept
+Release 3.0.3, events at a decision            60-63  the model takes a deskew entry from the cycle after
+                                                      its arrival, as the design does; left-out lanes'
+                                                      events at a decision are bounds; the probe kept;
+                                                      RTL and the layout of run 48 kept
 =============================================  =====  ======================================================
 
 2 Pictures
@@ -181,7 +192,7 @@ power grid. ``clock_gates.png`` shows the clock wiring over the die with the
 30 SRAM clock gates marked, the 20 port gates as cyan squares and the 10
 read data capture gates as white crosses (from release 3.0.1, run 53).
 ``make pictures`` draws all four again. From release 3.0 on, the pictures
-are of its layout (run 48, rebuilt unchanged in runs 53 and 58).
+are of its layout (run 48, rebuilt unchanged in runs 53, 58 and 62).
 
 3 Run times
 ===========
