@@ -443,6 +443,7 @@ class Stimulus:
     p: int = 4
     lane_extra_max: int = 5
     loss_spans: tuple = ()
+    latency_bounds_from_ps: int = None
 
 
 @dataclasses.dataclass(frozen=True)
@@ -1727,6 +1728,35 @@ def _mark_balance(core, ring):
     return out, (), None
 
 
+# Counters of window outcomes, which a case may read as bounds over the
+# crossing latencies
+LATENCY_BOUND_ADDRESSES = ({ADDRESS_FRAME_ERRORS} | set(range(ADDRESS_MISALIGN, ADDRESS_MISALIGN + LANES))
+                           | set(range(ADDRESS_MARKER_REJECTS, ADDRESS_MARKER_REJECTS + LANES)))
+
+
+def _mark_latency_bounds(stimulus, ring, out):
+    """Turn the window counters read from latency_bounds_from_ps on into bounds.
+
+    Each run gives a bound of one value, which run() widens across the
+    corners, as it does for DROPS.
+    """
+    if stimulus.latency_bounds_from_ps is None:
+        return out
+    first = stimulus.ring_clock.first_edge_at_or_after(stimulus.latency_bounds_from_ps)
+    position = {sample: index for index, (sample, _) in enumerate(out)}
+    out = list(out)
+    for edge, address, _, _ in ring.reads:
+        if edge < first or address not in LATENCY_BOUND_ADDRESSES:
+            continue
+        index = position.get(edge + 1)
+        if index is None:
+            raise AmbiguousCase("counter read at ring edge %d lost to a ring reset" % edge)
+        value = out[index][1]
+        if not isinstance(value, Bound):
+            out[index] = (edge + 1, Bound(value, value))
+    return out
+
+
 def run_corner(stimulus, corner, hypothesis=HYPOTHESES[0]):
     lane_entries = [receive_lane(stimulus.lane_words[k], stimulus.lane_clocks[k],
                                  stimulus.resets, k, hypothesis) for k in range(LANES)]
@@ -1735,6 +1765,7 @@ def run_corner(stimulus, corner, hypothesis=HYPOTHESES[0]):
     core = Core(stimulus, corner, lane_entries, first_pass.deliveries).run()
     ring = run_ring(stimulus, corner, runs, core.status_copies, strict=True)
     out, balance_serials, balance_events = _mark_balance(core, ring)
+    out = _mark_latency_bounds(stimulus, ring, out)
     frames = []
     for info in core.frames:
         first = next((i for i, w in enumerate(core.words) if w.frame == info.number
@@ -1897,6 +1928,7 @@ def read_case(folder):
         p=setup["p"],
         lane_extra_max=setup.get("lane_extra_max", 5),
         loss_spans=tuple(spans),
+        latency_bounds_from_ps=setup.get("latency_bounds_from_ps"),
     )
     return stimulus, setup
 

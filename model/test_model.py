@@ -694,3 +694,43 @@ def test_left_out_lane_events_are_bounds(monkeypatch):
     monkeypatch.setattr(model.Core, "_left_out", lambda self, lane, cycle: None)
     with pytest.raises(model.AmbiguousCase):
         model.run(stimulus)
+
+
+SWEEP_POINTS = 40
+
+
+SWEEP_ADDRESSES = (model.ADDRESS_FRAME_ERRORS, model.ADDRESS_MISALIGN + 1, model.ADDRESS_MARKER_REJECTS + 2)
+
+
+def sweep_counters(stimulus, corner):
+    """FRAME_ERRORS, MISALIGN of lane 1 and MARKER_REJECTS of lane 2 read after the sweep, with their ring edges."""
+    outcome = model.run_corner(stimulus, corner)
+    first = stimulus.ring_clock.first_edge_at_or_after(stimulus.latency_bounds_from_ps)
+    reads = {address: (value, edge + 1) for edge, address, value, _ in outcome.ring_result.reads if edge >= first}
+    return [reads[address] for address in SWEEP_ADDRESSES]
+
+
+@pytest.mark.parametrize("folder, accepted_boundaries", [
+    (os.path.join(os.path.dirname(CASES_125), "cases", "ring"), 0),
+    (os.path.join(CASES_125, "lane_reset"), 1),
+])
+def test_sweep_counters_split_the_decisions(folder, accepted_boundaries):
+    """Every sweep point is either accepted (lane 1 misaligned) or rejected (lane 2's marker discarded).
+
+    An accepted point adds two early windows, a rejected one adds one, less
+    the rejoin windows that close a frame at 8.0 ns. The bounds in the case
+    cover every corner.
+    """
+    stimulus, _ = model.read_case(folder)
+    _, _, ring = model.read_expected(folder)
+    expected = dict(ring)
+    seen = set()
+    for corner in model.corners(stimulus.lane_extra_max):
+        reads = sweep_counters(stimulus, corner)
+        frame_errors, misalign, rejects = (value for value, _ in reads)
+        assert misalign + rejects == SWEEP_POINTS
+        assert frame_errors == 2 * misalign + rejects - accepted_boundaries
+        seen.add(rejects)
+        for value, edge in reads:
+            assert expected[edge].low <= value <= expected[edge].high
+    assert len(seen) > 1

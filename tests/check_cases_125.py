@@ -16,6 +16,16 @@ RETIMED_FOLDER = os.path.join(HERE, "cases_125")
 RETIMED = ["workload", "latency", "skew", "swap", "lane_reset", "core_reset", "config_change", "short_frame",
            "align"]
 
+# Re-timed cases that read more status registers than the locked case, with
+# the addresses added. Their ring input may differ only by those read
+# packets, which lengthen the run, so run_ps and the counts of lane words,
+# ring entries and ring bytes follow and the lane files may run longer.
+ADDED_READS = {
+    "lane_reset": (0x82, 0x89, 0x8E),
+}
+LONGER_RUN_KEYS = ["run_ps", "lane_words", "ring_entries", "ring_bytes", "latency_bounds_from_ps"]
+LONGER_RUN_WORDS = 64
+
 STIMULUS_FILES = ["lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex", "resets.txt", "ring_in.hex", "losses.txt"]
 
 CORE_KEYS = ["core_period_ps", "core_phase_ps"]
@@ -61,6 +71,47 @@ def first_difference(locked, retimed):
     return "%d data lines, locked %d" % (len(retimed), len(locked))
 
 
+def ring_packets(lines):
+    """Packets of ring input entries in order."""
+    packets = []
+    current = []
+    for line in lines + ["000"]:
+        value = int(line, 16)
+        if value & 0x100:
+            current.append(value & 0xFF)
+            continue
+        if current:
+            packets.append(tuple(current))
+        current = []
+    return packets
+
+
+def added_packets(locked, retimed):
+    """Packets of retimed left over once locked is matched in order, or None if it is not matched."""
+    extra = []
+    position = 0
+    for packet in retimed:
+        if position < len(locked) and packet == locked[position]:
+            position += 1
+        else:
+            extra.append(packet)
+    return extra if position == len(locked) else None
+
+
+def compare_longer(file_name, a, b, added):
+    """Difference of a file in a case with added reads, or None."""
+    if file_name == "ring_in.hex":
+        extra = added_packets(ring_packets(a), ring_packets(b))
+        if extra is None or sorted(extra) != sorted((0, address, 0) for address in added):
+            return "ring_in.hex differs by more than reads of %s" % ", ".join("0x%02X" % x for x in added)
+        return None
+    if file_name.startswith("lane"):
+        if b[:len(a)] != a or len(b) > len(a) + LONGER_RUN_WORDS:
+            return "%s %s" % (file_name, first_difference(a, b))
+        return None
+    return None if a == b else "%s %s" % (file_name, first_difference(a, b))
+
+
 def compare_case(name, locked_root, retimed_root):
     """Differences of one case, as messages. An empty list means equal."""
     locked = os.path.join(locked_root, name)
@@ -71,7 +122,11 @@ def compare_case(name, locked_root, retimed_root):
     for file_name in STIMULUS_FILES:
         a = data_lines(os.path.join(locked, file_name))
         b = data_lines(os.path.join(retimed, file_name))
-        if a != b:
+        if name in ADDED_READS:
+            problem = compare_longer(file_name, a, b, ADDED_READS[name])
+            if problem:
+                problems.append(problem)
+        elif a != b:
             problems.append("%s %s" % (file_name, first_difference(a, b)))
 
     # Frames
@@ -87,6 +142,7 @@ def compare_case(name, locked_root, retimed_root):
     a = read_setup(os.path.join(locked, "setup.txt"))
     b = read_setup(os.path.join(retimed, "setup.txt"))
     allowed = CORE_KEYS + (FRAME_KEYS if name in FRAME_CHANGES else [])
+    allowed += LONGER_RUN_KEYS if name in ADDED_READS else []
     for key in sorted(set(a) | set(b)):
         if key in allowed:
             continue
@@ -112,6 +168,8 @@ def check(names, locked_root, retimed_root, quiet=False):
                 print("check_cases_125: FAIL %s: %s" % (name, problem))
         elif not quiet:
             note = " (frames differ: %s)" % FRAME_CHANGES[name] if name in FRAME_CHANGES else ""
+            if name in ADDED_READS:
+                note += " (reads %s added)" % ", ".join("0x%02X" % x for x in ADDED_READS[name])
             print("check_cases_125: %s equals the locked case but for core_clk%s" % (name, note))
     return failed
 
@@ -167,6 +225,7 @@ MUTATIONS = [
     ("setup.txt", None, longer_run),
 ]
 SELF_TEST_CASE = "skew"
+ADDED_READS_CASE = "lane_reset"
 
 
 def self_test():
@@ -190,9 +249,23 @@ def self_test():
                 print("check_cases_125: self-test FAIL: the change to %s was not caught" % file_name)
                 missed += 1
             shutil.move(path + ".clean", path)
+        # An added read of an address that the case does not list
+        shutil.copytree(os.path.join(LOCKED_FOLDER, ADDED_READS_CASE), os.path.join(locked_root, ADDED_READS_CASE))
+        shutil.copytree(os.path.join(RETIMED_FOLDER, ADDED_READS_CASE), os.path.join(retimed_root, ADDED_READS_CASE))
+        if check([ADDED_READS_CASE], locked_root, retimed_root, quiet=True):
+            print("check_cases_125: self-test FAIL: the unchanged copy of %s does not pass" % ADDED_READS_CASE)
+            return 1
+        path = os.path.join(retimed_root, ADDED_READS_CASE, "ring_in.hex")
+        lines = data_lines(path)
+        change_lines(path, len(lines) - 1 - lines[::-1].index("189"), lambda line: "18A")
+        print("check_cases_125: self-test: ring_in.hex of %s reads 0x8A in place of 0x89" % ADDED_READS_CASE)
+        if check([ADDED_READS_CASE], locked_root, retimed_root) == 0:
+            print("check_cases_125: self-test FAIL: the changed read was not caught")
+            missed += 1
     if missed:
         return 1
-    print("check_cases_125: self-test passes, every change to the copy of %s fails the check" % SELF_TEST_CASE)
+    print("check_cases_125: self-test passes, every change to the copies of %s and %s fails the check"
+          % (SELF_TEST_CASE, ADDED_READS_CASE))
     return 0
 
 

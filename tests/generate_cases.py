@@ -255,6 +255,8 @@ class Case:
         self.run_ps = 0
         self.quiet_resets = None
         self.waiting = []
+        self.latency_bounds_from_ps = None
+        self.offset_ps = 0
 
     # ------------------------------------------------------------------------
     # Time conversion
@@ -308,6 +310,7 @@ class Case:
             run_ps=self.run_ps,
             lane_extra_max=self.lane_extra_max,
             loss_spans=tuple(self.loss_spans),
+            latency_bounds_from_ps=self.latency_bounds_from_ps,
         )
 
     def check_commas(self, words, lane):
@@ -358,6 +361,8 @@ class Case:
             "lane_extra_max": self.lane_extra_max,
         })
         setup.update(self.extra_setup)
+        if self.latency_bounds_from_ps is not None:
+            setup["latency_bounds_from_ps"] = self.latency_bounds_from_ps
         if outcome.balance_events is not None:
             setup["balance_events"] = outcome.balance_events
 
@@ -799,7 +804,13 @@ def concatenate(name, parts):
         case.resets += [(time + offset, pin, value) for time, pin, value in part.resets]
         case.loss_spans += [dataclasses.replace(span, first_word=span.first_word + words,
                                                 last_word=span.last_word + words) for span in part.loss_spans]
+        part.offset_ps = offset
         case.inspections += part.inspections
+        case.waiting += [(word + words, lane, placed) for word, lane, placed in part.waiting]
+        if part.latency_bounds_from_ps is not None:
+            if case.latency_bounds_from_ps is not None:
+                raise ValueError("case %s reads counters as bounds in two parts" % name)
+            case.latency_bounds_from_ps = part.latency_bounds_from_ps + offset
         case.extra_setup.update(part.extra_setup)
         case.run_ps = offset + part.run_ps
         offset = -(-(case.run_ps + 200000) // unit) * unit
@@ -1035,8 +1046,13 @@ def case_marker_loss():
     return concatenate("marker_loss", [marker_loss_part(), counter_saturation("counters", *COUNTER_SPACING)])
 
 
-def case_lane_reset():
-    """Each lane reset alone and all four together, leading and lagging lanes, held markers, decision sweep."""
+def case_lane_reset(sweep_counters=False):
+    """Each lane reset alone and all four together, leading and lagging lanes, held markers, decision sweep.
+
+    With sweep_counters, FRAME_ERRORS and the MISALIGN and MARKER_REJECTS
+    counters of every lane are read after the sweep, as bounds over the
+    crossing latencies.
+    """
     case = Case("lane_reset")
     g = random.Random(16)
     starts = frame_starts(start(case, full_settings()), 4)
@@ -1073,25 +1089,52 @@ def case_lane_reset():
     for n in range(len(starts) - 1):
         fill(case, starts[n], starts[n + 1] + 9, Returns(g, BASE_SETTINGS["GATE_START"], 450 + 6 * n, 330))
     read_status(case, status_readable(case, starts[4]))
+    lane_reset_sweep(case, starts[4], sweep_counters)
+    return case
 
+
+def sweep_counters_part():
+    """An opening and one frame, then the decision sweep of the lane_reset case and every counter."""
+    case = Case("sweep_counters")
+    g = random.Random(28)
+    starts = frame_starts(start(case, full_settings()), 1)
+    for index in starts:
+        place_markers(case, index)
+    fill(case, starts[0], starts[1] + 9, Returns(g, BASE_SETTINGS["GATE_START"], 470, 330))
+    read_status(case, status_readable(case, starts[1]))
+    lane_reset_sweep(case, starts[1], True)
+    return case
+
+
+def lane_reset_sweep(case, closing, counters):
+    """Lane 0 reset after the frame closed at word closing, and lane 3's reset swept over forty decisions.
+
+    With counters, FRAME_ERRORS and the MISALIGN and MARKER_REJECTS counters
+    of every lane are read after the sweep, as bounds over the crossing
+    latencies. The status copy of the closed frame must be read before.
+    """
     # Lane reset in the decision cycle. Lane 0 leaves after the status copy
-    # of frame 3 and stays out of four frames of idle lanes, in which lane
-    # 3's reset is swept over forty decisions. All four lanes join again at
-    # the last marker. Which windows are accepted depends on the latency, so
-    # FRAME_ERRORS, MISALIGN of lane 1 and MARKER_REJECTS of lane 2 are not
-    # read after the sweep.
-    case.pulse("rst_lane0_n", case.lane_time(0, starts[4] + 1060), 400000)
-    sweep = [starts[4] + FRAME_UNIT_LANE * FRAME * n for n in range(1, SWEEP_FRAMES + 2)]
+    # of the closed frame and stays out of four frames of idle lanes, in
+    # which lane 3's reset is swept over forty decisions. All four lanes join
+    # again at the last marker. Which windows are accepted depends on the latency, so
+    # FRAME_ERRORS, MISALIGN of lane 1 and MARKER_REJECTS of lane 2 are
+    # either left unread or read as bounds.
+    case.pulse("rst_lane0_n", case.lane_time(0, closing + 1060), 400000)
+    sweep = [closing + FRAME_UNIT_LANE * FRAME * n for n in range(1, SWEEP_FRAMES + 2)]
     for n, opening in enumerate(sweep[:-1]):
         place_markers(case, opening, lanes=[1, 2, 3])
         decision_sweep(case, opening, SWEEP_FIRST_OFFSET + n * SWEEP_PER_FRAME)
     place_markers(case, sweep[-1])
-    end_with_status(case, sweep[-1], [a for a in STATUS_READS if a not in SWEEP_DEPENDENT])
+    if counters:
+        case.latency_bounds_from_ps = case.lane_time(0, sweep[0])
+        end_with_status(case, sweep[-1])
+    else:
+        end_with_status(case, sweep[-1], [a for a in STATUS_READS if a not in SWEEP_DEPENDENT])
 
     # At every latency one reset must be seen first in a decision cycle. At
     # 8.0 ns the resets step 1.16 core cycles, so two of them may be.
     def reaches_decision(outcome):
-        first_cycle = case.core_clock.first_edge_after(case.lane_time(2, sweep[0] + 90))
+        first_cycle = case.core_clock.first_edge_after(case.offset_ps + case.lane_time(2, sweep[0] + 90))
         seen = {start for start, _ in outcome.core.lane_reset_seen[3]}
         hits = [decision for start, decision, _, holding, _ in outcome.core.windows
                 if start >= first_cycle and 2 in holding and 1 not in holding and decision in seen]
@@ -1101,7 +1144,6 @@ def case_lane_reset():
                                       % (len(hits), outcome.corner))
 
     case.inspections.append(reaches_decision)
-    return case
 
 
 def case_core_reset():
@@ -1525,7 +1567,7 @@ CASES = {
     "marker_loss": case_marker_loss,
     "lane_reset": case_lane_reset,
     "core_reset": case_core_reset,
-    "ring": case_ring,
+    "ring": lambda: concatenate("ring", [case_ring(), sweep_counters_part()]),
     "config_change": case_config_change,
     "saturation": case_saturation,
     "short_frame": case_short_frame,
@@ -1538,9 +1580,11 @@ CASES = {
 # ============================================================================
 
 # Built as at 108 MHz and run with an 8.0 ns core_clk, so that the stimulus
-# files equal those of tests/cases/
+# files equal those of tests/cases/. The lane_reset case also reads the
+# counters after its sweep.
 RETIMED = ["workload", "latency", "skew", "swap", "lane_reset", "core_reset", "config_change", "short_frame",
            "align"]
+RETIMED_BUILDERS = {"lane_reset": lambda: case_lane_reset(sweep_counters=True)}
 
 # 2,048 core cycles at 8.0 ns
 MINIMUM_FRAME_WORDS_125 = model.minimum_frame(4) * CORE_125 // LANE
@@ -1582,7 +1626,7 @@ def retimed_phase(case):
 
 
 def retimed(name):
-    case = CASES[name]()
+    case = RETIMED_BUILDERS.get(name, CASES[name])()
     phase, kept, changes = retimed_phase(case)
     case.core_clock = model.Clock(CORE_125, phase)
     case.quiet_resets = (kept, changes)
