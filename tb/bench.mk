@@ -250,3 +250,43 @@ bench-loss-bad:
 	    grep -m 3 'BENCH FAIL' $$folder/run.log | sed "s/^/loss-bad: $$name: /" ; \
 	done
 	@echo "loss-bad: fails as expected on every faulty copy"
+
+# ---------------------------------------------------------------------------
+# Faulty status counters
+# ---------------------------------------------------------------------------
+
+# Each sed script in tests/cases/counters_bad/ makes one faulty copy of the
+# status counters, which must fail the counters read after the lane reset
+# sweep at both grades. The failure must be a bounded ring byte, since the
+# sweep's counters are read as bounds.
+COUNTERS_BAD       := $(wildcard tests/cases/counters_bad/*.sed)
+COUNTERS_BAD_DIR   := $(BENCH_DIR)/counters_bad
+COUNTERS_BAD_RUNS  := ring:tests/cases:9.259 lane_reset:tests/cases_125:8.0
+COUNTERS_BAD_FAULT := BENCH FAIL ring edge [0-9]*: ring byte [0-9]* expected [0-9]* to [0-9]*
+
+.PHONY: bench-counters-bad
+
+bench-counters-bad:
+	@if [ -z "$(COUNTERS_BAD)" ] ; then echo "counters-bad: no sed scripts in tests/cases/counters_bad" ; exit 1 ; fi
+	@for script in $(COUNTERS_BAD) ; do \
+	    name=$$(basename $$script .sed) ; \
+	    folder=$(COUNTERS_BAD_DIR)/$$name ; \
+	    rm -rf $$folder && mkdir -p $$folder ; \
+	    sed -f $$script rtl/status_counters.sv > $$folder/status_counters.sv ; \
+	    if cmp -s $$folder/status_counters.sv rtl/status_counters.sv ; then \
+	        echo "counters-bad: $$script changes nothing" ; exit 1 ; fi ; \
+	    verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $$folder/obj \
+	        $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_CELLS) \
+	        $(patsubst rtl/status_counters.sv,$$folder/status_counters.sv,$(BENCH_RTL)) $(BENCH_FILES) \
+	        > $$folder/build.log 2>&1 || { grep -m 10 "%Error" $$folder/build.log ; exit 1 ; } ; \
+	    for run in $(COUNTERS_BAD_RUNS) ; do \
+	        case=$${run%%:*} ; rest=$${run#*:} ; cases=$${rest%%:*} ; period=$${rest#*:} ; \
+	        log=$$folder/$$case.$$period.log ; \
+	        $$folder/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$case +cases=$$cases +period_ns=$$period +all_failures \
+	            > $$log 2>&1 ; \
+	        if ! grep -q -e '$(COUNTERS_BAD_FAULT)' $$log ; then \
+	            echo "counters-bad: $$name passed the counters of $$cases/$$case, see $$log" ; exit 1 ; fi ; \
+	        grep -m 1 -e '$(COUNTERS_BAD_FAULT)' $$log | sed "s|^|counters-bad: $$name: $$cases/$$case: |" ; \
+	    done ; \
+	done
+	@echo "counters-bad: fails as expected on every faulty copy"
