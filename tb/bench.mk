@@ -106,7 +106,11 @@ bench-bad: $(BENCH_BINARY)
 # a marker waiting behind a false one. In both kinds of window an event
 # reaches its head from two cycles before the decision to one after it, on
 # a lane that an accepted window leaves out and on an aligned lane in a
-# rejected window.
+# rejected window. Queues of a left-out lane's events drain through an
+# accepted decision, a waiting marker's lane carries events between and
+# behind its markers, and an unaligned lane has events, queued or not, and
+# its own marker in rejected windows. Those cases are checked entry by entry
+# against the window rule applied to the cycles in which the entries entered.
 DESKEW_TOP                                    := lane_deskew_tb
 DESKEW_DIR                                    := $(BENCH_DIR)/deskew
 
@@ -114,13 +118,16 @@ DESKEW_DIR                                    := $(BENCH_DIR)/deskew
 # bench must report on it. lane_deskew_bad removes the lane reset from the
 # held-marker term, lane_deskew_waiting_bad decides the window of a waiting
 # marker one cycle early, lane_deskew_event_early_bad drops the event of a
-# left-out lane that leaves in the cycle before the decision, and
-# lane_deskew_event_decision_bad lets an event leave in the decision cycle.
+# left-out lane that leaves in the cycle before the decision,
+# lane_deskew_event_decision_bad lets an event leave in the decision cycle,
+# and lane_deskew_queued_bad counts the event queued behind a marker
+# discarded on an unaligned lane.
 DESKEW_BAD_DIR                                := $(DESKEW_DIR)_bad
 DESKEW_FAILURE_lane_deskew_bad                := BENCH FAIL .* marker counted
 DESKEW_FAILURE_lane_deskew_waiting_bad        := BENCH FAIL .* window of a waiting marker takes
 DESKEW_FAILURE_lane_deskew_event_early_bad    := BENCH FAIL .* event at a decision
 DESKEW_FAILURE_lane_deskew_event_decision_bad := BENCH FAIL .* event at a decision
+DESKEW_FAILURE_lane_deskew_queued_bad         := BENCH FAIL .* rejected window
 
 # $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
 define run_deskew
@@ -159,7 +166,8 @@ bench-deskew-bad:
 	$(call run_deskew_bad,lane_deskew_waiting_bad)
 	$(call run_deskew_bad,lane_deskew_event_early_bad)
 	$(call run_deskew_bad,lane_deskew_event_decision_bad)
-	@echo "deskew-bad: fails as expected on all four bad deskews"
+	$(call run_deskew_bad,lane_deskew_queued_bad)
+	@echo "deskew-bad: fails as expected on all five bad deskews"
 
 # ---------------------------------------------------------------------------
 # Deskew probe

@@ -1,5 +1,5 @@
 // ==========================================================================
-// lane_deskew_tb.sv : lane resets against the deskew's window decision
+// lane_deskew_tb.sv : unit testbench of the deskew's marker window
 // ==========================================================================
 
 module lane_deskew_tb;
@@ -127,10 +127,17 @@ module lane_deskew_tb;
     logic [EVENT_BITS-1:0] data;
   } output_t;
 
+  typedef struct packed {
+    int                    edge_number;
+    logic [1:0]            kind;
+    logic [EVENT_BITS-1:0] data;
+  } entry_t;
+
   strobe_t strobes        [$];
   int      marker_entries [LANES][$];
   int      event_entries  [LANES][$];
   output_t event_outputs  [LANES][$];
+  entry_t  entry_log      [LANES][$];
 
   initial
     for (int lane = 0; lane < LANES; lane++) begin
@@ -163,6 +170,8 @@ module lane_deskew_tb;
           marker_entries[lane].push_back(edge_count);
         if (taken[lane] && !lane_in_reset[lane] && entry_kind[lane] == ENTRY_EVENT)
           event_entries[lane].push_back(edge_count);
+        if (taken[lane] && !lane_in_reset[lane])
+          entry_log[lane].push_back('{edge_count, entry_kind[lane], entry_data[lane]});
         if (event_valid[lane])
           event_outputs[lane].push_back('{edge_count, event_data[lane]});
       end
@@ -780,6 +789,648 @@ module lane_deskew_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Rule of the marker window
+  // --------------------------------------------------------------------------
+
+  // An entry reaches its head in the cycle in which it enters an empty FIFO,
+  // or else in the cycle in which the entry ahead of it leaves. Either way
+  // the head is read from the FIFO's registers from the next cycle on, so an
+  // event leaves from that cycle on but never in a decision cycle, and a
+  // marker opens a window decided W cycles after it reached its head. The
+  // RTL follows this for queued entries too. Such an entry stands at the
+  // head in the cycle after the one ahead left and leaves in that cycle, so
+  // a queued event standing at its head in d-1 leaves in d-1 and is counted.
+  // No entry leaves in d unless it is a marker, so a queued event of a lane
+  // without a marker in the window never reaches its head in d.
+  localparam int WINDOW = 28;
+
+  typedef struct packed {
+    int                    arrival;
+    int                    reach;
+    int                    leave;
+    int                    markers_ahead;
+    logic [1:0]            kind;
+    logic [EVENT_BITS-1:0] data;
+    bit                    queued;
+    bit                    counted;
+  } planned_t;
+
+  typedef struct packed {
+    int       decision;
+    bit       accepted;
+    bit [3:0] holders;
+    bit [3:0] left_out;
+    bit [3:0] aligned_after;
+  } window_t;
+
+  planned_t plan    [LANES][$];
+  window_t  windows [$];
+
+  // Entries logged from first on, with the lanes aligned as given before them
+  task automatic predict(int first [LANES], bit [3:0] aligned_before);
+    int       decisions [$];
+    int       opening;
+    bit [3:0] state;
+
+    // Decisions in order, each from the earliest marker not yet decided
+    do begin
+      opening = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int previous = -1;
+        int markers  = 0;
+        plan[lane].delete();
+        for (int index = first[lane]; index < entry_log[lane].size(); index++) begin
+          planned_t item;
+          item.arrival       = entry_log[lane][index].edge_number;
+          item.kind          = entry_log[lane][index].kind;
+          item.data          = entry_log[lane][index].data;
+          item.queued        = previous > item.arrival;
+          item.reach         = item.queued ? previous : item.arrival;
+          item.markers_ahead = markers;
+          item.counted       = 1'b0;
+          item.leave         = -1;
+          if (item.kind == ENTRY_MARKER) begin
+            foreach (decisions[n])
+              if (item.leave < 0 && decisions[n] > item.reach)
+                item.leave = decisions[n];
+            if (item.leave >= 0 && item.reach < item.leave - WINDOW)
+              fail($sformatf("rule: lane %0d marker reaching its head in cycle %0d before the window decided in %0d",
+                             lane, item.reach, item.leave));
+            markers++;
+          end else begin
+            item.leave = item.reach + 1;
+            foreach (decisions[n])
+              if (decisions[n] == item.leave)
+                item.leave++;
+          end
+          plan[lane].push_back(item);
+          if (item.leave < 0) begin
+            if (opening < 0 || item.reach < opening)
+              opening = item.reach;
+            break;
+          end
+          previous = item.leave;
+        end
+      end
+      if (opening >= 0)
+        decisions.push_back(opening + WINDOW);
+    end while (opening >= 0);
+
+    // Vote on the lanes aligned before each decision
+    windows.delete();
+    state = aligned_before;
+    foreach (decisions[n]) begin
+      window_t window;
+      window.decision = decisions[n];
+      window.holders  = 4'h0;
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (plan[lane][index])
+          if (plan[lane][index].kind == ENTRY_MARKER && plan[lane][index].leave == decisions[n])
+            window.holders[lane] = 1'b1;
+      window.accepted      = (state == 4'h0) ? (window.holders != 4'h0) :
+                             (2 * $countones(state & window.holders) > $countones(state));
+      window.left_out      = window.accepted ? (state & ~window.holders) : 4'h0;
+      state                = window.accepted ? window.holders : state;
+      window.aligned_after = state;
+      windows.push_back(window);
+    end
+
+    // An event is counted when its lane is aligned in the cycle it leaves
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (plan[lane][index]) begin
+        planned_t item = plan[lane][index];
+        item.counted = aligned_before[lane];
+        foreach (windows[n])
+          if (windows[n].decision < item.leave)
+            item.counted = windows[n].aligned_after[lane];
+        item.counted = item.counted & (item.kind == ENTRY_EVENT);
+        plan[lane][index] = item;
+      end
+  endtask
+
+  // Outcomes that the rule gives, written as outcome_text writes the strobes
+  function automatic string rule_text();
+    string text = "";
+    foreach (windows[n]) begin
+      string step = windows[n].accepted ? "release" : {"reject ", lane_list(windows[n].holders)};
+      if (windows[n].left_out != 4'h0)
+        step = {step, " misalign ", lane_list(windows[n].left_out)};
+      text = {text, (text == "") ? "" : ", then ", step};
+    end
+    return (text == "") ? "nothing" : text;
+  endfunction
+
+  function automatic int distance(int first, int second);
+    return (first > second) ? first - second : second - first;
+  endfunction
+
+  // A cycle from the nearest decision, which is named unless it is focus
+  function automatic string place_text(int cycle, int focus);
+    int nearest = focus;
+    foreach (windows[n])
+      if (distance(cycle, windows[n].decision) < distance(cycle, nearest))
+        nearest = windows[n].decision;
+    if (nearest == focus)
+      return cycle_text(cycle - focus);
+    return {cycle_text(cycle - nearest), (nearest < focus) ? string'(" of the window before") : string'(" of the window after")};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cases checked against the rule
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    int group;
+    int reach;
+    int left;
+    bit queued;
+    bit counted;
+  } observation_t;
+
+  observation_t observations [$];
+  int           first_entry  [LANES];
+  int           first_output [LANES];
+  int           first_strobe;
+  bit [3:0]     aligned_at_start;
+  int           stream_serial = 0;
+
+  task automatic mark_logs();
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_entry[lane]  = entry_log[lane].size();
+      first_output[lane] = event_outputs[lane].size();
+    end
+    first_strobe     = strobes.size();
+    aligned_at_start = aligned;
+  endtask
+
+  task automatic offer_stream(int lane, int count);
+    for (int n = 0; n < count; n++) begin
+      offer(lane, ENTRY_EVENT, 'h20000 + stream_serial);
+      stream_serial++;
+    end
+  endtask
+
+  // Offered entries must all enter within a few windows, so that a lane
+  // that stops reading fails its case rather than the watchdog.
+  task automatic drain();
+    int pending;
+    int waited = 0;
+    do begin
+      pending = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        pending += waiting[lane].size();
+      if (pending != 0)
+        cycles(1);
+      waited++;
+    end while (pending != 0 && waited < 4 * WINDOW);
+    cycles(SETTLE);
+  endtask
+
+  task automatic unalign(int lane);
+    lane_in_reset[lane] = 1'b1;
+    cycles(4);
+    lane_in_reset[lane] = 1'b0;
+    cycles(4);
+    if (aligned != (4'hF & ~(4'b1 << lane)))
+      fail($sformatf("lane %0d: lanes %b aligned after a reset of that lane alone", lane, aligned));
+  endtask
+
+  // Seen outputs of lane's event with value since the case began
+  function automatic int output_count(int lane, logic [EVENT_BITS-1:0] value, output int left);
+    int count = 0;
+    left = 0;
+    for (int index = first_output[lane]; index < event_outputs[lane].size(); index++)
+      if (event_outputs[lane][index].data == value) begin
+        count++;
+        left = event_outputs[lane][index].edge_number - 1;
+      end
+    return count;
+  endfunction
+
+  // The windows must be the planned ones, the last decided in cycle focus,
+  // and every event must leave in its cycle and be counted or dropped as
+  // its lane's state in that cycle says. Lane's events are logged under
+  // group for the summary lines.
+  task automatic check_rule(string name, int lane, int focus, int group, string planned);
+    string    expected;
+    string    seen;
+    string    expected_cycles = "";
+    string    seen_cycles     = "";
+    bit [3:0] aligned_after;
+
+    predict(first_entry, aligned_at_start);
+    aligned_after = (windows.size() == 0) ? aligned_at_start : windows[windows.size() - 1].aligned_after;
+
+    // Windows
+    expected = rule_text();
+    foreach (windows[n])
+      expected_cycles = {expected_cycles, (n == 0) ? "" : " ", place_text(windows[n].decision, focus)};
+    for (int index = first_strobe; index < strobes.size(); index++)
+      seen_cycles = {seen_cycles, (index == first_strobe) ? "" : " ",
+                     place_text(strobes[index].edge_number - 1, focus)};
+    if (expected != planned || windows.size() == 0 || windows[windows.size() - 1].decision != focus)
+      fail($sformatf("%s: the entries seen give %s decided in %s, planned %s with the last decided in d",
+                     name, expected, expected_cycles, planned));
+    seen = outcome_text(first_strobe);
+    if (seen != expected || seen_cycles != expected_cycles)
+      fail($sformatf("%s: the windows gave %s decided in %s, expected %s decided in %s",
+                     name, seen, seen_cycles, expected, expected_cycles));
+
+    // Events
+    for (int other = 0; other < LANES; other++) begin
+      if (plan[other].size() != entry_log[other].size() - first_entry[other])
+        fail($sformatf("%s: lane %0d holds entries behind a marker that is never decided", name, other));
+      foreach (plan[other][index])
+        if (plan[other][index].kind == ENTRY_EVENT) begin
+          planned_t item = plan[other][index];
+          int       left;
+          int       count = output_count(other, item.data, left);
+          expected = item.counted ? {"counted, leaving in ", place_text(item.leave, focus)} : "dropped";
+          seen     = (count == 0) ? "dropped" :
+                     (count == 1) ? {"counted, leaving in ", place_text(left, focus)} :
+                                    $sformatf("shown %0d times", count);
+          if (seen != expected)
+            fail($sformatf("%s: lane %0d entry %0d, %s, reaching its head in %s: expected %s, seen %s",
+                           name, other, index, item.queued ? string'("queued") : string'("into an empty FIFO"),
+                           place_text(item.reach, focus), expected, seen));
+          if (other == lane)
+            observations.push_back('{group, item.reach - focus, left - focus, item.queued, count != 0});
+        end
+      for (int index = first_output[other]; index < event_outputs[other].size(); index++) begin
+        bit known = 1'b0;
+        foreach (plan[other][entry])
+          if (plan[other][entry].kind == ENTRY_EVENT && plan[other][entry].data == event_outputs[other][index].data)
+            known = 1'b1;
+        if (!known)
+          fail($sformatf("%s: lane %0d shows 'h%0h leaving in %s, which no entry carried", name, other,
+                         event_outputs[other][index].data, place_text(event_outputs[other][index].edge_number - 1, focus)));
+      end
+      if (waiting[other].size() != 0)
+        fail($sformatf("%s: lane %0d has %0d entries that never entered", name, other, waiting[other].size()));
+    end
+
+    if (aligned != aligned_after)
+      fail($sformatf("%s: lanes %b aligned, expected %b", name, aligned, aligned_after));
+  endtask
+
+  // Seen outcomes of a group's events by the cycle they reached their head,
+  // from low to high around the decision. Cycles that none reached are
+  // given in missing.
+  function automatic string group_text(int group, bit queued, int low, int high, output string missing);
+    string counted  = "";
+    string dropped  = "";
+    string leaving  = "";
+    string lefts [$];
+    string text     = "";
+    missing = "";
+    for (int offset = low; offset <= high; offset++) begin
+      bit found       = 1'b0;
+      bit was_counted = 1'b0;
+      bit was_dropped = 1'b0;
+      foreach (observations[n])
+        if (observations[n].group == group && observations[n].queued == queued && observations[n].reach == offset) begin
+          found = 1'b1;
+          if (observations[n].counted) begin
+            string left = cycle_text(observations[n].left);
+            bit    known = 1'b0;
+            was_counted = 1'b1;
+            foreach (lefts[index])
+              if (lefts[index] == left)
+                known = 1'b1;
+            if (!known)
+              lefts.push_back(left);
+          end else
+            was_dropped = 1'b1;
+        end
+      if (!found)
+        missing = {missing, (missing == "") ? "" : " ", cycle_text(offset)};
+      if (was_counted)
+        counted = {counted, (counted == "") ? "" : " ", cycle_text(offset)};
+      if (was_dropped)
+        dropped = {dropped, (dropped == "") ? "" : " ", cycle_text(offset)};
+    end
+    foreach (lefts[index])
+      leaving = {leaving, (index == 0) ? "" : " ", lefts[index]};
+    if (counted != "")
+      text = $sformatf("counted at %s (leaving in %s)", counted, leaving);
+    if (dropped != "")
+      text = {text, (text == "") ? "" : ", ", "dropped at ", dropped};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Queued events at an accepted decision
+  // --------------------------------------------------------------------------
+
+  // All four lanes aligned, and an accepted window that leaves lane out
+  // while a queue of the lane's events drains through its decision d. The
+  // queue stands behind the lane's own false marker, discarded in the
+  // window before, or builds up in the decision cycle of that window.
+  task automatic queued_decision(int lane, bit waiting_window, bit behind_marker);
+    int       marker_lane = (lane + 1) % LANES;
+    bit [3:0] holders     = 4'h0;
+    int       start;
+    int       first_decision;
+    int       decision;
+    string    name;
+    name = $sformatf("lane %0d, event at a decision, queued behind %s, %s", lane,
+                     behind_marker ? string'("a discarded marker") : string'("the decision before"), kind_name(waiting_window));
+    join_all();
+    mark_logs();
+    start  = edge_count + 1;
+    first_decision = start + WINDOW;
+
+    // Window before
+    if (waiting_window) begin
+      decision = first_decision + WINDOW;
+      offer(marker_lane, ENTRY_MARKER, 1);
+      offer(marker_lane, ENTRY_MARKER, 2);
+      holders[marker_lane] = 1'b1;
+    end else begin
+      decision = first_decision + 2 + WINDOW;
+      if (!behind_marker) begin
+        offer(marker_lane, ENTRY_MARKER, 1);
+        holders[marker_lane] = 1'b1;
+      end
+    end
+
+    // Queue
+    if (behind_marker) begin
+      offer(lane, ENTRY_MARKER, 3);
+      offer_stream(lane, decision - first_decision + 3);
+      holders[lane] = 1'b1;
+    end else begin
+      wait_for_edge(first_decision - 3);
+      offer_stream(lane, decision - first_decision + 5);
+    end
+
+    // Window that leaves the lane out
+    if (waiting_window) begin
+      wait_for_edge(first_decision + 1);
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && other != marker_lane)
+          offer(other, ENTRY_MARKER);
+    end else begin
+      wait_for_edge(first_decision + 2);
+      offer_others(lane);
+    end
+    drain();
+
+    check_rule(name, lane, decision, 1,
+               $sformatf("reject %s, then release misalign %0d", lane_list(holders), lane));
+  endtask
+
+  task automatic scan_queued_decisions(int lane, bit waiting_window);
+    string missing;
+    string text;
+    observations.delete();
+    queued_decision(lane, waiting_window, 1'b1);
+    queued_decision(lane, waiting_window, 1'b0);
+    text = group_text(1, 1'b1, -2, 1, missing);
+    if (missing != "" && missing != "d")
+      fail($sformatf("lane %0d, event at a decision, queued, %s: no queued event reached its head in %s",
+                     lane, kind_name(waiting_window), missing));
+    if (missing == "d")
+      text = {text, ", none reaching its head in d"};
+    $display("events at a decision, queued, %s, lane %0d: %s", kind_name(waiting_window), lane, text);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Events on a waiting marker's lane
+  // --------------------------------------------------------------------------
+
+  function automatic string variant_name(int variant);
+    case (variant)
+      0:       return "first marker discarded";
+      1:       return "first marker released";
+      default: return "first marker discarded on an unaligned lane";
+    endcase
+  endfunction
+
+  // Seen outcome of lane's events behind markers_ahead markers, from the
+  // decision that let them go
+  function automatic string released_text(int lane, int markers_ahead, int decision);
+    int total      = 0;
+    int counted    = 0;
+    int first_left = 0;
+    foreach (plan[lane][index])
+      if (plan[lane][index].kind == ENTRY_EVENT && plan[lane][index].markers_ahead == markers_ahead) begin
+        int left;
+        int count = output_count(lane, plan[lane][index].data, left);
+        if (count != 0 && (counted == 0 || left < first_left))
+          first_left = left;
+        total++;
+        counted += count;
+      end
+    if (total == 0)
+      return "";
+    if (counted == 0)
+      return "dropped";
+    if (counted == total)
+      return {"counted from ", cycle_text(first_left - decision)};
+    return $sformatf("%0d of %0d counted", counted, total);
+  endfunction
+
+  function automatic string add_distinct(string text, string item);
+    if (item == "" || text == item || text.len() > item.len() && text.substr(text.len() - item.len(), text.len() - 1) == item)
+      return text;
+    return {text, (text == "") ? "" : " or ", item};
+  endfunction
+
+  // Lane's first marker with between events behind it, then its frame
+  // marker with four more. The first marker is discarded alone (variant 0),
+  // released with the other lanes' markers (1), or discarded while the lane
+  // is unaligned (2). The other lanes' frame markers reach their heads four
+  // cycles after the lane's frame marker, so that it opens the window.
+  task automatic waiting_lane(int lane, int variant, int between,
+                              output string between_seen, output string behind_seen, output int spacing);
+    int    start;
+    int    first_decision;
+    int    decision;
+    int    first_seen;
+    int    second_seen;
+    string name;
+    name = $sformatf("lane %0d, event at a decision on a waiting marker's lane, %s, %0d between",
+                     lane, variant_name(variant), between);
+    join_all();
+    if (variant == 2)
+      unalign(lane);
+    mark_logs();
+    start    = edge_count + 1;
+    first_decision   = start + WINDOW;
+    decision = first_decision + between + WINDOW;
+
+    if (variant == 1)
+      offer_others(lane);
+    offer(lane, ENTRY_MARKER, 1);
+    offer_stream(lane, between);
+    offer(lane, ENTRY_MARKER, 2);
+    offer_stream(lane, 4);
+    wait_for_edge(first_decision + between + 4);
+    offer_others(lane);
+    drain();
+
+    check_rule(name, lane, decision, 2,
+               (variant == 1) ? "release, then release" : $sformatf("reject %0d, then release", lane));
+
+    first_seen   = (strobes.size() > first_strobe) ? strobes[first_strobe].edge_number - 1 : 0;
+    second_seen  = (strobes.size() > first_strobe + 1) ? strobes[first_strobe + 1].edge_number - 1 : 0;
+    spacing      = second_seen - first_seen;
+    between_seen = released_text(lane, 1, first_seen);
+    behind_seen  = released_text(lane, 2, second_seen);
+  endtask
+
+  task automatic scan_waiting_lane(int lane, int variant);
+    string between_text = "";
+    string behind_text  = "";
+    string spacing_text = "";
+    string counts_text  = "";
+    string between_seen;
+    string behind_seen;
+    int    spacing;
+    int    counts [3] = '{0, 1, 3};
+    foreach (counts[index]) begin
+      waiting_lane(lane, variant, counts[index], between_seen, behind_seen, spacing);
+      between_text = add_distinct(between_text, between_seen);
+      behind_text  = add_distinct(behind_text, behind_seen);
+      spacing_text = {spacing_text, (index == 0) ? "" : " ", $sformatf("%0d", spacing)};
+      counts_text  = {counts_text, (index == 0) ? "" : " ", $sformatf("%0d", counts[index])};
+    end
+    $display("events on a waiting marker's lane, %s, lane %0d: between the markers %s, behind the frame marker %s, its window decided %s cycles after the first with %s events between",
+             variant_name(variant), lane, between_text, behind_text, spacing_text, counts_text);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rejected windows with an unaligned lane
+  // --------------------------------------------------------------------------
+
+  function automatic string unaligned_name(int variant);
+    case (variant)
+      0, 1:    return "event into an empty FIFO";
+      2:       return "event queued behind the lane's marker of the window before";
+      3:       return "event queued behind the decision before";
+      default: return "the lane's own marker in the window, events behind it";
+    endcase
+  endfunction
+
+  // Lane unaligned after a reset of its own, the other three aligned, and a
+  // window of a false marker on the next lane, opened from an empty FIFO or
+  // waiting behind a discarded one, which is rejected. The lane's events
+  // reach their heads around its decision d: one into an empty FIFO in d-1
+  // (variant 0) or d (1), a queue behind the lane's marker discarded in the
+  // window before (2) or built up in that window's decision cycle (3), and
+  // a queue behind the lane's own marker in the rejected window (4).
+  task automatic unaligned_rejection(int lane, bit waiting_window, int variant, output bit marker_counted);
+    int       marker_lane = (lane + 1) % LANES;
+    bit [3:0] earlier     = 4'h0;
+    bit [3:0] holders     = 4'h0;
+    int       start;
+    int       first_decision;
+    int       decision;
+    string    name;
+    string    planned;
+    name = $sformatf("lane %0d, rejected window %s with the lane unaligned, %s", lane,
+                     waiting_window ? string'("of a waiting marker") : string'("from an empty FIFO"), unaligned_name(variant));
+    join_all();
+    unalign(lane);
+    mark_logs();
+    start  = edge_count + 1;
+    first_decision = start + WINDOW;
+    holders[marker_lane] = 1'b1;
+
+    // Windows
+    if (waiting_window) begin
+      decision = first_decision + WINDOW;
+      earlier[marker_lane] = 1'b1;
+      offer(marker_lane, ENTRY_MARKER, 1);
+      offer(marker_lane, ENTRY_MARKER, 2);
+    end else if (variant == 2 || variant == 3) begin
+      decision = first_decision + 2 + WINDOW;
+      if (variant == 3) begin
+        earlier[marker_lane] = 1'b1;
+        offer(marker_lane, ENTRY_MARKER, 1);
+      end
+    end else begin
+      decision = start + WINDOW;
+      offer(marker_lane, ENTRY_MARKER, 1);
+    end
+
+    // Lane's entries
+    case (variant)
+      0, 1: begin
+        wait_for_edge(decision - 1 + variant);
+        offer_stream(lane, 1);
+      end
+      2: begin
+        earlier[lane] = 1'b1;
+        offer(lane, ENTRY_MARKER, 3);
+        offer_stream(lane, decision - first_decision + 3);
+      end
+      3: begin
+        wait_for_edge(first_decision - 3);
+        offer_stream(lane, decision - first_decision + 5);
+      end
+      default: begin
+        holders[lane] = 1'b1;
+        wait_for_edge(decision - WINDOW + 5);
+        offer(lane, ENTRY_MARKER, 3);
+        offer_stream(lane, 4);
+      end
+    endcase
+    if (!waiting_window && (variant == 2 || variant == 3)) begin
+      wait_for_edge(first_decision + 2);
+      offer(marker_lane, ENTRY_MARKER, 2);
+    end
+    drain();
+
+    planned = {(earlier != 4'h0) ? {"reject ", lane_list(earlier), ", then "} : "", "reject ", lane_list(holders)};
+    check_rule(name, lane, decision, (variant <= 1) ? 3 : (variant <= 3) ? 4 : 5, planned);
+
+    marker_counted = 1'b0;
+    for (int index = first_strobe; index < strobes.size(); index++)
+      if (strobes[index].edge_number == decision + 1 && strobes[index].reject[lane])
+        marker_counted = 1'b1;
+  endtask
+
+  task automatic scan_unaligned_rejections(int lane, bit waiting_window);
+    string missing;
+    string empty_text;
+    string queued_text;
+    string marker_text;
+    bit    marker_counted;
+    bit    counted_once = 1'b0;
+    bit    unaligned    = 1'b1;
+    observations.delete();
+    for (int variant = 0; variant <= 4; variant++) begin
+      unaligned_rejection(lane, waiting_window, variant, marker_counted);
+      unaligned &= !aligned[lane];
+      if (variant == 4)
+        counted_once = marker_counted;
+    end
+
+    empty_text = group_text(3, 1'b0, -1, 0, missing);
+    if (missing != "")
+      fail($sformatf("lane %0d, rejected window, %s, unaligned lane: no event reached an empty FIFO in %s",
+                     lane, kind_name(waiting_window), missing));
+    queued_text = group_text(4, 1'b1, -2, 1, missing);
+    if (missing != "" && missing != "d")
+      fail($sformatf("lane %0d, rejected window, %s, unaligned lane: no queued event reached its head in %s",
+                     lane, kind_name(waiting_window), missing));
+    marker_text = group_text(5, 1'b1, 0, 3, missing);
+    if (missing != "")
+      fail($sformatf("lane %0d, rejected window, %s, unaligned lane: no event behind its marker reached its head in %s",
+                     lane, kind_name(waiting_window), missing));
+    if (!counted_once)
+      fail($sformatf("lane %0d, rejected window, %s, unaligned lane: its marker is not counted", lane,
+                     kind_name(waiting_window)));
+
+    $display("events at a rejected decision, unaligned lane, %s, lane %0d: from an empty FIFO %s, queued %s, behind its own marker %s, the marker %s, the lane %s",
+             kind_name(waiting_window), lane, empty_text, queued_text, marker_text,
+             counted_once ? string'("counted") : string'("not counted"),
+             unaligned ? string'("left unaligned") : string'("aligned"));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -825,6 +1476,19 @@ module lane_deskew_tb;
       end
 
     $display("checked events of a left-out lane at accepted decisions and of an aligned lane at rejected ones, at edge %0d",
+             edge_count);
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int waiting_window = 0; waiting_window <= 1; waiting_window++)
+        scan_queued_decisions(lane, waiting_window);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int variant = 0; variant <= 2; variant++)
+        scan_waiting_lane(lane, variant);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int waiting_window = 0; waiting_window <= 1; waiting_window++)
+        scan_unaligned_rejections(lane, waiting_window);
+
+    $display("checked queued events at accepted decisions, events on a waiting marker's lane and an unaligned lane's events at rejected decisions, at edge %0d",
              edge_count);
     if (failures == 0)
       $display("BENCH PASS");
