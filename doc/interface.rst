@@ -189,10 +189,18 @@ synchronizers of the crossing into the core spread two lanes' markers by
 a few cycles more, and the specification derives the window from both
 (section 13.3).
 
+An entry queued behind others reaches its head in the cycle in which the
+entry ahead of it leaves, and it too may leave from the next cycle on. A
+queued event that reaches its head in cycle *d* - 2 therefore leaves in
+*d* - 1. Only a marker leaves in a decision cycle, so a queued event of a lane
+that holds no marker in the window never reaches its head in that cycle.
+
 The cycles above hold for a marker that reaches an empty deskew FIFO. The
 deskew flags a marker at the head from a register, so a marker that waited in
 the FIFO behind other entries (a second marker behind a discarded one, or a
-marker behind events that a window held) is seen one cycle earlier. A window
+marker behind events that a window held) is seen one cycle earlier. Counted
+from the cycle in which it reached its head, when the entry ahead left, its
+window is decided *W* cycles later, as for a marker from an empty FIFO. A window
 that such a marker opens in cycle *t0*, the cycle after the decision before
 it, is decided in cycle *t0* + *W* - 1, and the entries behind leave from
 cycle *t0* + *W* on. It takes the markers of the other lanes that reach a
