@@ -42,8 +42,8 @@ def data_lines(path, findings):
         return []
 
 
-# Periods of the case, and the time by which every reset pin has been
-# released once
+# Periods of the case, the time by which every reset pin has been released
+# once, and the windows of each pin from an assertion to the next release
 def read_case(folder, findings):
     setup = {}
     for words in data_lines(f"{folder}/setup.txt", findings):
@@ -52,27 +52,98 @@ def read_case(folder, findings):
             continue
         setup[words[0]] = int(words[1])
     released = {}
+    events = []
     for words in data_lines(f"{folder}/resets.txt", findings):
         if len(words) != 3 or not words[0].isdigit() or words[2] not in ("0", "1"):
             findings.fail(f"{folder}/resets.txt: unparsed line '{' '.join(words)}'")
             continue
+        events.append((int(words[0]), words[1], words[2]))
         if words[2] == "1":
             released.setdefault(words[1], int(words[0]))
+    windows = {}
+    asserted = {}
+    for time_ps, pin, value in sorted(events):
+        if value == "0":
+            asserted.setdefault(pin, time_ps)
+        elif pin in asserted:
+            windows.setdefault(pin, []).append((asserted.pop(pin), time_ps))
+    for pin, time_ps in asserted.items():
+        windows.setdefault(pin, []).append((time_ps, None))
     for key in ("core_period_ps", "lane0_period_ps", "lane1_period_ps", "lane2_period_ps", "lane3_period_ps"):
         if key not in setup:
             findings.fail(f"{folder}/setup.txt has no {key}")
     if not released:
         findings.fail(f"{folder}/resets.txt releases no reset")
-    return setup, max(released.values(), default=0)
+    return setup, max(released.values(), default=0), windows
+
+
+# ---------------------------------------------------------------------------
+# Reset windows
+# ---------------------------------------------------------------------------
+
+# Flops of the netlist with the clock port that their clock pin traces to
+# and their reset pins, as written by tb/timed_hooks.py
+def read_flops(path, findings):
+    flops = {}
+    for words in data_lines(path, findings):
+        if len(words) != 3:
+            findings.fail(f"{path}: unparsed line '{' '.join(words)}'")
+            continue
+        flops[words[0]] = (words[1], words[2])
+    if not flops:
+        findings.fail(f"{path} lists no flops")
+    return flops
+
+
+class ResetWindows:
+
+    def __init__(self, flops, domain_resets):
+        self.flops = flops
+        self.domain_resets = domain_resets
+
+    # Returns the window that excuses a violation, else the reason it fails
+    def judge(self, instance, time_ps, windows):
+        flop = self.flops.get(instance)
+        if flop is None:
+            return None, "not a flop of the netlist"
+        clock, resets = flop
+        if resets != "none":
+            reset = self.domain_resets.get(clock)
+            inside = reset and self.window_at(windows.get(reset, []), time_ps)
+            if inside:
+                return None, f"inside the {reset} window of {self.span(inside)}, at a flop with {resets}"
+            return None, f"at a flop with {resets}"
+        if clock == "untraced":
+            return None, "at a flop without reset whose clock was not traced to a port"
+        reset = self.domain_resets.get(clock)
+        if reset is None:
+            return None, f"at a flop without reset on {clock}, which has no domain reset"
+        inside = self.window_at(windows.get(reset, []), time_ps)
+        if inside:
+            return (reset, inside), None
+        return None, f"at a flop without reset on {clock}, outside every {reset} window"
+
+    @staticmethod
+    def window_at(windows, time_ps):
+        for start, end in windows:
+            if start <= time_ps and (end is None or time_ps < end):
+                return (start, end)
+        return None
+
+    @staticmethod
+    def span(window):
+        start, end = window
+        return f"{start} to {'the end' if end is None else end} ps"
 
 
 # ---------------------------------------------------------------------------
 # Simulation log and findings
 # ---------------------------------------------------------------------------
 
-def read_run(name, log, summary, folder, port_wires, buses, figures, findings):
-    setup, release_ps = read_case(folder, findings)
-    run = {"bench": None, "unknown": 0, "reset": 0, "violations": [], "startup_violations": 0}
+def read_run(name, log, summary, folder, port_wires, buses, figures, findings, rule):
+    setup, release_ps, windows = read_case(folder, findings)
+    run = {"bench": None, "unknown": 0, "reset": 0, "violations": [], "startup_violations": 0,
+           "window_violations": []}
     groups = {}
 
     try:
@@ -183,9 +254,17 @@ def read_run(name, log, summary, folder, port_wires, buses, figures, findings):
                 # As above, rows before the resets are released come from the start
                 if time_ps < release_ps:
                     run["startup_violations"] += 1
-                else:
+                    continue
+                if rule is None:
                     run["violations"].append((time_ps, instance, check))
                     findings.fail(f"{name}: {check} violation at {instance} at {time_ps} ps")
+                    continue
+                window, reason = rule.judge(instance, time_ps, windows)
+                if window:
+                    run["window_violations"].append((time_ps, instance, check, window))
+                else:
+                    run["violations"].append((time_ps, instance, check))
+                    findings.fail(f"{name}: {check} violation at {instance} at {time_ps} ps, {reason}")
                 continue
             match = EXIT_LINE.match(line)
             if match:
@@ -269,6 +348,9 @@ def main():
     parser.add_argument("--spread-limit", type=float, required=True)
     parser.add_argument("--deskew-cycles", type=int, required=True)
     parser.add_argument("--sdf-counts", required=True)
+    parser.add_argument("--flops")
+    parser.add_argument("--domain-reset", action="append", default=[], metavar="CLOCK=RESET")
+    parser.add_argument("--reset-windows", action="store_true")
     args = parser.parse_args()
 
     findings = Findings()
@@ -281,8 +363,27 @@ def main():
         if key not in counts:
             findings.fail(f"{args.sdf_counts} has no {key}")
     port_wires = counts.get("port_wires", -1)
+
+    # A violation at a flop without reset, while a reset pin of its own clock
+    # domain is asserted, is listed and does not fail.
+    rule = None
+    domain_resets = {}
+    for pair in args.domain_reset:
+        clock, _, reset = pair.partition("=")
+        if not clock or not reset:
+            findings.fail(f"--domain-reset {pair} is not CLOCK=RESET")
+            continue
+        domain_resets[clock] = reset
+    if args.reset_windows:
+        if not args.flops:
+            findings.fail("the reset window rule has no --flops list")
+        elif not domain_resets:
+            findings.fail("the reset window rule has no --domain-reset")
+        else:
+            rule = ResetWindows(read_flops(args.flops, findings), domain_resets)
+
     for name, log, summary, folder in args.run:
-        runs[name] = read_run(name, log, summary, folder, port_wires, buses, figures, findings)
+        runs[name] = read_run(name, log, summary, folder, port_wires, buses, figures, findings, rule)
     report = read_report(args.report, args.corner, findings)
 
     # Deskew of the skew case
@@ -321,6 +422,11 @@ def main():
     print(f"Timing checks off: setup and hold of D at {counts.get('first_stage_flops', 0)} synchronizer first-stage flops "
           f"({counts.get('first_stage_checks', 0)} checks), recovery and removal at "
           f"{counts.get('reset_sync_flops', 0)} reset synchronizer flops ({counts.get('reset_sync_checks', 0)} checks)")
+    if rule is None:
+        print("Reset window rule: off")
+    else:
+        print("Reset window rule: on, for flops without reset on "
+              + ", ".join(f"{clock} ({reset})" for clock, reset in sorted(domain_resets.items())))
     print("Times in ns from the launching flop's clock pin to the first-stage D pin. The sim spread")
     print("is the latest less the earliest arrival over every bit and change of a bus.")
     print()
@@ -341,9 +447,16 @@ def main():
         print(f"  {name:<12} bench {run['bench'] or 'no result'}"
               + ("" if deskew is None else f", deskew_lane_cycles {deskew:g}")
               + f", {len(run['violations'])} timing check violations after the resets"
-              + f" ({run['startup_violations']} before {run.get('release_ps', 0)} ps)"
+              + f" ({run['startup_violations']} before {run.get('release_ps', 0)} ps"
+              + ("" if rule is None else f", {len(run['window_violations'])} in reset windows") + ")"
               + f", {run['unknown']} unknown first-stage values, {run['reset']} changes by reset"
               + f", {run.get('clamped', 0)} negative SDF delays clamped")
+    window_rows = [(name, row) for name, run in runs.items() for row in run["window_violations"]]
+    if window_rows:
+        print()
+        print(f"  Violations at flops without reset inside a reset window of their domain: {len(window_rows)}")
+        for name, (time_ps, instance, check, (reset, window)) in window_rows:
+            print(f"    {name} {check} at {instance} at {time_ps} ps, {reset} window {ResetWindows.span(window)}")
     print()
     for failure in findings.failures:
         print(f"FAIL {failure}")

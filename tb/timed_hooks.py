@@ -9,7 +9,8 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
-PIN = re.compile(r"\.(\w+)\s*\(")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+INPUT_PORT = re.compile(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", re.MULTILINE)
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*?)\)\s*$")
 SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE\s+"([^"]+)"\)\s*$')
 SDF_DATA_CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD)\s+(\((posedge|negedge)\s+)?D\)?\s")
@@ -40,15 +41,22 @@ def verilog_name(name):
 # Netlist
 # ---------------------------------------------------------------------------
 
+# Cells by instance, each with its pins and their nets, and the input ports
 def read_netlist(path):
     with open(path) as stream:
         text = stream.read()
     cells = {}
     for match in INSTANCE.finditer(text):
-        cells[plain(match.group(2))] = (match.group(1), set(PIN.findall(match.group(3))))
+        if match.group(1) in ("module", "input", "output", "inout", "wire"):
+            continue
+        pins = {pin: plain(net.strip()) for pin, net in PIN.findall(match.group(3))}
+        cells[plain(match.group(2))] = (match.group(1), pins)
     if not cells:
         fail(f"no cell instances in {path}")
-    return cells
+    inputs = set(INPUT_PORT.findall(text))
+    if not inputs:
+        fail(f"no input ports in {path}")
+    return cells, inputs
 
 
 # Flops of one register by bit, from names such as prefix[3]$_DFF_PP0_
@@ -78,11 +86,70 @@ def find_buses(cells, lanes, width):
                      f"expected 0 to {width - 1}")
             for bit in range(width):
                 for name, pins in ((launches[bit], {"CLK", "Q"}), (captures[bit], {"CLK", "D"})):
-                    missing = pins - cells[name][1]
+                    missing = pins - cells[name][1].keys()
                     if missing:
                         fail(f"{bus}: {name} ({cells[name][0]}) has no pin {' '.join(sorted(missing))}")
                 buses.append((bus, bit, launches[bit], captures[bit]))
     return buses
+
+
+# ---------------------------------------------------------------------------
+# Flops and their clock ports
+# ---------------------------------------------------------------------------
+
+CLOCK_PINS = ("CLK", "CLK_N")
+RESET_PINS = ("RESET_B", "SET_B")
+OUTPUT_PINS = ("X", "Y", "GCLK")
+
+
+def is_flop(pins):
+    return any(pin in pins for pin in CLOCK_PINS) and "D" in pins
+
+
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# an input port. Any other driver, or none, leaves the flop untraced.
+def clock_port(net, drivers, cells, inputs):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in inputs:
+            return net
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        cell, pins = cells[driver]
+        if pins.keys() in ({"A", "X"}, {"A", "Y"}):
+            net = pins["A"]
+        elif "GCLK" in pins and "CLK" in pins:
+            net = pins["CLK"]
+        else:
+            return None
+    return None
+
+
+def write_flops(path, scope, cells, inputs, netlist):
+    drivers = {}
+    for name, (cell, pins) in cells.items():
+        for pin in OUTPUT_PINS:
+            if pins.get(pin):
+                drivers[pins[pin]] = name
+    rows = []
+    for name in sorted(cells):
+        cell, pins = cells[name]
+        if not is_flop(pins):
+            continue
+        clock = next(pins[pin] for pin in CLOCK_PINS if pin in pins)
+        port = clock_port(clock, drivers, cells, inputs) or "untraced"
+        resets = ",".join(pin for pin in RESET_PINS if pin in pins) or "none"
+        rows.append((f"{scope}.{name}", port, resets))
+    if not rows:
+        fail(f"no flops in {netlist}")
+    with open(path, "w") as stream:
+        stream.write(f"# written by tb/timed_hooks.py from {netlist}\n")
+        stream.write("# instance clock_port reset_pins\n")
+        for row in rows:
+            stream.write(" ".join(row) + "\n")
+    return rows
 
 
 # ---------------------------------------------------------------------------
@@ -185,6 +252,7 @@ def main():
     parser.add_argument("--sdf-out", required=True)
     parser.add_argument("--hooks", required=True)
     parser.add_argument("--counts", required=True)
+    parser.add_argument("--flops", required=True)
     parser.add_argument("--scope", required=True)
     parser.add_argument("--sram-cell", required=True)
     parser.add_argument("--lanes", nargs="+", required=True)
@@ -193,7 +261,7 @@ def main():
     parser.add_argument("--reset-syncs", nargs="*", default=[])
     args = parser.parse_args()
 
-    cells = read_netlist(args.netlist)
+    cells, inputs = read_netlist(args.netlist)
     buses = find_buses(cells, args.lanes, args.width)
     srams = [name for name, (cell, pins) in cells.items() if cell == args.sram_cell]
     if not srams:
@@ -220,6 +288,7 @@ def main():
         fail(f"{args.sdf} has no read delay for {' '.join(missing)}")
 
     write_hooks(args.hooks, args.scope, buses, cells, sram_delays, args.netlist, args.sdf)
+    flops = write_flops(args.flops, args.scope, cells, inputs, args.netlist)
     first_stages = [name for name, check in dropped_checks.items() if check is SDF_DATA_CHECK]
     reset_flops = sorted(set(dropped) - set(first_stages))
     counts = {
@@ -239,6 +308,12 @@ def main():
           f"{len(reset_flops)} reset synchronizer flops, "
           f"SRAM read delay {min(sram_delays.values()):.4f} to {max(sram_delays.values()):.4f} ns "
           f"on {len(sram_delays)} macros")
+    domains = {}
+    for name, port, resets in flops:
+        if resets == "none":
+            domains[port] = domains.get(port, 0) + 1
+    print(f"timed_hooks: {len(flops)} flops, {sum(domains.values())} without reset by clock port: "
+          + ", ".join(f"{port} {count}" for port, count in sorted(domains.items())))
 
 
 if __name__ == "__main__":

@@ -34,6 +34,23 @@ TIMED_RESET_SYNCS   ?= *reset_sync.capture* *reset_sync.settled*
 # ring handshakes) sample asynchronously too, and lose their checks of D.
 TIMED_SYNC_STAGES   ?= *_sync.capture*
 
+# A flop without reset can see its D change close to its clock while the
+# reset of its own domain clears the logic in front of it. With the rule on,
+# such a violation between the assertion and the release of that reset pin
+# is listed and does not fail, which holds only if every such flop is written
+# before it is read after the reset. The rule stays off until a four-state
+# simulation shows that. Each flop's domain is the clock port that its clock
+# pin traces to in the netlist.
+TIMED_RESET_WINDOWS ?= off
+TIMED_DOMAIN_RESETS ?= core_clk=rst_core_n lane0_clk=rst_lane0_n lane1_clk=rst_lane1_n \
+                       lane2_clk=rst_lane2_n lane3_clk=rst_lane3_n
+TIMED_WINDOW_ARGS    = $(foreach pair,$(TIMED_DOMAIN_RESETS),--domain-reset $(pair)) \
+                       $(if $(filter on,$(TIMED_RESET_WINDOWS)),--reset-windows)
+
+ifeq ($(filter $(TIMED_RESET_WINDOWS),on off),)
+$(error TIMED_RESET_WINDOWS=$(TIMED_RESET_WINDOWS) is neither on nor off)
+endif
+
 ifeq ($(strip $(TIMED_DIR)),)
 $(error TIMED_DIR is empty)
 endif
@@ -54,7 +71,7 @@ define timed_corner
 	        $(RUN_PNR) flow/write_sdf.tcl > $$dir/write_sdf.log 2>&1 ; then \
 	    tail -n 5 $$dir/write_sdf.log ; echo "timed_sim $(1): FAIL, no SDF, see $$dir/write_sdf.log" ; status=1 ; \
 	elif ! $(PYTHON) tb/timed_hooks.py --netlist $(TIMED_NETLIST) --sdf $$dir/$(1).sdf --sdf-out $$dir/$(1)_sim.sdf \
-	        --hooks $$dir/timed_hooks.sv --counts $$dir/sdf_counts.txt --scope $(TIMED_SCOPE) \
+	        --hooks $$dir/timed_hooks.sv --counts $$dir/sdf_counts.txt --flops $$dir/flops.txt --scope $(TIMED_SCOPE) \
 	        --sram-cell $(SRAM_MASTER) --lanes $(GRAY_LANES) --width $(GRAY_WIDTH) \
 	        --sync-stages $(foreach pattern,$(TIMED_SYNC_STAGES),'$(pattern)') \
 	        --reset-syncs $(foreach pattern,$(TIMED_RESET_SYNCS),'$(pattern)') ; then \
@@ -78,7 +95,7 @@ define timed_corner
 	    $(PYTHON) tb/timed_compare.py --corner $(1) --report $$dir/gray_buses_$(1).rpt $$runs \
 	        --lanes $(GRAY_LANES) --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) \
 	        --deskew-cycles $(TIMED_DESKEW_CYCLES) \
-	        --sdf-counts $$dir/sdf_counts.txt > $$dir/timed_sim_$(1).rpt ; \
+	        --sdf-counts $$dir/sdf_counts.txt --flops $$dir/flops.txt $(TIMED_WINDOW_ARGS) > $$dir/timed_sim_$(1).rpt ; \
 	    result=$$? ; cat $$dir/timed_sim_$(1).rpt ; [ $$result -eq 0 ] || status=1 ; \
 	fi
 endef
@@ -102,6 +119,21 @@ timed_sim:
 TIMED_BAD      := tests/cases/timed_sim_bad
 TIMED_BAD_CASE := tests/cases/skew
 
+# With the reset window rule on, a violation at a flop with reset inside the
+# core reset window and one at a flop without reset after its release must
+# each fail, and one at a flop without reset inside the window must pass.
+# These inputs are of the ring case, whose core reset is asserted in
+# mid-traffic.
+TIMED_WINDOW_CASE := tests/cases/ring
+
+# $(call timed_window_compare,SUMMARY,OPTIONS)
+timed_window_compare = $(PYTHON) tb/timed_compare.py --corner ss --report $(TIMED_BAD)/gray_buses_ss.rpt \
+                       --run ring $(TIMED_BAD)/ring.log $(TIMED_BAD)/$(1) $(TIMED_WINDOW_CASE) \
+                       --lanes $(GRAY_LANES) --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) \
+                       --deskew-cycles $(TIMED_DESKEW_CYCLES) --sdf-counts $(TIMED_BAD)/sdf_counts.txt \
+                       --flops $(TIMED_BAD)/flops.txt \
+                       $(foreach pair,$(TIMED_DOMAIN_RESETS),--domain-reset $(pair)) $(2)
+
 test_timed_sim:
 	$(call expect_failure,timed_sim_bad,$(PYTHON) tb/timed_compare.py --corner ss \
 	    --report $(TIMED_BAD)/gray_buses_ss.rpt --run skew $(TIMED_BAD)/skew.log $(TIMED_BAD)/skew.summary \
@@ -112,3 +144,13 @@ test_timed_sim:
 	@grep -q "violation at peebles_hist_tb.dut.u_frame" $(CHECKS_DIR)/timed_sim_bad.log
 	@grep -q "lane3 read: no launched change" $(CHECKS_DIR)/timed_sim_bad.log
 	@echo "timed_sim_bad: late bit, unknown value, violation and silent bus all reported"
+	$(call expect_failure,timed_sim_reset_flop,$(call timed_window_compare,ring_reset_flop.summary,--reset-windows),inside the rst_core_n window .* at a flop with RESET_B)
+	$(call expect_failure,timed_sim_after_release,$(call timed_window_compare,ring_after_release.summary,--reset-windows),at a flop without reset on core_clk. outside every rst_core_n window)
+	@for name in timed_sim_reset_flop timed_sim_after_release ; do \
+	    [ $$(grep -c '^FAIL' $(CHECKS_DIR)/$$name.log) -eq 1 ] || { cat $(CHECKS_DIR)/$$name.log ; echo "$$name: failed for more than its own fault" ; exit 1 ; } ; \
+	done
+	$(call expect_failure,timed_sim_window_off,$(call timed_window_compare,ring_window.summary),violation at peebles_hist_tb.dut.u_crossbar.queue.314.)
+	@$(call timed_window_compare,ring_window.summary,--reset-windows) > $(CHECKS_DIR)/timed_sim_window.log 2>&1 || \
+	    { cat $(CHECKS_DIR)/timed_sim_window.log ; echo "timed_sim_window: the rule failed a violation inside the window" ; exit 1 ; }
+	@grep -q "inside a reset window of their domain: 1" $(CHECKS_DIR)/timed_sim_window.log
+	@echo "timed_sim_window: reset flop and late violation fail, the violation inside the window is listed and passes"
