@@ -96,5 +96,10 @@ endef
 
 RUN_SIMULATION = $(SIMULATOR) sim
 
+# $(call run_four_state_simulation,TOPS) takes the design files, defines and
+# plusargs behind it. Files without a timescale take 1 ns units.
+run_four_state_simulation = $(RUN_SIMULATION) --threads $(THREADS) --build-threads $(THREADS) \
+                            --timescale 1ns/1ps $(foreach top,$(1),--top $(top))
+
 # Timed netlist simulation with SDF
 include $(TOOLS_DIR)/timed_sim.mk
