@@ -298,3 +298,138 @@ bench-counters-bad:
 	    done ; \
 	done
 	@echo "counters-bad: fails as expected on every faulty copy"
+
+# ---------------------------------------------------------------------------
+# Unknowns at reset assertion
+# ---------------------------------------------------------------------------
+
+# A reset assertion cannot change a register without reset by itself. It can
+# move that register's D input or its clock gate's enable when a register
+# that the pin clears lies in the input's cone, and the register may then
+# capture any value at the next edges of its own clock. Every such register
+# is set unknown right after each of the first two edges after the pin
+# falls, and registers outside those cones are left alone. The bench must
+# pass on every case with such a fall, at both grades. UNKNOWN_ALL=1 runs
+# every case, and UNKNOWN_CASES (GRADE:NAME ...) runs the cases named.
+YOSYS          ?= yosys
+UNKNOWN_DIR    ?= $(BENCH_DIR)/unknown
+UNKNOWN_RTL    ?= $(BENCH_RTL)
+UNKNOWN_TOP    := unknown_inject
+UNKNOWN_MODULE  = $(UNKNOWN_DIR)/$(UNKNOWN_TOP).sv
+UNKNOWN_PLAN    = $(UNKNOWN_DIR)/plan.txt
+UNKNOWN_PINS   ?= rst_core_n rst_lane0_n rst_lane1_n rst_lane2_n rst_lane3_n rst_ring_n
+UNKNOWN_TIES   := scan_mode=0 scan_en=0
+UNKNOWN_GRADES := 108:tests/cases:9.259 125:tests/cases_125:8.0
+UNKNOWN_ALL    ?=
+UNKNOWN_CASES  ?=
+
+# The registers are found in the RTL as elaborated after proc, with the cells
+# and the SRAM macro as black boxes. The top level connects frame_lost before
+# it declares it.
+UNKNOWN_CELL_STUBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+UNKNOWN_ELABORATE   = read_verilog -lib $(UNKNOWN_CELL_STUBS) ; read_liberty -lib $(SRAM_KIT_LIB) ; \
+                      read_slang -DFUNCTIONAL --allow-use-before-declare --keep-hierarchy --top $(DESIGN) \
+                      $(UNKNOWN_RTL) ; proc ; memory_collect ; flatten -scopename ; write_json $(UNKNOWN_DIR)/design.json
+
+.PHONY: bench-unknown bench-unknown-bad
+
+# A case whose falls disturb a two-valued register runs once with it at 0
+# and once at 1, and any other case runs once.
+bench-unknown:
+	@rm -rf $(UNKNOWN_DIR)
+	@mkdir -p $(UNKNOWN_DIR)
+	@$(YOSYS) -q -l $(UNKNOWN_DIR)/elaborate.log -p "$(UNKNOWN_ELABORATE)" > /dev/null 2>&1 || \
+	    { grep -i -m 10 error $(UNKNOWN_DIR)/elaborate.log ; echo "unknown: elaboration failed" ; exit 1 ; }
+	@$(PYTHON) tb/unknown_inject.py generate --netlist $(UNKNOWN_DIR)/design.json --top $(DESIGN) \
+	    --scope $(BENCH_TOP).dut $(addprefix --pin ,$(UNKNOWN_PINS)) $(addprefix --tie ,$(UNKNOWN_TIES)) \
+	    --module $(UNKNOWN_TOP) --out $(UNKNOWN_MODULE) --plan $(UNKNOWN_PLAN) --list $(UNKNOWN_DIR)/registers.txt \
+	    > $(UNKNOWN_DIR)/counts.txt ; \
+	    status=$$? ; cat $(UNKNOWN_DIR)/counts.txt ; exit $$status
+	@runs= ; \
+	for grade in $(UNKNOWN_GRADES) ; do \
+	    name=$${grade%%:*} ; rest=$${grade#*:} ; folder=$${rest%%:*} ; \
+	    for resets in $$folder/*/resets.txt ; do \
+	        case=$$(basename $$(dirname $$resets)) ; \
+	        if [ -n "$(UNKNOWN_CASES)" ] ; then \
+	            echo " $(UNKNOWN_CASES) " | grep -q " $$name:$$case " || continue ; \
+	        elif [ -z "$(UNKNOWN_ALL)" ] ; then \
+	            awk -v pins=" $(UNKNOWN_PINS) " '!/^\/\// && $$1 > 0 && $$3 == 0 && index(pins, " " $$2 " ") { found = 1 } \
+	                END { exit !found }' $$resets || continue ; \
+	        fi ; \
+	        values=$$($(PYTHON) tb/unknown_inject.py values --plan $(UNKNOWN_PLAN) --resets $$resets) || \
+	            { echo "unknown: $$values" ; exit 1 ; } ; \
+	        for value in $$values ; do runs="$$runs $$grade:$$case:$$value" ; done ; \
+	    done ; \
+	done ; \
+	if [ -z "$$runs" ] ; then echo "unknown: no case to run" ; exit 1 ; fi ; \
+	failed= ; \
+	for run in $$runs ; do \
+	    name=$${run%%:*} ; rest=$${run#*:} ; folder=$${rest%%:*} ; rest=$${rest#*:} ; \
+	    period=$${rest%%:*} ; rest=$${rest#*:} ; case=$${rest%%:*} ; value=$${rest#*:} ; \
+	    label=$${name}_$$case ; setting= ; \
+	    [ "$$value" = - ] || { label=$${label}_$$value ; setting=+two_valued=$$value ; } ; \
+	    log=$(UNKNOWN_DIR)/$$label.log ; \
+	    start=$$(date +%s) ; \
+	    $(call run_four_state_simulation,$(BENCH_TOP) $(UNKNOWN_TOP)) -DFUNCTIONAL -DUNIT_DELAY= \
+	        $(BENCH_CELLS) $(UNKNOWN_RTL) $(BENCH_FILES) $(UNKNOWN_MODULE) \
+	        +test=$$case +cases=$$folder +period_ns=$$period $$setting +all_failures > $$log 2>&1 ; \
+	    status=$$? ; \
+	    seconds=$$(( $$(date +%s) - start )) ; \
+	    $(PYTHON) tb/unknown_inject.py check --plan $(UNKNOWN_PLAN) --resets $$folder/$$case/resets.txt \
+	        --log $$log --value $$value > $(UNKNOWN_DIR)/$$label.check ; \
+	    injected=$$? ; \
+	    verdict=$$(grep -e '^BENCH PASS$$' -e '^BENCH FAIL [0-9]* checks failed$$' $$log | tail -n 1) ; \
+	    if [ $$status -ne 0 ] || [ $$injected -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || \
+	       grep -q 'BENCH FAIL' $$log ; then \
+	        failed="$$failed $$name:$$case:$$value" ; \
+	        grep -v ' injections for ' $(UNKNOWN_DIR)/$$label.check | head -n 3 | sed "s/^/unknown $$name $$case $$value: /" ; \
+	        grep -m 3 'BENCH FAIL' $$log | sed "s/^/unknown $$name $$case $$value: /" ; \
+	    fi ; \
+	    echo "unknown $$name $$case $$value: $$(tail -n 1 $(UNKNOWN_DIR)/$$label.check | sed 's/^unknown_inject: //'), \
+	        $${verdict:-no verdict}, exit $$status, $$seconds s" | tr -s ' ' | tee -a $(UNKNOWN_DIR)/results.txt ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "unknown: FAIL on$$failed, see $(UNKNOWN_DIR)" ; exit 1 ; fi ; \
+	set -- $$runs ; echo "unknown: PASS on $$# runs"
+
+# In the bad copy the core no longer asks the ring for its configuration
+# after a core reset, so frame 0 opens with config_current, which has no
+# reset. The bench without the injection must pass on it, and with it must
+# fail.
+UNKNOWN_BAD_SCRIPT := tests/cases/unknown_read_bad.sed
+UNKNOWN_BAD_FILE   := rtl/config_ring.sv
+UNKNOWN_BAD_RUN    := 108:core_reset
+UNKNOWN_BAD_DIR    := $(BENCH_DIR)/unknown_bad
+UNKNOWN_BAD_COPY   := $(UNKNOWN_BAD_DIR)/$(notdir $(UNKNOWN_BAD_FILE))
+UNKNOWN_BAD_RTL     = $(patsubst $(UNKNOWN_BAD_FILE),$(UNKNOWN_BAD_COPY),$(BENCH_RTL))
+
+bench-unknown-bad:
+	@rm -rf $(UNKNOWN_BAD_DIR)
+	@mkdir -p $(UNKNOWN_BAD_DIR)
+	@sed -f $(UNKNOWN_BAD_SCRIPT) $(UNKNOWN_BAD_FILE) > $(UNKNOWN_BAD_COPY)
+	@if cmp -s $(UNKNOWN_BAD_COPY) $(UNKNOWN_BAD_FILE) ; then \
+	    echo "unknown-bad: $(UNKNOWN_BAD_SCRIPT) changes nothing" ; exit 1 ; fi
+	@grade=$(firstword $(subst :, ,$(UNKNOWN_BAD_RUN))) ; case=$(lastword $(subst :, ,$(UNKNOWN_BAD_RUN))) ; \
+	    setting=$$(echo $(UNKNOWN_GRADES) | tr ' ' '\n' | grep "^$$grade:") ; \
+	    rest=$${setting#*:} ; folder=$${rest%%:*} ; period=$${rest#*:} ; \
+	    $(call run_four_state_simulation,$(BENCH_TOP)) -DFUNCTIONAL -DUNIT_DELAY= \
+	        $(BENCH_CELLS) $(UNKNOWN_BAD_RTL) $(BENCH_FILES) \
+	        +test=$$case +cases=$$folder +period_ns=$$period > $(UNKNOWN_BAD_DIR)/plain.log 2>&1 ; \
+	    status=$$? ; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(UNKNOWN_BAD_DIR)/plain.log || \
+	       grep -q 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/plain.log ; then \
+	        grep -m 3 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/plain.log | sed 's/^/unknown-bad: /' ; \
+	        echo "unknown-bad: the bench without the injection fails the bad copy, see $(UNKNOWN_BAD_DIR)/plain.log" ; \
+	        exit 1 ; \
+	    fi ; \
+	    echo "unknown-bad: $$grade $$case without the injection: BENCH PASS"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-unknown \
+	        UNKNOWN_DIR=$(UNKNOWN_BAD_DIR)/inject UNKNOWN_RTL="$(UNKNOWN_BAD_RTL)" \
+	        UNKNOWN_CASES=$(UNKNOWN_BAD_RUN) > $(UNKNOWN_BAD_DIR)/inject.log 2>&1 ; then \
+	    cat $(UNKNOWN_BAD_DIR)/inject.log ; echo "unknown-bad: the injection run passed the bad copy" ; exit 1 ; fi
+	@log=$(UNKNOWN_BAD_DIR)/inject/$(subst :,_,$(UNKNOWN_BAD_RUN)).log ; \
+	    if ! grep -q '^BENCH FAIL' $$log 2>/dev/null || ! grep -q '^unknown_inject: .* ps rst_core_n edge 2 ' $$log ; then \
+	        tail -n 5 $(UNKNOWN_BAD_DIR)/inject.log ; \
+	        echo "unknown-bad: the injection run failed without injecting and failing the bench" ; exit 1 ; fi ; \
+	    grep -m 1 '^unknown_inject: ' $$log | sed 's/^/unknown-bad: /' ; \
+	    grep -m 3 '^BENCH FAIL' $$log | sed 's/^/unknown-bad: /'
+	@echo "unknown-bad: fails as expected on the bad copy"

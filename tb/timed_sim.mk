@@ -38,10 +38,10 @@ TIMED_SYNC_STAGES   ?= *_sync.capture*
 # reset of its own domain clears the logic in front of it. With the rule on,
 # such a violation between the assertion and the release of that reset pin
 # is listed and does not fail, which holds only if every such flop is written
-# before it is read after the reset. The rule stays off until a four-state
-# simulation shows that. Each flop's domain is the clock port that its clock
-# pin traces to in the netlist.
-TIMED_RESET_WINDOWS ?= off
+# before it is read after the reset. make bench-unknown shows that in four
+# states, for every core and lane reset of the cases. Each flop's domain is
+# the clock port that its clock pin traces to in the netlist.
+TIMED_RESET_WINDOWS ?= on
 TIMED_DOMAIN_RESETS ?= core_clk=rst_core_n lane0_clk=rst_lane0_n lane1_clk=rst_lane1_n \
                        lane2_clk=rst_lane2_n lane3_clk=rst_lane3_n
 TIMED_WINDOW_ARGS    = $(foreach pair,$(TIMED_DOMAIN_RESETS),--domain-reset $(pair)) \
