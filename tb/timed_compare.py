@@ -173,8 +173,12 @@ def read_run(name, log, summary, folder, port_wires, buses, figures, findings, r
                     run["unknown"] += 1
                     findings.fail(f"{name}: {bus} bit {bit} is {value} at the first-stage D pin at {at} ps")
                     continue
-                # A reset of the launching flop since its last edge
-                if reset >= clock:
+                # A reset of the launching flop since its last edge, or one
+                # that reached it before that edge and is still held at the
+                # pin. Only the core reset resets the pointer flops, and a
+                # clear that lands just after a clock edge is no launch.
+                held = ResetWindows.window_at(windows.get("rst_core_n", []), reset) if reset >= 0 else None
+                if reset >= clock or (held and (held[1] is None or at < held[1])):
                     run["reset"] += 1
                     continue
                 lane = int(bus.split()[0][4:])

@@ -122,13 +122,15 @@ TIMED_BAD_CASE := tests/cases/skew
 # With the reset window rule on, a violation at a flop with reset inside the
 # core reset window and one at a flop without reset after its release must
 # each fail, and one at a flop without reset inside the window must pass.
-# These inputs are of the ring case, whose core reset is asserted in
-# mid-traffic.
+# Two pointer bits launched by one edge after the release must fail, and two
+# cleared just after an edge while the core reset is held must count as
+# changes by reset. These inputs are of the ring case, whose core reset is
+# asserted in mid-traffic.
 TIMED_WINDOW_CASE := tests/cases/ring
 
-# $(call timed_window_compare,SUMMARY,OPTIONS)
+# $(call timed_window_compare,SUMMARY,OPTIONS[,LOG])
 timed_window_compare = $(PYTHON) tb/timed_compare.py --corner ss --report $(TIMED_BAD)/gray_buses_ss.rpt \
-                       --run ring $(TIMED_BAD)/ring.log $(TIMED_BAD)/$(1) $(TIMED_WINDOW_CASE) \
+                       --run ring $(TIMED_BAD)/$(or $(3),ring.log) $(TIMED_BAD)/$(1) $(TIMED_WINDOW_CASE) \
                        --lanes $(GRAY_LANES) --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) \
                        --deskew-cycles $(TIMED_DESKEW_CYCLES) --sdf-counts $(TIMED_BAD)/sdf_counts.txt \
                        --flops $(TIMED_BAD)/flops.txt \
@@ -154,3 +156,8 @@ test_timed_sim:
 	    { cat $(CHECKS_DIR)/timed_sim_window.log ; echo "timed_sim_window: the rule failed a violation inside the window" ; exit 1 ; }
 	@grep -q "inside a reset window of their domain: 1" $(CHECKS_DIR)/timed_sim_window.log
 	@echo "timed_sim_window: reset flop and late violation fail, the violation inside the window is listed and passes"
+	$(call expect_failure,timed_sim_two_bits,$(call timed_window_compare,ring_window.summary,--reset-windows,ring_two_bits.log),lane0 write: 2 bits changed by launching edge 7381)
+	@$(call timed_window_compare,ring_window.summary,--reset-windows,ring_held.log) > $(CHECKS_DIR)/timed_sim_held.log 2>&1 || \
+	    { cat $(CHECKS_DIR)/timed_sim_held.log ; echo "timed_sim_held: a pointer cleared in a held reset failed" ; exit 1 ; }
+	@grep -q " 2 changes by reset" $(CHECKS_DIR)/timed_sim_held.log
+	@echo "timed_sim_held: two bits launched after the release fail, two bits cleared in a held reset pass"
