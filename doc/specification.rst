@@ -52,6 +52,10 @@ Release  Made by                                       Change
 3.0.3    release 3.0's layout, signed off again        the model's deskew corrected for events at a
                                                        decision, which are tested, and the deskew probe
                                                        kept (section 16)
+3.0.4    release 3.0's layout, signed off again        counters after the lane reset sweep read as
+                                                       bounds, registers without reset shown unused after
+                                                       a reset, deskew decisions behind queued entries
+                                                       tested (section 17)
 =======  ============================================  ====================================================
 
 Sections 2 to 10 hold for every release except where section 11, 12 or 13
@@ -521,20 +525,26 @@ The gaps that remain are listed below.
   (section 16.3). A change of the crossing latency in the RTL can move them,
   and only ``make bench-probe`` shows it. The pin times of the interface's
   table of left-out events are derived, not measured.
-- The unit testbench offers events at a decision from an empty FIFO only,
-  not behind other entries, and not on the lane that holds the waiting
-  marker.
-- In timed netlist simulation at ss the ring case gives four setup
-  violations at flops without reset 8.7 ns after a core reset is asserted
-  in mid-traffic, which the timed run's own rule counts as a failure (run
-  61). ring is not one of the timed run's cases.
+- The unit testbench of the deskew does not catch a head-marker bypass
+  that compares with the read pointer instead of the next one (but for 4
+  checks, by chance), nor an empty test on four of the pointer's five bits,
+  since no deskew FIFO holds 16 entries at an accepted decision.
+- In timed netlist simulation at ss, marker_loss_ring_counters at 125 MHz
+  fails the testbench at frame 4, one cycle early through the crossing of
+  lane 0's pointer at a phase 1 ns from core_clk (section 17.3, run 64).
+  It is not one of the timed run's cases. The timed run's reset window rule
+  excuses every flop without reset of the domain, not only those that the
+  four-state runs with unknowns disturb.
+- No bad input fails the four-state runs with unknowns at resets only
+  through a lane pin or through the forced entry_valid.
 - skew_sweep no longer sets skew_lane_cycles, because its openings by
   waiting markers leave lanes out of alignment on purpose. Its skew frames
   are still checked word by word against the model, but the deskew figure
   of 12 lane cycles comes from the skew case alone at both grades.
-- After the reset sweep of the lane_reset case, FRAME_ERRORS, MISALIGN of
-  lane 1 and MARKER_REJECTS of lane 2 depend on the crossing latency and are
-  not read.
+- After the decision sweep, FRAME_ERRORS, MISALIGN of lane 1 and
+  MARKER_REJECTS of lane 2 are read as bounds 22 wide at 108 MHz and 26 at
+  125 MHz (section 17.1). Each bound checks its counter alone. The relation
+  between them is held by a model test, not by the testbench.
 - The lower bound of 34 on lane 1's DROPS after two rows of false markers
   lies two counts below the 36 read.
 - The Murphi models leave out four lanes and eight-entry queues, several
@@ -1871,3 +1881,301 @@ copy of section 9.1 as the only survivor, and reach 100% of the lines
 gave SIGNOFF PASS with the record of 20 figures and the same mutant counts.
 The timed netlist simulation of the new skew_sweep passes at ss and ff
 (run 61).
+
+17 Release 3.0.4
+================
+
+Release 3.0.4 is release 3.0's layout with three more things tested: the
+counters after the decision sweep of the lane reset case, the flops without
+reset that capture a changing input as a core or lane reset is asserted,
+and deskew decisions behind queued entries. The RTL, the constraints, the
+floorplan and the flow are unchanged. The changes are in the model, the
+108 MHz ring case, the 125 MHz lane_reset case, the unit testbench of the
+deskew, the timed simulation's rule, a new four-state simulation and the
+documents.
+
+17.1 Counters after the lane reset sweep
+----------------------------------------
+
+The decision sweep of the lane_reset case (section 9.1) steps lane 3's
+reset over 40 windows that lanes 2 and 3 hold while lane 1 is aligned and
+holds no marker. A point whose reset the core sees after the decision is
+accepted (two of three aligned lanes hold): lane 1 is left out and MISALIGN
+of lane 1 counts one, the window comes early and FRAME_ERRORS counts one,
+and lanes 1 to 3 rejoin through a second early window. A point whose reset
+is seen at or before the decision is rejected (one of two holds):
+MARKER_REJECTS of lane 2 counts one, and the rejoin window is early. With *R*
+rejected points of 40,
+
+- MARKER_REJECTS of lane 2 = *R*,
+- MISALIGN of lane 1 = 40 - *R*,
+- FRAME_ERRORS = 2 (40 - *R*) + *R* - *c* = 80 - *R* - *c*,
+
+where *c* counts the rejoin windows that come a minimum frame length or more
+after the last release and so close a frame instead. *c* is 0 at 108 MHz.
+At 8.0 ns one rejoin window comes 2,076 cycles after the release and *c* is
+1. Every other counter of every lane reads 0 after the sweep, because the
+lane resets count nothing else.
+
+*R* follows from where the reset and the markers meet the core. Lane 3's
+reset is seen two or three core cycles after its pin (the synchronizer),
+and lane 2's and lane 3's markers reach their heads after the lane's write,
+the pointer crossing and any extra latency between lanes, which the model
+spans from 60 ns to 260 ns plus up to 5 core cycles. The sweep steps one
+core cycle a point, so the spread of *R* is about the spread of that
+latency in core cycles. The model runs the case at its 17 latency corners
+(the nominal one, both extremes and seeded mixes), and each read from
+latency_bounds_from_ps on becomes a bound from the lowest to the highest
+value of the corners, as the DROPS reads are. A model test checks the three
+equations above at every corner. The bounds and the values that the RTL
+gives are listed in the following table.
+
+==============  ==========================  =====  ==========================  =====
+Counter         ring, 108 MHz (bound)       RTL    lane_reset, 125 MHz         RTL
+==============  ==========================  =====  ==========================  =====
+FRAME_ERRORS    48 to 70                    65     46 to 72                    68
+MISALIGN 1      8 to 30                     25     7 to 33                     29
+REJECTS 2       10 to 32                    15     7 to 33                     11
+==============  ==========================  =====  ==========================  =====
+
+The bounds are 22 wide at 108 MHz, where the case runs with no extra
+latency between lanes (200 ns of crossing spread is 21.6 cycles, and the
+synchronizer adds one), and 26 wide at 125 MHz, where up to 5 cycles of
+extra latency come on top and the corners sample only some of the
+combinations. A bound is a check of the counter, not of the relation
+between counters: a design that counts only some misalignments can still
+fall inside it.
+
+The locked lane_reset case is not changed. At 108 MHz the sweep is
+repeated as a second part of the ring case, from all six pins low, because
+the sign-off command takes twelve bench runs at most. The part opens one
+frame, then runs the sweep of lane_reset and reads every status register.
+The ring part before it keeps its expected files. The 125 MHz lane_reset
+case is the re-timed lane_reset with the three reads added, and the check
+of the re-timed cases allows exactly those three read packets. Two copies
+of the status counters fail both cases at the reads, as the following table
+shows (``make bench-counters-bad``, in CI). The locked lane_reset case
+passes both copies.
+
+======================================  ======================================================
+Copy                                    First failing read
+======================================  ======================================================
+misalignment not counted                ring byte 1115 expected 8 to 30, got 0 (108 MHz);
+(misalign_uncounted)                    ring byte 191 expected 7 to 33, got 0 (125 MHz)
+frame error not counted                 ring byte 1097 expected 48 to 70, got 0 (108 MHz);
+(frame_error_uncounted)                 ring byte 173 expected 46 to 72, got 0 (125 MHz)
+======================================  ======================================================
+
+17.2 Flops captured at a core reset's assertion
+-----------------------------------------------
+
+The timed simulation of the ring case at ss (run 61) gave four setup
+violations 8.7 ns after rst_core_n was asserted in mid-traffic. Each was
+traced through the final netlist and the SDF (run 64). The reset reaches
+the core through the reset synchronizer, whose second stage clears
+asynchronously at 2.15 ns, and the reset trunk, whose root is at 3.44 ns.
+Flops with reset then clear, and their outputs change the inputs of flops
+without reset through the logic between them. The following table gives
+the four paths. Core edges after the reset are counted from its release at
+the pin, and the domain leaves reset at edge 3.
+
+=========================  ==========================  ===============================  ========  ==========  ==========
+Captured flop              Launching flop with reset   Path                             Arrival   Next write  Next read
+=========================  ==========================  ===============================  ========  ==========  ==========
+u_crossbar.queue[314]      u_steer3.steer_valid        o21ai of the queue entry's       8.729 ns  edge 689    edge 690
+(lane 3 entry 0, address                               write data, 6 cells
+bit 1)
+u_crossbar.queue[6]        u_steer0.steer_valid        o22ai of the entry's write       8.761 ns  edge 689    edge 690
+(lane 0 entry 0, address                               data, 8 cells
+bit 5)
+u_crossbar.queue[7]        u_steer0.steer_valid        as queue[6], 8 cells             8.749 ns  edge 689    edge 690
+u_deskew.event_data[41]    u_deskew.g_lane[2]          read pointer to the head mux,    8.749 ns  every edge  edge 688
+(lane 2, bit 5)            .read_pointer[1]            5 cells
+=========================  ==========================  ===============================  ========  ==========  ==========
+
+A queue entry is written only with its filled bit, which the core reset
+clears, and is read only while that bit is set, so its content is next read
+in the cycle after it is next written. event_data has no enable and is
+loaded again at every edge, and is used only with event_valid, which the
+reset clears and which is first set again at edge 687. The timed run makes
+a flop unknown at a violation, because a violation changes the kit's
+notifier and the flop's table has no row for that change. In run 64 the
+three queue flops stayed unknown for 8.9 us until their entries were
+written, event_data[41] for one cycle, and the bench passed.
+
+17.3 Four-state runs with unknowns at each reset's assertion
+------------------------------------------------------------
+
+A reset's assertion cannot change a register without reset by itself. It
+can change that register's D input, or the enable of its clock gate, when a
+register that the pin clears lies in the logic in front of it, and the
+register may then capture any value at the next edges of its clock, as the
+four registers of section 17.2 did. ``make bench-unknown`` finds these
+registers in the elaborated RTL for each reset pin and runs the testbench
+in four states with each of them set unknown right after the first and the
+second edge of its own clock that follow every fall of the pin after
+power-up. The registers are given in the following table. The SRAM
+contents are not registers and are left out.
+
+===========  ========  ===========================================================  ===========
+Pin          Clears    Registers without reset that it can disturb                  Left alone
+===========  ========  ===========================================================  ===========
+rst_core_n   253       590 in the core (7,769 bits, 20 of 104 in bank_update, 4     166
+                       of 12 in event_steer, every one in the other units) and
+                       the 8 entry registers of each lane's elastic buffer
+                       (168 bits each), whose write half the core reset also
+                       resets
+rst_laneK_n  10        aligned_word of lane_align, first_half, entry_kind and       784
+                       entry_valid of lane_decode (39 bits)
+rst_ring_n   53        the 42 of config_ring in the ring domain (351 bits)          746
+===========  ========  ===========================================================  ===========
+
+A lane reset disturbs no core register, since nothing that a lane pin clears
+lies in front of one. entry_valid of each lane is forced to 0 in one run
+and to 1 in another instead of being set unknown, because the elastic
+buffer keeps its write pointer through a lane reset and an unknown there
+would stand for a pointer that no flop can hold. With 1, garbage entries
+with unknown kinds are written, and the runs showed each of them reaching
+the deskew while the core already saw the lane in reset, so that it was
+dropped. Every case with a reset after power-up runs, at both grades, and
+every run passes with no unknown at any output word or register read (run
+65), as the following table shows.
+
+=========================  =====  =============================  ===========  =========
+Case                       Grade  Resets after power-up          entry_valid  Result
+=========================  =====  =============================  ===========  =========
+core_reset                 108    core 1                         not forced   pass
+lane_reset                 108    lanes 4, 3, 3, 43              0 and 1      pass
+marker_loss                108    core 1, lanes 6, ring 1        0 and 1      pass
+ring                       108    core 2, lanes 45, ring 3       0 and 1      pass
+core_reset                 125    core 1                         not forced   pass
+lane_reset                 125    lanes 4, 3, 3, 43              0 and 1      pass
+marker_loss_ring_counters  125    core 3, lanes 10, ring 4       0 and 1      pass
+=========================  =====  =============================  ===========  =========
+
+A copy of the ring logic in which a core reset no longer asks for the
+configuration, so that frame 0 opens on config_current, which has no reset
+and is not written again, passes the plain testbench and fails this run
+("output word 1028 expected 0000000000020001 got 0000000000000000", 303
+checks). No copy was found that fails only through a lane pin or through
+entry_valid, so those paths have no bad input. A register whose data input
+can be disturbed is set unknown even where its enable cannot be and is off,
+which only adds pessimism.
+
+With that run as the reason, the timed netlist simulation lists a timing
+violation at a flop without reset between the assertion and the release at
+the pins of its own domain's reset (rst_core_n for core_clk flops,
+rst_laneK_n for laneK_clk flops) by name, check and time, and does not fail
+on it. Every other violation after the first release fails, among them one
+at a flop with reset inside such a window and one at a flop without reset
+after the release, which are its bad inputs. The flops and their domains
+come from the final netlist, each clock pin traced through the tree's
+buffers and gates to its port. The rule excuses every flop without reset of
+the domain, not only those that the four-state run disturbs, so a violation
+at one of the 92 core registers that no clear reaches would also be listed
+and not fail. Such a violation cannot come from the reset's assertion, and
+static timing covers those paths.
+
+The ring case in the timed simulation on the release's layout gives the
+following outcomes (runs 64 and 68). marker_loss_ring_counters holds the
+ring scenario at 125 MHz.
+
+=========================  =====  ======  =========================================================
+Case                       Grade  Corner  Outcome
+=========================  =====  ======  =========================================================
+ring                       108    ss      passes: six violations at flops without reset inside
+                                          rst_core_n windows (the four of section 17.2 and two
+                                          at event_data 7.8 ns after the second part's core
+                                          reset), none outside them
+ring                       108    ff      passes, no violation after the first release
+marker_loss_ring_counters  125    ss      the testbench fails at frame 4, whose first word comes
+                                          110 cycles after its marker against 111 for the frames
+                                          before; no violation up to that point (120 us)
+marker_loss_ring_counters  125    ff      passes, no violation after the first release
+=========================  =====  ======  =========================================================
+
+The 125 MHz failure at ss is not a timing check. In that case lane 0's
+clock edges come 1 ns after core_clk's at the pins, and at ss its write
+pointer's Gray bits reach the first synchronizer stages 2.91 to 4.32 ns
+after a core_clk edge at the pin, around the 3.57 ns at which that edge
+reaches the stages. A pointer change can then be taken one core cycle
+earlier than in RTL simulation, by which bit changes, so one frame's
+marker reaches the deskew a cycle early. The testbench requires the same
+latency from the pins for frames whose markers meet core_clk at the same
+phase, which holds in RTL simulation and not across the synchronizers'
+uncertainty at that phase. The case is not one of the timed run's cases,
+and its phase keeps only 1 ns from the lane clocks' edges, so it stays a
+listed miss of the timed run.
+
+In the first run of the new ring case at ss, the core reset that starts its
+second part reached two flops of lane 0's write pointer 0.6 ns before a
+lane0_clk edge, and their outputs cleared just after that edge. The timed
+run took that for a launch of two bits by one edge. A pointer bit that
+changes while the core reset that reached its flop before the edge is still
+held at the pin now counts as a change by reset, and a bad log with two
+bits launched after the release still fails.
+
+17.4 Deskew decisions behind queued entries
+-------------------------------------------
+
+The unit testbench of the deskew now also checks, on every lane and for both
+kinds of window, entry by entry against the window rule:
+
+- events queued behind other entries of a lane that an accepted window
+  leaves out, reaching their head two cycles before, one cycle before and
+  one cycle after the decision, behind the lane's own discarded marker and
+  behind events held by the window before,
+- events between a waiting marker and the false marker ahead of it, and
+  events behind the waiting marker, with the false marker discarded,
+  released, or discarded on an unaligned lane, with 0, 1 and 3 events
+  between the markers,
+- rejected windows with the lane out of alignment, with its event from an
+  empty FIFO or queued, and with its own marker in the window and events
+  behind it.
+
+A queued entry reaches its head in the cycle in which the entry ahead of it
+leaves, and leaves from the next cycle, as an entry from an empty FIFO does.
+The interface's section 3.1 now says so. A queued event of a lane without a
+marker cannot reach its head in a decision cycle, since only a marker
+leaves in it, and the bench checks that nothing of the lane leaves there.
+A waiting marker's window was decided 28, 29 and 31 cycles after the first
+marker's with 0, 1 and 3 events between them. The design follows the rule
+in every case. The following table gives the outcomes.
+
+==========================================  =================================================
+Group                                       Outcome on every lane and for both windows
+==========================================  =================================================
+queued, left out by an accepted window      counted at *d* - 2 (leaving in *d* - 1), dropped
+                                            at *d* - 1 and *d* + 1
+waiting marker's lane, aligned              between and behind the markers counted from
+                                            *d* + 1
+waiting marker's lane, unaligned            between the markers dropped, behind the frame
+                                            marker counted from *d* + 1
+unaligned lane, rejected window             dropped from an empty FIFO, queued and behind its
+                                            own marker, the marker counted in MARKER_REJECTS,
+                                            the lane left unaligned
+==========================================  =================================================
+
+A fifth copy of the deskew, which counts an event of an unaligned lane that
+waited behind its discarded marker (lane_deskew_queued_bad), passes the
+bench of release 3.0.3 and fails the new one ("rejected window from an
+empty FIFO with the lane unaligned, event queued behind the lane's marker
+of the window before: expected dropped, seen counted, leaving in *d* + 1").
+Two other copies that were tried pass it: a head-marker bypass that compares
+with the read pointer instead of the next one (caught only by chance, in 4
+checks) and an empty test on four of the pointer's five bits, since no
+queue holds 16 entries at an accepted decision.
+
+17.5 Mutants, coverage and sign-off
+-----------------------------------
+
+``make signoff`` from a clean checkout of commit 68e07df (run 66) gave
+SIGNOFF PASS at both grades, 29 passed each, with every own check passing,
+and rebuilt run 48's layout with the same final DEF and GDS digest, so
+every layout figure of section 13.9 stands. Its function checks on the new
+ring and lane_reset cases catch 29 of 30 mutants and 20 of 20 in control
+logic at each grade, with the ring's status copy of section 9.1 as the only
+survivor, and reach 100% of the lines and 98.6% of the branches at each
+grade. Both release runs (run 67) gave SIGNOFF PASS, 30 passed, with the
+record of 20 figures. ``make bench-counters-bad``, ``make bench-unknown``
+and ``make bench-unknown-bad`` run in CI beside the unit testbenches.
