@@ -464,7 +464,9 @@ the SDF, with its checks reporting only. The wires into the block's output
 pins are not annotated.
 
 Both cases pass at both corners, the skew case with 12 lane cycles absorbed,
-and no timing check fails after the resets are released. The spread and
+and no timing check fails after the resets are released. From release 3.0.4
+on, a violation at a flop without reset between the assertion and the
+release of its own domain's reset is listed and does not fail (section 17). The spread and
 delay of each Gray bus in simulation are the largest over every pointer
 change of the run, measured at the first-stage D pins from the launching
 clock pin, and are given in the following table in ns beside those of the
@@ -938,3 +940,33 @@ of the lane clock against core_clk, so the chip's own tests must take the
 bins of such events as bounds, as the interface's table gives by the time
 at the pins. The reference model now follows the design in this, and its
 cases check those bins as bounds and every other word exactly.
+
+17 Release 3.0.4
+================
+
+Release 3.0.4 keeps the layout, the RTL and the views of release 3.0.1, so
+the chip sees no change and IDENT still reads 0xB0. It adds what the chip's
+gate-level simulation should expect when a reset is asserted in
+mid-traffic.
+
+A reset pin's assertion clears the flops with reset of its domain within
+about 5 ns at ss. Flops without reset whose inputs come from those flops can
+then see their D input change inside the setup window of the next one or
+two clock edges. In the block's own timed simulation of the ring case at
+ss, a core reset gave four such setup violations 8.7 ns after its assertion
+(queue entries of the crossbar and the deskew's event register), and a
+second core reset two more. The chip's simulation, with notifiers that make
+a flop unknown, will show the same flops unknown for a while. They are never
+read before they are written again, which the block's four-state runs show
+for every core, lane and ring reset of its cases (specification, section
+17.3). Such violations can therefore be waived by name, for flops without
+reset between the assertion and the release at the pins of their own
+domain's reset (rst_core_n for core_clk, rst_laneK_n for laneK_clk). A
+violation at a flop with reset, or at any flop after the release, is a
+fault. The block's reset pins are released asynchronously and their
+synchronizers' checks are removed, as section 7.6 gives.
+
+The status counters after a run of windows whose outcome depends on the
+crossing latency (MISALIGN, MARKER_REJECTS and FRAME_ERRORS) vary by the
+lanes' phases against core_clk. A chip test that reads them must take bounds
+as wide as the spread of that latency in core cycles, about 22 at 108 MHz.
