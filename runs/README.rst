@@ -121,6 +121,17 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 62   Release 3.0.3 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
      checkout, recorded                                                     (1,626)
 63   Release runs of run 62      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+64   Reset violations traced,    40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     timed ring runs
+65   Sweep counters, unknowns    n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     at resets, queued deskew
+     decisions
+66   Release 3.0.4 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, recorded                                                     (1,626)
+67   Release runs of run 66      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+68   Timed simulation of the     40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     new ring, reset window
+     rule
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -128,9 +139,9 @@ From run 18 on, the area leaves out the decap and fill cells (about
 From run 42 on, the layout is built at the 8.0 ns core period of release
 3.0, and setup slack is given at 8.0 ns. Runs 42 to 45 synthesize release
 2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
-runs 47 to 63 are judged by both sign-off configurations, whose setup at
-108 MHz is +1.750 ns. Runs 51 to 63 are release 3.0's layout, rebuilt
-unchanged from a clean checkout in runs 53, 58 and 62. From run 29 on, the synthesized cells are those of the patched RTL of
+runs 47 to 68 are judged by both sign-off configurations, whose setup at
+108 MHz is +1.750 ns. Runs 51 to 68 are release 3.0's layout, rebuilt
+unchanged from a clean checkout in runs 53, 58, 62 and 66. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -180,6 +191,10 @@ Release 3.0.3, events at a decision            60-63  the model takes a deskew e
                                                       its arrival, as the design does; left-out lanes'
                                                       events at a decision are bounds; the probe kept;
                                                       RTL and the layout of run 48 kept
+Release 3.0.4, counters, resets, queued        64-68  counters after the sweep read as bounds; registers
+entries                                               without reset unknown after each reset's first
+                                                      edges in four states, and the timed run's reset
+                                                      window rule; RTL and the layout of run 48 kept
 =============================================  =====  ======================================================
 
 2 Pictures
