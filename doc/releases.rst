@@ -14,7 +14,79 @@ below give each release as it was released, newest first. The runs that
 they name are those of the table of runs (Layout runs, section 1), and
 their figures stand in ``runs/signoff.csv`` and in the run records.
 
-1 Release 3.0.3
+1 Release 3.0.4
+===============
+
+Release 3.0.4 tests three things that release 3.0.3 left open, on release
+3.0's layout (peebles_hist specification, section 17). FRAME_ERRORS,
+MISALIGN and MARKER_REJECTS after the lane reset case's decision sweep are
+read, at 108 MHz in a second part of the ring case and at 125 MHz in
+lane_reset, as bounds that the model gives over its latency corners, and
+copies of the status counters that miss a misalignment or a frame error
+fail them. The four setup violations of the timed ring run at a core
+reset's assertion are traced, four-state runs show that no register without
+reset that a reset can disturb is read before it is written, and the timed
+run's rule lists such violations inside their reset's window. The unit
+testbench of the deskew checks decisions behind queued entries, on the
+waiting marker's lane and with an unaligned lane. The RTL is unchanged.
+
+Built again from a clean checkout of commit 68e07df (run 66), the layout
+equals run 48's, and it passed the whole sign-off at both grades with the
+project's own checks and both release runs (run 67). It replaces release
+2.0 in the chip unchanged, apart from IDENT (0xB0). SRAM timing, power and
+IR drop rest on the macro's typical-only model and are estimates.
+
+The runs and figures of the release are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.0.4
+   * - Commit
+     - Built from a clean checkout of commit 68e07df (run 66).
+   * - Sign-off
+     - ``make signoff``, run 66. SIGNOFF PASS at 125 MHz and at 108 MHz,
+       29 passed each, with the project's own checks passing at both
+       grades.
+   * - Release runs
+     - ``signoff run ... --release`` with each configuration, run 67.
+       SIGNOFF PASS, 30 passed, record 20 of 20, mutants 29 of 30 and 20 of
+       20 in control logic, at each grade.
+   * - Hand-off views
+     - Those of release 3.0.1 (run 55), since the layout is the same.
+   * - Layout
+     - Equal to run 48's, with the same final DEF (SHA-256 04a91524...) and
+       the same GDS digest with the dates cleared (8e3916c6534e...).
+   * - Counters after the sweep
+     - FRAME_ERRORS 65, MISALIGN of lane 1 25, MARKER_REJECTS of lane 2 15
+       at 108 MHz (bounds 48 to 70, 8 to 30, 10 to 32), and 68, 29, 11 at
+       125 MHz (46 to 72, 7 to 33, 7 to 33).
+   * - Resets
+     - Every case with a reset after power-up passes in four states at both
+       grades with the registers that the reset can disturb unknown after
+       its first two edges (run 65). ring passes the timed simulation at ss
+       and ff at 108 MHz with six violations inside rst_core_n windows
+       (run 68). marker_loss_ring_counters fails the testbench's first-word
+       check at ss at 125 MHz (run 64).
+   * - Mutants and coverage
+     - 29 of 30 and 20 of 20 in control logic at both grades. 100% lines
+       and 98.6% branches at both grades (run 66).
+   * - What changed
+     - The model and its tests, the cases ring (108 MHz) and lane_reset
+       (125 MHz) and their generator, the check of the re-timed cases, the
+       unit testbench of the deskew with a fifth bad input, the counters'
+       bad copies, the four-state runs with unknowns at resets, the timed
+       simulation's comparison, section 3.1 of the peebles_hist interface,
+       the specification's section 17, the integration notes' section 17.
+   * - Open
+     - SRAM timing, power and IR drop on the typical-only model
+       (estimates). Metal density unchecked. FRAME_COUNT is not driven to
+       its end. The counters after the sweep are checked against bounds 22
+       and 26 wide. marker_loss_ring_counters at ss in timed simulation.
+
+2 Release 3.0.3
 ===============
 
 Release 3.0.3 traces to its cause the one difference between the design
@@ -89,7 +161,7 @@ The runs and figures of the release are given in the following table.
        simulation gives four setup violations at a core reset's assertion
        (run 61).
 
-2 Release 3.0.2
+3 Release 3.0.2
 ===============
 
 Release 3.0.2 tests two behaviours at their limits that release 3.0.1 left
@@ -160,7 +232,7 @@ The runs and figures of the release are given in the following table.
        in a first version of the ring openings was counted differently by
        the design and the model, with the cause not traced.
 
-3 Release 3.0.1
+4 Release 3.0.1
 ===============
 
 Release 3.0.1 verifies the 125 MHz grade on release 3.0's layout as fully
@@ -382,7 +454,7 @@ its matched filter came out at 15,000 cells against a planned 40,000
 (peebles_hist specification, section 6.1). The outline is the one that 56%
 gives for that area, and the limits hold it as the frozen outline.
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 is built from commit 54422b0 (``make signoff`` there, run 48),
@@ -477,7 +549,7 @@ The runs and figures of the release are given in the following table.
        at 108 MHz only. The gate report covers the 20 port gates, not the
        10 capture gates.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 is built from commit 9f1dd9e (``make signoff`` there, figures
@@ -634,13 +706,13 @@ given in the following table.
      - 29 of 30, 20 of 20 control, 100% lines, 98.6% branches
      - sign-off mutants and coverage
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose locked bench
 files equal those of the current release (``make signoff`` and
 ``make eco1_signoff`` there, figures of runs 23 to 32). This section and
-section 7 describe them as they were released.
+section 8 describe them as they were released.
 
 Release 1.1 adds the events-lost bit to the result record (word 0 bit 39,
 peebles_hist interface, section 6.5) and reads 0x92 in IDENT. It is release
@@ -696,7 +768,7 @@ The runs and figures of the release are given in the following table.
      - Record word 0 bit 39 and IDENT. Scan chain 8 has 1,169 flops. Setup
        (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns). The bench
        figures, power (147.6 mW), IR drop (0.43%), outline, pins and placed
-       cells are those of release 1.0 (section 7). The patched RTL
+       cells are those of release 1.0 (section 8). The patched RTL
        synthesizes to 40,261 cells, which the sign-off's size check reads.
 
 The flow now times the ECO on parasitics extracted as the sign-off command
@@ -705,7 +777,7 @@ used, gives the median net about 20% more capacitance, which made the flow
 read the filter path 0.165 ns worse than sign-off (run record *Flow timing
 against the sign-off command*).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 The runs and state of release 1.0 are given in the following table.
