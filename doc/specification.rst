@@ -1950,7 +1950,10 @@ The locked lane_reset case is not changed. At 108 MHz the sweep is
 repeated as a second part of the ring case, from all six pins low, because
 the sign-off command takes twelve bench runs at most. The part opens one
 frame, then runs the sweep of lane_reset and reads every status register.
-The ring part before it keeps its expected files. The 125 MHz lane_reset
+The ring part before it keeps its expected files. The deskew probe (section
+16.4) now also lists the sweep part's 25 accepted windows that leave lane 1
+out, which carry no events, and its tables are otherwise those of run 60.
+The 125 MHz lane_reset
 case is the re-timed lane_reset with the three reads added, and the check
 of the re-timed cases allows exactly those three read packets. Two copies
 of the status counters fail both cases at the reads, as the following table
