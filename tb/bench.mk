@@ -109,8 +109,10 @@ bench-bad: $(BENCH_BINARY)
 # rejected window. Queues of a left-out lane's events drain through an
 # accepted decision, a waiting marker's lane carries events between and
 # behind its markers, and an unaligned lane has events, queued or not, and
-# its own marker in rejected windows. Those cases are checked entry by entry
-# against the window rule applied to the cycles in which the entries entered.
+# its own marker in rejected windows. An entry stored in the cycle in which
+# the only entry leaves, over a stale entry of the other kind, must take its
+# head flag from the input. Those cases are checked entry by entry against
+# the window rule applied to the cycles in which the entries entered.
 DESKEW_TOP                                    := lane_deskew_tb
 DESKEW_DIR                                    := $(BENCH_DIR)/deskew
 
@@ -120,14 +122,17 @@ DESKEW_DIR                                    := $(BENCH_DIR)/deskew
 # marker one cycle early, lane_deskew_event_early_bad drops the event of a
 # left-out lane that leaves in the cycle before the decision,
 # lane_deskew_event_decision_bad lets an event leave in the decision cycle,
-# and lane_deskew_queued_bad counts the event queued behind a marker
-# discarded on an unaligned lane.
+# lane_deskew_queued_bad counts the event queued behind a marker discarded
+# on an unaligned lane, and lane_deskew_bypass_bad compares the head flag's
+# bypass with the read pointer, so an entry stored as the only entry leaves
+# takes the flag of its slot's stale content.
 DESKEW_BAD_DIR                                := $(DESKEW_DIR)_bad
 DESKEW_FAILURE_lane_deskew_bad                := BENCH FAIL .* marker counted
 DESKEW_FAILURE_lane_deskew_waiting_bad        := BENCH FAIL .* window of a waiting marker takes
 DESKEW_FAILURE_lane_deskew_event_early_bad    := BENCH FAIL .* event at a decision
 DESKEW_FAILURE_lane_deskew_event_decision_bad := BENCH FAIL .* event at a decision
 DESKEW_FAILURE_lane_deskew_queued_bad         := BENCH FAIL .* rejected window
+DESKEW_FAILURE_lane_deskew_bypass_bad         := BENCH FAIL .* over a stale .*: the new
 
 # $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
 define run_deskew
@@ -167,7 +172,8 @@ bench-deskew-bad:
 	$(call run_deskew_bad,lane_deskew_event_early_bad)
 	$(call run_deskew_bad,lane_deskew_event_decision_bad)
 	$(call run_deskew_bad,lane_deskew_queued_bad)
-	@echo "deskew-bad: fails as expected on all five bad deskews"
+	$(call run_deskew_bad,lane_deskew_bypass_bad)
+	@echo "deskew-bad: fails as expected on all six bad deskews"
 
 # ---------------------------------------------------------------------------
 # Deskew probe

@@ -1431,6 +1431,152 @@ module lane_deskew_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Entries stored as the only entry leaves
+  // --------------------------------------------------------------------------
+
+  function automatic string lone_name(int variant);
+    case (variant)
+      0:       return "marker over a stale event, stored as a lone event leaves";
+      1:       return "marker over a stale event, stored as a lone marker leaves at its decision";
+      2:       return "event over a stale marker, stored as a lone event leaves";
+      default: return "event over a stale marker, stored as a lone marker leaves at its decision";
+    endcase
+  endfunction
+
+  // Events two cycles apart, each entering an empty FIFO from edge first on
+  task automatic offer_spaced(int lane, int first, int count);
+    for (int n = 0; n < count; n++) begin
+      wait_for_edge(first + 2 * n);
+      offer_stream(lane, 1);
+    end
+  endtask
+
+  function automatic string stored_text(int offset);
+    if (offset < 0)
+      return $sformatf("s-%0d", -offset);
+    if (offset > 0)
+      return $sformatf("s+%0d", offset);
+    return "s";
+  endfunction
+
+  // All four lanes aligned, and lane's FIFO holding exactly one entry, which
+  // leaves in the cycle in which the next entry is stored. The new entry goes
+  // into the slot written 16 entries before it, which the case fills with an
+  // entry of the other kind, so its head flag must be taken from the input.
+  // The entry that leaves is an event (variants 0 and 2) or a marker in its
+  // decision cycle (1 and 3). Every earlier entry of the case enters an empty
+  // FIFO or queues behind a held marker, so that a fault in this path cannot
+  // upset the case before the new entry.
+  task automatic lone_entry(int lane, int variant, output string seen);
+    bit         new_marker = variant <= 1;
+    logic [1:0] stale_kind = new_marker ? ENTRY_EVENT : ENTRY_MARKER;
+    int         start;
+    int         stored;
+    int         decision;
+    int         last;
+    int         others;
+    int         left;
+    int         count;
+    string      name;
+    string      planned;
+    string      expected;
+    name = $sformatf("lane %0d, %s", lane, lone_name(variant));
+    join_all();
+    mark_logs();
+    start = edge_count + 1;
+
+    case (variant)
+      0: begin
+        offer_spaced(lane, start, 16);
+        wait_for_edge(start + 31);
+        offer(lane, ENTRY_MARKER, 1);
+        stored   = start + 31;
+        decision = stored + WINDOW;
+        planned  = $sformatf("reject %0d", lane);
+      end
+      1: begin
+        offer_spaced(lane, start, 15);
+        wait_for_edge(start + 31);
+        offer(lane, ENTRY_MARKER, 1);
+        stored = start + 31 + WINDOW;
+        wait_for_edge(stored);
+        offer(lane, ENTRY_MARKER, 2);
+        decision = stored + WINDOW;
+        planned  = $sformatf("reject %0d, then reject %0d", lane, lane);
+      end
+      2: begin
+        offer(lane, ENTRY_MARKER, 1);
+        offer_stream(lane, 15);
+        decision = start + WINDOW;
+        stored   = decision + 15;
+        wait_for_edge(stored);
+        offer_stream(lane, 1);
+        planned = $sformatf("reject %0d", lane);
+      end
+      default: begin
+        offer(lane, ENTRY_MARKER, 1);
+        offer_stream(lane, 14);
+        wait_for_edge(start + WINDOW + 16);
+        offer(lane, ENTRY_MARKER, 2);
+        stored = start + WINDOW + 16 + WINDOW;
+        wait_for_edge(stored);
+        offer_stream(lane, 1);
+        decision = stored;
+        planned  = $sformatf("reject %0d, then reject %0d", lane, lane);
+      end
+    endcase
+    drain();
+
+    check_rule(name, lane, decision, 6, planned);
+
+    // Stimulus
+    last   = plan[lane].size() - 1;
+    others = 0;
+    for (int index = 1; index < last; index++)
+      others += int'(plan[lane][index].arrival == plan[lane][index - 1].leave);
+    if (last != 16 || plan[lane][0].kind != stale_kind || plan[lane][last].arrival != stored ||
+        plan[lane][last - 1].leave != stored || others != 0) begin
+      fail($sformatf("%s: %0d entries, the new one entering in %s, the one ahead leaving in %s, %0d others entering as the one ahead left, the first %s",
+                     name, last + 1, (last >= 0) ? place_text(plan[lane][last].arrival, decision) : "none",
+                     (last >= 1) ? place_text(plan[lane][last - 1].leave, decision) : "none", others,
+                     (last >= 0 && plan[lane][0].kind == stale_kind) ? string'("of the other kind") :
+                                                                          string'("not of the other kind")));
+      seen = "not reached";
+      return;
+    end
+
+    // New entry, from the cycle s in which it was stored
+    seen = "";
+    for (int index = first_strobe; index < strobes.size(); index++)
+      if (strobes[index].edge_number - 1 > stored && strobes[index].reject[lane])
+        seen = {seen, (seen == "") ? "" : " and ", "held to a decision in ",
+                stored_text(strobes[index].edge_number - 1 - stored)};
+    if (new_marker) begin
+      expected = {"held to a decision in ", stored_text(WINDOW)};
+      if (seen == "")
+        seen = "taken without a window";
+    end else begin
+      count    = output_count(lane, plan[lane][last].data, left);
+      expected = {"counted, leaving in ", stored_text(1)};
+      seen     = {(count == 0) ? "dropped" :
+                  (count == 1) ? {"counted, leaving in ", stored_text(left - stored)} :
+                                 $sformatf("shown %0d times", count),
+                  (seen == "") ? "" : ", ", seen};
+    end
+    if (seen != expected)
+      fail($sformatf("%s: the new %s was %s, expected %s", name, new_marker ? string'("marker") : string'("event"),
+                     seen, expected));
+  endtask
+
+  task automatic scan_lone_entries(int lane);
+    string seen [4];
+    for (int variant = 0; variant <= 3; variant++)
+      lone_entry(lane, variant, seen[variant]);
+    $display("lone entry leaving as the next is stored in cycle s, lane %0d: a marker over a stale event %s behind an event and %s behind a marker, an event over a stale marker %s behind an event and %s behind a marker",
+             lane, seen[0], seen[1], seen[2], seen[3]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -1489,6 +1635,12 @@ module lane_deskew_tb;
         scan_unaligned_rejections(lane, waiting_window);
 
     $display("checked queued events at accepted decisions, events on a waiting marker's lane and an unaligned lane's events at rejected decisions, at edge %0d",
+             edge_count);
+
+    for (int lane = 0; lane < LANES; lane++)
+      scan_lone_entries(lane);
+
+    $display("checked markers and events stored over a stale entry of the other kind as the only entry leaves, on every lane, at edge %0d",
              edge_count);
     if (failures == 0)
       $display("BENCH PASS");
