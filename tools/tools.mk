@@ -96,6 +96,9 @@ endef
 
 RUN_SIMULATION = $(SIMULATOR) sim
 
+# Builds with Verilator's options and plusargs
+RUN_VERILATE = $(SIMULATOR) verilate
+
 # $(call run_four_state_simulation,TOPS) takes the design files, defines and
 # plusargs behind it. Files without a timescale take 1 ns units.
 run_four_state_simulation = $(RUN_SIMULATION) --threads $(THREADS) --build-threads $(THREADS) \
