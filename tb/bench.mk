@@ -137,7 +137,7 @@ DESKEW_FAILURE_lane_deskew_bypass_bad         := BENCH FAIL .* over a stale .*: 
 # $(call run_deskew,FOLDER,DESKEW_SOURCE) builds the unit bench in FOLDER and runs it
 define run_deskew
 	@mkdir -p $(1)
-	@verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(DESKEW_TOP) -o $(DESKEW_TOP) --Mdir $(1)/obj \
+	@$(RUN_VERILATE) $(BENCH_VERILATOR_OPTIONS) --top-module $(DESKEW_TOP) -o $(DESKEW_TOP) --Mdir $(1)/obj \
 	    $(BENCH_CELLS) rtl/peebles_pkg.sv rtl/clock_gate.sv $(2) tb/lane_deskew_tb.sv \
 	    > $(1)/build.log 2>&1 || { grep -m 10 "%Error" $(1)/build.log ; exit 1 ; }
 	@$(1)/obj/$(DESKEW_TOP) +verilator+seed+1 > $(1)/run.log 2>&1 ; true
@@ -193,7 +193,7 @@ PROBE_RUNS   := 108:ring:tests/cases:9.259 125:skew_sweep:tests/cases_125:8.0
 
 $(PROBE_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/deskew_probe.sv tb/bench.mk
 	@mkdir -p $(PROBE_DIR)
-	verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $(PROBE_DIR)/obj \
+	$(RUN_VERILATE) $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $(PROBE_DIR)/obj \
 	    $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) tb/deskew_probe.sv \
 	    > $(PROBE_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(PROBE_DIR)/build.log ; exit 1 ; }
 
@@ -231,7 +231,7 @@ LOSS_BAD    := $(wildcard tests/cases/loss_boundary_bad/*.sed)
 
 bench-loss:
 	@mkdir -p $(LOSS_DIR)
-	@verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(LOSS_TOP) -o $(LOSS_TOP) --Mdir $(LOSS_DIR)/obj \
+	@$(RUN_VERILATE) $(BENCH_VERILATOR_OPTIONS) --top-module $(LOSS_TOP) -o $(LOSS_TOP) --Mdir $(LOSS_DIR)/obj \
 	    $(BENCH_CELLS) $(LOSS_RTL) tests/$(LOSS_TOP).sv \
 	    > $(LOSS_DIR)/build.log 2>&1 || { grep -m 10 "%Error" $(LOSS_DIR)/build.log ; exit 1 ; }
 	@$(LOSS_DIR)/obj/$(LOSS_TOP) +verilator+seed+1 > $(LOSS_DIR)/run.log 2>&1 ; \
@@ -289,7 +289,7 @@ bench-counters-bad:
 	    sed -f $$script rtl/status_counters.sv > $$folder/status_counters.sv ; \
 	    if cmp -s $$folder/status_counters.sv rtl/status_counters.sv ; then \
 	        echo "counters-bad: $$script changes nothing" ; exit 1 ; fi ; \
-	    verilator $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $$folder/obj \
+	    $(RUN_VERILATE) $(BENCH_VERILATOR_OPTIONS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) --Mdir $$folder/obj \
 	        $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_CELLS) \
 	        $(patsubst rtl/status_counters.sv,$$folder/status_counters.sv,$(BENCH_RTL)) $(BENCH_FILES) \
 	        > $$folder/build.log 2>&1 || { grep -m 10 "%Error" $$folder/build.log ; exit 1 ; } ; \
