@@ -423,7 +423,7 @@ def main():
 
     print(f"Gray buses of the timed netlist runs at {args.corner} "
           f"({', '.join(runs)}) against {args.report}")
-    print(f"Timing checks off: setup and hold of D at {counts.get('first_stage_flops', 0)} synchronizer first-stage flops "
+    print(f"Timing checks off: setup, hold, recovery and removal at {counts.get('first_stage_flops', 0)} synchronizer first-stage flops "
           f"({counts.get('first_stage_checks', 0)} checks), recovery and removal at "
           f"{counts.get('reset_sync_flops', 0)} reset synchronizer flops ({counts.get('reset_sync_checks', 0)} checks)")
     if rule is None:

@@ -13,7 +13,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 INPUT_PORT = re.compile(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", re.MULTILINE)
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*?)\)\s*$")
 SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE\s+"([^"]+)"\)\s*$')
-SDF_DATA_CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD)\s+(\((posedge|negedge)\s+)?D\)?\s")
+SDF_SAMPLE_CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM)\s")
 SDF_RESET_CHECK = re.compile(r"^\s*\((RECOVERY|REMOVAL|RECREM)\s+(\((posedge|negedge)\s+)?RESET_B\)?\s")
 SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s")
 SDF_IOPATH = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
@@ -156,12 +156,16 @@ def write_flops(path, scope, cells, inputs, netlist):
 # SDF
 # ---------------------------------------------------------------------------
 
-# The checks of D are dropped from the first-stage flops of the Gray buses
-# and of every other synchronizer named, which sample their inputs
-# asynchronously, and the recovery and removal checks from any reset
-# synchronizer named, whose reset pin is released asynchronously. The model's
-# own limits of 0 remain, which never flag a change, and every other check of
-# those flops stays annotated.
+# The first-stage flops of the Gray buses and of every other synchronizer
+# named sample their inputs asynchronously and lose every setup, hold,
+# recovery and removal check, and any reset synchronizer named, whose reset
+# pin is released asynchronously, loses its recovery and removal checks. The
+# model's own limits of 0 remain, which never flag a change. A first stage
+# keeps none of its other checks either, because the simulator delays the
+# clock inside the cell model by the largest negative limit left (0.40 to
+# 0.45 ns at ss, from RESET_B and the scan pins), and without the D limits
+# to delay D as well that flop would take a change arriving up to that long
+# after its clock edge. With every limit at 0 it samples D at its clock pin.
 def copy_sdf(source, target, dropped_checks, sram_cell):
     dropped = {name: 0 for name in dropped_checks}
     port_wires = 0
@@ -267,13 +271,13 @@ def main():
     if not srams:
         fail(f"no {args.sram_cell} in {args.netlist}")
 
-    dropped_checks = {capture: SDF_DATA_CHECK for bus, bit, launch, capture in buses}
+    dropped_checks = {capture: SDF_SAMPLE_CHECK for bus, bit, launch, capture in buses}
     for pattern in args.sync_stages:
         flops = [name for name in cells if fnmatch.fnmatchcase(name, pattern) and "CLK" in cells[name][1]]
         if not flops:
             fail(f"no synchronizer flop matches {pattern}")
         for name in flops:
-            dropped_checks.setdefault(name, SDF_DATA_CHECK)
+            dropped_checks.setdefault(name, SDF_SAMPLE_CHECK)
     reset_patterns = args.reset_syncs
     for pattern in reset_patterns:
         flops = [name for name in cells if fnmatch.fnmatchcase(name, pattern)
@@ -289,7 +293,7 @@ def main():
 
     write_hooks(args.hooks, args.scope, buses, cells, sram_delays, args.netlist, args.sdf)
     flops = write_flops(args.flops, args.scope, cells, inputs, args.netlist)
-    first_stages = [name for name, check in dropped_checks.items() if check is SDF_DATA_CHECK]
+    first_stages = [name for name, check in dropped_checks.items() if check is SDF_SAMPLE_CHECK]
     reset_flops = sorted(set(dropped) - set(first_stages))
     counts = {
         "port_wires": port_wires,
@@ -303,7 +307,7 @@ def main():
         for key, value in counts.items():
             stream.write(f"{key} {value}\n")
     print(f"timed_hooks: {len(buses)} bits of {len(buses) // args.width} buses, "
-          f"{counts['first_stage_checks']} checks of D dropped on {len(first_stages)} synchronizer first-stage flops, "
+          f"{counts['first_stage_checks']} setup, hold, recovery and removal checks dropped on {len(first_stages)} synchronizer first-stage flops, "
           f"{counts['reset_sync_checks']} recovery and removal checks dropped on "
           f"{len(reset_flops)} reset synchronizer flops, "
           f"SRAM read delay {min(sram_delays.values()):.4f} to {max(sram_delays.values()):.4f} ns "

@@ -8,22 +8,33 @@ TIMED_DB            ?= $(ECO_DIR)/eco.odb
 TIMED_SPEF_DIR      ?= $(ECO_DIR)
 TIMED_NETLIST       ?= $(ECO_DIR)/final.v
 TIMED_SCOPE          = $(BENCH_TOP).dut
-TIMED_TOPS           = $(BENCH_TOP) timed_hooks
 TIMED_DESKEW_CYCLES ?= 12
+
+# Plusargs added to every case, such as +all_failures to run a failing case
+# to its end
+TIMED_PLUSARGS      ?=
+
+# Probe files added to every case, each with a top module of its own name.
+# NETLIST_NAMES makes them read the flat names of the final netlist
+# (tb/frame_probe.sv).
+TIMED_PROBES        ?=
+TIMED_TOPS           = $(BENCH_TOP) timed_hooks $(basename $(notdir $(TIMED_PROBES)))
 
 # Cases and core period of the grade. The bench refuses a period that is not
 # within 1% of its case's. At 8.0 ns the skew case keeps its markers at one
 # phase of the core clock, and the sweep steps that phase across a lane cycle.
-TIMED_CASES_125     := skew skew_sweep lane_reset
-TIMED_CASES_108     := skew lane_reset
+# core_reset asserts the core reset alone in mid-traffic.
+TIMED_CASES_125     := skew skew_sweep lane_reset core_reset
+TIMED_CASES_108     := skew lane_reset core_reset
 TIMED_CASE_DIR_125  := tests/cases_125
 TIMED_CASE_DIR_108  := tests/cases
 TIMED_CASES         ?= $(TIMED_CASES_$(GRADE))
 TIMED_CASE_DIR      ?= $(TIMED_CASE_DIR_$(GRADE))
 TIMED_PERIOD        ?= $(GRADE_PERIOD)
 
-# The checks of D are turned off at the first stages of the Gray buses and
-# of the other synchronizers.
+# The first stages of the Gray buses and of the other synchronizers lose
+# their setup, hold, recovery and removal checks, so that they sample D at
+# their clock pins (tb/timed_hooks.py gives the reason).
 # Both stages of a reset synchronizer see a reset pin released
 # asynchronously, which is what they are built for, and a release inside
 # their removal window would make them, and the domain behind them, unknown
@@ -31,7 +42,7 @@ TIMED_PERIOD        ?= $(GRADE_PERIOD)
 TIMED_RESET_SYNCS   ?= *reset_sync.capture* *reset_sync.settled*
 
 # The first stages of the other synchronizers (a lane's running flag, the
-# ring handshakes) sample asynchronously too, and lose their checks of D.
+# ring handshakes) sample asynchronously too, and lose the same checks.
 TIMED_SYNC_STAGES   ?= *_sync.capture*
 
 # A flop without reset can see its D change close to its clock while the
@@ -84,9 +95,9 @@ define timed_corner
 	    for case in $(TIMED_CASES) ; do \
 	        start=$$(date +%s) ; \
 	        $(call run_timed_simulation,$$dir/$(1)_sim.sdf,$(TIMED_SCOPE),$$dir/$$case.violations,$(TIMED_TOPS),$(CELL_MODELS)) \
-	            $(BENCH_FILES) $(TIMED_NETLIST) \
-	            tb/gray_probe.sv $$dir/timed_hooks.sv +test=$$case +cases=$(TIMED_CASE_DIR) \
-	            +period_ns=$(TIMED_PERIOD) > $$dir/$$case.log 2>&1 ; \
+	            $(if $(TIMED_PROBES),-DNETLIST_NAMES) $(BENCH_FILES) $(TIMED_NETLIST) \
+	            tb/gray_probe.sv $$dir/timed_hooks.sv $(TIMED_PROBES) +test=$$case +cases=$(TIMED_CASE_DIR) \
+	            +period_ns=$(TIMED_PERIOD) $(TIMED_PLUSARGS) > $$dir/$$case.log 2>&1 ; \
 	        echo "exit $$?" > $$dir/$$case.summary ; \
 	        { $(call timed_sim_summary,$$dir/$$case.log,$$dir/$$case.violations) ; } >> $$dir/$$case.summary ; \
 	        echo "timed_sim $(1) $$case: $$(( $$(date +%s) - start )) s, $$(grep -e '^BENCH' $$dir/$$case.log | tail -n 1)" ; \
