@@ -136,7 +136,8 @@ TIMED_BAD_CASE := tests/cases/skew
 # Two pointer bits launched by one edge after the release must fail, and two
 # cleared just after an edge while the core reset is held must count as
 # changes by reset. These inputs are of the ring case, whose core reset is
-# asserted in mid-traffic.
+# asserted in mid-traffic. The frame probe's table must fail a frame whose
+# first word comes one cycle later after its release than the others'.
 TIMED_WINDOW_CASE := tests/cases/ring
 
 # $(call timed_window_compare,SUMMARY,OPTIONS[,LOG])
@@ -172,3 +173,5 @@ test_timed_sim:
 	    { cat $(CHECKS_DIR)/timed_sim_held.log ; echo "timed_sim_held: a pointer cleared in a held reset failed" ; exit 1 ; }
 	@grep -q " 2 changes by reset" $(CHECKS_DIR)/timed_sim_held.log
 	@echo "timed_sim_held: two bits launched after the release fail, two bits cleared in a held reset pass"
+	$(call expect_failure,frame_probe_latency,$(PYTHON) tb/frame_probe.py --case tests/cases_125/marker_loss_ring_counters \
+	    --run ss $(TIMED_BAD)/frame_probe_latency.log,ss: the first word comes 68. 69 cycles after the release)
