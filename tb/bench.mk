@@ -337,11 +337,11 @@ UNKNOWN_ELABORATE   = read_verilog -lib $(UNKNOWN_CELL_STUBS) ; read_liberty -li
                       read_slang -DFUNCTIONAL --allow-use-before-declare --keep-hierarchy --top $(DESIGN) \
                       $(UNKNOWN_RTL) ; proc ; memory_collect ; flatten -scopename ; write_json $(UNKNOWN_DIR)/design.json
 
-.PHONY: bench-unknown bench-unknown-bad
+.PHONY: unknown-registers bench-unknown bench-unknown-bad
 
-# A case whose falls disturb a two-valued register runs once with it at 0
-# and once at 1, and any other case runs once.
-bench-unknown:
+# Elaboration and the list of registers, written again on every run. The
+# timed run's reset window rule reads the same registers.txt.
+unknown-registers:
 	@rm -rf $(UNKNOWN_DIR)
 	@mkdir -p $(UNKNOWN_DIR)
 	@$(YOSYS) -q -l $(UNKNOWN_DIR)/elaborate.log -p "$(UNKNOWN_ELABORATE)" > /dev/null 2>&1 || \
@@ -351,6 +351,10 @@ bench-unknown:
 	    --module $(UNKNOWN_TOP) --out $(UNKNOWN_MODULE) --plan $(UNKNOWN_PLAN) --list $(UNKNOWN_DIR)/registers.txt \
 	    > $(UNKNOWN_DIR)/counts.txt ; \
 	    status=$$? ; cat $(UNKNOWN_DIR)/counts.txt ; exit $$status
+
+# A case whose falls disturb a two-valued register runs once with it at 0
+# and once at 1, and any other case runs once.
+bench-unknown: unknown-registers
 	@runs= ; \
 	for grade in $(UNKNOWN_GRADES) ; do \
 	    name=$${grade%%:*} ; rest=$${grade#*:} ; folder=$${rest%%:*} ; \
@@ -397,45 +401,99 @@ bench-unknown:
 	if [ -n "$$failed" ] ; then echo "unknown: FAIL on$$failed, see $(UNKNOWN_DIR)" ; exit 1 ; fi ; \
 	set -- $$runs ; echo "unknown: PASS on $$# runs"
 
-# In the bad copy the core no longer asks the ring for its configuration
-# after a core reset, so frame 0 opens with config_current, which has no
-# reset. The bench without the injection must pass on it, and with it must
-# fail.
-UNKNOWN_BAD_SCRIPT := tests/cases/unknown_read_bad.sed
-UNKNOWN_BAD_FILE   := rtl/config_ring.sv
-UNKNOWN_BAD_RUN    := 108:core_reset
-UNKNOWN_BAD_DIR    := $(BENCH_DIR)/unknown_bad
-UNKNOWN_BAD_COPY   := $(UNKNOWN_BAD_DIR)/$(notdir $(UNKNOWN_BAD_FILE))
-UNKNOWN_BAD_RTL     = $(patsubst $(UNKNOWN_BAD_FILE),$(UNKNOWN_BAD_COPY),$(BENCH_RTL))
+# Each bad copy is a sed script in tests/cases/unknown_bad/ on one RTL file.
+# Without the injection the bench must pass it on its case. With it, every
+# run named as failing must fail with its own failure, after the pin's
+# injections at edge 2 and with every injection as planned, and every run
+# named as passing must pass. Runs are named GRADE_CASE, with _0 or _1 for
+# the value of the two-valued registers.
+UNKNOWN_BAD_DIR     := $(BENCH_DIR)/unknown_bad
+UNKNOWN_BAD_UNKNOWN := BENCH FAIL .* got [0-9a-f]*[xX]
 
-bench-unknown-bad:
-	@rm -rf $(UNKNOWN_BAD_DIR)
-	@mkdir -p $(UNKNOWN_BAD_DIR)
-	@sed -f $(UNKNOWN_BAD_SCRIPT) $(UNKNOWN_BAD_FILE) > $(UNKNOWN_BAD_COPY)
-	@if cmp -s $(UNKNOWN_BAD_COPY) $(UNKNOWN_BAD_FILE) ; then \
-	    echo "unknown-bad: $(UNKNOWN_BAD_SCRIPT) changes nothing" ; exit 1 ; fi
-	@grade=$(firstword $(subst :, ,$(UNKNOWN_BAD_RUN))) ; case=$(lastword $(subst :, ,$(UNKNOWN_BAD_RUN))) ; \
+# frame 0 opens on config_current after a core reset
+UNKNOWN_BAD_FILE_config_read         := rtl/config_ring.sv
+UNKNOWN_BAD_RUN_config_read          := 108:core_reset
+UNKNOWN_BAD_PIN_config_read          := rst_core_n
+UNKNOWN_BAD_FAILURE_config_read      := BENCH FAIL core edge [0-9]*: output word [0-9]* expected
+UNKNOWN_BAD_FAILING_config_read      := 108_core_reset
+UNKNOWN_BAD_PASSING_config_read      :=
+
+# the decoder's pending flag without reset
+UNKNOWN_BAD_FILE_lane_pending        := rtl/lane_decode.sv
+UNKNOWN_BAD_RUN_lane_pending         := 108:lane_reset
+UNKNOWN_BAD_PIN_lane_pending         := rst_lane[0-3]_n
+UNKNOWN_BAD_FAILURE_lane_pending     := $(UNKNOWN_BAD_UNKNOWN)
+UNKNOWN_BAD_FAILING_lane_pending     := 108_lane_reset_0 108_lane_reset_1
+UNKNOWN_BAD_PASSING_lane_pending     :=
+
+# the pending buffer sent again after a ring reset
+UNKNOWN_BAD_FILE_ring_resend         := rtl/config_ring.sv
+UNKNOWN_BAD_RUN_ring_resend          := 108:ring
+UNKNOWN_BAD_PIN_ring_resend          := rst_ring_n
+UNKNOWN_BAD_FAILURE_ring_resend      := $(UNKNOWN_BAD_UNKNOWN)
+UNKNOWN_BAD_FAILING_ring_resend      := 108_ring_0 108_ring_1
+UNKNOWN_BAD_PASSING_ring_resend      :=
+
+# code errors dropped in a lane reset counted as lost
+UNKNOWN_BAD_FILE_entry_valid_lost    := rtl/lane_deskew.sv
+UNKNOWN_BAD_RUN_entry_valid_lost     := 108:lane_reset
+UNKNOWN_BAD_PIN_entry_valid_lost     := rst_lane[0-3]_n
+UNKNOWN_BAD_FAILURE_entry_valid_lost := $(UNKNOWN_BAD_UNKNOWN)
+UNKNOWN_BAD_FAILING_entry_valid_lost := 108_lane_reset_1
+UNKNOWN_BAD_PASSING_entry_valid_lost := 108_lane_reset_0
+
+# $(call unknown_bad_rtl,NAME) is the RTL with NAME's copy in place of its file
+unknown_bad_rtl = $(patsubst $(UNKNOWN_BAD_FILE_$(1)),$(UNKNOWN_BAD_DIR)/$(1)/$(notdir $(UNKNOWN_BAD_FILE_$(1))),$(BENCH_RTL))
+
+# $(call run_unknown_bad,NAME) runs one bad copy without and with the injection
+define run_unknown_bad
+	@rm -rf $(UNKNOWN_BAD_DIR)/$(1)
+	@mkdir -p $(UNKNOWN_BAD_DIR)/$(1)
+	@sed -f tests/cases/unknown_bad/$(1).sed $(UNKNOWN_BAD_FILE_$(1)) \
+	    > $(UNKNOWN_BAD_DIR)/$(1)/$(notdir $(UNKNOWN_BAD_FILE_$(1)))
+	@if cmp -s $(UNKNOWN_BAD_DIR)/$(1)/$(notdir $(UNKNOWN_BAD_FILE_$(1))) $(UNKNOWN_BAD_FILE_$(1)) ; then \
+	    echo "unknown-bad: tests/cases/unknown_bad/$(1).sed changes nothing" ; exit 1 ; fi
+	@grade=$(firstword $(subst :, ,$(UNKNOWN_BAD_RUN_$(1)))) ; case=$(lastword $(subst :, ,$(UNKNOWN_BAD_RUN_$(1)))) ; \
 	    setting=$$(echo $(UNKNOWN_GRADES) | tr ' ' '\n' | grep "^$$grade:") ; \
 	    rest=$${setting#*:} ; folder=$${rest%%:*} ; period=$${rest#*:} ; \
 	    $(call run_four_state_simulation,$(BENCH_TOP)) -DFUNCTIONAL -DUNIT_DELAY= \
-	        $(BENCH_CELLS) $(UNKNOWN_BAD_RTL) $(BENCH_FILES) \
-	        +test=$$case +cases=$$folder +period_ns=$$period > $(UNKNOWN_BAD_DIR)/plain.log 2>&1 ; \
+	        $(BENCH_CELLS) $(call unknown_bad_rtl,$(1)) $(BENCH_FILES) \
+	        +test=$$case +cases=$$folder +period_ns=$$period > $(UNKNOWN_BAD_DIR)/$(1)/plain.log 2>&1 ; \
 	    status=$$? ; \
-	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(UNKNOWN_BAD_DIR)/plain.log || \
-	       grep -q 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/plain.log ; then \
-	        grep -m 3 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/plain.log | sed 's/^/unknown-bad: /' ; \
-	        echo "unknown-bad: the bench without the injection fails the bad copy, see $(UNKNOWN_BAD_DIR)/plain.log" ; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(UNKNOWN_BAD_DIR)/$(1)/plain.log || \
+	       grep -q 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/$(1)/plain.log ; then \
+	        grep -m 3 'BENCH FAIL' $(UNKNOWN_BAD_DIR)/$(1)/plain.log | sed 's/^/unknown-bad: $(1): /' ; \
+	        echo "unknown-bad: $(1): the bench without the injection fails the copy, see $(UNKNOWN_BAD_DIR)/$(1)/plain.log" ; \
 	        exit 1 ; \
 	    fi ; \
-	    echo "unknown-bad: $$grade $$case without the injection: BENCH PASS"
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-unknown \
-	        UNKNOWN_DIR=$(UNKNOWN_BAD_DIR)/inject UNKNOWN_RTL="$(UNKNOWN_BAD_RTL)" \
-	        UNKNOWN_CASES=$(UNKNOWN_BAD_RUN) > $(UNKNOWN_BAD_DIR)/inject.log 2>&1 ; then \
-	    cat $(UNKNOWN_BAD_DIR)/inject.log ; echo "unknown-bad: the injection run passed the bad copy" ; exit 1 ; fi
-	@log=$(UNKNOWN_BAD_DIR)/inject/$(subst :,_,$(UNKNOWN_BAD_RUN)).log ; \
-	    if ! grep -q '^BENCH FAIL' $$log 2>/dev/null || ! grep -q '^unknown_inject: .* ps rst_core_n edge 2 ' $$log ; then \
-	        tail -n 5 $(UNKNOWN_BAD_DIR)/inject.log ; \
-	        echo "unknown-bad: the injection run failed without injecting and failing the bench" ; exit 1 ; fi ; \
-	    grep -m 1 '^unknown_inject: ' $$log | sed 's/^/unknown-bad: /' ; \
-	    grep -m 3 '^BENCH FAIL' $$log | sed 's/^/unknown-bad: /'
-	@echo "unknown-bad: fails as expected on the bad copy"
+	    echo "unknown-bad: $(1): $$grade $$case without the injection: BENCH PASS"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-unknown \
+	    UNKNOWN_DIR=$(UNKNOWN_BAD_DIR)/$(1)/inject UNKNOWN_RTL="$(call unknown_bad_rtl,$(1))" \
+	    UNKNOWN_CASES=$(UNKNOWN_BAD_RUN_$(1)) > $(UNKNOWN_BAD_DIR)/$(1)/inject.log 2>&1 ; true
+	@for run in $(UNKNOWN_BAD_PASSING_$(1)) ; do \
+	    log=$(UNKNOWN_BAD_DIR)/$(1)/inject/$$run.log ; \
+	    if ! grep -q '^BENCH PASS$$' $$log 2>/dev/null || grep -q 'BENCH FAIL' $$log || \
+	       [ "$$(wc -l < $(UNKNOWN_BAD_DIR)/$(1)/inject/$$run.check 2>/dev/null)" != 1 ] ; then \
+	        tail -n 5 $(UNKNOWN_BAD_DIR)/$(1)/inject.log ; \
+	        echo "unknown-bad: $(1): run $$run should pass, see $$log" ; exit 1 ; fi ; \
+	    echo "unknown-bad: $(1): $$run with the injection: BENCH PASS" ; \
+	done
+	@for run in $(UNKNOWN_BAD_FAILING_$(1)) ; do \
+	    log=$(UNKNOWN_BAD_DIR)/$(1)/inject/$$run.log ; \
+	    if ! grep -q -e '$(UNKNOWN_BAD_FAILURE_$(1))' $$log 2>/dev/null || \
+	       ! grep -q '^unknown_inject: [0-9]* ps $(UNKNOWN_BAD_PIN_$(1)) edge 2 ' $$log || \
+	       [ "$$(wc -l < $(UNKNOWN_BAD_DIR)/$(1)/inject/$$run.check 2>/dev/null)" != 1 ] ; then \
+	        tail -n 5 $(UNKNOWN_BAD_DIR)/$(1)/inject.log ; \
+	        echo "unknown-bad: $(1): run $$run did not fail with '$(UNKNOWN_BAD_FAILURE_$(1))' after its injections" ; \
+	        exit 1 ; fi ; \
+	    grep -m 1 '^unknown_inject: [0-9]* ps $(UNKNOWN_BAD_PIN_$(1)) edge 2 ' $$log | sed "s/^/unknown-bad: $(1): $$run: /" ; \
+	    grep -m 1 -e '$(UNKNOWN_BAD_FAILURE_$(1))' $$log | sed "s/^/unknown-bad: $(1): $$run: /" ; \
+	done
+endef
+
+bench-unknown-bad:
+	$(call run_unknown_bad,config_read)
+	$(call run_unknown_bad,lane_pending)
+	$(call run_unknown_bad,ring_resend)
+	$(call run_unknown_bad,entry_valid_lost)
+	@echo "unknown-bad: fails as expected on all four bad copies"

@@ -16,6 +16,9 @@ VIOLATION_LINE = re.compile(r"^violation (\d+) (\S+) (\S+)$")
 EXIT_LINE = re.compile(r"^exit (\d+)$")
 REPORT_ROW = re.compile(r"^\s+(lane\d+ (?:write|read))\s+(\d+)\s+(\S+)\s+(\S+)\s+(pass|fail)$")
 REPORT_VERDICT = re.compile(r"^report_gray_buses (\w+): (pass|fail)$")
+REGISTER_NAME = re.compile(r"^(\S+?)((?:\[\d+:\d+\])+)$")
+SELECT = re.compile(r"\[(\d+):(\d+)\]")
+NETLIST_FLOP = re.compile(r"^(.+?)(?:\[(\d+)\])?\$_[A-Z0-9_]+_$")
 
 
 class Findings:
@@ -95,11 +98,130 @@ def read_flops(path, findings):
     return flops
 
 
+def selected_bits(text):
+    bits = []
+    for high, low in SELECT.findall(text):
+        high, low = int(high), int(low)
+        if high < low:
+            return None
+        bits += range(low, high + 1)
+    return bits
+
+
+# Register bits of the four-state runs' list, each with its clock domain and
+# the reset pins whose clear can disturb it. A line holds the domain, the
+# module, the variable with its bit ranges, and either "not disturbed" or
+# one PIN[HIGH:LOW]... entry for each pin.
+def read_registers(path, findings):
+    registers = {}
+    for words in data_lines(path, findings):
+        line = " ".join(words)
+        match = REGISTER_NAME.match(words[2]) if len(words) >= 4 else None
+        bits = selected_bits(match.group(2)) if match else None
+        if not bits:
+            findings.fail(f"{path}: unparsed line '{line}'")
+            continue
+        variable = match.group(1)
+        pins = {bit: set() for bit in bits}
+        if words[3:] != ["not", "disturbed"]:
+            for entry in words[3:]:
+                pin = REGISTER_NAME.match(entry)
+                disturbed = selected_bits(pin.group(2)) if pin else None
+                if not disturbed or not set(disturbed) <= set(bits):
+                    findings.fail(f"{path}: unparsed line '{line}'")
+                    break
+                for bit in disturbed:
+                    pins[bit].add(pin.group(1))
+        for bit, found in pins.items():
+            if (variable, bit) in registers:
+                findings.fail(f"{path}: {variable}[{bit}] is listed twice")
+            registers[(variable, bit)] = (words[0], found)
+    if not registers:
+        findings.fail(f"{path} lists no registers")
+    return registers
+
+
+# Netlist flops are named after the register bit they hold, as in
+# u_crossbar.queue[314]$_DFFE_PP_. The bit is the position within the packed
+# variable from bit 0, as in the list, and a one-bit variable has no index.
+class RegisterMatch:
+
+    def __init__(self, flops, registers, scope, domain_resets):
+        self.registers = registers
+        self.prefix = f"{scope}."
+        widths = {}
+        for variable, bit in registers:
+            widths.setdefault(variable, set()).add(bit)
+        self.flops = {}
+        self.unmatched = []
+        for instance, (clock, resets) in sorted(flops.items()):
+            if resets != "none":
+                continue
+            name = instance[len(self.prefix):] if instance.startswith(self.prefix) else None
+            match = NETLIST_FLOP.match(name) if name else None
+            if match and match.group(2) is not None:
+                key = (match.group(1), int(match.group(2)))
+            elif match and widths.get(match.group(1)) == {0}:
+                key = (match.group(1), 0)
+            else:
+                key = None
+            if key in registers:
+                self.flops[instance] = key
+            else:
+                self.unmatched.append(instance)
+        held = set(self.flops.values())
+        self.missing = sorted(key for key in registers if key not in held)
+        self.other_domain = sorted(instance for instance, key in self.flops.items()
+                                   if registers[key][0] != flops[instance][0])
+
+        # Counts by clock port of the flops without reset
+        self.counts = {}
+        for instance, (clock, resets) in flops.items():
+            if resets != "none":
+                continue
+            row = self.counts.setdefault(clock, [0, 0, 0])
+            row[0] += 1
+            key = self.flops.get(instance)
+            if key is None:
+                continue
+            row[1] += 1
+            if domain_resets.get(clock) in registers[key][1]:
+                row[2] += 1
+        self.pins = {}
+        for instance, key in self.flops.items():
+            for pin in registers[key][1]:
+                self.pins[pin] = self.pins.get(pin, 0) + 1
+
+    def register(self, instance):
+        key = self.flops.get(instance)
+        return None if key is None else f"{key[0]}[{key[1]}]"
+
+    def entry(self, instance):
+        return self.registers[self.flops[instance]]
+
+
+def bit_ranges(keys):
+    variables = {}
+    for variable, bit in keys:
+        variables.setdefault(variable, []).append(bit)
+    names = []
+    for variable, bits in sorted(variables.items()):
+        runs = []
+        for bit in sorted(bits):
+            if runs and runs[-1][1] == bit - 1:
+                runs[-1][1] = bit
+            else:
+                runs.append([bit, bit])
+        names.append(variable + "".join(f"[{high}:{low}]" for low, high in runs))
+    return names
+
+
 class ResetWindows:
 
-    def __init__(self, flops, domain_resets):
+    def __init__(self, flops, domain_resets, match):
         self.flops = flops
         self.domain_resets = domain_resets
+        self.match = match
 
     # Returns the window that excuses a violation, else the reason it fails
     def judge(self, instance, time_ps, windows):
@@ -119,9 +241,20 @@ class ResetWindows:
         if reset is None:
             return None, f"at a flop without reset on {clock}, which has no domain reset"
         inside = self.window_at(windows.get(reset, []), time_ps)
-        if inside:
-            return (reset, inside), None
-        return None, f"at a flop without reset on {clock}, outside every {reset} window"
+        if not inside:
+            return None, f"at a flop without reset on {clock}, outside every {reset} window"
+        register = self.match.register(instance)
+        if register is None:
+            return None, (f"inside the {reset} window of {self.span(inside)}, at a flop without reset "
+                          f"that matches no register of the four-state runs")
+        domain, pins = self.match.entry(instance)
+        if domain != clock:
+            return None, (f"inside the {reset} window of {self.span(inside)}, at {register}, "
+                          f"which the four-state runs place on {domain}")
+        if reset not in pins:
+            return None, (f"inside the {reset} window of {self.span(inside)}, at {register}, "
+                          f"which the four-state runs do not set unknown at {reset}")
+        return (reset, inside, register), None
 
     @staticmethod
     def window_at(windows, time_ps):
@@ -341,6 +474,28 @@ def read_report(path, corner, findings):
 # Table
 # ---------------------------------------------------------------------------
 
+def print_match(match, domain_resets):
+    print()
+    print("  Flops without reset of the netlist against the registers of the four-state runs")
+    header = "    %-10s %8s %8s %10s  %s"
+    print(header % ("Clock", "Flops", "Matched", "Unknown at", "Domain reset"))
+    for clock, (flops, matched, disturbed) in sorted(match.counts.items()):
+        reset = domain_resets.get(clock)
+        print(header % (clock, flops, matched, disturbed if reset else "-", reset or "none"))
+    print("    Matched flops set unknown by each pin: "
+          + ", ".join(f"{pin} {count}" for pin, count in sorted(match.pins.items())))
+    print(f"    Flops that match no register bit of the list: {len(match.unmatched)}")
+    for instance in match.unmatched:
+        print(f"      {instance}")
+    missing = bit_ranges(match.missing)
+    print(f"    Register bits of the list without a flop: {len(match.missing)}")
+    for name in missing:
+        print(f"      {name}")
+    print(f"    Matched flops on another clock than in the list: {len(match.other_domain)}")
+    for instance in match.other_domain:
+        print(f"      {instance}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
@@ -353,6 +508,8 @@ def main():
     parser.add_argument("--deskew-cycles", type=int, required=True)
     parser.add_argument("--sdf-counts", required=True)
     parser.add_argument("--flops")
+    parser.add_argument("--registers", help="registers without reset of the four-state runs")
+    parser.add_argument("--scope", help="bench instance of the design")
     parser.add_argument("--domain-reset", action="append", default=[], metavar="CLOCK=RESET")
     parser.add_argument("--reset-windows", action="store_true")
     args = parser.parse_args()
@@ -369,7 +526,8 @@ def main():
     port_wires = counts.get("port_wires", -1)
 
     # A violation at a flop without reset, while a reset pin of its own clock
-    # domain is asserted, is listed and does not fail.
+    # domain is asserted, is listed and does not fail if the four-state runs
+    # set that flop's register bit unknown after the pin falls.
     rule = None
     domain_resets = {}
     for pair in args.domain_reset:
@@ -381,10 +539,14 @@ def main():
     if args.reset_windows:
         if not args.flops:
             findings.fail("the reset window rule has no --flops list")
+        elif not args.registers or not args.scope:
+            findings.fail("the reset window rule has no --registers list or no --scope")
         elif not domain_resets:
             findings.fail("the reset window rule has no --domain-reset")
         else:
-            rule = ResetWindows(read_flops(args.flops, findings), domain_resets)
+            flops = read_flops(args.flops, findings)
+            match = RegisterMatch(flops, read_registers(args.registers, findings), args.scope, domain_resets)
+            rule = ResetWindows(flops, domain_resets, match)
 
     for name, log, summary, folder in args.run:
         runs[name] = read_run(name, log, summary, folder, port_wires, buses, figures, findings, rule)
@@ -430,7 +592,8 @@ def main():
         print("Reset window rule: off")
     else:
         print("Reset window rule: on, for flops without reset on "
-              + ", ".join(f"{clock} ({reset})" for clock, reset in sorted(domain_resets.items())))
+              + ", ".join(f"{clock} ({reset})" for clock, reset in sorted(domain_resets.items()))
+              + f" that the four-state runs set unknown at that reset ({args.registers})")
     print("Times in ns from the launching flop's clock pin to the first-stage D pin. The sim spread")
     print("is the latest less the earliest arrival over every bit and change of a bus.")
     print()
@@ -459,8 +622,11 @@ def main():
     if window_rows:
         print()
         print(f"  Violations at flops without reset inside a reset window of their domain: {len(window_rows)}")
-        for name, (time_ps, instance, check, (reset, window)) in window_rows:
-            print(f"    {name} {check} at {instance} at {time_ps} ps, {reset} window {ResetWindows.span(window)}")
+        for name, (time_ps, instance, check, (reset, window, register)) in window_rows:
+            print(f"    {name} {check} at {instance} at {time_ps} ps, {reset} window {ResetWindows.span(window)}, "
+                  f"{register}")
+    if rule is not None:
+        print_match(rule.match, domain_resets)
     print()
     for failure in findings.failures:
         print(f"FAIL {failure}")

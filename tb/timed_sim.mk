@@ -48,15 +48,19 @@ TIMED_SYNC_STAGES   ?= *_sync.capture*
 # A flop without reset can see its D change close to its clock while the
 # reset of its own domain clears the logic in front of it. With the rule on,
 # such a violation between the assertion and the release of that reset pin
-# is listed and does not fail, which holds only if every such flop is written
-# before it is read after the reset. make bench-unknown shows that in four
-# states, for every core and lane reset of the cases. Each flop's domain is
-# the clock port that its clock pin traces to in the netlist.
+# is listed and does not fail, but only at a flop whose register bit make
+# bench-unknown sets unknown (or forces to 0 and 1) after that pin falls,
+# where the four-state runs show it written before it is read. The list of
+# those registers is written from the RTL on every run, by the same target
+# as bench-unknown, and matched to the netlist flops by name. Each flop's
+# domain is the clock port that its clock pin traces to in the netlist.
 TIMED_RESET_WINDOWS ?= on
 TIMED_DOMAIN_RESETS ?= core_clk=rst_core_n lane0_clk=rst_lane0_n lane1_clk=rst_lane1_n \
                        lane2_clk=rst_lane2_n lane3_clk=rst_lane3_n
+TIMED_UNKNOWN_DIR    = $(TIMED_DIR)/unknown
 TIMED_WINDOW_ARGS    = $(foreach pair,$(TIMED_DOMAIN_RESETS),--domain-reset $(pair)) \
-                       $(if $(filter on,$(TIMED_RESET_WINDOWS)),--reset-windows)
+                       $(if $(filter on,$(TIMED_RESET_WINDOWS)),--reset-windows \
+                       --registers $(TIMED_UNKNOWN_DIR)/registers.txt --scope $(TIMED_SCOPE))
 
 ifeq ($(filter $(TIMED_RESET_WINDOWS),on off),)
 $(error TIMED_RESET_WINDOWS=$(TIMED_RESET_WINDOWS) is neither on nor off)
@@ -116,6 +120,12 @@ timed_sim:
 	        $(foreach case,$(TIMED_CASES),$(TIMED_CASE_DIR)/$(case)/setup.txt) ; do \
 	    [ -f $$file ] || { echo "timed_sim: FAIL, $$file is missing" ; exit 1 ; } ; \
 	done
+ifeq ($(TIMED_RESET_WINDOWS),on)
+	@mkdir -p $(TIMED_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unknown-registers \
+	    UNKNOWN_DIR=$(TIMED_UNKNOWN_DIR) > $(TIMED_DIR)/unknown.log 2>&1 || \
+	    { tail -n 5 $(TIMED_DIR)/unknown.log ; echo "timed_sim: FAIL, no register list for the reset windows" ; exit 1 ; }
+endif
 	@status=0 ; \
 	$(foreach corner,$(TIMED_CORNERS),$(call timed_corner,$(corner)) ; ) \
 	exit $$status
@@ -140,13 +150,20 @@ TIMED_BAD_CASE := tests/cases/skew
 # first word comes one cycle later after its release than the others'.
 TIMED_WINDOW_CASE := tests/cases/ring
 
-# $(call timed_window_compare,SUMMARY,OPTIONS[,LOG])
+# The rule reads the hand-made registers.txt, in which previous_word is
+# disturbed by no pin and event_data_copy is not listed. A violation inside
+# the window at either one must fail, each with its own reason, and so must
+# the rule without a register list.
+#
+# $(call timed_window_compare,SUMMARY,OPTIONS[,LOG[,FLOPS[,no]]]), where no
+# leaves out the register list
 timed_window_compare = $(PYTHON) tb/timed_compare.py --corner ss --report $(TIMED_BAD)/gray_buses_ss.rpt \
                        --run ring $(TIMED_BAD)/$(or $(3),ring.log) $(TIMED_BAD)/$(1) $(TIMED_WINDOW_CASE) \
                        --lanes $(GRAY_LANES) --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) \
                        --deskew-cycles $(TIMED_DESKEW_CYCLES) --sdf-counts $(TIMED_BAD)/sdf_counts.txt \
-                       --flops $(TIMED_BAD)/flops.txt \
+                       --flops $(TIMED_BAD)/$(or $(4),flops.txt) $(if $(5),,$(TIMED_WINDOW_REGISTERS)) \
                        $(foreach pair,$(TIMED_DOMAIN_RESETS),--domain-reset $(pair)) $(2)
+TIMED_WINDOW_REGISTERS = --registers $(TIMED_BAD)/registers.txt --scope $(TIMED_SCOPE)
 
 test_timed_sim:
 	$(call expect_failure,timed_sim_bad,$(PYTHON) tb/timed_compare.py --corner ss \
@@ -160,9 +177,13 @@ test_timed_sim:
 	@echo "timed_sim_bad: late bit, unknown value, violation and silent bus all reported"
 	$(call expect_failure,timed_sim_reset_flop,$(call timed_window_compare,ring_reset_flop.summary,--reset-windows),inside the rst_core_n window .* at a flop with RESET_B)
 	$(call expect_failure,timed_sim_after_release,$(call timed_window_compare,ring_after_release.summary,--reset-windows),at a flop without reset on core_clk. outside every rst_core_n window)
-	@for name in timed_sim_reset_flop timed_sim_after_release ; do \
+	$(call expect_failure,timed_sim_outside_set,$(call timed_window_compare,ring_outside_set.summary,--reset-windows,,flops_window.txt),inside the rst_core_n window .* at u_bank_1064_0.previous_word.3.. which the four-state runs do not set unknown at rst_core_n)
+	$(call expect_failure,timed_sim_unmatched,$(call timed_window_compare,ring_unmatched.summary,--reset-windows,,flops_window.txt),inside the rst_core_n window .* at a flop without reset that matches no register of the four-state runs)
+	$(call expect_failure,timed_sim_no_registers,$(call timed_window_compare,ring_window.summary,--reset-windows,,,no),the reset window rule has no --registers list)
+	@for name in timed_sim_reset_flop timed_sim_after_release timed_sim_outside_set timed_sim_unmatched ; do \
 	    [ $$(grep -c '^FAIL' $(CHECKS_DIR)/$$name.log) -eq 1 ] || { cat $(CHECKS_DIR)/$$name.log ; echo "$$name: failed for more than its own fault" ; exit 1 ; } ; \
 	done
+	@echo "timed_sim_window: violations in the window at a register outside the set and at an unmatched flop fail"
 	$(call expect_failure,timed_sim_window_off,$(call timed_window_compare,ring_window.summary),violation at peebles_hist_tb.dut.u_crossbar.queue.314.)
 	@$(call timed_window_compare,ring_window.summary,--reset-windows) > $(CHECKS_DIR)/timed_sim_window.log 2>&1 || \
 	    { cat $(CHECKS_DIR)/timed_sim_window.log ; echo "timed_sim_window: the rule failed a violation inside the window" ; exit 1 ; }
