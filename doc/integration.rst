@@ -451,12 +451,12 @@ The final netlist is simulated in four states with the delays of the layout,
 written as SDF from the final database at ss and at ff with each corner's
 extracted parasitics and propagated clocks, and annotated with the SDF's
 maximum values. The testbench's skew case (12 lane cycles of inter-lane skew)
-and lane_reset case run at both corners. A timing violation makes the flop
-unknown, except at the 41 first-stage flops of the synchronizers (32 of them
-on the Gray pointer buses), whose setup and hold checks on D are removed
-from the SDF because they sample their inputs asynchronously, and at the two
-stages of
-every reset synchronizer, whose recovery and removal checks are removed
+and lane_reset case run at both corners, and from release 3.0.5 the
+core_reset case too. A timing violation makes the flop unknown, except at
+the 41 first-stage flops of the synchronizers (32 of them on the Gray
+pointer buses), whose setup, hold, recovery and removal checks are removed
+from the SDF because they sample their inputs asynchronously (section 18
+gives why all of them), and at the two stages of every reset synchronizer, whose recovery and removal checks are removed
 because they take the reset pins' asynchronous release. The SRAM model is
 behavioural, so its read delay is set to each macro's clock-to-output delay
 from the typical timing view, and its wires and checks are annotated from
@@ -466,7 +466,9 @@ pins are not annotated.
 Both cases pass at both corners, the skew case with 12 lane cycles absorbed,
 and no timing check fails after the resets are released. From release 3.0.4
 on, a violation at a flop without reset between the assertion and the
-release of its own domain's reset is listed and does not fail (section 17). The spread and
+release of its own domain's reset is listed and does not fail (section 17),
+and from release 3.0.5 only at a flop that the four-state runs disturb at
+that reset. The spread and
 delay of each Gray bus in simulation are the largest over every pointer
 change of the run, measured at the first-stage D pins from the launching
 clock pin, and are given in the following table in ns beside those of the
@@ -964,9 +966,44 @@ reset between the assertion and the release at the pins of their own
 domain's reset (rst_core_n for core_clk, rst_laneK_n for laneK_clk). A
 violation at a flop with reset, or at any flop after the release, is a
 fault. The block's reset pins are released asynchronously and their
-synchronizers' checks are removed, as section 7.6 gives.
+synchronizers' checks are removed, as section 7.6 gives. From release
+3.0.5 the waiver holds only for the flops that the four-state runs set
+unknown at that reset, which section 18 names.
 
 The status counters after a run of windows whose outcome depends on the
 crossing latency (MISALIGN, MARKER_REJECTS and FRAME_ERRORS) vary by the
 lanes' phases against core_clk. A chip test that reads them must take bounds
 as wide as the spread of that latency in core cycles, about 22 at 108 MHz.
+
+18 Release 3.0.5
+================
+
+Release 3.0.5 keeps the layout, the RTL and the views of release 3.0.1, and
+IDENT still reads 0xB0. It changes what the chip's gate-level simulation
+should do at the block's synchronizers and which violations at a reset's
+assertion may be waived.
+
+The first stages of the block's synchronizers sample asynchronous inputs
+(the Gray pointers, a lane's running flag and the ring handshakes, 41 flops
+named ``*_sync.capture*``). Their D checks must be removed in a timed
+simulation, or every close change makes them unknown. Their other checks
+with negative limits (recovery of RESET_B and the scan pins' hold) must be
+removed with them. The simulator delays the cell's clock by the largest
+negative limit left, about 0.45 ns at ss, and with no D limit it no longer
+delays D to match, so the flop takes a change that arrives up to that long
+after its clock edge. In the block's own run at 125 MHz and ss that moved
+lane 0's markers one core cycle early and failed the testbench's first-word
+check (specification, section 18.2). With all of their setup, hold,
+recovery and removal checks removed, the flops sample at their clock pins.
+A frame's first word then comes 68 core cycles after its closing markers
+leave the deskew in every frame, at ss, at ff and in RTL simulation.
+
+A violation at a reset's assertion may be waived only at a flop without
+reset that the four-state runs set unknown at that reset pin, between the
+assertion and the release at the pins of its own domain's reset. These are
+7,769 of the 8,321 core_clk flops without reset at rst_core_n and 39 of
+the 285 flops of each lane clock at its lane reset. ``make timed_sim``
+writes their list from the RTL (registers.txt, one line a register with the
+bits that each pin disturbs) and matches it to the netlist's flops by name.
+The elastic buffers' entry flops are clocked by the lane clocks and
+disturbed only by rst_core_n, so no waiver covers them.

@@ -14,7 +14,76 @@ below give each release as it was released, newest first. The runs that
 they name are those of the table of runs (Layout runs, section 1), and
 their figures stand in ``runs/signoff.csv`` and in the run records.
 
-1 Release 3.0.4
+1 Release 3.0.5
+===============
+
+Release 3.0.5 closes what a reading of release 3.0.4 before hand-off left
+open, on release 3.0's layout (peebles_hist specification, section 18). The
+unit testbenches, the deskew probe and the counters' faulty copies are
+built by the team's simulator with the same outcome. The timed netlist
+simulation had kept negative limits at the synchronizers' first stages
+that made them sample up to 0.45 ns after their clock pins, which moved
+lane 0's markers a cycle early at 125 MHz and ss. With every limit removed
+there, core_reset, now a timed case at both grades, and the 125 MHz ring
+scenario pass at ss and ff, and a frame probe shows 68 cycles from the
+release of the closing markers to the first word in every frame. The timed
+run excuses a violation at a reset's assertion only at a flop that the
+four-state runs set unknown, and those runs have a faulty copy for each
+kind of injection. A test of the deskew's head-flag bypass fails its bad
+copy by design. The RTL is unchanged.
+
+Built again from a clean checkout of commit 912463d (run 73), the layout
+equals run 48's, and it passed the whole sign-off at both grades with the
+project's own checks and both release runs (run 74). It replaces release
+2.0 in the chip unchanged, apart from IDENT (0xB0). SRAM timing, power and
+IR drop rest on the macro's typical-only model and are estimates.
+
+The runs and figures of the release are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.0.5
+   * - Commit
+     - Built from a clean checkout of commit 912463d (run 73).
+   * - Sign-off
+     - ``make signoff``, run 73. SIGNOFF PASS at 125 MHz and at 108 MHz,
+       29 passed each, with the project's own checks passing at both
+       grades.
+   * - Release runs
+     - ``signoff run ... --release`` with each configuration, run 74.
+       SIGNOFF PASS, 30 passed, record 20 of 20, mutants 29 of 30 and 20 of
+       20 in control logic, at each grade.
+   * - Hand-off views
+     - Those of release 3.0.1 (run 55), since the layout is the same.
+   * - Layout
+     - Equal to run 48's, with the same final DEF (SHA-256 04a91524...) and
+       the same GDS digest with the dates cleared (8e3916c6534e...).
+   * - Timed simulation
+     - skew, skew_sweep, lane_reset and core_reset at 125 MHz, skew,
+       lane_reset and core_reset at 108 MHz, marker_loss_ring_counters at
+       125 MHz and ring at 108 MHz pass at ss and ff, with violations only
+       at flops that the four-state runs disturb inside their reset's
+       window (runs 71 and 72).
+   * - Mutants and coverage
+     - 29 of 30 and 20 of 20 in control logic at both grades. 100% lines
+       and 98.6% branches at both grades (run 73).
+   * - What changed
+     - The simulation steps' build (tools/), the timed simulation's SDF
+       copy, cases, rule and frame probe, the four-state runs' faulty
+       copies, the unit testbench of the deskew with a sixth bad input, the
+       specification's section 18, the integration notes' section 18.
+   * - Open
+     - SRAM timing, power and IR drop on the typical-only model
+       (estimates). Metal density unchecked. FRAME_COUNT is not driven to
+       its end. The counters after the sweep are checked against bounds 22
+       and 26 wide. The timed run's first stages sample at their clock
+       pins, after the cell's window. The four-state runs miss an unknown
+       read only through an if. The register query runs on Yosys.
+
+2 Release 3.0.4
 ===============
 
 Release 3.0.4 tests three things that release 3.0.3 left open, on release
@@ -86,7 +155,7 @@ The runs and figures of the release are given in the following table.
        its end. The counters after the sweep are checked against bounds 22
        and 26 wide. marker_loss_ring_counters at ss in timed simulation.
 
-2 Release 3.0.3
+3 Release 3.0.3
 ===============
 
 Release 3.0.3 traces to its cause the one difference between the design
@@ -161,7 +230,7 @@ The runs and figures of the release are given in the following table.
        simulation gives four setup violations at a core reset's assertion
        (run 61).
 
-3 Release 3.0.2
+4 Release 3.0.2
 ===============
 
 Release 3.0.2 tests two behaviours at their limits that release 3.0.1 left
@@ -232,7 +301,7 @@ The runs and figures of the release are given in the following table.
        in a first version of the ring openings was counted differently by
        the design and the model, with the cause not traced.
 
-4 Release 3.0.1
+5 Release 3.0.1
 ===============
 
 Release 3.0.1 verifies the 125 MHz grade on release 3.0's layout as fully
@@ -454,7 +523,7 @@ its matched filter came out at 15,000 cells against a planned 40,000
 (peebles_hist specification, section 6.1). The outline is the one that 56%
 gives for that area, and the limits hold it as the frozen outline.
 
-5 Release 3.0
+6 Release 3.0
 =============
 
 Release 3.0 is built from commit 54422b0 (``make signoff`` there, run 48),
@@ -549,7 +618,7 @@ The runs and figures of the release are given in the following table.
        at 108 MHz only. The gate report covers the 20 port gates, not the
        10 capture gates.
 
-6 Release 2.0
+7 Release 2.0
 =============
 
 Release 2.0 is built from commit 9f1dd9e (``make signoff`` there, figures
@@ -706,13 +775,13 @@ given in the following table.
      - 29 of 30, 20 of 20 control, 100% lines, 98.6% branches
      - sign-off mutants and coverage
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose locked bench
 files equal those of the current release (``make signoff`` and
 ``make eco1_signoff`` there, figures of runs 23 to 32). This section and
-section 8 describe them as they were released.
+section 9 describe them as they were released.
 
 Release 1.1 adds the events-lost bit to the result record (word 0 bit 39,
 peebles_hist interface, section 6.5) and reads 0x92 in IDENT. It is release
@@ -768,7 +837,7 @@ The runs and figures of the release are given in the following table.
      - Record word 0 bit 39 and IDENT. Scan chain 8 has 1,169 flops. Setup
        (func +0.482 to +0.233 ns, shift +0.387 to +0.384 ns). The bench
        figures, power (147.6 mW), IR drop (0.43%), outline, pins and placed
-       cells are those of release 1.0 (section 8). The patched RTL
+       cells are those of release 1.0 (section 9). The patched RTL
        synthesizes to 40,261 cells, which the sign-off's size check reads.
 
 The flow now times the ECO on parasitics extracted as the sign-off command
@@ -777,7 +846,7 @@ used, gives the median net about 20% more capacitance, which made the flow
 read the filter path 0.165 ns worse than sign-off (run record *Flow timing
 against the sign-off command*).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 The runs and state of release 1.0 are given in the following table.

@@ -56,6 +56,10 @@ Release  Made by                                       Change
                                                        bounds, registers without reset shown unused after
                                                        a reset, deskew decisions behind queued entries
                                                        tested (section 17)
+3.0.5    release 3.0's layout, signed off again        timed simulation corrected at the synchronizers'
+                                                       first stages and run with core resets, reset
+                                                       window rule held to the four-state runs, bad
+                                                       copies for every injection (section 18)
 =======  ============================================  ====================================================
 
 Sections 2 to 10 hold for every release except where section 11, 12 or 13
@@ -525,18 +529,23 @@ The gaps that remain are listed below.
   (section 16.3). A change of the crossing latency in the RTL can move them,
   and only ``make bench-probe`` shows it. The pin times of the interface's
   table of left-out events are derived, not measured.
-- The unit testbench of the deskew does not catch a head-marker bypass
-  that compares with the read pointer instead of the next one (but for 4
-  checks, by chance), nor an empty test on four of the pointer's five bits,
-  since no deskew FIFO holds 16 entries at an accepted decision.
-- In timed netlist simulation at ss, marker_loss_ring_counters at 125 MHz
-  fails the testbench at frame 4, one cycle early through the crossing of
-  lane 0's pointer at a phase 1 ns from core_clk (section 17.3, run 64).
-  It is not one of the timed run's cases. The timed run's reset window rule
-  excuses every flop without reset of the domain, not only those that the
-  four-state runs with unknowns disturb.
-- No bad input fails the four-state runs with unknowns at resets only
-  through a lane pin or through the forced entry_valid.
+- The unit testbench of the deskew does not catch an empty test on four of
+  the pointer's five bits, since no deskew FIFO holds 16 entries at an
+  accepted decision.
+- In the timed netlist simulation the synchronizers' first stages sample D
+  at their clock pins, which lies 0.32 to 0.76 ns after the cell's window
+  at ss (section 18.2). A pointer change that reaches a first stage within
+  that time before a clock edge is taken one edge earlier than the cell
+  would take it, and the testbench's first-word count from the pins can
+  then differ by one cycle from the part's. The latency from the release
+  of the closing markers does not depend on it (section 18.3).
+- The four-state runs with unknowns at resets miss an unknown that is read
+  only through the condition of an if or a case, which takes its else
+  branch (section 18.5). entry_valid forced to 0 repeats the plain run and
+  has no bad copy.
+- The 672 entry flops of the elastic buffers are clocked by the lane clocks
+  and disturbed only by rst_core_n, so the timed run's reset window rule
+  does not excuse a violation at them in a core reset window.
 - skew_sweep no longer sets skew_lane_cycles, because its openings by
   waiting markers leave lanes out of alignment on purpose. Its skew frames
   are still checked word by word against the model, but the deskew figure
@@ -2164,10 +2173,11 @@ waited behind its discarded marker (lane_deskew_queued_bad), passes the
 bench of release 3.0.3 and fails the new one ("rejected window from an
 empty FIFO with the lane unaligned, event queued behind the lane's marker
 of the window before: expected dropped, seen counted, leaving in *d* + 1").
-Two other copies that were tried pass it: a head-marker bypass that compares
-with the read pointer instead of the next one (caught only by chance, in 4
-checks) and an empty test on four of the pointer's five bits, since no
-queue holds 16 entries at an accepted decision.
+Two other copies that were tried are not caught by design: a head-marker
+bypass that compares with the read pointer instead of the next one, which
+failed only by chance, in 4 checks (section 18.6 adds its test), and an
+empty test on four of the pointer's five bits, which passes, since no queue
+holds 16 entries at an accepted decision.
 
 17.5 Mutants, coverage and sign-off
 -----------------------------------
@@ -2182,3 +2192,206 @@ survivor, and reach 100% of the lines and 98.6% of the branches at each
 grade. Both release runs (run 67) gave SIGNOFF PASS, 30 passed, with the
 record of 20 figures. ``make bench-counters-bad``, ``make bench-unknown``
 and ``make bench-unknown-bad`` run in CI beside the unit testbenches.
+
+18 Release 3.0.5
+================
+
+Release 3.0.5 is release 3.0's layout with the own simulation steps moved
+to the team's simulator, the timed netlist simulation corrected at the
+synchronizers' first stages and run with core resets in mid-traffic at both
+grades, the reset window rule held to the registers that the four-state
+runs disturb, and a bad copy for each kind of injection of those runs. The
+RTL, the constraints, the floorplan and the flow are unchanged.
+
+18.1 Simulation steps
+---------------------
+
+The unit testbenches of the deskew and of the events-lost bit with their
+faulty copies, the faulty copies of the status counters and the deskew
+probe are built by the simulator's Verilator-compatible build, with the
+options of the sign-off build. Every pass line and every failure line of a
+faulty copy is the same as with Verilator (run 69). ``make bench`` and
+``make bench-bad`` keep Verilator, because they reproduce the sign-off
+command's own build of the testbench. The query of registers for the
+four-state runs stays on Yosys. The synthesis tool gives the same bits at
+every reset pin, but it names no member of a packed struct, so it finds
+251 registers at rst_core_n where the runs set 622, and it names the 64
+bits of the surface detector's values register after a variable that copies
+them. The tools' page gives the command and the comparison.
+
+18.2 First stages in the timed simulation
+-----------------------------------------
+
+core_reset is now one of the timed cases at both grades. In its first run
+(run 70) it passed at 108 MHz and at ff, and failed at 125 MHz and ss::
+
+  BENCH FAIL frame 0: first word 110 cycles after its marker, earlier frames 111
+
+marker_loss_ring_counters, run to its end at 125 MHz and ss with every
+failure listed, failed the same check at 13 frames and at nothing else,
+with no timing check violation after the resets. In every failing frame
+lane 0, whose clock edges come 1 ns after core_clk's, presented its marker
+one core cycle earlier than in RTL simulation, and the pointer change that
+carried the marker was on Gray bit 0, 1 or 2. In the frames on time it was
+on bit 3, or another lane led.
+
+core_clk reaches lane 0's first-stage flops 3.57 ns after its pin edge, and
+the pointer bits launched by lane0_clk reach their D pins 0.13 to 0.33 ns
+after that (bits 0 to 2) and 0.66 to 0.74 ns after it (bit 3). A real flop
+takes all four at the next edge, because the cell's window on D lies 0.32
+to 0.76 ns before its clock pin (setup 0.407 and 0.762 ns, hold -0.315 and
+-0.484 ns at ss). The timed run had removed the setup and hold limits on D
+of the first stages, which sample asynchronously, and kept their other
+limits. The simulator delays the clock inside the cell model by the largest
+negative limit left (recovery of RESET_B -0.445 ns and hold of the scan
+pins -0.39 to -0.53 ns), and with no D limit it no longer delays D to
+match, so the first stage sampled 0.40 to 0.45 ns after its clock pin and
+took bits 0 to 2 one edge early. The first stages now lose every setup,
+hold, recovery and removal limit and sample D at their clock pins, which
+still lies after the cell's window by 0.32 to 0.76 ns, so a change that
+reaches D within that time before the clock edge is taken one edge earlier
+than the cell would.
+
+With that change every timed case passes at both grades and corners (run
+71), as the following table shows with the time of each run at ss.
+Violations before the first release are those of power-up and are not
+checked.
+
+=========================  =====  ======  ======  ===========================================
+Case                       Grade  Corner  Time    Outcome
+=========================  =====  ======  ======  ===========================================
+skew                       125    ss, ff  46 s    pass, 12 lane cycles absorbed
+skew_sweep                 125    ss, ff  223 s   pass
+lane_reset                 125    ss, ff  46 s    pass
+core_reset                 125    ss, ff  27 s    pass, no violation in the reset window
+marker_loss_ring_counters  125    ss      233 s   pass, one violation in an rst_core_n window
+                                                  (event_data[40]), excused
+skew                       108    ss, ff  43 s    pass, 12 lane cycles absorbed
+lane_reset                 108    ss, ff  46 s    pass
+core_reset                 108    ss, ff  26 s    pass
+ring                       108    ss, ff  248 s   pass, the six violations of section 17.3 in
+                                                  rst_core_n windows, excused
+=========================  =====  ======  ======  ===========================================
+
+The Gray buses' spread and delay in these runs are those of section 13.9,
+at most 0.61 and 1.42 ns at ss and 0.19 and 0.45 ns at ff.
+
+18.3 First-word latency in the timed simulation
+-----------------------------------------------
+
+The testbench counts a frame's first-word latency from the closing marker
+at the lane pins, which includes the crossing. A probe on the final
+netlist (tb/frame_probe.sv, an extra top of the timed run) takes instead
+the core edge at which the deskew's marker_release flop is seen set, which
+is the cycle in which the closing markers leave the deskew, confirmed by
+the frame count's low bit at the next edge, and the first edge after it
+with out_valid high. tb/frame_probe.py turns its lines into a table and
+fails on any frame whose latency differs from the others'. The following
+table gives the 24 frames of marker_loss_ring_counters at 125 MHz, with
+the RTL's figures from a four-state run of the same probe.
+
+==========================  ===================  =======================  ===================
+Run                         Release to first     Release edge against     From the marker's
+                            word                 RTL                      pin time
+==========================  ===================  =======================  ===================
+ss, run 70 (before 18.2)    68 in every frame    one edge early in 13     110 in those 13,
+                                                 frames, equal in 11      111 in the others
+ss, run 71                  68 in every frame    equal in every frame     111
+ff, run 70                  68 in every frame    equal in every frame     111
+RTL                         68 in every frame                             111
+==========================  ===================  =======================  ===================
+
+The release-to-first-word latency is constant in every run, so the fixed
+latency of section 5 held even in the run whose testbench failed. The
+failures came from the crossing's cycle, which the testbench's count from
+the pins includes.
+
+18.4 The reset window rule held to the four-state runs
+------------------------------------------------------
+
+The timed run now excuses a violation inside a domain's reset window only
+at a flop whose register bit the four-state runs set unknown, or force to 0
+and 1, after that domain's reset pin falls. The list is written from the
+RTL on every timed run by the same target as ``make bench-unknown``, and
+each netlist flop ``VAR[N]`` is matched to bit N of register VAR, counted
+from bit 0 of its packed value. A flop that matches no register, or a
+register bit with no flop, is listed and is never excused. On the final
+netlist every flop without reset matches, as the following table shows,
+and no bit of the list is left without a flop.
+
+==========  ====================  =======  ===========================
+Clock       Flops without reset   Matched  Disturbed by its own reset
+==========  ====================  =======  ===========================
+core_clk    8,321                 8,321    7,769
+laneK_clk   285 each              285      39 each
+ring_clk    351                   351      (no window)
+==========  ====================  =======  ===========================
+
+A violation in the core reset window at a register that no pin disturbs
+(previous_word of a bank), one at a flop that matches no register and a
+run of the rule without the list each fail, and the earlier bad inputs
+fail as before. Read again with the narrowed rule, the timed runs of
+releases 3.0.3 and 3.0.4 and of section 18.2 excuse the same violations as
+before and fail none. The 672 entry flops of the elastic buffers are on the
+lane clocks and disturbed only by rst_core_n, so a violation there in a
+core reset window would fail, which errs on the safe side.
+
+18.5 Bad copies for each kind of injection
+------------------------------------------
+
+``make bench-unknown-bad`` now runs a bad copy for each kind of injection.
+Each passes the testbench in four states without the injection and fails it
+with the injection, on the 108 MHz case given in the following table.
+
+====================  ==========  ===================================  ==========================================
+Copy                  Case        Fault                                Failure with the injection
+====================  ==========  ===================================  ==========================================
+config_read           core_reset  no configuration request after a     output word 1028 expected
+                                  core reset, so frame 0 opens on      0000000000020001 got 0000000000000000
+                                  config_current
+lane_pending          lane_reset  the decoder's pending entry flag     output word 1024 expected f747007f00c80000
+                                  has no reset                         got f74700Xf00c80000, both runs
+ring_resend           ring        a ring reset sends the pending       output word 7192 expected d000007f00b40002
+                                  buffer to the core again             got xxxx007f00b40002, both runs
+entry_valid_lost      lane_reset  a code error dropped in a lane       output word 1024 got f74700Xf00c80000 with
+                                  reset counts as lost                 entry_valid at 1; passes at 0
+====================  ==========  ===================================  ==========================================
+
+entry_valid can be caught only in the run that forces it to 1. Inside a
+lane reset its next value is already 0, so forcing 0 repeats the plain run,
+and a copy that wrote a real entry in the reset would fail through other
+registers. The lane_pending copy also writes entry_valid as next_valid or
+the flag, which changes nothing in two states. Without that term the
+decoder tests the unknown flag in an if, which takes its else branch, and
+the four-state run passes. The runs therefore miss an unknown that is read
+only through the condition of an if or a case.
+
+18.6 Head-flag bypass of the deskew
+-----------------------------------
+
+The unit testbench of the deskew now stores, on every lane, an entry in
+the cycle in which the FIFO's only entry leaves, into a slot that holds an
+entry of the other kind from 16 writes before: a marker over a stale event
+and an event over a stale marker, each with an event or a marker in its
+decision cycle leaving. The new entry's head flag must come from the input.
+A copy whose bypass compares with the read pointer instead of the next one
+fails all 16 cases by design ("the new marker was taken without a window,
+expected held to a decision in s+28" and "the new event was counted,
+leaving in s+2, expected counted, leaving in s+1"), where the bench of
+release 3.0.4 failed it only by chance, in 4 checks. The five earlier bad
+copies still fail.
+
+18.7 Mutants, coverage and sign-off
+-----------------------------------
+
+``make signoff`` from a clean checkout of commit 912463d (run 73) gave
+SIGNOFF PASS at both grades, 29 passed each, with every own check passing,
+and rebuilt run 48's layout with the same final DEF and GDS digest, so
+every layout figure of section 13.9 stands. Its function checks catch 29
+of 30 mutants and 20 of 20 in control logic at each grade, with the ring's
+status copy of section 9.1 as the only survivor, and reach 100% of the
+lines and 98.6% of the branches at each grade. Both release runs (run 74)
+gave SIGNOFF PASS, 30 passed, with the record of 20 figures. The timed
+simulation is not part of ``make signoff``. It runs in the hand-off, whose
+views were not rebuilt, and its cases were run on the same layout with
+``make timed_sim`` (runs 70 and 71).

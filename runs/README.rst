@@ -132,6 +132,21 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 68   Timed simulation of the     40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
      new ring, reset window
      rule
+69   Simulation steps on the     n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     simulator's Verilator
+     build, deskew bypass test
+70   Timed core_reset at both    40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     grades, ring scenario at
+     125 MHz with frame probe
+71   Timed runs with the first   40,924    checks   n/a     n/a     n/a     n/a      n/a  n/a
+     stages sampling at their
+     clock pins
+72   Reset window rule held to   n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     the four-state runs, bad
+     copies of each injection
+73   Release 3.0.5 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
+     checkout, recorded                                                     (1,626)
+74   Release runs of run 73      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -139,9 +154,9 @@ From run 18 on, the area leaves out the decap and fill cells (about
 From run 42 on, the layout is built at the 8.0 ns core period of release
 3.0, and setup slack is given at 8.0 ns. Runs 42 to 45 synthesize release
 2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
-runs 47 to 68 are judged by both sign-off configurations, whose setup at
-108 MHz is +1.750 ns. Runs 51 to 68 are release 3.0's layout, rebuilt
-unchanged from a clean checkout in runs 53, 58, 62 and 66. From run 29 on, the synthesized cells are those of the patched RTL of
+runs 47 to 74 are judged by both sign-off configurations, whose setup at
+108 MHz is +1.750 ns. Runs 51 to 74 are release 3.0's layout, rebuilt
+unchanged from a clean checkout in runs 53, 58, 62, 66 and 73. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -195,6 +210,10 @@ Release 3.0.4, counters, resets, queued        64-68  counters after the sweep r
 entries                                               without reset unknown after each reset's first
                                                       edges in four states, and the timed run's reset
                                                       window rule; RTL and the layout of run 48 kept
+Release 3.0.5, simulation steps, first stages  69-74  own simulation steps on the simulator's Verilator
+and timed resets                                      build; first stages sample at their clock pins;
+                                                      core_reset timed at both grades; window rule held
+                                                      to the four-state runs; RTL and layout kept
 =============================================  =====  ======================================================
 
 2 Pictures
