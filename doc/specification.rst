@@ -2261,7 +2261,7 @@ checked.
 Case                       Grade  Corner  Time    Outcome
 =========================  =====  ======  ======  ===========================================
 skew                       125    ss, ff  46 s    pass, 12 lane cycles absorbed
-skew_sweep                 125    ss, ff  223 s   pass
+skew_sweep                 125    ss, ff  203 s   pass
 lane_reset                 125    ss, ff  46 s    pass
 core_reset                 125    ss, ff  27 s    pass, no violation in the reset window
 marker_loss_ring_counters  125    ss      233 s   pass, one violation in an rst_core_n window
