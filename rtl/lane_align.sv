@@ -35,27 +35,29 @@ module lane_align (
   // Comma search
   // --------------------------------------------------------------------------
 
-  // Offsets 0 to 19 of the two newest words visit every bit position of the
+  // Offsets 1 to 20 of the two newest words visit every bit position of the
   // stream exactly once. The latest comma wins, as if the stream were searched
-  // bit by bit.
+  // bit by bit. A boundary at bit 0 is found at offset 20, in the newest word,
+  // so that every boundary cuts a word whose last bit is in previous_word and
+  // the aligner's latency from the pins does not depend on the offset.
   logic [39:0] search_window;
-  logic [19:0] comma_at;
+  logic [20:1] comma_at;
   logic        comma_found;
   logic [4:0]  comma_offset;
 
   assign search_window = {rxd_captured, previous_word};
 
   always_comb begin
-    for (int offset = 0; offset < 20; offset++) begin
-      comma_at[offset] = (search_window[offset +: 10] == COMMA_NEGATIVE)
-                       | (search_window[offset +: 10] == COMMA_POSITIVE);
+    for (int offset = 1; offset <= 20; offset++) begin
+      comma_at[offset] = ((search_window[offset +: 10] == COMMA_NEGATIVE)
+                        | (search_window[offset +: 10] == COMMA_POSITIVE));
     end
   end
 
   always_comb begin
     comma_found  = 1'b0;
     comma_offset = 5'd0;
-    for (int offset = 0; offset < 20; offset++) begin
+    for (int offset = 1; offset <= 20; offset++) begin
       if (comma_at[offset]) begin
         comma_found  = 1'b1;
         comma_offset = 5'(offset);
