@@ -31,6 +31,20 @@ module lane_align (
     older_word    <= previous_word;
   end
 
+  // Words sampled after the reset
+  // The history registers have no reset and still hold words sampled while
+  // the lane reset was asserted. The search takes the newest word alone at
+  // the first edge after the reset and the whole window from the second.
+  logic [1:0] words_sampled;
+
+  always_ff @(posedge lane_clock or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
+      words_sampled <= 2'b00;
+    end else begin
+      words_sampled <= {words_sampled[0], 1'b1};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Comma search
   // --------------------------------------------------------------------------
@@ -50,7 +64,8 @@ module lane_align (
   always_comb begin
     for (int offset = 1; offset <= 20; offset++) begin
       comma_at[offset] = ((search_window[offset +: 10] == COMMA_NEGATIVE)
-                        | (search_window[offset +: 10] == COMMA_POSITIVE));
+                        | (search_window[offset +: 10] == COMMA_POSITIVE))
+                       & (offset == 20 ? words_sampled[0] : words_sampled[1]);
     end
   end
 
