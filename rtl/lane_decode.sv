@@ -27,9 +27,10 @@ module lane_decode
     logic [7:0] value;
   } symbol_t;
 
-  // Disparity is 1 for positive. Each sub-block with more ones than zeros
-  // sets it positive and one with fewer sets it negative, also in an invalid
-  // code, so the check recovers after one error.
+  // Disparity is 1 for positive. Each sub-block with more ones than zeros,
+  // and 000111 or 0011, sets it positive, and each with fewer, and 111000 or
+  // 1100, sets it negative, also in an invalid code, so the check recovers
+  // after one error.
   function automatic symbol_t decode_symbol(input logic [9:0] symbol, input logic disparity_in);
     logic [5:0] code6;
     logic [3:0] code4;
@@ -141,7 +142,9 @@ module lane_decode
            | ((ones6 < 3'd3) & !disparity_in)
            | ((code6 == 6'b111000) & disparity_in)
            | ((code6 == 6'b000111) & !disparity_in);
-    disparity_middle = (ones6 > 3'd3) | ((ones6 == 3'd3) & disparity_in);
+    disparity_middle = (ones6 > 3'd3)
+                     | (code6 == 6'b000111)
+                     | ((ones6 == 3'd3) & (code6 != 6'b111000) & disparity_in);
 
     error4 = ((ones4 > 3'd2) & disparity_middle)
            | ((ones4 < 3'd2) & !disparity_middle)
@@ -155,7 +158,9 @@ module lane_decode
     result.k28_0           = ((code6 == 6'b001111) & (code4 == 4'b0100))
                            | ((code6 == 6'b110000) & (code4 == 4'b1011));
     result.disparity_error = error6 | error4;
-    result.disparity_out   = (ones4 > 3'd2) | ((ones4 == 3'd2) & disparity_middle);
+    result.disparity_out   = (ones4 > 3'd2)
+                           | (code4 == 4'b0011)
+                           | ((ones4 == 3'd2) & (code4 != 4'b1100) & disparity_middle);
     result.value           = {high_bits, low_bits};
     return result;
   endfunction
