@@ -519,6 +519,8 @@ module peebles_hist
     .window_low          (window_low)
   );
 
+  logic frame_lost;
+
   output_format u_output (
     .clock          (core_clk),
     .reset_n        (core_reset_n),
@@ -553,7 +555,6 @@ module peebles_hist
   // ==========================================================================
 
   status_t status;
-  logic    frame_lost;
 
   config_ring u_ring (
     .ring_clock         (ring_clk),

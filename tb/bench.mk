@@ -330,11 +330,10 @@ UNKNOWN_ALL    ?=
 UNKNOWN_CASES  ?=
 
 # The registers are found in the RTL as elaborated after proc, with the cells
-# and the SRAM macro as black boxes. The top level connects frame_lost before
-# it declares it.
+# and the SRAM macro as black boxes.
 UNKNOWN_CELL_STUBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
 UNKNOWN_ELABORATE   = read_verilog -lib $(UNKNOWN_CELL_STUBS) ; read_liberty -lib $(SRAM_KIT_LIB) ; \
-                      read_slang -DFUNCTIONAL --allow-use-before-declare --keep-hierarchy --top $(DESIGN) \
+                      read_slang -DFUNCTIONAL --keep-hierarchy --top $(DESIGN) \
                       $(UNKNOWN_RTL) ; proc ; memory_collect ; flatten -scopename ; write_json $(UNKNOWN_DIR)/design.json
 
 .PHONY: unknown-registers bench-unknown bench-unknown-bad
