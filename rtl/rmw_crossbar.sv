@@ -25,31 +25,38 @@ module rmw_crossbar (
   localparam int BANKS = 4;
   localparam int DEPTH = 8;
 
-  // bank = {wavelength, bin[1]}, address = bin[10:2], half = bin[0]
+  // address = bin[10:2], half = bin[0]
   typedef struct packed {
     logic       set;
-    logic [1:0] bank;
     logic [8:0] address;
     logic       half;
   } entry_t;
 
   // --------------------------------------------------------------------------
-  // Lane queues
+  // Lane queues, one per lane and bank
   // --------------------------------------------------------------------------
 
-  entry_t [LANES-1:0][DEPTH-1:0] queue;
-  logic   [LANES-1:0][DEPTH-1:0] filled;
-  entry_t [LANES-1:0]            incoming;
-  logic   [LANES-1:0]            accept;
-  logic   [LANES-1:0]            pop;
+  // Each lane keeps a queue for every bank, so a bank never waits behind
+  // another bank's event at the head of a lane's queue.
+  entry_t [LANES-1:0][BANKS-1:0][DEPTH-1:0] queue;
+  logic   [LANES-1:0][BANKS-1:0][DEPTH-1:0] filled;
+  entry_t [LANES-1:0]                       incoming;
+  logic   [LANES-1:0][1:0]                  incoming_bank;
+  logic   [LANES-1:0]                       accept;
+  logic   [LANES-1:0][BANKS-1:0]            push;
+  logic   [LANES-1:0][BANKS-1:0]            pop;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      incoming[lane].set     = steer_set[lane];
-      incoming[lane].bank    = {steer_wavelength[lane], steer_bin[lane][1]};
-      incoming[lane].address = steer_bin[lane][10:2];
-      incoming[lane].half    = steer_bin[lane][0];
-      accept[lane]           = steer_valid[lane] & (~filled[lane][DEPTH-1] | pop[lane]);
+      incoming[lane].set      = steer_set[lane];
+      incoming[lane].address  = steer_bin[lane][10:2];
+      incoming[lane].half     = steer_bin[lane][0];
+      incoming_bank[lane]     = {steer_wavelength[lane], steer_bin[lane][1]};
+      accept[lane]            = steer_valid[lane]
+                              & (~filled[lane][incoming_bank[lane]][DEPTH-1] | pop[lane][incoming_bank[lane]]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        push[lane][bank] = accept[lane] & (incoming_bank[lane] == 2'(bank));
+      end
     end
   end
 
@@ -60,10 +67,12 @@ module rmw_crossbar (
       drop   <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (pop[lane] & ~accept[lane]) begin
-          filled[lane] <= filled[lane] >> 1;
-        end else if (~pop[lane] & accept[lane]) begin
-          filled[lane] <= {filled[lane][DEPTH-2:0], 1'b1};
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (pop[lane][bank] & ~push[lane][bank]) begin
+            filled[lane][bank] <= filled[lane][bank] >> 1;
+          end else if (~pop[lane][bank] & push[lane][bank]) begin
+            filled[lane][bank] <= {filled[lane][bank][DEPTH-2:0], 1'b1};
+          end
         end
       end
       drop <= steer_valid & ~accept;
@@ -72,26 +81,32 @@ module rmw_crossbar (
 
   // A pop shifts every entry one place toward the head, and an accepted
   // event lands in the first free entry after the shift.
-  entry_t [LANES-1:0][DEPTH-1:0] shifted;
-  logic   [LANES-1:0][DEPTH-1:0] below_filled;
+  entry_t [LANES-1:0][BANKS-1:0][DEPTH-1:0] shifted;
+  logic   [LANES-1:0][BANKS-1:0][DEPTH-1:0] below_filled;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < DEPTH - 1; entry++) begin
-        shifted[lane][entry] = filled[lane][entry + 1] ? queue[lane][entry + 1] : incoming[lane];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < DEPTH - 1; entry++) begin
+          shifted[lane][bank][entry] = filled[lane][bank][entry + 1] ? queue[lane][bank][entry + 1]
+                                                                     : incoming[lane];
+        end
+        shifted[lane][bank][DEPTH-1] = incoming[lane];
+        below_filled[lane][bank]     = {filled[lane][bank][DEPTH-2:0], 1'b1};
       end
-      shifted[lane][DEPTH-1] = incoming[lane];
-      below_filled[lane]     = {filled[lane][DEPTH-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (pop[lane] & filled[lane][entry]) begin
-          queue[lane][entry] <= shifted[lane][entry];
-        end else if (~pop[lane] & accept[lane] & ~filled[lane][entry] & below_filled[lane][entry]) begin
-          queue[lane][entry] <= incoming[lane];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (pop[lane][bank] & filled[lane][bank][entry]) begin
+            queue[lane][bank][entry] <= shifted[lane][bank][entry];
+          end else if (~pop[lane][bank] & push[lane][bank] & ~filled[lane][bank][entry]
+                       & below_filled[lane][bank][entry]) begin
+            queue[lane][bank][entry] <= incoming[lane];
+          end
         end
       end
     end
@@ -118,39 +133,38 @@ module rmw_crossbar (
     return choice;
   endfunction
 
-  entry_t [LANES-1:0]            head;
-  logic   [LANES-1:0][LANES-1:0] same_word;
-  logic   [BANKS-1:0][LANES-1:0] request;
-  logic   [BANKS-1:0][LANES-1:0] grant;
-  logic   [BANKS-1:0][LANES-1:0] merge;
-  logic   [BANKS-1:0][1:0]       first_lane;
+  entry_t [BANKS-1:0][LANES-1:0]            head;
+  logic   [BANKS-1:0][LANES-1:0][LANES-1:0] same_word;
+  logic   [BANKS-1:0][LANES-1:0]            request;
+  logic   [BANKS-1:0][LANES-1:0]            grant;
+  logic   [BANKS-1:0][LANES-1:0]            merge;
+  logic   [BANKS-1:0][1:0]                  first_lane;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head[lane] = queue[lane][0];
-    end
-
-    // merge key: set and word address
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        same_word[lane][other] = (head[lane].set == head[other].set)
-                               & (head[lane].address == head[other].address);
-      end
-    end
-
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        request[bank][lane] = filled[lane][0] & (head[lane].bank == 2'(bank));
+        head[bank][lane]    = queue[lane][bank][0];
+        request[bank][lane] = filled[lane][bank][0];
       end
+
+      // merge key: set and word address
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          same_word[bank][lane][other] = (head[bank][lane].set == head[bank][other].set)
+                                       & (head[bank][lane].address == head[bank][other].address);
+        end
+      end
+
       grant[bank] = round_robin(request[bank], first_lane[bank]);
       for (int lane = 0; lane < LANES; lane++) begin
-        merge[bank][lane] = request[bank][lane] & |(grant[bank] & same_word[lane]);
+        merge[bank][lane] = request[bank][lane] & |(grant[bank] & same_word[bank][lane]);
       end
     end
 
-    pop = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      pop = pop | merge[bank];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pop[lane][bank] = merge[bank][lane];
+      end
     end
   end
 
@@ -170,9 +184,9 @@ module rmw_crossbar (
       count_high[bank] = 3'd0;
       next_first[bank] = first_lane[bank];
       for (int lane = 0; lane < LANES; lane++) begin
-        granted[bank]    = granted[bank] | ({$bits(entry_t){grant[bank][lane]}} & head[lane]);
-        count_low[bank]  = count_low[bank] + {2'b00, merge[bank][lane] & ~head[lane].half};
-        count_high[bank] = count_high[bank] + {2'b00, merge[bank][lane] & head[lane].half};
+        granted[bank]    = granted[bank] | ({$bits(entry_t){grant[bank][lane]}} & head[bank][lane]);
+        count_low[bank]  = count_low[bank] + {2'b00, merge[bank][lane] & ~head[bank][lane].half};
+        count_high[bank] = count_high[bank] + {2'b00, merge[bank][lane] & head[bank][lane].half};
         if (grant[bank][lane]) begin
           next_first[bank] = 2'(lane + 1);
         end
@@ -208,9 +222,11 @@ module rmw_crossbar (
   always_comb begin
     busy = 2'b00;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        busy[0] = busy[0] | (filled[lane][entry] & ~queue[lane][entry].set);
-        busy[1] = busy[1] | (filled[lane][entry] & queue[lane][entry].set);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          busy[0] = busy[0] | (filled[lane][bank][entry] & ~queue[lane][bank][entry].set);
+          busy[1] = busy[1] | (filled[lane][bank][entry] & queue[lane][bank][entry].set);
+        end
       end
     end
     for (int bank = 0; bank < BANKS; bank++) begin
