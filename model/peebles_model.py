@@ -521,11 +521,9 @@ class Entry:
 @dataclasses.dataclass(frozen=True)
 class Hypothesis:
     keep_uncertain: bool
-    rd_from_bits: bool
 
 
-HYPOTHESES = [Hypothesis(True, True), Hypothesis(False, True), Hypothesis(True, False),
-              Hypothesis(False, False)]
+HYPOTHESES = [Hypothesis(True), Hypothesis(False)]
 
 
 def _symbol(bits, start):
@@ -577,10 +575,10 @@ def aligned_words(words, first, last):
     return result
 
 
-def _decode(symbol, rd, rd_from_bits):
+# The running disparity follows the bits of every symbol, an invalid one too,
+# as the code's standard defines it for the receiver.
+def _decode(symbol, rd):
     value, control, error = encoding.decode_symbol(symbol, rd)
-    if error is not None and not rd_from_bits:
-        return value, control, error, rd
     return value, control, error, encoding.rd_after_symbol(symbol, rd)
 
 
@@ -622,8 +620,8 @@ def receive_segment(words, first, last, hypothesis):
         if uncertain and not hypothesis.keep_uncertain:
             continue
         offset = start % 20
-        value0, control0, error0, rd = _decode(symbol0, rd, hypothesis.rd_from_bits)
-        value1, control1, error1, rd = _decode(symbol1, rd, hypothesis.rd_from_bits)
+        value0, control0, error0, rd = _decode(symbol0, rd)
+        value1, control1, error1, rd = _decode(symbol1, rd)
         kind = _word_kind((value0, control0, error0), (value1, control1, error1))
         if kind == "data":
             half = value0 | (value1 << 8)

@@ -118,6 +118,28 @@ def test_cut_half_gives_two_entries_in_turn():
     assert kinds == [("code_error", 3), ("marker", 4), ("marker", 5), ("code_error", 7), ("code_error", 8)]
 
 
+@pytest.mark.parametrize("value, rd", [(0x27, encoding.MINUS), (0x27, encoding.PLUS),
+                                       (0x75, encoding.MINUS), (0x75, encoding.PLUS)])
+def test_special_sub_block_sets_disparity_in_an_error(value, rd):
+    encoder = encoding.Encoder()
+
+    def idle(balanced=False):
+        return word(encoder.control(encoding.K28_5), encoder.data(0xB5 if balanced else encoding.D16_2))
+
+    def data(low, high):
+        return word(encoder.data(low), encoder.data(high))
+
+    # D7.1 and D21.3 from the other column end on the opposite disparity
+    words = [idle(), idle(rd == encoding.PLUS)]
+    wrong, _ = encoding.encode_symbol(value, False, -encoder.rd)
+    words += [word(encoder.data(0xB5), encoder.raw(wrong))]
+    assert encoder.rd == -rd
+    words += [data(0x34, 0x12), data(0x56, 0x78), data(0x0F, 0xF0), data(0x00, 0xFF), idle(), idle()]
+    entries = model.receive_lane(words, model.Clock(16000, 0), [], 0, model.HYPOTHESES[0])
+    kinds = [(entry.kind, entry.word, entry.value) for entry in entries]
+    assert kinds == [("code_error", 2, 0), ("event", 4, 0x78561234), ("event", 6, 0xFF00F00F)]
+
+
 def test_aligner_finds_any_offset():
     encoder = encoding.Encoder()
     stream = ""

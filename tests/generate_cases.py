@@ -144,6 +144,8 @@ class Lane:
             elif kind == "bad_four_second":
                 symbols.append(encoder.data(encoding.D16_2))
                 symbols.append(encoder.raw(BAD_FOUR_SYMBOL[encoder.rd]))
+            elif kind == "symbols":
+                symbols.extend(make(encoder) for make in item[1:])
             elif kind == "low":
                 symbols.append(encoder.data(item[1] & 0xFF))
                 symbols.append(encoder.data((item[1] >> 8) & 0xFF))
@@ -1559,6 +1561,77 @@ def case_align():
     return case
 
 
+# Release bursts. The testbench reads at most 32,768 expected words, so the
+# case is held to 30 frames of 1,028. Frames of 1,191 to 1,225 lane words
+# are 2,060 to 2,120 core cycles, off the 592 ns grid, so the markers meet
+# core_clk at changing phases. At this seed lane queues that serve both
+# banks lose an event in one of the bursts.
+RELEASE_SEED = 1
+RELEASE_FRAMES = 30
+RELEASE_FRAME_WORDS = (1191, 1225)
+RELEASE_WIDTH = 32
+RELEASE_PULSE_SIGMA = 16 / (2 * math.sqrt(2 * math.log(2)))
+RELEASE_MOVE_EVENTS = (20, 80)
+RELEASE_BINS = (300, 1400)
+
+
+class MovingReturn:
+    """1064 nm photons uniform over 32 bins, or a Gaussian pulse of 16 bins FWHM, moving every 20 to 80 events."""
+
+    def __init__(self, generator, gate):
+        self.generator = generator
+        self.gate = gate
+        self.low = generator.randrange(*RELEASE_BINS)
+        self.left = generator.randint(*RELEASE_MOVE_EVENTS)
+        self.pulse = False
+
+    def __call__(self):
+        g = self.generator
+        if self.left == 0:
+            self.low = min(max(self.low + g.randint(-40, 40), RELEASE_BINS[0]), RELEASE_BINS[1])
+            self.left = g.randint(*RELEASE_MOVE_EVENTS)
+        self.left -= 1
+        if self.pulse:
+            bin_index = int(round(g.gauss(self.low + RELEASE_WIDTH / 2, RELEASE_PULSE_SIGMA)))
+        else:
+            bin_index = self.low + g.randrange(RELEASE_WIDTH)
+        return event_value(self.gate + bin_index, TAG_1064, g.randrange(1 << 14))
+
+
+def case_release_burst():
+    """Full rate on all four lanes into one wavelength, with the deskew backlog released at every marker.
+
+    The events are placed in pin order across the lanes, so that the lanes
+    share the return at every moment and the backlogs released together
+    meet in its two banks.
+    """
+    case = Case("release_burst")
+    g = random.Random(RELEASE_SEED)
+    settings = full_settings()
+    starts = [start(case, settings)]
+    for _ in range(RELEASE_FRAMES):
+        starts.append(starts[-1] + g.randint(*RELEASE_FRAME_WORDS))
+    for index in starts:
+        place_markers(case, index)
+
+    returns = MovingReturn(g, settings["GATE_START"])
+    counted = 0
+    for n in range(len(starts) - 1):
+        returns.pulse = n % 4 == 3
+        for index in range(starts[n] + 1, starts[n + 1] - 1, 2):
+            for lane in case.lanes:
+                lane.event(index, returns())
+                counted += 1
+            last = index
+    case.extra_setup.update({
+        "workload_events": counted,
+        "workload_start_ps": min(case.lane_time(k, starts[0] + 1) for k in range(model.LANES)),
+        "workload_end_ps": max(case.lane_time(k, last + 2) for k in range(model.LANES)),
+    })
+    end_with_status(case, starts[-1])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1572,6 +1645,7 @@ CASES = {
     "saturation": case_saturation,
     "short_frame": case_short_frame,
     "align": case_align,
+    "release_burst": case_release_burst,
 }
 
 
@@ -1844,6 +1918,199 @@ CASES_125.update({
     "marker_loss_ring_counters": case_marker_loss_ring_counters,
     "saturation_frame_limit": case_saturation_frame_limit,
     "skew_sweep": case_skew_sweep,
+})
+
+
+# ============================================================================
+# Lagging lane at bit offset 0
+# ============================================================================
+
+# A boundary at bit 0 cuts every aligned word from one PHY word, and any other
+# boundary from two, with the last bit in the later one. Either way the word
+# must reach the deskew at the same time after its last bit at the pins.
+
+# The lagging lane's markers come 0.1 T before the end of the 27 T after the
+# others' in which they join the window. The part of the lag below one lane
+# cycle goes into the lagging lane's phase.
+OFFSET_ZERO_LAG_PERIODS = 26.9
+OFFSET_ZERO_PHASE = 3000
+
+
+def offset_zero_lag(core_period, lane_period):
+    """Lane words and phase offset of the lagging lane's markers."""
+    return divmod(round(OFFSET_ZERO_LAG_PERIODS * core_period), lane_period)
+
+
+# Two lane words more per frame move the markers 0.46 T against core_clk at
+# 9.25 ns. At 8.0 ns every frame meets core_clk at the same phase.
+OFFSET_ZERO_OFFSETS = (5, 11, 17, 0)
+OFFSET_ZERO_FRAMES = 4
+OFFSET_ZERO_FRAME_WORDS = FRAME_UNIT_LANE * FRAME + 2
+
+
+def case_offset_zero_lag(name, core_period, core_phase):
+    """Lane 3 at bit offset 0, its markers 26.9 T behind those of lanes 0 to 2."""
+    lag_words, lag_ps = offset_zero_lag(core_period, LANE)
+    phases = (OFFSET_ZERO_PHASE,) * 3 + (OFFSET_ZERO_PHASE + lag_ps,)
+    case = Case(name, lane_phases=phases, offsets=OFFSET_ZERO_OFFSETS, lane_extra_max=0,
+                core_period=core_period, core_phase=core_phase)
+    g = random.Random(41)
+    first = start(case, full_settings())
+    starts = [first + n * OFFSET_ZERO_FRAME_WORDS for n in range(OFFSET_ZERO_FRAMES + 1)]
+    for index in starts:
+        place_markers(case, index, skew=(0, 0, 0, lag_words))
+    for n in range(len(starts) - 1):
+        fill(case, starts[n], starts[n + 1] + lag_words + 1,
+             Returns(g, BASE_SETTINGS["GATE_START"], 560 + 7 * n, 350))
+    end_with_status(case, starts[-1] + lag_words)
+    return case
+
+
+# On the lane clocks of skew_sweep the markers move 1,120 ps against core_clk
+# from frame to frame, two core periods over the case.
+OFFSET_ZERO_SWEEP_OFFSETS = (0, 7, 13, 19)
+OFFSET_ZERO_SWEEP_FRAMES = 15
+
+
+def case_offset_zero_sweep():
+    """Lane 0 at bit offset 0, its markers 26.9 T behind the others, moving across core_clk."""
+    lag_words, lag_ps = offset_zero_lag(CORE_125, SKEW_SWEEP_LANE_PERIOD)
+    phases = (OFFSET_ZERO_PHASE + lag_ps,) + (OFFSET_ZERO_PHASE,) * 3
+    case = Case("offset0_sweep", lane_phases=phases, offsets=OFFSET_ZERO_SWEEP_OFFSETS, lane_extra_max=0,
+                core_period=CORE_125, core_phase=2000, lane_period=SKEW_SWEEP_LANE_PERIOD)
+    g = random.Random(42)
+    first = start(case, full_settings())
+    starts = [first + n * SKEW_SWEEP_FRAME_WORDS for n in range(OFFSET_ZERO_SWEEP_FRAMES + 1)]
+    for index in starts:
+        place_markers(case, index, skew=(lag_words, 0, 0, 0))
+    for n in range(len(starts) - 1):
+        fill(case, starts[n], starts[n + 1] + lag_words + 1,
+             Returns(g, BASE_SETTINGS["GATE_START"], 620 + 5 * n, 360))
+    end_with_status(case, starts[-1] + lag_words)
+    return case
+
+
+CASES["offset0_lag"] = lambda: case_offset_zero_lag("offset0_lag", CORE, 4625)
+CASES_125.update({
+    "offset0_lag_125": lambda: case_offset_zero_lag("offset0_lag_125", CORE_125, 2000),
+    "offset0_sweep": case_offset_zero_sweep,
+})
+
+
+# ============================================================================
+# Special sub-blocks and words sampled in a lane reset
+# ============================================================================
+
+# From the column of the other disparity, D7.1 starts with 000111 or 111000
+# and D21.3 ends with 0011 or 1100. The standard sets the running disparity
+# from these balanced sub-blocks, also in an invalid symbol.
+D7_1 = 0x27
+D21_3 = 0x75
+K23_7 = 0xF7
+
+
+def special_word(value, slot):
+    """An error word with value from the wrong column in slot, and D21.5 in the other slot."""
+    def wrong(encoder):
+        return encoder.raw(wrong_column(encoder, value))
+
+    def neutral(encoder):
+        return encoder.data(D21_5)
+
+    return ("symbols", wrong, neutral) if slot == 0 else ("symbols", neutral, wrong)
+
+
+def case_disparity():
+    """Error words of special balanced sub-blocks at either disparity, in either slot, with events after them."""
+    case = Case("disparity")
+    g = random.Random(29)
+    gate = BASE_SETTINGS["GATE_START"]
+    starts = frame_starts(start(case, full_settings()), 2)
+    for index in starts:
+        place_markers(case, index)
+
+    # The idle before each error word sets the running disparity. Every lane
+    # sends a special 6b and a special 4b sub-block, one at each disparity.
+    plans = [
+        [(encoding.MINUS, D7_1, 1), (encoding.PLUS, D21_3, 1)],
+        [(encoding.MINUS, D21_3, 1), (encoding.PLUS, D7_1, 1)],
+        [(encoding.MINUS, D7_1, 0), (encoding.PLUS, D21_3, 0)],
+        [(encoding.MINUS, D21_3, 0), (encoding.PLUS, D7_1, 0)],
+    ]
+    for k, plan in enumerate(plans):
+        lane = case.lanes[k]
+        for n, (disparity, value, slot) in enumerate(plan):
+            index = starts[n] + 300 + 150 * k
+            lane.event(index - 3, event_value(gate + 40 + k, TAG_1064, k))
+            lane.idle(index - 1, 1, disparity)
+            lane.put(index, special_word(value, slot))
+            for m in range(3):
+                lane.event(index + 1 + 2 * m, event_value(gate + 60 + 8 * k + m, TAG_532, k))
+
+    for n in range(len(starts) - 1):
+        fill(case, starts[n], starts[n + 1], Returns(g, gate, 500 + 7 * n, 300), spacing=3)
+    end_with_status(case, starts[-1])
+    return case
+
+
+def reset_sampled_idles(case, lane, index, width_ps, errors):
+    """Reset a lane after word index with idles up to the end of its reset, then error words and events."""
+    fall, rise = case.pulse("rst_lane%d_n" % lane, case.lane_time(lane, index) + 4000, width_ps)
+    running = case.lane_clocks[lane].first_edge_after(rise) + 2
+    stream = case.lanes[lane]
+    first_idle = case.lane_index(lane, fall) - 1
+    stream.idle(first_idle, running - first_idle)
+    for n, error in enumerate(errors):
+        stream.put(running + 3 * n, error)
+        stream.event(running + 3 * n + 1, event_value(BASE_SETTINGS["GATE_START"] + 90 + n, TAG_1064, lane))
+    stream.idle(running + 3 * len(errors), 4)
+    return first_idle
+
+
+def case_reset_sampling():
+    """Lane resets with idles in the reset and error words and events from the first word after it."""
+    case = Case("reset_sampling")
+    g = random.Random(30)
+    gate = BASE_SETTINGS["GATE_START"]
+    starts = frame_starts(start(case, full_settings()), 2)
+    for index in starts:
+        place_markers(case, index)
+
+    def idle_data(encoder):
+        return encoder.data(encoding.D16_2)
+
+    def k28_0(encoder):
+        return encoder.control(encoding.K28_0)
+
+    def k23_7(encoder):
+        return encoder.control(K23_7)
+
+    code_error = ("code_error",)
+    k28_0_first = ("symbols", k28_0, idle_data)
+    k28_0_second = ("symbols", idle_data, k28_0)
+    control_as_data = ("symbols", idle_data, k23_7)
+    resets = [
+        (0, starts[0] + 400, 400000, [code_error, control_as_data, k28_0_first, k28_0_second]),
+        (2, starts[0] + 700, 600000, [k28_0_second, k28_0_first, code_error, control_as_data]),
+        (3, starts[1] + 500, 400000, [control_as_data, code_error, k28_0_second, k28_0_first]),
+    ]
+    for lane, index, width, errors in resets:
+        first_idle = reset_sampled_idles(case, lane, index, width, errors)
+        fill(case, index - 40, first_idle, discards(g), lanes=[lane])
+
+    for n in range(len(starts) - 1):
+        fill(case, starts[n], starts[n + 1] + 9, Returns(g, gate, 520 + 6 * n, 320))
+    end_with_status(case, starts[-1])
+    return case
+
+
+CASES.update({
+    "disparity": case_disparity,
+    "reset_sampling": case_reset_sampling,
+})
+CASES_125.update({
+    "disparity": lambda: retimed("disparity"),
+    "reset_sampling": lambda: retimed("reset_sampling"),
 })
 
 GRADES = {
