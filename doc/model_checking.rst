@@ -90,11 +90,12 @@ SCAN_END     13     SCAN_DELAY + WORDS + 2, when the last clear lands
 FRAME_MIN    13     SCAN_END, the earliest swap that finds the idle set clean
 ===========  =====  =========================================================
 
-In the design a lane's head waits at most four cycles for its bank's round
-robin, so the 8 events of every lane queue are dequeued within 32 cycles,
-whatever banks they are bound for. Counted in the same way, the last write of
-the closed set is presented in cycle 37 after the release, 27 cycles before the
-scan at cycle 64.
+In the design each lane has a queue of 10 events for each bank index, and
+in every cycle in which one of the four queues of an index holds an event,
+the bank that its head needs grants one. The 40 events of those queues are
+therefore dequeued within 40 cycles, whatever banks they are bound for.
+Counted in the same way, the last write of the closed set is presented in
+cycle 45 after the release, 19 cycles before the scan at cycle 64.
 
 2 Properties
 ============
@@ -211,10 +212,10 @@ The following points were settled in the models and hold for the RTL.
 
 The models leave out the following, which the testbench must cover.
 
-- Four lanes, queues of 8 events, four banks per lane queue and 512 words.
-  With one bank there is no head-of-line blocking between banks, so the
-  model does not reach the worst-case drain that section 1.2 counts for the
-  design.
+- Four lanes, two queues of 10 events per lane, each read by two banks, and
+  512 words. With one bank there is no head-of-line blocking between banks,
+  so the model does not reach the worst-case drain that section 1.2 counts
+  for the design.
 - The update register and the transport register in the bank update model.
   They delay every update by the same two cycles and keep the order and the
   spacing of updates, so they cannot change a forwarding decision.

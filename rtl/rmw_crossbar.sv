@@ -21,41 +21,47 @@ module rmw_crossbar (
   output logic [1:0]       busy
 );
 
-  localparam int LANES = 4;
-  localparam int BANKS = 4;
-  localparam int DEPTH = 8;
+  localparam int LANES   = 4;
+  localparam int BANKS   = 4;
+  localparam int INDICES = 2;
+  localparam int DEPTH   = 10;
 
-  // address = bin[10:2], half = bin[0]
+  // bank = {wavelength, bin[1]}, address = bin[10:2], half = bin[0]
   typedef struct packed {
     logic       set;
+    logic       wavelength;
     logic [8:0] address;
     logic       half;
   } entry_t;
 
   // --------------------------------------------------------------------------
-  // Lane queues, one per lane and bank
+  // Lane queues, one per lane and bank index
   // --------------------------------------------------------------------------
 
-  // Each lane keeps a queue for every bank, so a bank never waits behind
-  // another bank's event at the head of a lane's queue.
-  entry_t [LANES-1:0][BANKS-1:0][DEPTH-1:0] queue;
-  logic   [LANES-1:0][BANKS-1:0][DEPTH-1:0] filled;
-  entry_t [LANES-1:0]                       incoming;
-  logic   [LANES-1:0][1:0]                  incoming_bank;
-  logic   [LANES-1:0]                       accept;
-  logic   [LANES-1:0][BANKS-1:0]            push;
-  logic   [LANES-1:0][BANKS-1:0]            pop;
+  // Each lane keeps a queue for each bank index bin[1], read by the banks of
+  // both wavelengths with that index, so the two banks of one wavelength
+  // never wait behind each other's events at a queue head. Ten entries take
+  // the burst after a marker release at 108 MHz, when a held lane delivers
+  // up to 11 events in a row into one bank that the other lanes share.
+  entry_t [LANES-1:0][INDICES-1:0][DEPTH-1:0] queue;
+  logic   [LANES-1:0][INDICES-1:0][DEPTH-1:0] filled;
+  entry_t [LANES-1:0]                         incoming;
+  logic   [LANES-1:0]                         incoming_index;
+  logic   [LANES-1:0]                         accept;
+  logic   [LANES-1:0][INDICES-1:0]            push;
+  logic   [LANES-1:0][INDICES-1:0]            pop;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      incoming[lane].set      = steer_set[lane];
-      incoming[lane].address  = steer_bin[lane][10:2];
-      incoming[lane].half     = steer_bin[lane][0];
-      incoming_bank[lane]     = {steer_wavelength[lane], steer_bin[lane][1]};
-      accept[lane]            = steer_valid[lane]
-                              & (~filled[lane][incoming_bank[lane]][DEPTH-1] | pop[lane][incoming_bank[lane]]);
-      for (int bank = 0; bank < BANKS; bank++) begin
-        push[lane][bank] = accept[lane] & (incoming_bank[lane] == 2'(bank));
+      incoming[lane].set        = steer_set[lane];
+      incoming[lane].wavelength = steer_wavelength[lane];
+      incoming[lane].address    = steer_bin[lane][10:2];
+      incoming[lane].half       = steer_bin[lane][0];
+      incoming_index[lane]      = steer_bin[lane][1];
+      accept[lane]              = steer_valid[lane]
+                                & (~filled[lane][incoming_index[lane]][DEPTH-1] | pop[lane][incoming_index[lane]]);
+      for (int index = 0; index < INDICES; index++) begin
+        push[lane][index] = accept[lane] & (incoming_index[lane] == 1'(index));
       end
     end
   end
@@ -67,11 +73,11 @@ module rmw_crossbar (
       drop   <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (pop[lane][bank] & ~push[lane][bank]) begin
-            filled[lane][bank] <= filled[lane][bank] >> 1;
-          end else if (~pop[lane][bank] & push[lane][bank]) begin
-            filled[lane][bank] <= {filled[lane][bank][DEPTH-2:0], 1'b1};
+        for (int index = 0; index < INDICES; index++) begin
+          if (pop[lane][index] & ~push[lane][index]) begin
+            filled[lane][index] <= filled[lane][index] >> 1;
+          end else if (~pop[lane][index] & push[lane][index]) begin
+            filled[lane][index] <= {filled[lane][index][DEPTH-2:0], 1'b1};
           end
         end
       end
@@ -81,31 +87,31 @@ module rmw_crossbar (
 
   // A pop shifts every entry one place toward the head, and an accepted
   // event lands in the first free entry after the shift.
-  entry_t [LANES-1:0][BANKS-1:0][DEPTH-1:0] shifted;
-  logic   [LANES-1:0][BANKS-1:0][DEPTH-1:0] below_filled;
+  entry_t [LANES-1:0][INDICES-1:0][DEPTH-1:0] shifted;
+  logic   [LANES-1:0][INDICES-1:0][DEPTH-1:0] below_filled;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < INDICES; index++) begin
         for (int entry = 0; entry < DEPTH - 1; entry++) begin
-          shifted[lane][bank][entry] = filled[lane][bank][entry + 1] ? queue[lane][bank][entry + 1]
+          shifted[lane][index][entry] = filled[lane][index][entry + 1] ? queue[lane][index][entry + 1]
                                                                      : incoming[lane];
         end
-        shifted[lane][bank][DEPTH-1] = incoming[lane];
-        below_filled[lane][bank]     = {filled[lane][bank][DEPTH-2:0], 1'b1};
+        shifted[lane][index][DEPTH-1] = incoming[lane];
+        below_filled[lane][index]     = {filled[lane][index][DEPTH-2:0], 1'b1};
       end
     end
   end
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < INDICES; index++) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-          if (pop[lane][bank] & filled[lane][bank][entry]) begin
-            queue[lane][bank][entry] <= shifted[lane][bank][entry];
-          end else if (~pop[lane][bank] & push[lane][bank] & ~filled[lane][bank][entry]
-                       & below_filled[lane][bank][entry]) begin
-            queue[lane][bank][entry] <= incoming[lane];
+          if (pop[lane][index] & filled[lane][index][entry]) begin
+            queue[lane][index][entry] <= shifted[lane][index][entry];
+          end else if (~pop[lane][index] & push[lane][index] & ~filled[lane][index][entry]
+                       & below_filled[lane][index][entry]) begin
+            queue[lane][index][entry] <= incoming[lane];
           end
         end
       end
@@ -133,37 +139,41 @@ module rmw_crossbar (
     return choice;
   endfunction
 
-  entry_t [BANKS-1:0][LANES-1:0]            head;
-  logic   [BANKS-1:0][LANES-1:0][LANES-1:0] same_word;
-  logic   [BANKS-1:0][LANES-1:0]            request;
-  logic   [BANKS-1:0][LANES-1:0]            grant;
-  logic   [BANKS-1:0][LANES-1:0]            merge;
-  logic   [BANKS-1:0][1:0]                  first_lane;
+  entry_t [INDICES-1:0][LANES-1:0]            head;
+  logic   [INDICES-1:0][LANES-1:0][LANES-1:0] same_word;
+  logic   [BANKS-1:0][LANES-1:0]              request;
+  logic   [BANKS-1:0][LANES-1:0]              grant;
+  logic   [BANKS-1:0][LANES-1:0]              merge;
+  logic   [BANKS-1:0][1:0]                    first_lane;
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
+    // merge key: set and word address
+    for (int index = 0; index < INDICES; index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        head[bank][lane]    = queue[lane][bank][0];
-        request[bank][lane] = filled[lane][bank][0];
+        head[index][lane] = queue[lane][index][0];
       end
-
-      // merge key: set and word address
       for (int lane = 0; lane < LANES; lane++) begin
         for (int other = 0; other < LANES; other++) begin
-          same_word[bank][lane][other] = (head[bank][lane].set == head[bank][other].set)
-                                       & (head[bank][lane].address == head[bank][other].address);
+          same_word[index][lane][other] = (head[index][lane].set == head[index][other].set)
+                                       & (head[index][lane].address == head[index][other].address);
         end
       end
+    end
 
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        request[bank][lane] = filled[lane][bank % INDICES][0]
+                            & (head[bank % INDICES][lane].wavelength == 1'(bank / INDICES));
+      end
       grant[bank] = round_robin(request[bank], first_lane[bank]);
       for (int lane = 0; lane < LANES; lane++) begin
-        merge[bank][lane] = request[bank][lane] & |(grant[bank] & same_word[bank][lane]);
+        merge[bank][lane] = request[bank][lane] & |(grant[bank] & same_word[bank % INDICES][lane]);
       end
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        pop[lane][bank] = merge[bank][lane];
+      for (int index = 0; index < INDICES; index++) begin
+        pop[lane][index] = merge[index][lane] | merge[index + INDICES][lane];
       end
     end
   end
@@ -184,9 +194,9 @@ module rmw_crossbar (
       count_high[bank] = 3'd0;
       next_first[bank] = first_lane[bank];
       for (int lane = 0; lane < LANES; lane++) begin
-        granted[bank]    = granted[bank] | ({$bits(entry_t){grant[bank][lane]}} & head[bank][lane]);
-        count_low[bank]  = count_low[bank] + {2'b00, merge[bank][lane] & ~head[bank][lane].half};
-        count_high[bank] = count_high[bank] + {2'b00, merge[bank][lane] & head[bank][lane].half};
+        granted[bank]    = granted[bank] | ({$bits(entry_t){grant[bank][lane]}} & head[bank % INDICES][lane]);
+        count_low[bank]  = count_low[bank] + {2'b00, merge[bank][lane] & ~head[bank % INDICES][lane].half};
+        count_high[bank] = count_high[bank] + {2'b00, merge[bank][lane] & head[bank % INDICES][lane].half};
         if (grant[bank][lane]) begin
           next_first[bank] = 2'(lane + 1);
         end
@@ -222,10 +232,10 @@ module rmw_crossbar (
   always_comb begin
     busy = 2'b00;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < INDICES; index++) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-          busy[0] = busy[0] | (filled[lane][bank][entry] & ~queue[lane][bank][entry].set);
-          busy[1] = busy[1] | (filled[lane][bank][entry] & queue[lane][bank][entry].set);
+          busy[0] = busy[0] | (filled[lane][index][entry] & ~queue[lane][index][entry].set);
+          busy[1] = busy[1] | (filled[lane][index][entry] & queue[lane][index][entry].set);
         end
       end
     end
