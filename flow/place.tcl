@@ -13,7 +13,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Global placement
+# The reset ports keep their nets whole for the reset trunks. Before any
+# buffering their recovery paths miss by tens of ns, and the timing-driven
+# placer would otherwise rebuffer a port net ahead of its port buffer.
+set_dont_touch [get_nets rst_*]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+unset_dont_touch [get_nets rst_*]
 
 # Scan chains by location
 source flow/scan_stitch.tcl
