@@ -185,6 +185,7 @@ module frame_control
   logic        opening_clock;
   logic        closing_clock;
   logic [15:0] opening_gate_start;
+  logic [15:0] steering_gate_start;
   logic [7:0]  opening_tag_map;
   logic [3:0]  opening_lanes;
   processing_t opening_settings;
@@ -207,8 +208,12 @@ module frame_control
   );
 
   // all settings but the cosine, at the opening release
+  // The steering units in the lane strip take their own copy of the gate
+  // start, because one register between them and the closing registers lies
+  // about 1.5 mm from either end.
   always_ff @(posedge opening_clock) begin
-    opening_gate_start <= config_current.gate_start;
+    opening_gate_start  <= config_current.gate_start;
+    steering_gate_start <= config_current.gate_start;
     opening_tag_map    <= config_current.tag_map;
     opening_lanes      <= aligned;
     opening_settings <= processing_of(config_current);
@@ -227,7 +232,7 @@ module frame_control
   // the frame closes, so both read as zero.
   always_comb begin
     frame_config            = config_of(opening_settings);
-    frame_config.gate_start = opening_gate_start;
+    frame_config.gate_start = steering_gate_start;
     frame_config.tag_map    = opening_tag_map;
   end
 
