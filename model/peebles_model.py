@@ -1188,9 +1188,9 @@ class Core:
         in the cycle after the decision, one event per cycle each, into one
         bank that no other lane uses then. While both queues request, round
         robin grants them in turn, so a lane that receives an event in each of
-        n cycles keeps at most ceil((n - 1) / 2) of them beyond the 8 that its
-        empty queue takes. A partner whose run ends with a full queue still
-        requests for 8 cycles. Events after the run arrive no faster than the
+        n cycles keeps at most ceil((n - 1) / 2) of them beyond the 10 that
+        its empty queue takes. A partner whose run ends with a full queue
+        still requests for 10 cycles. Events after the run arrive no faster than the
         grants, so they are not lost.
         """
         span = self.spans[index]

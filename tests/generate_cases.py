@@ -617,10 +617,11 @@ def buffer_flood(case, lane, first, gate):
     return events_last + FLOOD_DRAIN_WORDS
 
 
-# Held rows at 8.0 ns
-HELD_ROW_MARKERS = 6
-HELD_ROW_GAP = 38
-HELD_ROW_EVENTS = 33
+# Held rows at 8.0 ns. Four windows already fill a held lane up to the
+# backlog that its buffers allow, so more markers would only lengthen a row.
+HELD_ROW_MARKERS = 4
+HELD_ROW_GAP = 12
+HELD_ROW_EVENTS = 28
 HELD_ROW_QUIET = 40
 
 
@@ -633,7 +634,9 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
     after the markers keep the backlog within the elastic buffer. At the
     last decision both lanes release it at one event per cycle into their
     own words of one 532 nm bank, as in queue_burst, while the other two
-    lanes are idle. Returns the first word after the rows.
+    lanes are idle. Lanes 2 and 3 take the bank of the other index, so that
+    the rows fill both of a lane's queues. Returns the first word after the
+    rows.
     """
     period = markers + gap + 2 * events
     last = first + rows * period
@@ -647,6 +650,7 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
                 lane.items[index] = ("idle",)
             elif lane.items[index][0] != "idle":
                 raise ValueError("lane %d word %d is taken" % (k, index))
+    index_bins = 2 if min(pair) >= 2 else 0
     for k in pair:
         lane = case.lanes[k]
         n = 0
@@ -658,7 +662,8 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
             events_first = index + markers + gap
             for event in range(events):
                 word = 32 * k + n % 32
-                lane.event(events_first + 2 * event, event_value(gate + 4 * word + (n // 32) % 2, TAG_532, k))
+                lane.event(events_first + 2 * event,
+                           event_value(gate + 4 * word + index_bins + (n // 32) % 2, TAG_532, k))
                 n += 1
             case.loss_spans.append(model.LossSpan(k, events_first, events_first + 2 * events - 1,
                                                   model.LOSS_HELD))
@@ -1469,7 +1474,7 @@ def case_saturation(name="saturation", core_period=CORE, core_phase=4625):
 # every lane to reach 255, and one row once they stand there. The frame of
 # the range gate edges is shorter at 8.0 ns, so that the lane files stay
 # within the testbench's 65,536 lines.
-SATURATION_ROWS = [((0, 1), 2), ((0, 1), 50), ((2, 3), 52), ((0, 1), 1), ((2, 3), 1)]
+SATURATION_ROWS = [((0, 1), 2), ((0, 1), 83), ((2, 3), 85), ((0, 1), 1), ((2, 3), 1)]
 SATURATION_HIGH_FRAME_125 = 28
 
 
