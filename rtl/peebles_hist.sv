@@ -329,6 +329,7 @@ module peebles_hist
   rmw_crossbar u_crossbar (
     .clock                 (core_clk),
     .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
     .steer_valid           (steer_valid),
     .steer_wavelength      (steer_wavelength),
     .steer_bin             (steer_bin),

@@ -5,6 +5,7 @@
 module rmw_crossbar (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       steer_valid,
   input  logic [3:0]       steer_wavelength,
@@ -66,21 +67,10 @@ module rmw_crossbar (
     end
   end
 
-  // fill level, thermometer coded from the head
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      filled <= '0;
-      drop   <= '0;
+      drop <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int index = 0; index < INDICES; index++) begin
-          if (pop[lane][index] & ~push[lane][index]) begin
-            filled[lane][index] <= filled[lane][index] >> 1;
-          end else if (~pop[lane][index] & push[lane][index]) begin
-            filled[lane][index] <= {filled[lane][index][DEPTH-2:0], 1'b1};
-          end
-        end
-      end
       drop <= steer_valid & ~accept;
     end
   end
@@ -103,18 +93,46 @@ module rmw_crossbar (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < INDICES; index++) begin
+  // Each queue has its own gated clock, open while the queue holds an event
+  // or one arrives for it. Both come from registers, so the gate's enable
+  // is early, and a pop or a push can only happen while it is open.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar index = 0; index < INDICES; index++) begin : g_index
+      logic                   queue_clock;
+      logic [DEPTH-1:0]       level;
+      entry_t [DEPTH-1:0]     entries;
+
+      clock_gate u_gate (
+        .clock       (clock),
+        .enable      (filled[lane][index][0] | (steer_valid[lane] & (incoming_index[lane] == 1'(index)))),
+        .scan_en     (scan_en),
+        .gated_clock (queue_clock)
+      );
+
+      // fill level, thermometer coded from the head
+      always_ff @(posedge queue_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          level <= '0;
+        end else if (pop[lane][index] & ~push[lane][index]) begin
+          level <= level >> 1;
+        end else if (~pop[lane][index] & push[lane][index]) begin
+          level <= {level[DEPTH-2:0], 1'b1};
+        end
+      end
+
+      always_ff @(posedge queue_clock) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-          if (pop[lane][index] & filled[lane][index][entry]) begin
-            queue[lane][index][entry] <= shifted[lane][index][entry];
-          end else if (~pop[lane][index] & push[lane][index] & ~filled[lane][index][entry]
+          if (pop[lane][index] & level[entry]) begin
+            entries[entry] <= shifted[lane][index][entry];
+          end else if (~pop[lane][index] & push[lane][index] & ~level[entry]
                        & below_filled[lane][index][entry]) begin
-            queue[lane][index][entry] <= incoming[lane];
+            entries[entry] <= incoming[lane];
           end
         end
       end
+
+      assign filled[lane][index] = level;
+      assign queue[lane][index]  = entries;
     end
   end
 
