@@ -634,9 +634,9 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
     after the markers keep the backlog within the elastic buffer. At the
     last decision both lanes release it at one event per cycle into their
     own words of one 532 nm bank, as in queue_burst, while the other two
-    lanes are idle. Lanes 2 and 3 take the bank of the other index, so that
-    the rows fill both of a lane's queues. Returns the first word after the
-    rows.
+    lanes are idle. The rows take the banks of index 0 and 1 in turn, so
+    that they fill both of a lane's queues. Returns the first word after
+    the rows.
     """
     period = markers + gap + 2 * events
     last = first + rows * period
@@ -650,7 +650,6 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
                 lane.items[index] = ("idle",)
             elif lane.items[index][0] != "idle":
                 raise ValueError("lane %d word %d is taken" % (k, index))
-    index_bins = 2 if min(pair) >= 2 else 0
     for k in pair:
         lane = case.lanes[k]
         n = 0
@@ -660,6 +659,7 @@ def held_rows(case, pair, first, rows, gate, markers=HELD_ROW_MARKERS, gap=HELD_
                 lane.marker(index + marker)
             lane.idle(index + markers, gap)
             events_first = index + markers + gap
+            index_bins = 2 * (row % 2)
             for event in range(events):
                 word = 32 * k + n % 32
                 lane.event(events_first + 2 * event,
