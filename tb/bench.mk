@@ -65,6 +65,41 @@ bench: $(BENCH_BINARY)
 	echo "bench: all $(words $(BENCH_RUNS)) runs pass"
 
 # ---------------------------------------------------------------------------
+# Cases beyond the sign-off runs
+# ---------------------------------------------------------------------------
+
+# The sign-off command takes twelve runs a grade, and both lists are full.
+# These cases run on the same bench build, each at its grade's period
+# (GRADE:NAME, with 108 from tests/cases and 125 from tests/cases_125).
+EXTRA_RUNS := 108:offset0_lag 125:offset0_lag_125 125:offset0_sweep \
+              108:disparity 125:disparity 108:reset_sampling 125:reset_sampling \
+              108:release_burst
+EXTRA_DIR  := $(BENCH_DIR)/extra
+
+.PHONY: bench-extra
+
+bench-extra: $(BENCH_BINARY)
+	@mkdir -p $(EXTRA_DIR) ; failed= ; \
+	for run in $(EXTRA_RUNS) ; do \
+	    grade=$${run%%:*} ; case=$${run#*:} ; \
+	    if [ $$grade = 125 ] ; then cases=tests/cases_125 ; period=8.0 ; \
+	    else cases=tests/cases ; period=$(BENCH_PERIOD_NS) ; fi ; \
+	    log=$(EXTRA_DIR)/$${grade}_$$case.log ; \
+	    $(BENCH_BINARY) +verilator+seed+1 +test=$$case +cases=$$cases +period_ns=$$period > $$log 2>&1 ; \
+	    status=$$? ; \
+	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1) ; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || \
+	       grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log ; then \
+	        grep -m 3 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log | sed "s|^|$$grade $$case: |" ; \
+	        echo "$$grade $$case: FAIL, see $$log" ; failed="$$failed $$run" ; \
+	    else \
+	        grep '^FIGURE ' $$log | sed "s|^|$$grade $$case: |" ; echo "$$grade $$case: PASS" ; \
+	    fi ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "bench-extra: runs failed:$$failed" ; exit 1 ; fi ; \
+	echo "bench-extra: all $(words $(EXTRA_RUNS)) runs pass"
+
+# ---------------------------------------------------------------------------
 # Bad case
 # ---------------------------------------------------------------------------
 

@@ -85,8 +85,8 @@ layout_step equivalence      make equivalence_final
 layout_step floorplan_check  make check_floorplan
 layout_step checks_fail_once make test_check_floorplan test_checks test_check_flow test_worst_paths \
                              test_timed_sim test_gate_checks
-step bench_checks make bench-deskew bench-deskew-bad bench-bad bench-loss bench-loss-bad bench-counters-bad \
-                   bench-unknown bench-unknown-bad
+step bench_checks make bench-extra bench-deskew bench-deskew-bad bench-bad bench-loss bench-loss-bad \
+                   bench-counters-bad bench-unknown bench-unknown-bad
 
 echo "=== signoff_function"
 wait "$function_pid"
