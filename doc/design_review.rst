@@ -13,7 +13,9 @@ cases (R2-1 to R2-5). The review of release 1.1 after its sign-off added four
 requirements, the rest of the plan and the kit's Liberty of the macro and the
 clock gate cell, added four more (R4-1 to R4-4). The review of the plan of
 release 3.0, against the requirements, the whole plan and the run records of
-the worst paths by class and of release 2.0, added five (R5-1 to R5-5). Each
+the worst paths by class and of release 2.0, added five (R5-1 to R5-5). The
+review of the lane queues of release 3.1, against the requirements and the
+plan, added two (R6-1 and R6-2). Each
 finding below gives the failing case, its severity, the change made to the
 design, and the test or run that covers it. Bench runs are named as
 ``test=NAME`` of the top-level testbench.
@@ -138,6 +140,17 @@ R5-5   Re-timed to 8.0 ns, some locked cases stop testing their     minor     Ex
        rule. A frame of about 1,770 to 2,047 cycles at 108 MHz is             core cycles that a re-timed case loses.           8.0 ns (run 48). Each fails on a copy without its
        short there but normal at 125 MHz, and the skew case's                                                                   rule: a 108 MHz frame length, or a 24-cycle window
        margin to the window moves.                                                                                              (tests/cases/README.rst).
+R6-1   Queues of 8 events per lane and bank, at 108 MHz. A lane     serious   Two queues of 10 events per lane, one for each    test=release_burst (make bench-extra) at 108 MHz.
+       held for the 28-cycle window delivers up to 11 events in a             bank index bin[1], read by the banks of both      The specification derives the depth (section
+       row after the release. With all of them bound for one bank             wavelengths with that index. The two banks of     3.3) and the drain bound of cycle 45 (section 4).
+       that the other lanes also use, round robin grants the lane             one wavelength never wait for each other, and
+       one cycle in four, the queue reaches 9 and the next event is           the queue of 10 holds the burst. The drain
+       dropped: one frame of 4,000 lost an event with one                     bound becomes 4 x 10 events per bank index,
+       wavelength and 32-bin returns.                                         written by cycle 45.
+R6-2   The specification and the model checking document still     minor     Sections 3.1 to 4 of the specification and        Documents.
+       described one queue of 8 per lane and a drain of 4 x 8                 sections 1.2 and 5 of the model checking
+       events.                                                                document give the queues and the drain per bank
+                                                                              index.
 =====  ===========================================================  ========  ================================================  ===================================================
 
 The review of release 2.0 found no fault in the access timing of a gated
@@ -165,3 +178,13 @@ cycles, and its latency case fails on any other value. One more stage ahead
 of the queues would also move the count of a queue loss from 3 to 4 cycles
 after the deskew, so a loss could fall into the frame after its own event's,
 against the interface document (section 6.5).
+
+The review of the lane queues of release 3.1 worked a split into one queue
+of 8 per lane and bank, the first form of the change. It found no fault in
+the drain at a swap (old-set events come only from a bank's own queues, and
+no new-set event passes an old one in a queue), in the order of updates and
+the forwarding, whose keys are the set and the word address, in the count
+of a queue loss three cycles after the deskew, within its own frame, or in
+the accept path, whose depth does not grow. It found no loss at 125 MHz,
+where the burst is at most 9 events and the queue reaches 7. Its finding
+R6-1 led to the queues per bank index of 10 events that release 3.1 has.

@@ -14,9 +14,9 @@ as raw bins, filtered, searched for the water surface and the seabed, and
 followed by one result record. This document states what is seen at the ports
 and through the registers, fully enough to verify the block from it.
 
-This document describes releases 1.0, 1.1, 2.0 and 3.0, which differ as
-the following table shows. Every other behaviour is the same in all four,
-and text that holds for some releases only says so.
+This document describes releases 1.0, 1.1, 2.0, 3.0 and 3.1, which differ
+as the following table shows. Every other behaviour is the same in all
+five, and text that holds for some releases only says so.
 
 =======  ======================================================================
 Release  Change seen at the ports and through the registers
@@ -32,6 +32,15 @@ Release  Change seen at the ports and through the registers
          four cycles later after it opens. The pins, the port protocols,
          the event latency and the frame schedule, with the cycle of every
          output word and of the result record, are those of release 2.0.
+3.1      IDENT reads 0xB0, as in release 3.0. The lane receivers and the
+         queues into the banks follow sections 2.1, 2.2 and 4.2 where
+         release 3.0 did not: a word cut at bit offset 0 reaches the deskew
+         one laneK_clk cycle earlier than in release 3.0, as at every other
+         offset, words sampled in a lane reset are not searched, running
+         disparity follows the standard's rule after 000111, 111000, 0011
+         and 1100, and each lane has a queue for each bank. The pins, the
+         port protocols, the event latency and the frame schedule are those
+         of release 3.0.
 =======  ======================================================================
 
 Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
@@ -86,8 +95,12 @@ The aligner searches every bit position of the stream for K28.5 of either
 disparity (0011111010 or 1100000101, in the order *a* to *j*). A K28.5 found at
 a position other than slot 0 of the current alignment moves the word boundary
 so that this K28.5 starts slot 0 of an aligned word. The block is unaligned
-after a lane reset and ignores the lane until it finds the first K28.5. The
-aligned word in which the boundary moves, and the word before it, may be lost.
+after a lane reset and ignores the lane until it finds the first K28.5. Only
+bits sampled after the lane domain's reset ends, from the third laneK_clk
+edge after rst_laneK_n rises, are searched. The aligned word in which the
+boundary moves, and the word before it, may be lost. The delay from an
+aligned word's last bit at the pins to the deskew is the same at every
+offset of the word boundary.
 Slot 0 of an aligned word is the earlier symbol and slot 1 the later one.
 
 2.2 Lane words
@@ -95,8 +108,12 @@ Slot 0 of an aligned word is the earlier symbol and slot 1 the later one.
 
 Each aligned word is decoded to two characters, and the pair gives the word's
 kind, as the following table shows. Running disparity is checked across the
-symbols of the lane. The first symbol after a lane reset sets the running
-disparity and is not checked against it.
+symbols of the lane. It is taken from every received symbol, valid or not,
+sub-block by sub-block. It is positive after a 6b sub-block of 000111 or a 4b
+sub-block of 0011 and negative after 111000 or 1100. After any other
+sub-block it is positive if the sub-block has more ones than zeros, negative
+if it has fewer, and unchanged if it is balanced. The first symbol after a
+lane reset sets the running disparity and is not checked against it.
 
 ================  ===========  ===========  =============================================
 Kind              Slot 0       Slot 1       Meaning
@@ -288,9 +305,9 @@ lanes reach a bin. Events of the old and of the new frame for the same word in
 the same cycle are counted into their own frames.
 
 Events are counted without loss when all four lanes run at full rate and the
-events of each return spread over at least eight bins. A lane's queue into the
-banks holds 8 events. An event that finds it full is lost and adds one to the
-lane's DROPS counter. Without contention an event reaches its bank write 7
+events of each return spread over at least eight bins. Each lane has a queue
+of 8 events into each of the four banks. An event that finds its queue full
+is lost and adds one to the lane's DROPS counter. Without contention an event reaches its bank write 7
 cycles after it leaves the deskew, and the limit is 10.
 
 5 Frame schedule
@@ -618,7 +635,7 @@ Events of several lanes for one word, one cycle    merged, every event counted
 Old-set and new-set events for one word at a swap  each counted in its own frame
 Event for a bin at 65535                           bin stays 65535
 Update and scan on one memory                      never: updates queued before the swap drain
-                                                   into the closed set by cycle 37, before its scan
+                                                   into the closed set by cycle 45, before its scan
                                                    at cycle 64
 Scan read and clear of one address                 the clear follows the read by two cycles
 Marker reaching a head in the decision cycle       belongs to the next window
