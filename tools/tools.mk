@@ -36,7 +36,7 @@ GDS_SCRIPT := $(TOOLS_DIR)/gds.tcl
 # Options of the tool's own that the flow adds to OpenROAD commands. The
 # tree builder bounds skew only when told, and repair leaves the nets of
 # ports under case analysis (scan_en, scan_mode) unbuffered unless asked.
-CTS_ARGS           = -max_skew $(CTS_MAX_SKEW)
+CTS_ARGS           = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 REPAIR_DESIGN_ARGS = -case_ports
 export CTS_ARGS REPAIR_DESIGN_ARGS
 
