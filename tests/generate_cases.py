@@ -581,17 +581,17 @@ FLOOD_EVENT_WORDS = 340
 FLOOD_DRAIN_WORDS = 110
 
 
-def queue_burst(case, first, last, gate):
+def queue_burst(case, first, last, gate, bank_index=0):
     """Every lane at full rate into its own words of one 532 nm bank.
 
-    Bin bit 1 is 0 throughout, so all events meet in one bank, and lane k
-    keeps to words 32k to 32k + 31, so that no merge absorbs the load. The
-    queues drain in the idle words that follow.
+    Bin bit 1 is bank_index throughout, so all events meet in one bank, and
+    lane k keeps to words 32k to 32k + 31, so that no merge absorbs the load.
+    The queues drain in the idle words that follow.
     """
     for k, lane in enumerate(case.lanes):
         for n, index in enumerate(range(first, last - 1, 2)):
             word = 32 * k + n % 32
-            lane.event(index, event_value(gate + 4 * word + (n // 32) % 2, TAG_532, k))
+            lane.event(index, event_value(gate + 4 * word + 2 * bank_index + (n // 32) % 2, TAG_532, k))
         lane.idle(last, QUEUE_DRAIN_WORDS)
         case.loss_spans.append(model.LossSpan(k, first, last - 1, model.LOSS_QUEUE))
 
@@ -1455,10 +1455,12 @@ def case_saturation(name="saturation", core_period=CORE, core_phase=4625):
     case.ring.at(case.ring_index(case.lane_time(0, starts[2] - 600)))
     case.ring.configure(c3)
     case.ring.commit()
-    bursts = [(starts[2], 1500), (starts[3], 9500), (starts[4], 1000)]
-    for opening, cycles in bursts:
+    # The last burst goes to the bank of index 1, so that both queues of
+    # every lane fill.
+    bursts = [(starts[2], 1500, 0), (starts[3], 9500, 0), (starts[4], 1000, 1)]
+    for opening, cycles, bank_index in bursts:
         burst_first = opening + words_for_cycles(1850)
-        queue_burst(case, burst_first, burst_first + words_for_cycles(cycles), c3["GATE_START"])
+        queue_burst(case, burst_first, burst_first + words_for_cycles(cycles), c3["GATE_START"], bank_index)
     for n in (2, 3, 4, 5):
         fill(case, starts[n], starts[n + 1], Returns(g, c3["GATE_START"], 700 + 5 * n, 300))
 
