@@ -15,7 +15,6 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--inputs", required=True)
 parser.add_argument("--libs", nargs="+", required=True)
 parser.add_argument("--clocks", nargs="+", required=True)
-parser.add_argument("--findings", required=True)
 parser.add_argument("--threads", default="4")
 parser.add_argument("--budget", default="3600")
 parser.add_argument("--constants", nargs="+", default=["scan_en=0"])
@@ -61,13 +60,6 @@ if args.netlist:
 # eqcheck refuses paths through links, and the build folder is one.
 libraries = [os.path.realpath(path) for path in args.libs]
 
-# An x, an undriven net or a full_case in the RTL lets the netlist take any
-# value there, which the checker accepts only under dont_care.
-kinds = set()
-if os.path.exists(args.findings):
-    kinds = {line.split()[0] for line in open(args.findings) if line.strip()}
-loose = {"x", "undriven", "full_case", "parallel_case"} & kinds
-
 constants = ", ".join(pair.replace("=", ": ") for pair in args.constants)
 
 reference = "%s/reference.v" % args.inputs
@@ -79,8 +71,14 @@ job = [
     "verilog_design1_top: '%s'" % args.design,
     "verilog_design2_top: '%s'" % args.design,
     "liberty_files: [%s]" % ", ".join("'%s'" % path for path in libraries),
+    # Synthesis keeps every register, so the netlists are compared register
+    # by register, and the copies of clock gates that the tree builder makes
+    # take the place of their gate. Paired registers take an x of the
+    # reference as a free value.
     "mode: replace",
-    "golden_x: %s" % ("dont_care" if loose else "free"),
+    "registers: paired",
+    "cloned_gates: allow",
+    "golden_x: free",
     "coarse_cells: true",
     "clock: [%s]" % ", ".join(args.clocks),
     # Several clocks: glitches and crossings are left to the crossing checks.
