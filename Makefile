@@ -141,7 +141,7 @@ equivalence: $(SYNTH_DIR)/synth.v
 	cp $(SYNTH_DIR)/synth.v $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	$(PYTHON) $(EQUIVALENCE_JOB) --design $(DESIGN) --inputs inputs --libs $(SYNTH_LIBS) \
-	    --clocks $(CLOCK_PORTS) --findings $(EQUIV_DIR)/findings.txt --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
+	    --clocks $(CLOCK_PORTS) --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIVALENCE) job.yaml > equivalence.log 2>&1 ; \
 	    status=$$? ; tail -n 5 equivalence.log ; exit $$status
 

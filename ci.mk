@@ -69,7 +69,7 @@ equivalence_final: $(ECO_DIR)/eco.odb $(SYNTH_DIR)/synth.v
 	$(PYTHON) $(EQUIVALENCE_JOB) --design $(DESIGN) --folder $(FINAL_EQUIV_DIR) --inputs inputs \
 	    --reference "$(call run_reference,$(FINAL_EQUIV_DIR)/inputs/reference.v,$(FINAL_EQUIV_DIR)/findings.txt)" \
 	    --netlist $(ECO_DIR)/final.v --remove-port $(SCAN_OUTPUTS) --constants $(FUNCTIONAL_HOLD) \
-	    --libs $(SYNTH_LIBS) --clocks $(CLOCK_PORTS) --findings $(FINAL_EQUIV_DIR)/findings.txt \
+	    --libs $(SYNTH_LIBS) --clocks $(CLOCK_PORTS) \
 	    --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET) > $(FINAL_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(FINAL_EQUIV_DIR)) && $(RUN_EQUIVALENCE) job.yaml > equivalence.log 2>&1 ; \
 	    status=$$? ; tail -n 5 equivalence.log ; exit $$status
