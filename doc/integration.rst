@@ -1007,3 +1007,65 @@ writes their list from the RTL (registers.txt, one line a register with the
 bits that each pin disturbs) and matches it to the netlist's flops by name.
 The elastic buffers' entry flops are clocked by the lane clocks and
 disturbed only by rst_core_n, so no waiver covers them.
+
+19 Release 3.1
+==============
+
+Release 3.1 is a new layout of the block with the outline, the pins and
+their order, the macro placement, the met5 straps and their feed points,
+the scan ports and chains by domain, the clocks, the shift mode, the port
+budgets and the constraints of release 3.0 (specification, section 19). It
+takes the place of release 3.0 in the chip's floorplan without a change
+there, but every view of the hand-off is new and replaces release 3.0's:
+GDS, LEF, the Liberty models at each corner, the netlist, SPEF and the
+clock, Gray-bus and spare-cell reports. IDENT still reads 0xB0, so
+firmware cannot tell release 3.1 from release 3.0 by the register. What the
+chip sees differently is given in the following table.
+
+=============================  ==========================================  ==========================================
+Item                           Release 3.0                                 Release 3.1
+=============================  ==========================================  ==========================================
+Lane with its word boundary    reaches the deskew one laneK_clk cycle      reaches the deskew in the same cycle as
+at bit 0                       later than at any other offset              at any other offset
+Words sampled in a lane reset  searched for K28.5, so the lane could       never searched, the lane stays unaligned
+                               align on them and count code errors         until its first K28.5 after the reset
+Running disparity after        kept from before the sub-block              positive after 000111 and 0011, negative
+balanced special sub-blocks                                                after 111000 and 1100, as the standard
+Lane queues into the banks     one of 8 events per lane                    two of 10 events per lane, one per bank
+                                                                           index
+=============================  ==========================================  ==========================================
+
+The first output word still comes 68 core cycles after the release that
+closes the frame. Counted from the closing markers at the pins, it no
+longer depends on the lanes' word boundaries, which the PHYs can give at
+any offset after each power-up. Release 3.0 gave it one lane cycle later
+when the first marker of the window came from a lane at offset 0.
+
+The figures of release 3.1's final layout are given in the following table
+beside those of release 3.0 (specification, section 19.5). The port budgets
+of section 3 and the notes of section 8 stand unchanged.
+
+=======================================  ========================  ==============================================
+Figure                                   Release 3.0               Release 3.1
+=======================================  ========================  ==============================================
+Core insertion delay / skew, ss          3.770 / 0.380 ns          3.508 / 0.314 ns
+Core insertion delay / skew, ff          1.403 / 0.189 ns          1.383 / 0.169 ns
+Lane insertion delay / skew, ss, worst   1.990 / 0.130 ns          1.676 / 0.183 ns
+Gray buses, delay / spread, ss, worst    1.414 / 0.528 ns          1.326 / 0.442 ns
+Setup slack at ss, func                  +0.491 ns at 125 MHz,     +0.535 ns at 125 MHz,
+                                         +1.750 ns at 108 MHz      +1.794 ns at 108 MHz
+Setup slack at ss, shift                 +1.664 ns                 +2.557 ns
+Hold slack at ff, both modes             +0.105 ns                 +0.087 ns
+Power, sustained workload at tt          104.48 / 101.53 mW        105.59 / 102.95 mW
+                                         (125 / 108 MHz)           (125 / 108 MHz)
+Static IR drop, VDD and VSS              0.30%                     0.33%
+=======================================  ========================  ==============================================
+
+The clock tree holds 30 copies of the core's own clock gates (filter,
+tracker, output and lane queues), placed by the tree builder near their
+registers. Their names begin with ``clone_``. A timed simulation of the chip
+must treat them as the gates they copy. The synchronizers' first stages and
+the reset window waiver are as section 18 gives them, with 8,881 flops
+without reset on core_clk, of which 8,329 the four-state runs set unknown at
+rst_core_n.
+

@@ -14,7 +14,76 @@ below give each release as it was released, newest first. The runs that
 they name are those of the table of runs (Layout runs, section 1), and
 their figures stand in ``runs/signoff.csv`` and in the run records.
 
-1 Release 3.0.5
+1 Release 3.1
+=============
+
+Release 3.1 repairs five faults of release 3.0.5's RTL in a new layout
+with the outline, pins, pin order, macro placement, met5 straps and scan
+ports of release 3.0 (peebles_hist specification, section 19). A lane whose
+word boundary is at bit 0 reaches the deskew in the same cycle as at any
+other offset, words sampled in a lane reset are never searched for a comma,
+the running disparity follows the standard after 000111, 111000, 0011 and
+1100, each lane has two queues of 10 events, one per bank index, on gated
+clocks, so that the burst after a release loses nothing at 108 MHz, and the
+top level declares frame_lost ahead of its use. Each fault has a testbench
+case that fails on release 3.0.5 and passes on release 3.1. IDENT still
+reads 0xB0.
+
+Built from a clean checkout of commit ed9ce92 with the figures recorded
+(run 82), the layout passed both release runs of the sign-off command on a
+clean checkout of commit fbb4a6f, with the project's own checks (run 83). It replaces release 3.0 in the chip with new
+views and the same floorplan, pins and constraints. SRAM timing, power and
+IR drop rest on the macro's typical-only model and are estimates.
+
+The runs and figures of the release are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.1
+   * - Commit
+     - Release runs on a clean checkout of commit fbb4a6f (run 83), layout
+       built from a clean checkout of commit ed9ce92 (run 82).
+   * - Sign-off
+     - Every check but DRC and LVS with ``--record`` at both grades, run
+       82, 25 passed each.
+   * - Release runs
+     - ``signoff run ... --release`` with each configuration, run 83.
+       SIGNOFF PASS, 30 passed, record 20 of 20, mutants 28 of 30 and 20
+       of 20 in control logic, at each grade.
+   * - Hand-off views
+     - Written from the final database of the layout (run 84).
+   * - Layout
+     - Setup +0.535 ns at 125 MHz and +1.794 ns at 108 MHz, hold
+       +0.087 ns, power 105.59 mW at 125 MHz and 102.95 mW at 108 MHz,
+       43,217 cells after synthesis, core skew 0.314 ns at ss.
+   * - Timed simulation
+     - skew, skew_sweep, lane_reset and core_reset at 125 MHz and skew,
+       lane_reset and core_reset at 108 MHz pass at ss and ff, but for
+       core_reset at 125 MHz and ss, whose second frame's first word comes
+       one cycle early from the pins (run 84, listed in signoff/pending).
+   * - Mutants and coverage
+     - 28 of 30 and 20 of 20 in control logic at both grades. 100% lines
+       and 98.6% branches (runs 82 and 83).
+   * - What changed
+     - lane_align, lane_decode, rmw_crossbar, frame_control and the top
+       level; the placement script; six new testbench cases run by
+       ``make bench-extra``; saturation_frame_limit; the model's queue
+       depth and disparity reading; the specification's section 19, the
+       interface's sections 2.1, 2.2 and 4.2, the design review's R6-1 and
+       R6-2, the integration notes' section 19.
+   * - Open
+     - SRAM timing, power and IR drop on the typical-only model
+       (estimates). Metal density unchecked. FRAME_COUNT is not driven to
+       its end. Two mutants at 125 MHz that no test at the pins can catch.
+       The ring case's left-out events at 108 MHz no longer reach cycles
+       d-1 and d+1 of an empty-FIFO window and d and d+1 of a waiting
+       marker's window. The timed run's first stages sample at their clock
+       pins.
+
+2 Release 3.0.5
 ===============
 
 Release 3.0.5 closes what a reading of release 3.0.4 before hand-off left
@@ -83,7 +152,7 @@ The runs and figures of the release are given in the following table.
        pins, after the cell's window. The four-state runs miss an unknown
        read only through an if. The register query runs on Yosys.
 
-2 Release 3.0.4
+3 Release 3.0.4
 ===============
 
 Release 3.0.4 tests three things that release 3.0.3 left open, on release
@@ -155,7 +224,7 @@ The runs and figures of the release are given in the following table.
        its end. The counters after the sweep are checked against bounds 22
        and 26 wide. marker_loss_ring_counters at ss in timed simulation.
 
-3 Release 3.0.3
+4 Release 3.0.3
 ===============
 
 Release 3.0.3 traces to its cause the one difference between the design
@@ -230,7 +299,7 @@ The runs and figures of the release are given in the following table.
        simulation gives four setup violations at a core reset's assertion
        (run 61).
 
-4 Release 3.0.2
+5 Release 3.0.2
 ===============
 
 Release 3.0.2 tests two behaviours at their limits that release 3.0.1 left
@@ -301,7 +370,7 @@ The runs and figures of the release are given in the following table.
        in a first version of the ring openings was counted differently by
        the design and the model, with the cause not traced.
 
-5 Release 3.0.1
+6 Release 3.0.1
 ===============
 
 Release 3.0.1 verifies the 125 MHz grade on release 3.0's layout as fully
@@ -523,7 +592,7 @@ its matched filter came out at 15,000 cells against a planned 40,000
 (peebles_hist specification, section 6.1). The outline is the one that 56%
 gives for that area, and the limits hold it as the frozen outline.
 
-6 Release 3.0
+7 Release 3.0
 =============
 
 Release 3.0 is built from commit 54422b0 (``make signoff`` there, run 48),
@@ -618,7 +687,7 @@ The runs and figures of the release are given in the following table.
        at 108 MHz only. The gate report covers the 20 port gates, not the
        10 capture gates.
 
-7 Release 2.0
+8 Release 2.0
 =============
 
 Release 2.0 is built from commit 9f1dd9e (``make signoff`` there, figures
@@ -775,7 +844,7 @@ given in the following table.
      - 29 of 30, 20 of 20 control, 100% lines, 98.6% branches
      - sign-off mutants and coverage
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose locked bench
@@ -846,8 +915,8 @@ used, gives the median net about 20% more capacitance, which made the flow
 read the filter path 0.165 ns worse than sign-off (run record *Flow timing
 against the sign-off command*).
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 The runs and state of release 1.0 are given in the following table.
 

@@ -60,10 +60,14 @@ Release  Made by                                       Change
                                                        first stages and run with core resets, reset
                                                        window rule held to the four-state runs, bad
                                                        copies for every injection (section 18)
+3.1      full layout with the outline, pins, met5      lane latency at word offset 0, words sampled in a
+         straps and scan ports of release 3.0,         lane reset, running disparity after special
+         signed off at both grades                     sub-blocks, lane queues per bank index with gated
+                                                       clocks, declaration order (section 19)
 =======  ============================================  ====================================================
 
-Sections 2 to 10 hold for every release except where section 11, 12 or 13
-says otherwise. Releases 1.0 and 1.1 are rebuilt from commit 2b0cbb4 by
+Sections 2 to 10 hold for every release except where section 11, 12, 13
+or 19 says otherwise. Releases 1.0 and 1.1 are rebuilt from commit 2b0cbb4 by
 ``make signoff`` and ``make eco1_signoff`` (runs 23 to 32).
 
 2 Clocks, modes and resets
@@ -132,7 +136,7 @@ lane_decode      u_laneK.u_decode                     laneK   two 8b/10b decoder
 elastic_buffer   u_laneK.u_buffer                     both    8-entry dual-clock FIFO, Gray pointers
 lane_deskew      u_deskew                             core    16-entry FIFO per lane, marker window
 event_steer      u_steer0..3                          core    range gate, tag map, bin and set bit
-rmw_crossbar     u_crossbar                           core    per-lane queues, per-bank round robin, merge
+rmw_crossbar     u_crossbar                           core    lane queues, per-bank round robin, merge
 bank_update      u_bank_1064_0, _1, u_bank_532_0, _1  core    read-modify-write, forwarding, scan and clear
 frame_control    u_frame                              core    swap, schedule, clear, configuration copies
 matched_filter   u_filter                             core    12-tap FIR, P outputs per cycle
@@ -158,7 +162,7 @@ Cycle    Stage
 =======  ============================================================
 d        deskew output register
 d+1      steering register (bin, wavelength, set)
-d+2      per-lane queue
+d+2      lane queue
 d+3      arbitration and merge, update register per bank
 d+4      transport register at the bank
 d+5      port-1 read address register
@@ -184,8 +188,19 @@ A lane delivers at most one event every two lane cycles, so four lanes give
 *b* goes to bank b[1] of its wavelength at address b[10:2], in half b[0].
 With returns spread over at least eight bins, each word holds at most two of a
 return's bins and each bank sees about 0.58 updates per cycle against its
-capacity of one. A queue of 8 events per lane covers the bursts, and lanes
-whose heads target one word are merged into one update.
+capacity of one. Lanes whose heads target one word are merged into one update.
+
+Each lane has two queues of 10 events, one for each bank index b[1], and the
+banks of both wavelengths with that index take their events from its head.
+The two banks of one wavelength therefore never wait for each other. The
+queues are sized for the burst after a marker release (section 13.3). A lane
+held for the whole window gathers up to 8 events in its deskew FIFO at
+108 MHz, and from the release it delivers them one per cycle, together with
+the 2 or 3 that arrive meanwhile, so up to 11 events in a row. If all of
+them go to one bank that the other three lanes also use, round robin grants
+the lane one cycle in four, and its queue holds up to 9 events before the
+next event arrives. At 125 MHz the burst is at most 9 events and the queue
+holds up to 7.
 
 3.4 Deskew sizes
 ----------------
@@ -203,10 +218,11 @@ about two lane cycles and three core cycles.
 
 The frame schedule is fixed from the release cycle of the window that closes
 the frame, and is given with P in the interface (section 5). The drain bound
-sets the scan start. At the swap at most 4 lanes x 8 queued events are still
-bound for the closed set, and with round-robin arbitration they are written
-by cycle 37 (32 arbitration cycles and the pipeline stage by stage), so the
-scan of the closed set starts at a fixed R = 64. P is 1, 2 or 4 because the pair of banks of a wavelength delivers four
+sets the scan start. At the swap the four queues of one bank index hold at
+most 4 lanes x 10 events bound for the closed set. In every cycle in which
+one of them holds an event, the bank that its head needs grants one, so they
+are written by cycle 45 (40 arbitration cycles and the pipeline stage by
+stage), and the scan of the closed set starts at a fixed R = 64. P is 1, 2 or 4 because the pair of banks of a wavelength delivers four
 bins per address. The minimum frame length of 4096/P + 1024 cycles leaves
 room for both scans, the search and the record before the next swap.
 
@@ -477,19 +493,20 @@ absorbed.
 --------------------------
 
 The twelve runs of the testbench pass on the RTL and reach 100% of its lines
-and 98.6% of its branches. They catch 29 of 30 drawn mutants and 20 of 20 in
-control logic (function checks of the sign-off command on the current
-cases). A unit testbench of the deskew (``make bench-deskew``) runs beside
+and 98.6% of its branches. They catch 28 of 30 drawn mutants and 20 of 20 in
+control logic at each grade (function checks of the sign-off command on the
+current cases, run 83). The cases of the five faults of release 3.0.5 run
+beside them (``make bench-extra``, section 19.4). A unit testbench of the deskew (``make bench-deskew``) runs beside
 them and measures on every lane the cycles in which a marker still joins a
 window and in which a left-out lane's event is still counted.
 
 Queue overflow is driven in the saturation case. The four lanes send at full
 rate into distinct words of one 532 nm bank, first for 1,500 cycles and then
-for 9,500 cycles. After the first burst DROPS reads 51, 52, 52 and 51, and
-these 206 drops and the 4,106 events in the frame's bins account for all
+for 9,500 cycles. After the first burst DROPS reads 49, 49, 49 and 50, and
+these 197 drops and the 4,115 events in the frame's bins account for all
 4,312 events sent. After the second burst DROPS reads 255 on every lane.
 Elastic-buffer overflow is driven in the marker_loss case by rows of 20 false
-markers that hold lane 1 while its events arrive. DROPS of lane 1 reads 36
+markers that hold lane 1 while its events arrive. DROPS of lane 1 reads 38
 after two rows and 255 after sixteen, when MARKER_REJECTS of lane 1 is also
 255, and the other lanes' DROPS stay at 0. From release 2.0 the case goes on
 for four more frames: a row of false markers on each of lanes 0, 2 and 3, a
@@ -510,6 +527,20 @@ decision on every lane.
 
 The gaps that remain are listed below.
 
+- A mutant that removes the reset of an aligner's shift register survives
+  at both grades. The register is loaded together with locked, which keeps
+  its reset, and the decoder takes no aligned word while aligned_valid is
+  low, so no test at the pins can see it.
+- Since the aligner's latency at offset 0 was corrected (section 19.1), the
+  ring case's left-out lanes' events at 108 MHz no longer reach cycles d-1
+  and d+1 of an empty-FIFO window or d and d+1 of a waiting marker's window
+  (deskew probe, run 78). skew_sweep still reaches every cycle at 125 MHz,
+  and the unit testbench of the deskew covers them on every lane.
+- In the timed netlist simulation at 125 MHz and ss, core_reset reads its
+  second frame's first word one cycle earlier from the pins than the frame
+  before, and fails that check (run 84). The frame probe gives 68 cycles
+  from the release to the first word in both frames. The early release
+  fits the first-stage sampling described below but was not traced.
 - A mutant that loads the ring's status copy in every cycle of a status
   request, rather than in the first only, survives. The core changes the
   status transfer register only after it has seen the acknowledge fall, and
@@ -1135,7 +1166,7 @@ loss four cycles after the deskew instead of three, so the loss of an event
 that left the deskew in the cycle before a release would be counted in cycle
 3 and fall into the next frame. That breaks the rule that a queue loss
 belongs to the frame of its own event (interface document, section 6.5). The
-drain bound of section 4 stays at cycle 37.
+event path and the drain bound of section 4 keep their cycles.
 
 Every stage of section 3.2 keeps its cycle. In cycle d+7 the read word now
 comes from the register beside its macro (section 13.5.2), and the set
@@ -1478,7 +1509,7 @@ nine re-timed cases         the nine locked cases, core period and phase    8,94
                             changed                                         56,832
 marker_loss_ring_counters   marker_loss, then ring, then the counters       125,642   24
                             part, each from all six pins low
-saturation_frame_limit      saturation at 8.0 ns (bin and word              127,607   9
+saturation_frame_limit      saturation at 8.0 ns (bin and word              129,087   9
                             saturation, range gate edges, queue overflow
                             of held rows), then the short_frame_limit
                             windows
@@ -1503,27 +1534,30 @@ the same burst overflows, because 1.157 events arrive per cycle.
 
 Overflow at 8.0 ns therefore needs events that a window held. With all four
 lanes aligned, a window that two lanes hold is rejected (2 of 4 is not more
-than half), and each adds the marker to its MARKER_REJECTS. A row is six
-false markers on both lanes of a pair, 38 idle words and 33 events into the
+than half), and each adds the marker to its MARKER_REJECTS. A row is four
+false markers on both lanes of a pair, 12 idle words and 28 events into the
 lane's own words of one 532 nm bank, while the other two lanes are idle.
-The idle words keep the backlog at the marker and 22 events, within the 25
-entries that a held lane stores, so the elastic buffer does not overflow.
-At the last decision both lanes release one event per cycle each, and their
-queues are empty, because nothing reached them during the row. Let n be the
-number of cycles in a row in which a lane hands an event to its queue.
-While both queues request, round robin grants them in turn, so a lane
-receives at most ceil((n - 1) / 2) grants after the first cycle, and its
-queue of 8 loses at least floor((n + 1) / 2) - 8 events. With the other
-lanes idle it is granted at least floor((n - 1) / 2) times, so it loses at
-most ceil((n + 1) / 2) - 8, and the model allows one more. Events after the
-run arrive once every four cycles, slower than the grants, and are not
-lost. n is 26 to 28 at every crossing latency, so each row adds 5 to 8 to
-DROPS of both lanes. The RTL read 6 a row.
+The rows take the banks of index 0 and 1 in turn, so that both queues of
+every lane are filled. The idle words keep the backlog
+within 22 entries, below the 25 that a held lane stores, so the elastic
+buffer does not overflow. Four windows already bring the backlog to that
+limit, so more markers would lengthen the row without adding loss. At the
+last decision both lanes release one event per cycle each, and their queues
+are empty, because nothing reached them during the row. Let n be the number
+of cycles in a row in which a lane hands an event to its queue. While both
+queues request, round robin grants them in turn, so a lane receives at most
+ceil((n - 1) / 2) grants after the first cycle, and its queue of 10 loses at
+least floor((n + 1) / 2) - 10 events. With the other lanes idle it is
+granted at least floor((n - 1) / 2) times, so it loses at most
+ceil((n + 1) / 2) - 10, and the model allows one more. Events after the run
+arrive once every four cycles, slower than the grants, and are not lost. n
+is 25 to 27 at every crossing latency, so each row adds 3 to 5 to DROPS of
+both lanes. The RTL read 4 a row.
 
-DROPS needs ceil(255 / 5) = 51 rows and MARKER_REJECTS ceil(255 / 6) = 43.
-Lanes 0 and 1 get 2 rows in frame 2, after which DROPS reads 12 on each
-(bounds 10 to 14) and the bins and DROPS account for all 2,124 events sent,
-and 50 more in frame 3. Lanes 2 and 3 get 52 rows in frame 3. DROPS and
+DROPS needs ceil(255 / 3) = 85 rows and MARKER_REJECTS ceil(255 / 4) = 64.
+Lanes 0 and 1 get 2 rows in frame 2, after which DROPS reads 8 and 7
+(bounds 6 to 10) and the bins and DROPS account for all 2,108 events sent,
+and 83 more in frame 3. Lanes 2 and 3 get 85 rows in frame 3. DROPS and
 MARKER_REJECTS then read 255 on every lane, and one more row of each pair
 in frame 4 loses events while DROPS stays at 255.
 
@@ -2395,3 +2429,149 @@ gave SIGNOFF PASS, 30 passed, with the record of 20 figures. The timed
 simulation is not part of ``make signoff``. It runs in the hand-off, whose
 views were not rebuilt, and its cases were run on the same layout with
 ``make timed_sim`` (runs 70 and 71).
+
+19 Release 3.1
+==============
+
+Release 3.1 is a full layout with the outline, pins, pin order, macro
+placement, met5 straps and scan ports of release 3.0, built at 8.0 ns and
+signed off at both grades. It repairs five faults of release 3.0's RTL: a
+lane whose word boundary is at bit 0 reached the deskew one lane cycle
+late, the burst after a marker release could lose events at 108 MHz, the
+running disparity after four balanced sub-blocks was wrong, a lane aligned
+on words sampled in its reset, and the top level used frame_lost before
+declaring it. IDENT still reads 0xB0, because the locked cases read it.
+
+19.1 Lane receive
+-----------------
+
+The aligner searches offsets 1 to 20 of its two newest words instead of 0
+to 19. A boundary at bit 0 is then found at offset 20, in the newest word,
+and its word is cut from previous_word one edge later, like a word at any
+other offset, where release 3.0 cut it from older_word one edge behind
+them. The latency from an aligned word's last bit at the pins to the
+deskew no longer depends on the offset. Every case of both grades whose
+lanes sit at offset 0 gives its first output word one lane cycle earlier
+counted from the pins: 108 cycles in every case at 108 MHz and 109 in
+every case at 125 MHz, where release 3.0 gave 110 and 109 to 111.
+
+A two-bit flag, cleared by the lane reset, enables the search at offset 20
+alone at the first lane edge after the reset ends and over the whole window
+from the second. The history registers keep no reset, and the flag keeps
+every bit sampled in reset out of the search. The decoder's running
+disparity is positive after 000111 and 0011 and negative after 111000 and
+1100, also inside an invalid symbol, as interface section 2.2 states.
+
+19.2 Lane queues
+----------------
+
+Each lane has two queues of 10 events, one for each bank index, as section
+3.3 derives, in 1,040 flops. A single queue of 8 events per lane lost an
+event at 108 MHz in some bursts after a release, with all events of one
+wavelength and returns wider than eight bins, because a head that waited
+for one bank of the wavelength held back events for the other. Queues of 8
+per lane and bank still lose an event in about one frame of 4,000 (design
+review, finding R6-1), and their 1,536 flops crowd the channel between the
+bank columns, where the crossbar sits, so that the routed design missed
+8.0 ns by 1.24 ns (run 76). The drain bound of section 4 is cycle 45, and
+R = 64 stays.
+
+Each of the eight queues runs on a clock gate of its own, open while the
+queue holds an event or an event arrives for it. Both terms come from
+registers, so the gate's enable is early in the cycle, and the queue's
+contents are the same as with a free clock. With the queue flops on the
+free clock the sustained workload took 111.12 mW at 125 MHz in the sign-off
+power (run 79), over the goal of 110 mW, and the crossbar's registers took
+5.79 mW of it.
+
+19.3 Declaration order
+----------------------
+
+frame_lost is declared ahead of its first use in the top level. The query of
+registers for the four-state runs elaborates the RTL without the option that
+allowed a use before a declaration, and fails on any such use in any RTL
+file.
+
+19.4 Verification
+-----------------
+
+Each fault has a case of the top-level testbench that fails on release
+3.0.5's RTL and passes on release 3.1's, given in the following table. The
+cases run by ``make bench-extra`` beside the twelve sign-off runs of each
+grade, since the sign-off command takes no more.
+
+==================  =========  ===============================================================
+Case                Grade      Outcome on release 3.0.5
+==================  =========  ===============================================================
+offset0_lag         108        lane 3 at offset 0, 26.9 *T* behind, left out of every window
+offset0_lag_125     125        the same at 8.0 ns
+offset0_sweep       125        lane 0 at offset 0, 26.9 *T* behind over 15 drifting frames,
+                               left out of every window
+disparity           108, 125   CODE_ERRORS 6 instead of 2 on every lane, events lost
+reset_sampling      108, 125   CODE_ERRORS 4 instead of 0 on lanes 0, 2 and 3
+release_burst       108        one event lost in frame 27 (DROPS 1, record bit 39 set)
+==================  =========  ===============================================================
+
+With 12 lane cycles of lag, as the fault was first described, the extra lane
+cycle brings a marker at offset 0 only to 26.3 *T* behind the first, inside
+the window, so the offset cases place the lagging marker at 26.9 *T*, 0.1 *T*
+inside the table's edge. The release_burst case holds 30 frames, because the
+testbench reads at most 32,768 output words. Of eight seeds of its stimulus,
+four lost an event on release 3.0.5. The use before declaration fails the
+register query of ``make bench-unknown`` on release 3.0.5.
+
+The 125 MHz saturation_frame_limit case drives DROPS to 255 with rows of
+the held form that section 14.2 gives, and its rows, like the last queue
+burst of the 108 MHz saturation case, take the banks of index 1 as well as
+index 0, so that both queues of every lane are filled. Two mutants of the
+new queues survived until then, each in a queue that no case filled
+(run 80 and section 9.1).
+
+19.5 Layout
+-----------
+
+The layout keeps release 3.0's floorplan, power grid, pins, reset trunks
+and flow, with two changes. The reset port nets are held whole through
+the timing-driven global placement, which had rebuffered rst_core_n ahead of
+its port buffer. The tree builder may copy a clock gate whose registers lie
+far apart. Without copies, a deskew slot's gate, whose 20 registers spread
+over 400 um of the lane strip, had a buffer tree of four levels behind it,
+and the routed core tree reached 0.844 ns of skew against the 0.6 ns
+target (run 81). With copies of 30 gates (the filter's, the tracker's, the
+output's and four lane queues') it reaches 0.314 ns. The SRAM port and
+capture gates are not copied. The figures of the layout are given in the
+following table, beside release 3.0's.
+
+==================================  ================  =====================  =====================
+Figure                              Limit or goal     Release 3.0            Release 3.1
+==================================  ================  =====================  =====================
+Cells after synthesis               at most 82,000    40,924                 43,217
+Placed logic cells                                    50,955                 53,640
+Utilization at floorplan / routed   56%               56% / 57.64%           56.81% / 58.21%
+Setup slack at ss, 125 MHz          at least 0        +0.491 ns              +0.535 ns
+Setup slack at ss, 108 MHz          at least 0        +1.750 ns              +1.794 ns
+Setup slack at ss, shift            at least 0        +1.664 ns              +2.557 ns
+Hold slack at ff                    at least 0        +0.105 ns              +0.087 ns
+Core insertion / skew, ss           4.5 / 0.6 ns      3.770 / 0.380 ns       3.508 / 0.314 ns
+Core insertion / skew, ff           4.5 / 0.6 ns      1.403 / 0.189 ns       1.383 / 0.169 ns
+Gray buses, delay / spread, ss      6 / 1.5 ns        1.414 / 0.528 ns       1.326 / 0.442 ns
+Power at 125 MHz / 108 MHz          110 / 105 mW      104.48 / 101.53 mW     105.59 / 102.95 mW
+Static IR drop, 125 MHz             2.5%              0.30%                  0.33%
+==================================  ================  =====================  =====================
+
+The worst setup path at 125 MHz is the bank update into din0 of a 1064 nm
+macro, and the worst hold path a deskew slot at ff. Power and IR drop rest
+on the SRAM's typical-only model and are estimates.
+
+19.6 Sign-off
+-------------
+
+The figures were recorded with every check of both configurations but DRC
+and LVS on a clean checkout of commit ed9ce92 (run 82), and both release
+runs on a clean checkout of commit fbb4a6f, which adds only the record and
+the saturation case's burst into the bank of index 1, judged the same
+layout with every check (run 83). The project's own checks passed at both
+grades. The timed netlist simulation of the hand-off passes every timed
+case at both grades and corners but core_reset at 125 MHz and ss (section
+9.1, run 84). The deskew absorbs 12 lane cycles there, and every Gray bus
+stays within 0.49 ns of spread and 1.29 ns of delay at ss.
