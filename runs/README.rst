@@ -147,6 +147,25 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 73   Release 3.0.5 from a clean  40,924    signoff  0.491   0       0.105   0        0    3,528,934 (58%)
      checkout, recorded                                                     (1,626)
 74   Release runs of run 73      40,924    release  0.491   0       0.105   0        0    3,528,934 (58%)
+75   Release 3.1 RTL, queues     45,670    eco      -0.094  -0.094  0.094   0        0    3,589,929 (59%)
+     per lane and bank                                                      (2,523)
+76   Run 75 with the steering    45,821    eco      -1.247  -13.85  0.074   0        0    3,590,123 (59%)
+     copy of the gate start                                                 (2,219)
+77   Queues per bank index, 10   43,092    eco      0.186   0       0.102   0        0    3,567,457 (58%)
+     deep                                                                   (2,511)
+78   New cases on 3.0.5's and    n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     3.1's RTL, deskew probe
+79   Sign-off of run 77 at       43,092    signoff  0.188   0       0.102   0        0    3,567,457 (58%)
+     125 MHz, power over goal
+80   Mutants at 125 MHz, held    n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     rows into both indices
+81   Gated lane queues           43,217    eco      0.610   0       0.100   0        0    3,570,249 (58%)
+                                                                            (2,162)
+82   Gate copies in the tree,    43,217    signoff  0.535   0       0.087   0        0    3,564,112 (58%)
+     clean checkout, recorded                                               (2,107)
+83   Release runs of run 82      43,217    release  0.535   0       0.087   0        0    3,564,112 (58%)
+84   Hand-off of release 3.1,    43,217    handoff  n/a     n/a     n/a     n/a      n/a  n/a
+     timed simulation
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -156,7 +175,8 @@ From run 42 on, the layout is built at the 8.0 ns core period of release
 2.0's RTL at 8.0 ns (43,161 cells), runs 46 to 50 release 3.0's RTL, and
 runs 47 to 74 are judged by both sign-off configurations, whose setup at
 108 MHz is +1.750 ns. Runs 51 to 74 are release 3.0's layout, rebuilt
-unchanged from a clean checkout in runs 53, 58, 62, 66 and 73. From run 29 on, the synthesized cells are those of the patched RTL of
+unchanged from a clean checkout in runs 53, 58, 62, 66 and 73. Runs 75 to
+84 synthesize release 3.1's RTL. From run 29 on, the synthesized cells are those of the patched RTL of
 release 1.1 (files.synth of its sign-off), and the layout keeps every cell
 of run 23. From run 33 on, the synthesized cells are those of release
 2.0's RTL, and the slacks of runs 36 to 41 are the sign-off command's where
@@ -214,6 +234,9 @@ Release 3.0.5, simulation steps, first stages  69-74  own simulation steps on th
 and timed resets                                      build; first stages sample at their clock pins;
                                                       core_reset timed at both grades; window rule held
                                                       to the four-state runs; RTL and layout kept
+Release 3.1, five RTL faults repaired in one   75-84  queues per bank index of 10 on gated clocks; copies
+layout                                                of clock gates in the tree; new cases for the five
+                                                      faults; new layout signed off at both grades
 =============================================  =====  ======================================================
 
 2 Pictures
