@@ -241,5 +241,6 @@ run 78), and the case was not rebuilt. The 125 MHz timed core_reset miss
 was not traced. No local CI run was made on a fresh clone of the final
 commit. Its steps ran one by one on the final layout (the model tests, the
 re-timed cases' check, the flow checks, the checks on their bad inputs, the
-bench checks with bench-extra and the equivalence), but the early sign-off
-runs on the placed DEF did not.
+bench checks with bench-extra, the equivalence and the early sign-off of
+both configurations on the placed DEF, which gave SIGNOFF PARTIAL with 4
+passed each).
