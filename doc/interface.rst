@@ -38,9 +38,10 @@ Release  Change seen at the ports and through the registers
          one laneK_clk cycle earlier than in release 3.0, as at every other
          offset, words sampled in a lane reset are not searched, running
          disparity follows the standard's rule after 000111, 111000, 0011
-         and 1100, and each lane has a queue for each bank. The pins, the
-         port protocols, the event latency and the frame schedule are those
-         of release 3.0.
+         and 1100, and each lane has two queues of 10 events, one for each
+         value of bin bit 1, in place of one of 8. The pins, the port
+         protocols, the event latency and the frame schedule are those of
+         release 3.0.
 =======  ======================================================================
 
 Cycle numbers in this document count core_clk cycles. Cycle *c* is the cycle
@@ -305,10 +306,12 @@ lanes reach a bin. Events of the old and of the new frame for the same word in
 the same cycle are counted into their own frames.
 
 Events are counted without loss when all four lanes run at full rate and the
-events of each return spread over at least eight bins. Each lane has a queue
-of 8 events into each of the four banks. An event that finds its queue full
-is lost and adds one to the lane's DROPS counter. Without contention an event reaches its bank write 7
-cycles after it leaves the deskew, and the limit is 10.
+events of each return spread over at least eight bins. Each lane has two
+queues of 10 events, one for the events whose bin *b* has b[1] = 0 and one
+for b[1] = 1, of either wavelength. An event that finds its queue full is
+lost and adds one to the lane's DROPS counter. Without contention an event
+reaches its bank write 7 cycles after it leaves the deskew, and the limit is
+10.
 
 5 Frame schedule
 ================
