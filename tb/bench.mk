@@ -249,6 +249,36 @@ bench-probe: $(PROBE_BINARY)
 	status=$$? ; cat $(PROBE_DIR)/tables.txt ; exit $$status
 
 # ---------------------------------------------------------------------------
+# Reset window and ring timing probes
+# ---------------------------------------------------------------------------
+
+# Lane 0 with the deskew, and the ring node, driven across clock phases and
+# reset times. tb/reset_window_probe.py prints which entries are counted
+# around a lane reset and after a core reset, the time from the later reset
+# release to the core's take of a set, and the ring cycle of the status
+# copy. It is a measurement and checks nothing but that every run reports.
+RESET_PROBE_DIR := $(BENCH_DIR)/reset_probe
+RESET_PROBE_OPTIONS = $(BENCH_VERILATOR_OPTIONS) $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_CELLS) $(BENCH_RTL)
+
+.PHONY: bench-reset-probe
+
+$(RESET_PROBE_DIR)/lane/reset_window_probe: $(BENCH_RTL) tb/reset_window_probe.sv tb/bench.mk
+	@mkdir -p $(RESET_PROBE_DIR)
+	$(RUN_VERILATE) $(RESET_PROBE_OPTIONS) tb/reset_window_probe.sv --top-module reset_window_probe \
+	    -o reset_window_probe --Mdir $(RESET_PROBE_DIR)/lane \
+	    > $(RESET_PROBE_DIR)/build_lane.log 2>&1 || { grep -m 10 "%Error" $(RESET_PROBE_DIR)/build_lane.log ; exit 1 ; }
+
+$(RESET_PROBE_DIR)/ring/ring_timing_probe: $(BENCH_RTL) tb/ring_timing_probe.sv tb/bench.mk
+	@mkdir -p $(RESET_PROBE_DIR)
+	$(RUN_VERILATE) $(RESET_PROBE_OPTIONS) tb/ring_timing_probe.sv --top-module ring_timing_probe \
+	    -o ring_timing_probe --Mdir $(RESET_PROBE_DIR)/ring \
+	    > $(RESET_PROBE_DIR)/build_ring.log 2>&1 || { grep -m 10 "%Error" $(RESET_PROBE_DIR)/build_ring.log ; exit 1 ; }
+
+bench-reset-probe: $(RESET_PROBE_DIR)/lane/reset_window_probe $(RESET_PROBE_DIR)/ring/ring_timing_probe
+	@$(PYTHON) tb/reset_window_probe.py $^ --threads $(THREADS) > $(RESET_PROBE_DIR)/tables.txt ; \
+	    status=$$? ; cat $(RESET_PROBE_DIR)/tables.txt ; exit $$status
+
+# ---------------------------------------------------------------------------
 # Unit testbench of the events-lost bit
 # ---------------------------------------------------------------------------
 

@@ -86,6 +86,7 @@ OpenROAD-flow-scripts at $FLOW_HOME, Python 3 with pytest, rumur and the
 | `make bench`, `make bench-NAME` | the twelve testbench runs at 108 MHz, or one case (for example `make bench-skew`) |
 | `make bench-extra` | the cases of the five faults of release 3.0.5 beside the sign-off runs, each at its grade's period |
 | `make bench-deskew`, `make bench-probe` | the unit testbench of the deskew, and the testbench with a probe on the deskew on ring and skew_sweep, printing the cycles its markers and events reach (the probe runs outside CI) |
+| `make bench-reset-probe` | lane 0 with the deskew and the ring node on the RTL across clock phases and reset times, printing which entries are counted around a lane reset and after a core reset, when the core takes a set after a core reset and the ring cycle of the status copy (outside CI, run 85) |
 | `make bench-unknown`, `make bench-unknown-bad`, `make bench-counters-bad` | the testbench in four states with the registers that each reset can disturb set unknown after its first two edges, on every case with a reset after power-up at both grades, with a faulty copy for each kind of injection, and the status counters' faulty copies against the counters read after the lane reset sweep |
 | `make gds` | synthesis, floorplan, placement with spare cells, clock trees, routing, clock and hold ECO with decap fill, and GDS |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, the functional SDC at each grade and the shift SDC, the Gray-bus, clock and spare-cell reports, with their checks and the timed netlist simulation at 8.0 ns and 9.259 ns |
