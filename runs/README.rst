@@ -166,6 +166,8 @@ Run  Change                      Cells     Stage    WNS     TNS     Hold    Over
 83   Release runs of run 82      43,217    release  0.535   0       0.087   0        0    3,564,112 (58%)
 84   Hand-off of release 3.1,    43,217    handoff  n/a     n/a     n/a     n/a      n/a  n/a
      timed simulation
+85   Reset windows and ring      n/a       bench    n/a     n/a     n/a     n/a      n/a  n/a
+     timing probes on 3.1's RTL
 ===  ==========================  ========  =======  ======  ======  ======  =======  ===  ===============
 
 From run 18 on, the area leaves out the decap and fill cells (about
@@ -237,6 +239,9 @@ and timed resets                                      build; first stages sample
 Release 3.1, five RTL faults repaired in one   75-84  queues per bank index of 10 on gated clocks; copies
 layout                                                of clock gates in the tree; new cases for the five
                                                       faults; new layout signed off at both grades
+Reset windows and ring timing of release 3.1   85     the interface's bounds for entries around resets,
+                                                      the take of a set and the status copy; RTL and
+                                                      layout unchanged
 =============================================  =====  ======================================================
 
 2 Pictures
