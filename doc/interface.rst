@@ -99,7 +99,9 @@ so that this K28.5 starts slot 0 of an aligned word. The block is unaligned
 after a lane reset and ignores the lane until it finds the first K28.5. Only
 bits sampled after the lane domain's reset ends, from the third laneK_clk
 edge after rst_laneK_n rises, are searched. The aligned word in which the
-boundary moves, and the word before it, may be lost. The delay from an
+boundary moves is dropped without an entry or a count, and its symbols do
+not change the running disparity. The word before it is decoded at the old
+boundary, so it can count as a code error. The delay from an
 aligned word's last bit at the pins to the deskew is the same at every
 offset of the word boundary.
 Slot 0 of an aligned word is the earlier symbol and slot 1 the later one.
@@ -202,7 +204,11 @@ first and the last marker of a frame may reach the deskew up to *W* - 1
 cycles apart. From release 3.0 on that is 27 cycles, 15.6 laneK_clk cycles
 at 108 MHz and 13.5 at 125 MHz. Skew between lanes is measured as the time
 between the markers' last bits at the pins, and the block absorbs 12
-laneK_clk cycles (192 ns) of it at either core clock. The pointer
+laneK_clk cycles (192 ns) of it at either core clock. A frame marker that
+ends a half event is written into the elastic buffer one laneK_clk cycle
+later than other markers, behind the half's code error (one entry per lane
+cycle, section 2.4), so that cycle counts against the skew that the window
+absorbs. The pointer
 synchronizers of the crossing into the core spread two lanes' markers by
 a few cycles more, and the specification derives the window from both
 (section 13.3).
@@ -283,6 +289,17 @@ the lane is unaligned, its deskew FIFO is emptied and its elastic buffer
 entries are read and dropped. A held marker of that lane is discarded without
 being counted. The lane rejoins through a window as in section 3.1.
 
+Which entries in flight are counted depends on the laneK_clk edge that
+samples an entry's last word. An event or code error whose edge comes at
+least 64 ns (four laneK_clk cycles) + 3 *T* before rst_laneK_n falls leaves
+the deskew as in section 3.1, and one whose edge comes less than 64 ns + 2 *T*
+before the fall is dropped, where *T* is the core_clk period. In between, from 91.8 to 82.5 ns
+before the fall at 108 MHz and from 88 to 80 ns at 125 MHz, the phase of
+the clocks decides. These bounds hold in RTL simulation for an entry that
+reaches an empty deskew FIFO, and the synchronizers of the crossing can move
+an entry by one more core_clk cycle on silicon. An entry still waiting in
+the deskew FIFO when the core sees the reset is dropped.
+
 4 Event steering and histograms
 ===============================
 
@@ -343,7 +360,9 @@ The minimum frame length is 4096/P + 1024 cycles (2,048 at P = 4), counted
 from release cycle to release cycle. An accepted window whose release comes
 earlier is ignored by the frame control: no swap, no output, and one is added
 to FRAME_ERRORS. The window still changes lane alignment as in section 3.1,
-and the frame goes on.
+and the frame goes on. An accepted window before frame 0 can open, while the
+initial clear runs or before the core has taken a set (section 8.4), changes
+only the lanes' alignment as in section 3.1 and adds nothing to FRAME_ERRORS.
 
 6 Processing and output
 =======================
@@ -509,13 +528,19 @@ rst_core_n      All core state resets, and every lane's elastic buffer is emptie
                 (512 cycles) and waits for a configuration from the ring
                 (section 8.4). The first accepted window after both opens frame 0.
                 Nothing is output for earlier data, and every lane starts
-                unaligned.
+                unaligned. An entry whose last word is sampled at a laneK_clk
+                edge 16 ns or less before rst_core_n rises, or later, reaches
+                the deskew, and one sampled more than 32 ns before the rise is
+                lost. One sampled in between reaches it in RTL simulation, and
+                on silicon as the write half's reset synchronizer resolves. The
+                status registers keep the last copy (section 8.3).
 rst_ring_n      The shadow registers return to their reset values, a pending
                 commit is dropped, and ring_out_valid is low. The transfer
                 register is not reset, and the ring waits for the core to finish
                 an interrupted handshake before it requests again, so the core
                 never takes a torn or default set. The core keeps its
-                configuration.
+                configuration, and the status registers keep the last copy
+                (section 8.3).
 ==============  ==============================================================
 
 A frame that is open or being processed when the core resets is lost.
@@ -544,7 +569,9 @@ hop count other than 0 passes with its hop count less one. A packet with done =
 0 and hop count 0 is for this block, which serves it and sets done. A write
 then updates the register when byte 2 passes. A read replaces byte 2 with the
 register's value in that cycle. A packet cut short by valid falling is passed
-as it came, with the hop count changed, and is not served.
+as it came, with the hop count changed, and is not served. A packet for this
+block (done 0, hop count 0) that is cut short leaves with done set and is not
+served, because its header is passed before the cut is seen.
 
 8.2 Commit and transfer
 -----------------------
@@ -556,7 +583,9 @@ transfer register and sent to the core through a four-phase
 request/acknowledge handshake. A newer commit replaces the pending set whole,
 so the core receives exactly the set of each commit that it takes, and when
 commits come faster than the handshake, the latest one. The core takes a set
-as its current configuration. It takes effect as in section 6.3.
+as its current configuration at the core_clk edge at which it raises its
+acknowledge, so by cycle 14 after a commit that found the handshake idle,
+counted as below. It takes effect as in section 6.3.
 
 RING_STATUS bit 1 shows the transfer handshake busy. Counting ring_clk
 cycles from the one in which the data byte of a commit passes, with the
@@ -568,14 +597,27 @@ or 4, and at 0 for certain from cycle 14 on, if no other transfer has
 started. The first read that can follow a commit packet has its data byte in
 cycle 4. Reads in cycles 5 to 13 may see either value.
 
+RING_STATUS bit 0 (commit pending) is 1 from the commit until the set is
+copied into the transfer register, which is the cycle in which bit 1 rises
+when the handshake is idle. After a commit that found the handshake idle,
+bit 0 is 1 in cycle 1 alone, so a read in cycles 2 to 4 sees it at 0.
+
 8.3 Status
 ----------
 
 At each result record the core copies its counters to the ring domain through
-a second handshake. The status registers read the last copy. A status value of
-two bytes is read one byte per packet, so it can change between the bytes.
-Every counter saturates at its largest value and is cleared only by the core
-reset.
+a second handshake. The status registers read the last copy. Counting ring_clk
+cycles from the one in which record word 0 of a frame appears at out_data
+(cycle 0), a status read sees that frame's copy for certain with its data byte
+in cycle 4 or later, and never before cycle 2. Reads in cycles 2 and 3 may
+see either copy. A status value of two bytes is read one byte per packet, so
+it can change between the bytes. Every counter saturates at its largest value
+and is cleared only by the core reset.
+
+A core reset alone leaves the status registers at the last copy until the
+next record copies the cleared counters. A ring reset alone keeps the status
+copy. The status registers read 0 again only after both resets have been low
+together.
 
 8.4 After a core reset
 ----------------------
@@ -583,23 +625,29 @@ reset.
 The core asks for a configuration after its reset. The ring then sends the
 transfer register again, or the pending set if a commit is pending. After a
 power-up, when both resets have been asserted together, the transfer register
-holds the reset values of the registers. A core that never receives a set
-never opens frame 0.
+holds the reset values of the registers. The core takes a set within seven
+ring_clk cycles (280 ns) after the later of the rises of rst_core_n and
+rst_ring_n. A core that never receives a set never opens frame 0.
 
 8.5 Register map
 ----------------
 
 The registers are listed in the following table. Addresses not listed read 0
 and ignore writes. Multi-byte values are little-endian (low byte at the lower
-address).
+address). The Reset column gives the values after both reset pins have been
+low together (section 8.3).
 
 =========  ===============  ====  =====  =======  ============================================
 Address    Name             Bits  Kind   Reset    Function
 =========  ===============  ====  =====  =======  ============================================
 0x00       IDENT            8     RO     0xB0     block identification (0x91 in release 1.0, 0x92 in 1.1,
                                                     0xA0 in 2.0)
-0x01       CONTROL          1     WO     0        bit 0: commit
-0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set
+0x01       CONTROL          1     WO     0        bit 0: commit, reads 0
+0x02       RING_STATUS      3     RO     0        [0] commit pending, [1] handshake busy, [2] core has taken a set;
+                                                    bit 2 reads 0 from a core reset until the core has taken a set,
+                                                    so it shows whether the core holds a set now, not whether one
+                                                    was ever taken, and follows the core two or three ring_clk
+                                                    edges late
 0x10-11    GATE_START       16    RW     0        range gate start, in bins
 0x12       TAG_MAP          8     RW     0x09     tag to wavelength (tag 0 1064 nm, tag 1 532 nm)
 0x13       FILTER_SHIFT     4     RW     0        filter output shift

@@ -14,7 +14,46 @@ below give each release as it was released, newest first. The runs that
 they name are those of the table of runs (Layout runs, section 1), and
 their figures stand in ``runs/signoff.csv`` and in the run records.
 
-1 Release 3.1
+1 Documents after release 3.1
+=============================
+
+The interface document now states twelve outcomes of release 3.1 that a
+reader had to infer, and gives the lane queues of release 3.1 (two of 10
+events per lane, one for each value of bin bit 1) in place of those of a
+superseded layout. The specification's section 2.3 names the status copy
+beside the transfer register as reset only when both reset pins are low.
+This is a change of the documents only. The RTL, the
+layout, the hand-off views, the testbench and the sign-off figures are
+those of release 3.1, and IDENT reads 0xB0. The bounds that the new
+statements give are derived from the RTL, and probes of the RTL gave
+figures inside them (run 85). The statements are listed in the following
+table by section of the interface document.
+
+=======  ====================================================================
+Section  Outcome now stated
+=======  ====================================================================
+2.1      the word in which the boundary moves is dropped uncounted, the word
+         before it is decoded at the old boundary
+3.1      a frame marker that ends a half event is written one laneK_clk cycle
+         later, and that cycle counts against the skew
+3.2      entries of a lane are counted if sampled at least 64 ns + 3 *T*
+         before rst_laneK_n falls, and dropped under 64 ns + 2 *T*
+5        an accepted window before frame 0 can open changes only the lanes'
+         alignment and adds nothing to FRAME_ERRORS
+7        entries after the rise of rst_core_n, and the status copy kept by a
+         core or ring reset alone
+8.1      a cut-short packet for this block leaves with done set, unserved
+8.2      the core takes a set when it raises its acknowledge, and when bit 0
+         of RING_STATUS reads 1
+8.3      the ring_clk cycle from which a read sees a frame's status copy, and
+         the status registers after a reset of one domain
+8.4      the core takes a set within seven ring_clk cycles after the later
+         reset release
+8.5      CONTROL reads 0, RING_STATUS bit 2 shows whether the core holds a
+         set now, and the Reset column holds after both resets
+=======  ====================================================================
+
+2 Release 3.1
 =============
 
 Release 3.1 repairs five faults of release 3.0.5's RTL in a new layout
@@ -83,7 +122,7 @@ The runs and figures of the release are given in the following table.
        marker's window. The timed run's first stages sample at their clock
        pins.
 
-2 Release 3.0.5
+3 Release 3.0.5
 ===============
 
 Release 3.0.5 closes what a reading of release 3.0.4 before hand-off left
@@ -152,7 +191,7 @@ The runs and figures of the release are given in the following table.
        pins, after the cell's window. The four-state runs miss an unknown
        read only through an if. The register query runs on Yosys.
 
-3 Release 3.0.4
+4 Release 3.0.4
 ===============
 
 Release 3.0.4 tests three things that release 3.0.3 left open, on release
@@ -224,7 +263,7 @@ The runs and figures of the release are given in the following table.
        its end. The counters after the sweep are checked against bounds 22
        and 26 wide. marker_loss_ring_counters at ss in timed simulation.
 
-4 Release 3.0.3
+5 Release 3.0.3
 ===============
 
 Release 3.0.3 traces to its cause the one difference between the design
@@ -299,7 +338,7 @@ The runs and figures of the release are given in the following table.
        simulation gives four setup violations at a core reset's assertion
        (run 61).
 
-5 Release 3.0.2
+6 Release 3.0.2
 ===============
 
 Release 3.0.2 tests two behaviours at their limits that release 3.0.1 left
@@ -370,7 +409,7 @@ The runs and figures of the release are given in the following table.
        in a first version of the ring openings was counted differently by
        the design and the model, with the cause not traced.
 
-6 Release 3.0.1
+7 Release 3.0.1
 ===============
 
 Release 3.0.1 verifies the 125 MHz grade on release 3.0's layout as fully
@@ -592,7 +631,7 @@ its matched filter came out at 15,000 cells against a planned 40,000
 (peebles_hist specification, section 6.1). The outline is the one that 56%
 gives for that area, and the limits hold it as the frozen outline.
 
-7 Release 3.0
+8 Release 3.0
 =============
 
 Release 3.0 is built from commit 54422b0 (``make signoff`` there, run 48),
@@ -687,7 +726,7 @@ The runs and figures of the release are given in the following table.
        at 108 MHz only. The gate report covers the 20 port gates, not the
        10 capture gates.
 
-8 Release 2.0
+9 Release 2.0
 =============
 
 Release 2.0 is built from commit 9f1dd9e (``make signoff`` there, figures
@@ -844,8 +883,8 @@ given in the following table.
      - 29 of 30, 20 of 20 control, 100% lines, 98.6% branches
      - sign-off mutants and coverage
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Releases 1.0 and 1.1 are built from commit 2b0cbb4, whose locked bench
 files equal those of the current release (``make signoff`` and
@@ -915,7 +954,7 @@ used, gives the median net about 20% more capacitance, which made the flow
 read the filter path 0.165 ns worse than sign-off (run record *Flow timing
 against the sign-off command*).
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 The runs and state of release 1.0 are given in the following table.

@@ -114,8 +114,9 @@ resets directly. The behaviour of each reset alone is part of the interface
 
 - The core reset pin also resets the write half of each elastic buffer,
   through a reset synchronizer in the lane's domain.
-- The ring's transfer register is reset only when both the ring and the core
-  reset pins are low, through a ring-domain reset synchronizer of their OR.
+- The ring's transfer register and status copy are reset only when both the
+  ring and the core reset pins are low, through a ring-domain reset
+  synchronizer of their OR.
 
 3 Units and pipeline
 ====================
