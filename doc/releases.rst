@@ -22,12 +22,13 @@ reader had to infer, and gives the lane queues of release 3.1 (two of 10
 events per lane, one for each value of bin bit 1) in place of those of a
 superseded layout. The specification's section 2.3 names the status copy
 beside the transfer register as reset only when both reset pins are low.
-This is a change of the documents only. The RTL, the
-layout, the hand-off views, the testbench and the sign-off figures are
-those of release 3.1, and IDENT reads 0xB0. The bounds that the new
-statements give are derived from the RTL, and probes of the RTL gave
-figures inside them (run 85). The statements are listed in the following
-table by section of the interface document.
+This is a change of the documents only. The RTL, the layout, the hand-off
+views, the testbench and its cases and the sign-off figures are those of
+release 3.1, and IDENT reads 0xB0. The bounds that the new statements give
+are derived from the RTL, and two probes of the RTL, new and outside CI
+(``make bench-reset-probe``), gave figures inside them (run 85). The
+statements are listed in the following table by section of the interface
+document.
 
 =======  ====================================================================
 Section  Outcome now stated
