@@ -289,16 +289,16 @@ the lane is unaligned, its deskew FIFO is emptied and its elastic buffer
 entries are read and dropped. A held marker of that lane is discarded without
 being counted. The lane rejoins through a window as in section 3.1.
 
-Which entries in flight are counted depends on the laneK_clk edge that
-samples an entry's last word. An event or code error whose edge comes at
-least 64 ns (four laneK_clk cycles) + 3 *T* before rst_laneK_n falls leaves
-the deskew as in section 3.1, and one whose edge comes less than 64 ns + 2 *T*
-before the fall is dropped, where *T* is the core_clk period. In between, from 91.8 to 82.5 ns
-before the fall at 108 MHz and from 88 to 80 ns at 125 MHz, the phase of
-the clocks decides. These bounds hold in RTL simulation for an entry that
+Which entries in flight are counted depends on the laneK_clk edge that samples
+an entry's last word. An event or code error whose edge comes at least 64 ns
+(four laneK_clk cycles) + 3 *T* before rst_laneK_n falls leaves the deskew as
+in section 3.1, and one whose edge comes less than 64 ns + 2 *T* before the
+fall is dropped, where *T* is the core_clk period. In between, from 91.8 to
+82.5 ns before the fall at 108 MHz and from 88 to 80 ns at 125 MHz, the phase
+of the clocks decides. These bounds hold in RTL simulation for an entry that
 reaches an empty deskew FIFO, and the synchronizers of the crossing can move
-an entry by one more core_clk cycle on silicon. An entry still waiting in
-the deskew FIFO when the core sees the reset is dropped.
+an entry by one more core_clk cycle on silicon. An entry still waiting in the
+deskew FIFO when the core sees the reset is dropped.
 
 4 Event steering and histograms
 ===============================
